@@ -206,8 +206,8 @@ dropped without effect and counted in DROP_COUNT_N.
 4.2 Latency and backpressure
 ----------------------------
 
-A beat accepted at rising edge t is presented on ``hwN`` from edge t+4
-when ``hwN_ready`` has been high, and never later than edge t+6 while
+A beat accepted on ``plN_rsp`` at rising edge t is transferred on
+``hwN`` at edge t+4 at the earliest, and no later than edge t+6 while
 ``hwN_ready`` stays high. When ``hwN_ready`` is low the lane stalls and
 ``plN_rsp_ready`` falls within two cycles. No accepted beat is lost or
 written twice. Beats of one plane are written in the order in which they

@@ -1,0 +1,47 @@
+{
+  "top": "rsj",
+  "files": [
+    "rtl/rsj_pkg.sv",
+    "rtl/rsj_sync2.sv",
+    "rtl/rsj_reset_sync.sv",
+    "rtl/rsj_clock_gate.sv",
+    "rtl/rsj_rf_128x64.sv",
+    "rtl/rsj_bist.sv",
+    "rtl/rsj_ahb_bridge.sv",
+    "rtl/rsj_regs.sv",
+    "rtl/rsj_counter_file.sv",
+    "rtl/rsj_tag_table.sv",
+    "rtl/rsj_joiner_lane.sv",
+    "rtl/rsj_plane_select.sv",
+    "rtl/rsj_splitter.sv",
+    "rtl/rsj_walker.sv",
+    "rtl/rsj_desc_intake.sv",
+    "rtl/rsj_parent_store.sv",
+    "rtl/rsj_completion.sv",
+    "rtl/rsj.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "fabric_clk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "fabric_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "rsj_tb",
+    "files": ["tb/rsj_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/directed"],
+    "seconds": 40,
+    "plusargs": ["+test=sustained", "+test=virus"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rsj_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rsj_func.sdc"]},
+  "goal": {"figure": "bench_rsp_beats_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
