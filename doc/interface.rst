@@ -447,8 +447,10 @@ outstanding, so a plane enters service when software sets its enable bit
 and no sub-request is issued before that. Software must enable a plane only after all sub-requests
 issued to it before the reset have been answered or discarded by the plane.
 
-An AHB-Lite access that is in progress or starts while the core is in reset
-ends with an ERROR response.
+An AHB-Lite access that starts while the core is in reset, or that the
+core domain has not answered when it enters reset, ends with an ERROR
+response. An access that the core answered before it entered reset ends
+normally.
 
 9.2 Fabric reset
 ----------------

@@ -1,0 +1,206 @@
+// ==========================================================================
+// rsj_tag_table.sv: tag state and outstanding counts of one plane
+// ==========================================================================
+
+module rsj_tag_table
+  import rsj_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // Issue
+  input  logic        issue,
+  input  logic [7:0]  issue_beats,
+  output logic [6:0]  free_tag,
+  output logic        free_any,
+
+  // Beat check in J0
+  input  logic [6:0]  check_tag,
+  output logic        check_outstanding,
+
+  // Remaining count in J1
+  input  logic [6:0]  count_tag,
+  input  logic        count_commit,
+  output logic        count_final,
+
+  // Retirement at the host port
+  input  logic        retire_valid,
+  input  logic [6:0]  retire_tag,
+
+  // Walker
+  input  logic        drain,
+  input  logic        release_valid,
+  input  logic [6:0]  release_tag,
+  output logic        pending_any,
+  output logic [6:0]  pending_tag,
+
+  // Outstanding counts
+  output logic [7:0]  read_count,
+  output logic [14:0] beat_count
+);
+
+  // ------------------------------------------------------------------------
+  // Local reset
+  // ------------------------------------------------------------------------
+
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  // ------------------------------------------------------------------------
+  // State
+  // ------------------------------------------------------------------------
+
+  logic [TAGS-1:0]      outstanding_q;
+  logic [TAGS-1:0]      pending_q;
+  logic [TAGS-1:0][7:0] remaining_q;
+  logic [7:0]           read_count_q;
+  logic [14:0]          beat_count_q;
+  logic [6:0]           free_tag_q;
+  logic                 free_any_q;
+  logic [6:0]           pending_tag_q;
+  logic                 pending_any_q;
+
+  // ------------------------------------------------------------------------
+  // Decoded selects
+  // ------------------------------------------------------------------------
+
+  logic [TAGS-1:0] free_hit;
+  logic [TAGS-1:0] issue_hit;
+  logic [TAGS-1:0] retire_hit;
+  logic [TAGS-1:0] release_hit;
+  logic [TAGS-1:0] count_hit;
+
+  always_comb begin
+    free_hit    = TAGS'(1) << free_tag_q;
+    issue_hit   = issue ? free_hit : '0;
+    retire_hit  = TAGS'(retire_valid) << retire_tag;
+    release_hit = TAGS'(release_valid) << release_tag;
+    count_hit   = TAGS'(1) << count_tag;
+  end
+
+  // ------------------------------------------------------------------------
+  // Lowest free tag, one cycle ahead
+  // ------------------------------------------------------------------------
+
+  // Both candidates are searched in parallel and the late issue only picks
+  // one of them. A tag freed in this cycle is found one cycle later.
+  logic [TAGS-1:0] free_now;
+  logic [7:0]      first_free;
+  logic [7:0]      next_free;
+  logic [7:0]      first_pending;
+
+  always_comb begin
+    free_now      = ~outstanding_q & ~pending_q;
+    first_free    = lowest_one(free_now);
+    next_free     = lowest_one(free_now & ~free_hit);
+    first_pending = lowest_one(pending_q);
+  end
+
+  // ------------------------------------------------------------------------
+  // Remaining count read-modify-write
+  // ------------------------------------------------------------------------
+
+  logic [7:0] count_selected;
+  logic [7:0] count_less;
+  logic       count_write;
+
+  assign count_selected = remaining_q[count_tag];
+  assign count_less     = count_selected - 8'd1;
+  assign count_final    = count_selected == 8'd1;
+  assign count_write    = count_commit && (count_selected != 8'd0);
+
+  // ------------------------------------------------------------------------
+  // Outstanding beats
+  // ------------------------------------------------------------------------
+
+  // Issue and J1 arrive late, so all four sums are formed in parallel.
+  logic [14:0] beats_plus;
+  logic [14:0] beats_plus_less;
+  logic [14:0] beats_less;
+  logic [14:0] beat_count_next;
+
+  always_comb begin
+    beats_plus      = beat_count_q + 15'(issue_beats);
+    beats_plus_less = beat_count_q + 15'(issue_beats) - 15'd1;
+    beats_less      = beat_count_q - 15'd1;
+    case ({issue, count_write})
+      2'b10:   beat_count_next = beats_plus;
+      2'b11:   beat_count_next = beats_plus_less;
+      2'b01:   beat_count_next = beats_less;
+      default: beat_count_next = beat_count_q;
+    endcase
+  end
+
+  // ------------------------------------------------------------------------
+  // Registers
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      outstanding_q <= '0;
+      pending_q     <= '0;
+      read_count_q  <= 8'd0;
+      beat_count_q  <= 15'd0;
+      free_tag_q    <= 7'd0;
+      free_any_q    <= 1'b0;
+      pending_tag_q <= 7'd0;
+      pending_any_q <= 1'b0;
+    end else begin
+      if (drain) begin
+        outstanding_q <= '0;
+        pending_q     <= (pending_q & ~release_hit) | outstanding_q;
+        read_count_q  <= 8'd0;
+        beat_count_q  <= 15'd0;
+      end else begin
+        outstanding_q <= (outstanding_q & ~retire_hit) | issue_hit;
+        pending_q     <= pending_q & ~release_hit;
+        read_count_q  <= read_count_q + 8'(issue) - 8'(retire_valid);
+        beat_count_q  <= beat_count_next;
+      end
+      free_tag_q    <= issue ? next_free[6:0] : first_free[6:0];
+      free_any_q    <= issue ? next_free[7] : first_free[7];
+      pending_tag_q <= first_pending[6:0];
+      pending_any_q <= first_pending[7];
+    end
+  end
+
+  // Remaining counts are only read for outstanding tags and are loaded at
+  // issue, so they carry no reset.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (issue_hit[t]) begin
+        remaining_q[t] <= issue_beats;
+      end else if (count_write && count_hit[t]) begin
+        remaining_q[t] <= count_less;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Outputs
+  // ------------------------------------------------------------------------
+
+  assign free_tag          = free_tag_q;
+  assign free_any          = free_any_q;
+  assign check_outstanding = outstanding_q[check_tag];
+  assign pending_any       = pending_any_q;
+  assign pending_tag       = pending_tag_q;
+  assign read_count        = read_count_q;
+  assign beat_count        = beat_count_q;
+
+  // ------------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      assert (!(issue && !free_any_q));
+      assert (!(issue && ((outstanding_q & free_hit) != '0 || (pending_q & free_hit) != '0)));
+      assert (!(retire_valid && !drain && read_count_q == 8'd0));
+    end
+  end
+
+endmodule
