@@ -22,26 +22,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "fabric_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fabric_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rsj_tb",
-    "files": ["tb/rsj_tb.sv"],
+    "files": [
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/rsj_tb_pkg.sv",
+      "tb/rsj_tb_plane.sv",
+      "tb/rsj_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/directed"],
-    "seconds": 40,
-    "plusargs": ["+test=sustained", "+test=virus"]
+    "data": [
+      "tests/cases/directed"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=sustained",
+      "+test=virus",
+      "+test=bist",
+      "+test=bist +stuck_macro=u_word_2 +stuck_bit=5 +stuck_value=1",
+      "+test=planeloss",
+      "+test=resets",
+      "+test=resets +seed=2",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=slots",
+      "+test=directed",
+      "+test=registers"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rsj_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rsj_func.sdc"]},
-  "goal": {"figure": "bench_rsp_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rsj_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rsp_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -205,9 +205,11 @@ module rsj_ahb_bridge (
     end
   end
 
-  assign ahb_hreadyout = hreadyout_q;
-  assign ahb_hresp     = hresp_q;
-  assign ahb_hrdata    = hrdata_q;
+  // Outputs follow the registered reset at the edge it rises, one edge
+  // before the output registers themselves are cleared.
+  assign ahb_hreadyout = hreadyout_q | fabric_rst;
+  assign ahb_hresp     = hresp_q & ~fabric_rst;
+  assign ahb_hrdata    = hrdata_q & {32{~fabric_rst}};
 
   // ==========================================================================
   // Core half
