@@ -257,7 +257,8 @@ hold:
 - its enable bit in CONTROL is set and it is not fenced,
 - its outstanding read count is less than its READ_LIMIT,
 - its outstanding beat count plus B is at most its BEAT_LIMIT,
-- it has a free tag (neither outstanding nor pending reissue).
+- it has a free tag (neither outstanding nor pending reissue),
+- its request register has a free entry.
 
 Among the eligible planes the next one after the last chosen plane, in
 round-robin order, is taken. The tag taken is the lowest free tag of the
@@ -283,8 +284,8 @@ host ports in one cycle             the number of final beats accepted
 Beats of one tag                    Any order; each is written at its own address
 Splitter and walker on the issue    The walker goes first
 slot
-Walker and completion on the        The walker goes first; the completion waits
-parent-store read port
+Walker and completion on the        Never meet: the walker reads words 0 to 2 and the completion
+parent store                        word 3, each on its own macros
 Walker and lane N on the read port  The walker goes first; lane N stalls for that cycle
 of scoreboard N
 Read and write of one macro         Never issued in one cycle on one address; the block delays the
@@ -325,12 +326,17 @@ outstanding, and the plane's outstanding read and beat counts are set to
 zero. A pending tag is not free for a new sub-request until the walker has
 taken it.
 
-The walker takes pending tags of all planes one at a time, in any order.
-For each it reads the tag's host address and slot, reads the owning read
-from the parent store, rebuilds the sub-request (same offset, length,
-remote address and queue pair), frees the old tag, and then issues the
-sub-request like the splitter, on any eligible plane with a new tag and that
-plane's current generation. The parent count is not changed by a reissue.
+The walker takes pending tags one at a time, visiting the planes in
+round-robin order. For each it reads the tag's host address and slot, reads
+the owning read from the parent store, rebuilds the sub-request (same
+offset, length, remote address and queue pair) and offers it for issue like
+the splitter. The copy can go to any eligible plane (section 5.2), with that
+plane's current generation. The tag's own plane counts as having that tag
+free, and a copy issued on its own plane can take the same tag number. The
+old tag is freed in the cycle in which the copy is issued. If no plane can
+take the copy, the copy is dropped, the tag stays pending, and the walker
+goes on with the next plane. The parent count is not changed by a
+reissue.
 A reissued sub-request returns every beat again, so host bytes already
 written by the lost copy can be written a second time with the same data.
 
