@@ -189,6 +189,7 @@ module rsj
   logic [3:0][7:0]   generation;
   logic [3:0][7:0]   read_count;
   logic [3:0][14:0]  beat_count;
+  logic [3:0][16:0]  beat_room;
   logic              idle_q;
 
   // BIST
@@ -209,6 +210,7 @@ module rsj
   logic [3:0]        tag_free;
   logic [3:0][6:0]   free_tag;
   logic [3:0]        pending_any;
+  logic [3:0]        pending_found;
   logic [3:0][6:0]   pending_tag;
   logic [3:0]        drain;
   logic [3:0]        release_tag_valid;
@@ -216,13 +218,15 @@ module rsj
 
   // Issue
   logic [3:0]        issue_plane;
-  logic [7:0]        issue_beats;
+  logic              issue_walker;
+  logic [7:0]        splitter_beats;
   logic [3:0]        sb_write;
   logic [3:0][6:0]   sb_write_address;
   logic [3:0][63:0]  sb_write_data;
   logic [3:0]        request_empty;
   logic              walker_request_valid;
   subrequest_t       walker_request;
+  logic [3:0]        walker_home;
   logic              walker_taken;
 
   // Scoreboard reads
@@ -389,7 +393,7 @@ module rsj
     .generation    (generation),
     .enable_clear  (plane_enable_clear),
     .drain         (drain),
-    .pending_any   (pending_any),
+    .pending_found (pending_found),
     .pending_tag   (pending_tag),
     .release_valid (release_tag_valid),
     .release_tag   (release_tag),
@@ -402,6 +406,7 @@ module rsj
     .ps_data       (walker_ps_data),
     .request_valid (walker_request_valid),
     .request       (walker_request),
+    .request_home  (walker_home),
     .request_taken (walker_taken),
     .busy          (walker_busy),
     .event_reissue (event_reissue)
@@ -417,6 +422,7 @@ module rsj
     .clk              (core_clk),
     .rst              (core_rst),
     .scan_en          (scan_en),
+    .bist_start       (bist_start),
     .bist_active      (bist_active),
     .desc_valid       (desc_valid),
     .desc_ready       (desc_ready),
@@ -463,10 +469,10 @@ module rsj
     .free_tag         (free_tag),
     .read_count       (read_count),
     .read_limit       (read_limit),
-    .beat_count       (beat_count),
-    .beat_limit       (beat_limit),
+    .beat_room        (beat_room),
     .issue_plane      (issue_plane),
-    .issue_beats      (issue_beats),
+    .issue_walker     (issue_walker),
+    .splitter_beats   (splitter_beats),
     .sb_write         (sb_write),
     .sb_write_address (sb_write_address),
     .sb_write_data    (sb_write_data),
@@ -514,7 +520,10 @@ module rsj
       .clk               (core_clk),
       .rst               (core_rst),
       .issue             (issue_plane[n]),
-      .issue_beats       (issue_beats),
+      .issue_walker      (issue_walker),
+      .walker_home       (walker_home[n]),
+      .walker_beats      (walker_request.beats),
+      .splitter_beats    (splitter_beats),
       .free_tag          (free_tag[n]),
       .free_any          (tag_free[n]),
       .check_tag         (check_tag),
@@ -528,9 +537,12 @@ module rsj
       .release_valid     (release_tag_valid[n]),
       .release_tag       (release_tag),
       .pending_any       (pending_any[n]),
+      .pending_found     (pending_found[n]),
       .pending_tag       (pending_tag[n]),
+      .beat_limit        (beat_limit[n]),
       .read_count        (read_count[n]),
-      .beat_count        (beat_count[n])
+      .beat_count        (beat_count[n]),
+      .beat_room         (beat_room[n])
     );
 
     // The walker has the read port first and the lane holds J0 meanwhile.

@@ -10,6 +10,7 @@ module rsj_desc_intake
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         bist_start,
   input  logic         bist_active,
 
   // Descriptor port
@@ -93,6 +94,40 @@ module rsj_desc_intake
   assign skid_head = skid_read_q ? gen_skid[1].data_q : gen_skid[0].data_q;
 
   // ------------------------------------------------------------------------
+  // Reads in flight
+  // ------------------------------------------------------------------------
+
+  // Every accepted descriptor counts against the slots from its handshake
+  // to its release, including those still waiting in the skid. The port
+  // handshake only selects among values formed from the register.
+  localparam int COUNT_BITS = $clog2(PARENT_SLOTS + 1);
+
+  logic [COUNT_BITS-1:0] inflight_q;
+  logic [COUNT_BITS-1:0] inflight_next;
+  logic                  room_one;
+  logic                  room_two;
+  logic                  room_next;
+
+  always_comb begin
+    room_one = inflight_q < COUNT_BITS'(PARENT_SLOTS);
+    room_two = inflight_q < COUNT_BITS'(PARENT_SLOTS - 1);
+    case ({accept, release_valid})
+      2'b10: begin
+        inflight_next = inflight_q + COUNT_BITS'(1);
+        room_next     = room_two;
+      end
+      2'b01: begin
+        inflight_next = inflight_q - COUNT_BITS'(1);
+        room_next     = 1'b1;
+      end
+      default: begin
+        inflight_next = inflight_q;
+        room_next     = room_one;
+      end
+    endcase
+  end
+
+  // ------------------------------------------------------------------------
   // Slot allocation
   // ------------------------------------------------------------------------
 
@@ -116,7 +151,9 @@ module rsj_desc_intake
     next_free   = lowest_one(free_now & ~free_hit);
   end
 
-  assign allocate = (skid_count_q != 2'd0) && free_any_q && (!d1_valid_q || d1_move);
+  // A descriptor that slipped in as BIST started waits in the skid, because
+  // the macros are about to be overwritten.
+  assign allocate = (skid_count_q != 2'd0) && free_any_q && (!d1_valid_q || d1_move) && !bist_start && !bist_active;
 
   // ------------------------------------------------------------------------
   // D1: sums and length checks
@@ -145,17 +182,26 @@ module rsj_desc_intake
   end
 
   // An address is split at bit 52, so that the 65-bit sum is judged from the
-  // 53-bit low sum and the upper field of the address.
-  logic [52:0] d1_host_sum;
-  logic [52:0] d1_remote_sum;
+  // 53-bit low sum and the upper field of the address. The low sum is built
+  // as a carry select at bit 26 and finished in D2.
+  logic [26:0] d1_host_low;
+  logic [26:0] d1_host_high;
+  logic [26:0] d1_host_high_carry;
+  logic [26:0] d1_remote_low;
+  logic [26:0] d1_remote_high;
+  logic [26:0] d1_remote_high_carry;
   logic        d1_length_error;
   logic [6:0]  d1_count;
 
   always_comb begin
-    d1_host_sum     = {1'b0, d1_host[51:0]} + 53'(d1_length);
-    d1_remote_sum   = {1'b0, d1_remote[51:0]} + 53'(d1_length);
-    d1_length_error = (d1_length == 32'd0) || (d1_length > 32'(MAX_LENGTH));
-    d1_count        = d1_length[18:12] + 7'(d1_length[11:0] != 12'd0);
+    d1_host_low          = {1'b0, d1_host[25:0]} + {1'b0, d1_length[25:0]};
+    d1_host_high         = {1'b0, d1_host[51:26]} + 27'(d1_length[31:26]);
+    d1_host_high_carry   = {1'b0, d1_host[51:26]} + 27'(d1_length[31:26]) + 27'd1;
+    d1_remote_low        = {1'b0, d1_remote[25:0]} + {1'b0, d1_length[25:0]};
+    d1_remote_high       = {1'b0, d1_remote[51:26]} + 27'(d1_length[31:26]);
+    d1_remote_high_carry = {1'b0, d1_remote[51:26]} + 27'(d1_length[31:26]) + 27'd1;
+    d1_length_error      = (d1_length == 32'd0) || (d1_length > 32'(MAX_LENGTH));
+    d1_count             = d1_length[18:12] + 7'(d1_length[11:0] != 12'd0);
   end
 
   // ------------------------------------------------------------------------
@@ -163,6 +209,12 @@ module rsj_desc_intake
   // ------------------------------------------------------------------------
 
   logic        d2_valid_q;
+  logic [26:0] d2_host_low;
+  logic [26:0] d2_host_high;
+  logic [26:0] d2_host_high_carry;
+  logic [26:0] d2_remote_low;
+  logic [26:0] d2_remote_high;
+  logic [26:0] d2_remote_high_carry;
   logic [52:0] d2_host_sum;
   logic        d2_host_above;
   logic        d2_host_at;
@@ -187,19 +239,23 @@ module rsj_desc_intake
   );
 
   always_ff @(posedge d2_clk) begin
-    d2_host_sum     <= d1_host_sum;
-    d2_host_above   <= d1_host[63:53] != 11'd0;
-    d2_host_at      <= d1_host[63:52] == 12'd1;
-    d2_remote_sum   <= d1_remote_sum;
-    d2_remote_above <= d1_remote[63:53] != 11'd0;
-    d2_remote_at    <= d1_remote[63:52] == 12'd1;
-    d2_length_error <= d1_length_error;
-    d2_host         <= d1_host[51:0];
-    d2_remote       <= d1_remote[51:0];
-    d2_length_less  <= 18'(d1_length - 32'd1);
-    d2_queue_pair   <= d1_queue_pair;
-    d2_slot         <= d1_slot;
-    d2_count        <= d1_count;
+    d2_host_low          <= d1_host_low;
+    d2_host_high         <= d1_host_high;
+    d2_host_high_carry   <= d1_host_high_carry;
+    d2_remote_low        <= d1_remote_low;
+    d2_remote_high       <= d1_remote_high;
+    d2_remote_high_carry <= d1_remote_high_carry;
+    d2_host_above        <= d1_host[63:53] != 11'd0;
+    d2_host_at           <= d1_host[63:52] == 12'd1;
+    d2_remote_above      <= d1_remote[63:53] != 11'd0;
+    d2_remote_at         <= d1_remote[63:52] == 12'd1;
+    d2_length_error      <= d1_length_error;
+    d2_host              <= d1_host[51:0];
+    d2_remote            <= d1_remote[51:0];
+    d2_length_less       <= 18'(d1_length - 32'd1);
+    d2_queue_pair        <= d1_queue_pair;
+    d2_slot              <= d1_slot;
+    d2_count             <= d1_count;
   end
 
   // Over 2^52 when the upper field is 2 or more, when it is 1 and anything is
@@ -209,6 +265,8 @@ module rsj_desc_intake
   logic d2_good;
 
   always_comb begin
+    d2_host_sum     = {d2_host_low[26] ? d2_host_high_carry : d2_host_high, d2_host_low[25:0]};
+    d2_remote_sum   = {d2_remote_low[26] ? d2_remote_high_carry : d2_remote_high, d2_remote_low[25:0]};
     d2_host_error   = d2_host_above || (d2_host_at && (d2_host_sum != 53'd0))
                       || (!d2_host_at && d2_host_sum[52] && (d2_host_sum[51:0] != 52'd0));
     d2_remote_error = d2_remote_above || (d2_remote_at && (d2_remote_sum != 53'd0))
@@ -228,6 +286,7 @@ module rsj_desc_intake
   always_ff @(posedge clk) begin
     if (rst_q) begin
       ready_q      <= 1'b0;
+      inflight_q   <= '0;
       skid_write_q <= 1'b0;
       skid_read_q  <= 1'b0;
       skid_count_q <= 2'd0;
@@ -238,7 +297,8 @@ module rsj_desc_intake
       d2_valid_q   <= 1'b0;
       event_q      <= 1'b0;
     end else begin
-      ready_q      <= skid_count_next != 2'd2;
+      ready_q      <= (skid_count_next != 2'd2) && room_next;
+      inflight_q   <= inflight_next;
       skid_count_q <= skid_count_next;
       if (accept) begin
         skid_write_q <= !skid_write_q;
@@ -280,7 +340,7 @@ module rsj_desc_intake
   assign read_slot        = d2_slot;
 
   assign allocated        = slot_busy_q != '0;
-  assign busy             = (skid_count_q != 2'd0) || d1_valid_q || d2_valid_q;
+  assign busy             = accept || (skid_count_q != 2'd0) || d1_valid_q || d2_valid_q;
   assign event_descriptor = event_q;
 
   // ------------------------------------------------------------------------
@@ -290,6 +350,7 @@ module rsj_desc_intake
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       assert (!(allocate && ((MAX_SLOTS'(slot_busy_q) & free_hit) != '0)));
+      assert (!(accept && !room_one));
     end
   end
 

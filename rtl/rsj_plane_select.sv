@@ -21,8 +21,7 @@ module rsj_plane_select
   input  logic [3:0]       tag_free,
   input  logic [3:0][7:0]  read_count,
   input  logic [3:0][7:0]  read_limit,
-  input  logic [3:0][14:0] beat_count,
-  input  logic [3:0][14:0] beat_limit,
+  input  logic [3:0][16:0] beat_room,
 
   // Choice
   output logic             issue,
@@ -49,19 +48,20 @@ module rsj_plane_select
   logic [3:0] splitter_fits;
   logic [3:0] walker_eligible;
   logic [3:0] splitter_eligible;
-  logic       walker_wins;
   logic [3:0] eligible;
 
+  // The walker offers for exactly one cycle and owns the slot in it, even
+  // when no plane fits its copy. Its offer flag is a register, which keeps
+  // the data and count selects off the eligibility path.
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       open_plane[p]    = plane_enable[p] && !fenced[p] && request_room[p] && tag_free[p] && (read_count[p] < read_limit[p]);
-      walker_fits[p]   = (16'(beat_count[p]) + 16'(walker_beats)) <= 16'(beat_limit[p]);
-      splitter_fits[p] = (16'(beat_count[p]) + 16'(splitter_beats)) <= 16'(beat_limit[p]);
+      walker_fits[p]   = !beat_room[p][16] && (beat_room[p][15:8] != 8'd0 || beat_room[p][7:0] >= walker_beats);
+      splitter_fits[p] = !beat_room[p][16] && (beat_room[p][15:8] != 8'd0 || beat_room[p][7:0] >= splitter_beats);
     end
     walker_eligible   = walker_valid ? (open_plane & walker_fits) : 4'd0;
     splitter_eligible = splitter_valid ? (open_plane & splitter_fits) : 4'd0;
-    walker_wins       = walker_eligible != 4'd0;
-    eligible          = walker_wins ? walker_eligible : splitter_eligible;
+    eligible          = walker_valid ? walker_eligible : splitter_eligible;
   end
 
   // ------------------------------------------------------------------------
@@ -91,7 +91,7 @@ module rsj_plane_select
   end
 
   assign issue        = eligible != 4'd0;
-  assign issue_walker = walker_wins;
+  assign issue_walker = walker_valid;
   assign issue_plane  = issue ? (4'd1 << chosen) : 4'd0;
 
 endmodule

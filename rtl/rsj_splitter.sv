@@ -31,12 +31,12 @@ module rsj_splitter
   input  logic [3:0][6:0]  free_tag,
   input  logic [3:0][7:0]  read_count,
   input  logic [3:0][7:0]  read_limit,
-  input  logic [3:0][14:0] beat_count,
-  input  logic [3:0][14:0] beat_limit,
+  input  logic [3:0][16:0] beat_room,
 
   // Issue towards tag tables and scoreboards
   output logic [3:0]       issue_plane,
-  output logic [7:0]       issue_beats,
+  output logic             issue_walker,
+  output logic [7:0]       splitter_beats,
   output logic [3:0]       sb_write,
   output logic [3:0][6:0]  sb_write_address,
   output logic [3:0][63:0] sb_write_data,
@@ -183,8 +183,11 @@ module rsj_splitter
 
   logic [3:0]  request_room;
   logic        issue;
-  logic        issue_walker;
-  subrequest_t chosen;
+  logic [16:0] chosen_queue_pair;
+  logic [6:0]  chosen_slot;
+  logic [11:0] chosen_byte_count;
+  logic [51:0] chosen_host;
+  logic [51:0] chosen_remote;
 
   rsj_plane_select u_plane_select (
     .clk            (clk),
@@ -199,24 +202,27 @@ module rsj_splitter
     .tag_free       (tag_free),
     .read_count     (read_count),
     .read_limit     (read_limit),
-    .beat_count     (beat_count),
-    .beat_limit     (beat_limit),
+    .beat_room      (beat_room),
     .issue          (issue),
     .issue_walker   (issue_walker),
     .issue_plane    (issue_plane)
   );
 
-  assign chosen         = issue_walker ? walker_request : head_q;
+  assign chosen_queue_pair = issue_walker ? walker_request.queue_pair : head_q.queue_pair;
+  assign chosen_slot       = issue_walker ? walker_request.slot : head_q.slot;
+  assign chosen_byte_count = issue_walker ? walker_request.byte_count : head_q.byte_count;
+  assign chosen_host       = issue_walker ? walker_request.host_address : head_q.host_address;
+  assign chosen_remote     = issue_walker ? walker_request.remote_address : head_q.remote_address;
   assign walker_taken   = issue && issue_walker;
   assign splitter_issue = issue && !issue_walker;
-  assign issue_beats    = chosen.beats;
+  assign splitter_beats = head_q.beats;
 
   // Scoreboard entry of the new tag
   always_comb begin
     for (int p = 0; p < PLANES; p++) begin
       sb_write[p]         = issue_plane[p];
       sb_write_address[p] = free_tag[p];
-      sb_write_data[p]    = {generation[p][4:0], chosen.slot, chosen.host_address};
+      sb_write_data[p]    = {generation[p][4:0], chosen_slot, chosen_host};
     end
   end
 
@@ -240,8 +246,8 @@ module rsj_splitter
     logic        plane_head_clk;
     logic        plane_tail_clk;
 
-    assign entry     = {chosen.queue_pair, generation[p], free_tag[p], chosen.byte_count, chosen.remote_address};
-    assign pop       = req_valid[p] && req_ready[p];
+    assign entry           = {chosen_queue_pair, generation[p], free_tag[p], chosen_byte_count, chosen_remote};
+    assign pop             = req_valid[p] && req_ready[p];
     assign plane_head_load = (plane_tail_valid_q && pop) || (issue_plane[p] && (!plane_head_valid_q || pop));
     assign plane_tail_load = issue_plane[p] && plane_head_valid_q && !pop;
 

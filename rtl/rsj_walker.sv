@@ -19,7 +19,7 @@ module rsj_walker
   output logic [3:0]       drain,
 
   // Pending tags
-  input  logic [3:0]       pending_any,
+  input  logic [3:0]       pending_found,
   input  logic [3:0][6:0]  pending_tag,
   output logic [3:0]       release_valid,
   output logic [6:0]       release_tag,
@@ -38,6 +38,7 @@ module rsj_walker
   // Issue slot
   output logic             request_valid,
   output subrequest_t      request,
+  output logic [3:0]       request_home,
   input  logic             request_taken,
 
   // Status
@@ -113,16 +114,16 @@ module rsj_walker
 
   typedef enum logic [2:0] {
     WALK_IDLE,
-    WALK_SCOREBOARD,
     WALK_ENTRY,
     WALK_PARENT,
     WALK_DESCRIPTOR,
-    WALK_REBUILD,
+    WALK_SUM,
     WALK_OFFER
   } walk_state_t;
 
   walk_state_t state_q;
   logic [1:0]  plane_q;
+  logic [1:0]  next_plane_q;
   logic [6:0]  tag_q;
   logic [6:0]  slot_q;
   logic [51:0] host_q;
@@ -133,22 +134,26 @@ module rsj_walker
   logic        reissue_q;
   subrequest_t request_q;
 
-  // Pick a plane with pending tags
-  logic [1:0] first_plane;
+  // Round robin over the planes with pending tags, after the last one
+  // visited. The choice is registered and checked again when it is used.
+  logic [1:0] next_plane;
+  logic [1:0] candidate;
 
   always_comb begin
-    first_plane = 2'd0;
-    for (int p = PLANES - 1; p >= 0; p--) begin
-      if (pending_any[p]) begin
-        first_plane = 2'(p);
+    next_plane = plane_q;
+    for (int k = PLANES - 1; k >= 0; k--) begin
+      candidate = plane_q + 2'd1 + 2'(k);
+      if (pending_found[candidate]) begin
+        next_plane = candidate;
       end
     end
   end
 
-  // Scoreboard access, granted when the lane does not hold the read data
-  logic sb_granted;
+  // Start a walk only while some plane is in service, and read the
+  // scoreboard in the same cycle unless the lane holds its read data.
+  logic start;
 
-  assign sb_granted = (state_q == WALK_SCOREBOARD) && !sb_held[plane_q];
+  assign start = (state_q == WALK_IDLE) && pending_found[next_plane_q] && (fenced_q != 4'hF) && !sb_held[next_plane_q];
 
   // Descriptor fields of words 0 to 2
   logic [17:0] descriptor_host;
@@ -161,34 +166,29 @@ module rsj_walker
   assign descriptor_remote     = {ps_data[2][19:0], ps_data[1][63:32]};
   assign descriptor_queue_pair = ps_data[2][48:32];
 
-  // Rebuilt sub-request, from the bytes left minus one
+  // Bytes left from the offset, minus one
   logic [18:0] rest_less;
-  logic [11:0] rebuilt_byte_count;
+  logic        rest_big;
 
-  always_comb begin
-    rest_less = length_q + ~19'(offset_q);
-    if (rest_less[18:12] != 7'd0) begin
-      rebuilt_byte_count = 12'hFFF;
-    end else begin
-      rebuilt_byte_count = rest_less[11:0];
-    end
-  end
+  assign rest_less = length_q + ~19'(offset_q);
+  assign rest_big  = rest_less[18:12] != 7'd0;
 
+  // A copy that no plane takes in its offer cycle is dropped, and its tag
+  // stays pending until a later visit.
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      state_q   <= WALK_IDLE;
-      reissue_q <= 1'b0;
+      state_q      <= WALK_IDLE;
+      plane_q      <= 2'd3;
+      next_plane_q <= 2'd0;
+      reissue_q    <= 1'b0;
     end else begin
-      reissue_q <= 1'b0;
+      next_plane_q <= next_plane;
+      reissue_q    <= 1'b0;
       case (state_q)
         WALK_IDLE: begin
-          if (pending_any != 4'd0) begin
-            state_q <= WALK_SCOREBOARD;
-          end
-        end
-        WALK_SCOREBOARD: begin
-          if (sb_granted) begin
+          if (start) begin
             state_q <= WALK_ENTRY;
+            plane_q <= next_plane_q;
           end
         end
         WALK_ENTRY: begin
@@ -198,16 +198,14 @@ module rsj_walker
           state_q <= WALK_DESCRIPTOR;
         end
         WALK_DESCRIPTOR: begin
-          state_q <= WALK_REBUILD;
+          state_q <= WALK_SUM;
         end
-        WALK_REBUILD: begin
+        WALK_SUM: begin
           state_q <= WALK_OFFER;
         end
         WALK_OFFER: begin
-          if (request_taken) begin
-            state_q   <= WALK_IDLE;
-            reissue_q <= 1'b1;
-          end
+          state_q   <= WALK_IDLE;
+          reissue_q <= request_taken;
         end
         default: begin
           state_q <= WALK_IDLE;
@@ -218,9 +216,8 @@ module rsj_walker
 
   // Walk data
   always_ff @(posedge clk) begin
-    if (state_q == WALK_IDLE) begin
-      plane_q <= first_plane;
-      tag_q   <= pending_tag[first_plane];
+    if (start) begin
+      tag_q <= pending_tag[next_plane_q];
     end
     if (state_q == WALK_ENTRY) begin
       slot_q <= sb_data[plane_q][58:52];
@@ -232,11 +229,11 @@ module rsj_walker
       length_q     <= descriptor_length;
       queue_pair_q <= descriptor_queue_pair;
     end
-    if (state_q == WALK_REBUILD) begin
+    if (state_q == WALK_SUM) begin
       request_q.queue_pair     <= queue_pair_q;
       request_q.slot           <= slot_q;
-      request_q.beats          <= beats_of(rebuilt_byte_count);
-      request_q.byte_count     <= rebuilt_byte_count;
+      request_q.beats          <= rest_big ? 8'd128 : 8'(rest_less[11:5]) + 8'd1;
+      request_q.byte_count     <= rest_big ? 12'hFFF : rest_less[11:0];
       request_q.host_address   <= host_q;
       request_q.remote_address <= remote_q + 52'(offset_q);
     end
@@ -246,13 +243,15 @@ module rsj_walker
   // Outputs
   // ------------------------------------------------------------------------
 
-  assign sb_read       = sb_granted ? (4'd1 << plane_q) : 4'd0;
-  assign sb_tag        = tag_q;
+  // The old tag is freed by the issue of its copy, in the same cycle.
+  assign sb_read       = start ? (4'd1 << next_plane_q) : 4'd0;
+  assign sb_tag        = pending_tag[next_plane_q];
   assign ps_read       = state_q == WALK_PARENT;
   assign ps_address    = slot_q;
-  assign release_valid = (state_q == WALK_REBUILD) ? (4'd1 << plane_q) : 4'd0;
+  assign release_valid = (request_taken && (state_q == WALK_OFFER)) ? (4'd1 << plane_q) : 4'd0;
   assign release_tag   = tag_q;
   assign request_valid = state_q == WALK_OFFER;
+  assign request_home  = (state_q == WALK_OFFER) ? (4'd1 << plane_q) : 4'd0;
   assign request       = request_q;
   assign busy          = state_q != WALK_IDLE;
   assign event_reissue = reissue_q;
