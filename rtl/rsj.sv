@@ -5,7 +5,7 @@
 module rsj
   import rsj_pkg::*;
 #(
-  parameter int PARENT_SLOTS = 128
+  parameter int PARENT_SLOTS = 96
 ) (
   // Clocks and resets
   input  logic         core_clk,

@@ -1,0 +1,111 @@
+# ==========================================================================
+# config.mk: OpenROAD-flow-scripts settings of rsj
+# ==========================================================================
+
+RSJ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export RSJ_ROOT
+export RSJ_SCRIPTS = $(RSJ_ROOT)/flow/scripts
+
+export DESIGN_NAME     = rsj
+export DESIGN_NICKNAME = rsj
+export PLATFORM        = asap7
+
+# --------------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------------
+
+RSJ_DESIGN_FILES := $(shell $(or $(PYTHON_EXE),python3) -c 'import json; print(" ".join(json.load(open("$(RSJ_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(RSJ_ROOT)/,$(RSJ_DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+
+PARENT_SLOTS ?= 96
+export VERILOG_TOP_PARAMS = PARENT_SLOTS $(PARENT_SLOTS)
+
+export SDC_FILE         = $(RSJ_ROOT)/constraints/rsj_flow.sdc
+export RSJ_SDC          = $(RSJ_ROOT)/constraints/rsj_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# --------------------------------------------------------------------------
+# Register file macro
+# --------------------------------------------------------------------------
+
+RSJ_MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+RSJ_MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS  = $(RSJ_MACRO_LEF)
+export ADDITIONAL_LIBS  = $(RSJ_MACRO_LIB)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# --------------------------------------------------------------------------
+# Corners and threshold voltages
+# --------------------------------------------------------------------------
+
+# LVT comes first, so flops and clock buffers are LVT. SLVT is left to the
+# resizer for critical paths and must stay under 28% of the instances.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis maps at the slow corner; placement and repair see both.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(RSJ_MACRO_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(RSJ_MACRO_LIB)
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+# The stock adder map (FAx1, HAxp5) and one pass of ABC inside synth give
+# slow logic at this size, so adders go through ABC's delay script instead.
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+export ABC_AREA        = 0
+export SYNTH_HIERARCHICAL = 0
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# Core 257.04 x 128.52 um (4,760 sites by 476 rows) inside a die of
+# 261.36 x 130.68 um, both 2:1. The size is derived in floorplan.tcl.
+export CORE_AREA = 2.16 1.08 259.20 129.60
+export DIE_AREA  = 0 0 261.36 130.68
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+export POST_FLOORPLAN_TCL = $(RSJ_SCRIPTS)/floorplan.tcl
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 1.08
+export TAPCELL_TCL        = $(RSJ_SCRIPTS)/tapcell.tcl
+export PDN_TCL            = $(RSJ_SCRIPTS)/pdn.tcl
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+export IO_PLACER_H            = M4 M6
+export IO_PLACER_V            = M5 M7
+export PRE_IO_PLACEMENT_TCL   = $(RSJ_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL  = $(RSJ_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(RSJ_SCRIPTS)/place_repair.tcl
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 15
+
+# --------------------------------------------------------------------------
+# Later stages
+# --------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(RSJ_SCRIPTS)/layer_rc.tcl
+
+# --------------------------------------------------------------------------
+# Run
+# --------------------------------------------------------------------------
+
+export NUM_CORES ?= 8

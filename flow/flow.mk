@@ -1,0 +1,81 @@
+# ==========================================================================
+# flow.mk: synthesis, floorplan and placement of rsj
+# ==========================================================================
+
+# A stage is redone when the hash of its inputs changes, not their dates.
+# Each stamp holds the hash of the stage's inputs, the previous stamp included.
+
+RSJ_BUILD    = build/flow
+PARENT_SLOTS ?= 96
+NUM_CORES    ?= 8
+RSJ_VARIANT  = $(if $(filter 96,$(PARENT_SLOTS)),base,slots$(PARENT_SLOTS))
+RSJ_RESULTS  = $(RSJ_BUILD)/results/asap7/rsj/$(RSJ_VARIANT)
+RSJ_STAMPS   = $(RSJ_BUILD)/stamps/$(RSJ_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command
+# line. DFFHQx4 has no scan twin.
+RSJ_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+RSJ_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(RSJ_BUILD) \
+	FLOW_VARIANT=$(RSJ_VARIANT) \
+	PARENT_SLOTS=$(PARENT_SLOTS) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(RSJ_DONT_USE)'
+
+RSJ_RTL = $(shell $(or $(PYTHON_EXE),python3) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Synthesis reads only these settings of config.mk, so a change of the
+# floorplan or placement settings keeps the netlist.
+RSJ_SYNTH_SETTINGS = DESIGN_NAME|PLATFORM|VERILOG_FILES|SYNTH_[A-Z_]+|VERILOG_TOP_PARAMS|SDC_FILE|ABC_[A-Z_]+|ADDER_MAP_FILE|ASAP7_USE_VT|CORNER|ADDITIONAL_LIBS|ADDITIONAL_LEFS
+
+RSJ_SYNTH_INPUTS     = grep -E '^export +($(RSJ_SYNTH_SETTINGS)) ' flow/config.mk; \
+	cat $(RSJ_RTL) design.json
+RSJ_FLOORPLAN_INPUTS = cat $(RSJ_STAMPS)/synth flow/config.mk constraints/rsj.sdc constraints/rsj_flow.sdc \
+	flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
+RSJ_PLACE_INPUTS     = cat $(RSJ_STAMPS)/floorplan flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl \
+	flow/scripts/place_repair.tcl
+
+# --------------------------------------------------------------------------
+# Stage rule: name, command that prints the inputs, ORFS targets, product
+# --------------------------------------------------------------------------
+
+define rsj_stage
+	@mkdir -p $(RSJ_STAMPS)
+	@hash=$$( ( $(2); echo "$(PARENT_SLOTS) $(NUM_CORES) $(RSJ_DONT_USE)") | sha256sum | cut -c1-64); \
+	if [ -f $(RSJ_STAMPS)/$(1) ] && [ -f $(4) ] && [ "$$(cat $(RSJ_STAMPS)/$(1))" = "$$hash" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(RSJ_STAMPS)/$(1) && $(RSJ_ORFS) $(3) && echo $$hash > $(RSJ_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place bumps ir-estimate check-floorplan
+
+synth:
+	$(call rsj_stage,synth,$(RSJ_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(RSJ_RESULTS)/1_synth.odb)
+
+floorplan: synth
+	$(call rsj_stage,floorplan,$(RSJ_FLOORPLAN_INPUTS),do-floorplan,$(RSJ_RESULTS)/2_floorplan.odb)
+
+place: floorplan
+	$(call rsj_stage,place,$(RSJ_PLACE_INPUTS),do-place,$(RSJ_RESULTS)/3_place.odb)
+	@mkdir -p $(RSJ_BUILD)/reports
+	RSJ_ODB=$(RSJ_RESULTS)/3_place.odb RSJ_REPORT=$(RSJ_BUILD)/reports/place_$(RSJ_VARIANT).txt QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit -threads 4 -log $(RSJ_BUILD)/logs/report_place_$(RSJ_VARIANT).log \
+		flow/scripts/report_place.tcl
+
+# --------------------------------------------------------------------------
+# Floorplan checks
+# --------------------------------------------------------------------------
+
+bumps: floorplan
+	openroad -no_splash -exit -python flow/scripts/bumps.py $(RSJ_RESULTS)/2_floorplan.odb signoff/rsj_bumps.toml
+
+ir-estimate: bumps
+	RSJ_ROOT=$(CURDIR) RSJ_SOURCES=signoff/rsj_bumps.toml RSJ_ODB=$(RSJ_RESULTS)/2_floorplan.odb \
+		RSJ_OUT=$(RSJ_BUILD)/ir_estimate openroad -no_splash -exit -threads 4 flow/scripts/ir_estimate.tcl
+
+check-floorplan: place
+	openroad -no_splash -exit -python scripts/check_floorplan.py $(RSJ_RESULTS)/3_place.odb

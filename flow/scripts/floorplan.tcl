@@ -1,0 +1,145 @@
+# ==========================================================================
+# floorplan.tcl: macros, pin channels and scan flops of rsj
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Core size
+# --------------------------------------------------------------------------
+
+# Synthesis at PARENT_SLOTS = 128 gives 11,967 um2 of cells with 18,731
+# flops, and 2,247 um2 of register files. SDFHx1 adds 0.073 um2 a flop
+# (13,332 um2 of cells), and 15% more to routing gives 15,330 um2. With
+# 130 um2 of taps, 54% utilization needs a core of 32,790 um2. At 2:1 that
+# is 257.04 x 128.52 um (4,760 sites by 476 rows, 33,035 um2), set in
+# config.mk. The plan's first estimate, 228 x 114 um, assumed 9,100 um2 of
+# cells before scan.
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+set site_width 0.054
+set row_height 0.270
+
+# --------------------------------------------------------------------------
+# Plan of the die
+# --------------------------------------------------------------------------
+
+# West column of control, then four lanes of equal width, plane 0 in the west.
+set column_width 48.0
+set lane_width   [expr {($core_x1 - $core_x0 - $column_width) / 4.0}]
+
+# Macro size from its LEF
+set master      [[ord::get_db] findMaster fakeregfile_128x64]
+set macro_w     [expr {[$master getWidth]  / double($dbu)}]
+set macro_h     [expr {[$master getHeight] / double($dbu)}]
+
+# The parent store stands 8.64 um off the west edge, so that west pins can
+# still escape beside it, and its shared pin channel is 14 um wide.
+set edge_gap      8.64
+set store_channel 14.04
+set pair_gap      2.16
+set pin_channel   10.0
+
+# --------------------------------------------------------------------------
+# Macro lookup
+# --------------------------------------------------------------------------
+
+# Index of a macro: the number that follows its unit's name in the hierarchy,
+# or else the first number in the path.
+proc macro_index {name unit} {
+    set tail [string range $name [string first $unit $name] end]
+    if {[regexp {^[A-Za-z_]+[\[_]?(\d+)} $tail -> index]} { return $index }
+    set head [string range $name 0 [string first $unit $name]]
+    if {[regexp {(\d+)\D*$} $head -> index]} { return $index }
+    if {[regexp {(\d+)} $name -> index]} { return $index }
+    error "floorplan: no index in macro name $name"
+}
+
+proc find_macros {block unit} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+        if {[string first $unit [$inst getName]] < 0} continue
+        dict set found [macro_index [$inst getName] $unit] $inst
+    }
+    if {[lsort -integer [dict keys $found]] ne {0 1 2 3}} {
+        error "floorplan: $unit macros found with indices [dict keys $found], expected 0 to 3"
+    }
+    return $found
+}
+
+set parent_store [find_macros $block u_parent_store]
+set scoreboard   [find_macros $block u_scoreboard]
+
+proc snap {value step} { expr {round($value / $step) * $step} }
+
+proc place_macro {inst x y orient} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# --------------------------------------------------------------------------
+# Parent store: two face-to-face pairs on one channel
+# --------------------------------------------------------------------------
+
+# Pins are on the west edge in R0, so MY turns them east. The west stack
+# faces east and the east stack faces west, into a channel that opens south
+# toward the column's logic.
+set west_x  [expr {$core_x0 + [snap $edge_gap $site_width]}]
+set east_x  [expr {$west_x + [snap [expr {$macro_w + $store_channel}] $site_width]}]
+set upper_y [expr {$core_y0 + floor(($core_y1 - $macro_h - $core_y0) / $row_height) * $row_height}]
+set lower_y [expr {$upper_y - [snap [expr {$macro_h + $pair_gap}] $row_height]}]
+
+place_macro [dict get $parent_store 0] $west_x $upper_y MY
+place_macro [dict get $parent_store 1] $east_x $upper_y R0
+place_macro [dict get $parent_store 2] $west_x $lower_y MY
+place_macro [dict get $parent_store 3] $east_x $lower_y R0
+
+# --------------------------------------------------------------------------
+# Scoreboards: one at the north of each lane
+# --------------------------------------------------------------------------
+
+# Each scoreboard stands at the west side of its lane with its pins facing
+# east, into the lane where its tag table and joiner are.
+for {set plane 0} {$plane < 4} {incr plane} {
+    set lane_x0 [expr {$core_x0 + $column_width + $plane * $lane_width}]
+    set x [expr {$core_x0 + [snap [expr {$lane_x0 - $core_x0 + 1.08}] $site_width]}]
+    place_macro [dict get $scoreboard $plane] $x $upper_y MY
+}
+
+# --------------------------------------------------------------------------
+# Pin channels
+# --------------------------------------------------------------------------
+
+# Soft blockages keep global placement out of the pin channels but let the
+# repair and hold buffers of the macro inputs in.
+proc soft_blockage {block x0 y0 x1 y1} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+
+soft_blockage $block \
+    [expr {$west_x + $macro_w}] $lower_y $east_x [expr {$upper_y + $macro_h}]
+
+for {set plane 0} {$plane < 4} {incr plane} {
+    set box [[dict get $scoreboard $plane] getBBox]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    soft_blockage $block $x1 $upper_y [expr {$x1 + $pin_channel}] [expr {$upper_y + $macro_h}]
+}
+
+# --------------------------------------------------------------------------
+# Scan flops
+# --------------------------------------------------------------------------
+
+source $::env(RSJ_SCRIPTS)/scan_swap.tcl
