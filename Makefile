@@ -5,7 +5,7 @@
 SHELL  := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all test model model-test bench mutants early check-floorplan clean
+.PHONY: all ci model model-test vectors bench mutants clean
 
 all: place
 
@@ -38,6 +38,16 @@ mutants:
 # --------------------------------------------------------------------------
 
 include flow/flow.mk
+
+# --------------------------------------------------------------------------
+# Continuous integration: function, then the flow through global placement
+# --------------------------------------------------------------------------
+
+ci: model-test
+	signoff run signoff/rsj.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) global-place
+	signoff run signoff/rsj.toml --early $(RSJ_RESULTS)/3_3_place_gp.odb -j 8 --out build/signoff/ci-early
+	openroad -no_splash -exit -python scripts/check_floorplan.py $(RSJ_RESULTS)/3_3_place_gp.odb
 
 clean:
 	rm -rf build/*

@@ -51,13 +51,16 @@ define rsj_stage
 	fi
 endef
 
-.PHONY: synth floorplan place bumps ir-estimate check-floorplan
+.PHONY: synth floorplan global-place place bumps ir-estimate check-floorplan
 
 synth:
 	$(call rsj_stage,synth,$(RSJ_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(RSJ_RESULTS)/1_synth.odb)
 
 floorplan: synth
 	$(call rsj_stage,floorplan,$(RSJ_FLOORPLAN_INPUTS),do-floorplan,$(RSJ_RESULTS)/2_floorplan.odb)
+
+global-place: floorplan
+	$(call rsj_stage,global-place,$(RSJ_PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RSJ_RESULTS)/3_3_place_gp.odb)
 
 place: floorplan
 	$(call rsj_stage,place,$(RSJ_PLACE_INPUTS),do-place,$(RSJ_RESULTS)/3_place.odb)

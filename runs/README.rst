@@ -1,0 +1,25 @@
+..
+   ==========================================================================
+   README.rst: table of implementation runs of rsj
+   ==========================================================================
+
+========
+RSJ Runs
+========
+
+Every run that decided something has a record in this folder. The
+following table lists them. WNS and TNS are setup at SS in ``func``, hold
+at FF, and the area is the cell area without macros. A dash marks a figure
+that the stage does not produce.
+
+=====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
+Run    Record                          Reached    WNS (ps)    TNS (ps)   Hold (ps)  GR overflow  DRC       Area (um2)  Commit
+=====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
+R01    r01_trial_synthesis.rst         synthesis  \-          \-         \-         \-           \-        11,928      4ea5bf7 (128 slots)
+R01    r01_trial_synthesis.rst         synthesis  \-          \-         \-         \-           \-        11,587      4ea5bf7 (96 slots)
+R02    r02_ir_estimate.rst             floorplan  \-          \-         \-         \-           \-        \-          cb19d14
+R03a   r03_first_placement.rst         placement  -0.5        -0.7       not run    \-           \-        13,867      4ea5bf7
+R03b   r03_first_placement.rst         placement  +0.5        0.0        not run    \-           \-        13,963      working copy, 128 slots
+=====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
+
+The placement areas include taps and the buffers added by repair.

@@ -1,0 +1,101 @@
+# Meissa-RSJ: RDMA read splitter and response joiner
+
+`rsj` cuts RDMA read descriptors into 4 KB sub-requests, spreads them over
+four 200 Gb/s network planes, and writes the returning 32-byte beats straight
+to host memory on four host write ports, with no reorder buffer. A completion
+leaves when every host write of a read has been accepted. When a plane is
+lost, its outstanding sub-requests are reissued on the planes in service
+under a new generation. The block is one flat ASAP7 partition clocked by
+`core_clk` at 900 MHz, with an AHB-Lite register port on `fabric_clk` at
+500 MHz and eight `fakeregfile_128x64` macros (four scoreboards and a
+four-macro parent store).
+
+![Placed rsj, run R03b](runs/images/r03_placed.png)
+
+**Status: not signed off.** The RTL, testbench, models, constraints and the
+flow through placement exist at full size. The clock tree, routing, GDS and
+the full sign-off run have not been run yet, so timing with a built tree,
+hold, IR drop under the virus load, DRC and LVS are open. Open items are
+listed in `signoff/pending` and at the end of this page.
+
+## Targets and measured results
+
+Each figure names the run and the commit that produced it. Run records are
+in `runs/`. Placement figures use ideal clocks and placement parasitics.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Response beats per cycle | 4 | 4.000 | bench `+test=virus` and `+test=sustained` | 4c98c16 |
+| Issues per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | 4c98c16 |
+| Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | 4c98c16 |
+| Beat to host write port | within 6 cycles | 4 cycles, every beat | bench, all runs | 4c98c16 |
+| Setup at SS, `func`, placed | WNS >= -55 ps (trial bound), 0 at sign-off | +0.5 ps, TNS 0 | R03b | working copy between 4ea5bf7 and 4c98c16, 128 slots |
+| Hold at FF | 0 ps | not run | | |
+| Clock insertion / skew | < 350 ps / < 80 ps | not run | | |
+| Utilization (sign-off's figure) | 54% | 49.1% placed | R03b | same as above |
+| SLVT share of instances | at most 28% | 5.8% placed | R03b | same as above |
+| Placed cells | about 48,000 (limit 96,000) | 96,741 at 128 slots | R03b | same as above |
+| Synthesized cells | | 92,623 at 128 slots, 89,936 at 96 | R01 | 4ea5bf7 |
+| Static IR drop at virus power | 2.4% (3% at 1.25 times) | 1.71% with an estimated load on the floorplan grid | R02 | cb19d14 |
+| RTL line / branch coverage | 90% / 90% | 98.7% / 97.5% | `signoff --only coverage` | 4c98c16 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 14 of 20 | `signoff --only mutants` | 4c98c16 |
+| Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) | `make model` | e8371ad |
+| Scan | 16 + 2 balanced chains | stitched 16 + 2 | R03b, `check_floorplan.py` | same as R03b |
+
+## Tools
+
+The project needs these installed tools: the `signoff` command (the
+project's sign-off; only its SIGNOFF PASS counts as signed off),
+OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator
+5, Icarus Verilog, KLayout, Python 3 with pytest, and rumur (Debian package)
+for the protocol models.
+
+## Test command
+
+```
+make ci
+```
+
+It runs the reference model's tests, then
+`signoff run signoff/rsj.toml --only lock,design,bench,coverage,mutants`,
+then the flow through global placement, `signoff run --early` on that
+database, and `scripts/check_floorplan.py`, which holds the placed design to
+the floorplan and scan targets. `.ci/run` installs what it needs and calls
+it. At this size the flow part takes most of the time (about 40 minutes).
+
+## Building
+
+| Command | Result |
+|---|---|
+| `make synth`, `make floorplan`, `make place` | ORFS stages under `build/flow/`; a stage is redone when the content of its inputs changes |
+| `make synth PARENT_SLOTS=128` | the same block at another slot count, in its own variant folder |
+| `make ir-estimate` | estimated-load IR drop on the floorplan grid |
+| `make check-floorplan` | floorplan and scan check on the placed database |
+| `make model` | the Murphi models (outside CI, about 10 minutes) |
+| `make model-test`, `make vectors` | reference-model tests, directed vectors for the bench |
+
+`build/` is a link to a cache folder on the development machine and is not
+committed; a clean checkout rebuilds everything from committed files.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | top-level testbench and the macro model |
+| `model/` | Python reference model, directed-vector generator, Murphi models |
+| `constraints/` | SDC of the `func` and `shift` modes and of the flow |
+| `flow/` | ORFS configuration and hook scripts |
+| `scripts/` | own checks |
+| `signoff/` | sign-off configuration, the specification's limits, pending items |
+| `doc/` | interface specification, design plan, review table |
+| `runs/` | run table and records |
+| `tests/cases/` | test inputs that the project writes |
+
+## Open items
+
+- Clock tree, routing, GDS and the full sign-off run in both modes.
+- Static IR drop under the virus workload, and the sustained-workload map.
+- Mutants: 23 of 30 caught against the bar of 26.
+- The block is about twice the planned cell count (see `runs/r01_trial_synthesis.rst`).
+- M8 and M9 carry 33% metal per rail, not the plan's 40% (`doc/design_review.rst`, row D1).
