@@ -311,8 +311,10 @@ the plane is in service. At the fence:
 - every beat that arrives on ``plN_rsp`` from then on is accepted and
   dropped.
 
-Further rising edges of ``plane_down[N]`` while the plane is fenced are
-ignored.
+The fence takes effect within six rising edges of ``core_clk`` after
+``plane_down[N]`` rises, and beats accepted in that window can be written
+or dropped. Further rising edges of ``plane_down[N]`` while the plane is
+fenced are ignored.
 
 6.2 Drain and reissue
 ---------------------
@@ -413,8 +415,9 @@ pipeline is empty.
 7.3 Register updates against traffic
 ------------------------------------
 
-A limit written while sub-requests are outstanding applies from the next
-issue decision and does not recall anything already issued. A counter
+A limit written while sub-requests are outstanding applies to issue
+decisions from the second cycle after the write reaches the core, and does
+not recall anything already issued. A counter
 event in the same cycle as a clearing write is lost. A write that sets an
 enable bit of a plane in service has no effect.
 
