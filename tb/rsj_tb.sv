@@ -460,6 +460,8 @@ module rsj_tb;
   longint      fence_edge [4];
   longint      fence_window_end [4];
   longint      fence_activity_until;
+  bit          walker_quiet;
+  int          fence_epoch;
   int          plane_reads [4];
   int          plane_beats [4];
   int          max_plane_reads [4];
@@ -529,6 +531,8 @@ module rsj_tb;
   int           max_inflight;
   longint       lifetime_sum;
   longint       lifetime_count;
+  int           slots_known;
+  int           slot_free_wait;
 
   // virus toggle figures
   bit           toggle_on;
@@ -577,6 +581,8 @@ module rsj_tb;
     fabric_fall_edge     = -100;
     fabric_rise_edge     = -100;
     fence_activity_until = 0;
+    walker_quiet         = 1;
+    fence_epoch          = 0;
     control_mirror       = 4'h0;
     planes_disabled_since_reset = 1;
     strict_issue_order   = 0;
@@ -593,6 +599,8 @@ module rsj_tb;
     max_inflight         = 0;
     lifetime_sum         = 0;
     lifetime_count       = 0;
+    slots_known          = 0;
+    slot_free_wait       = 0;
     toggle_on            = 0;
     toggle_transitions   = 0;
     toggle_bits_51_5     = 0;
@@ -743,6 +751,8 @@ module rsj_tb;
     fence_edge[plane]           = edge_count;
     fence_window_end[plane]     = window_end;
     fence_activity_until        = edge_count + 100000;
+    walker_quiet                = 0;
+    fence_epoch++;
     control_mirror[plane]       = 1'b0;
     for (int t = 0; t < 128; t++) begin
       id = tag_owner[plane * 128 + t];
@@ -813,6 +823,8 @@ module rsj_tb;
     inflight                    = 0;
     cpl_read                    = -1;
     fence_activity_until        = edge_count + 100000;
+    walker_quiet                = 1;
+    fence_epoch++;
   endfunction
 
   function automatic void take_request(input int plane, input logic [95:0] request);
@@ -1116,7 +1128,7 @@ module rsj_tb;
     end
 
     // latency from the plane handshake to the host presentation
-    if (!latency_exempt && edge_count > fence_activity_until) begin
+    if (!latency_exempt && edge_count > fence_activity_until && walker_quiet) begin
       if (last_hw_ready_low[port] < entry.accept_edge - 8) begin
         latency = int'(hw_present_edge[port] - entry.accept_edge);
         if (latency < 0) begin
@@ -1361,10 +1373,24 @@ module rsj_tb;
       end
 
       // ------------------------------------------------------------------
+      // Descriptor ready while a slot is free
+      // ------------------------------------------------------------------
+
+      if (slots_known > 0 && inflight < slots_known && desc_valid && !desc_ready) begin
+        slot_free_wait++;
+        if (slot_free_wait == 4) begin
+          fail($sformatf("desc_ready low for 4 cycles with %0d of %0d slots in use", inflight, slots_known));
+        end
+      end
+      else begin
+        slot_free_wait = 0;
+      end
+
+      // ------------------------------------------------------------------
       // Beats overdue on their host port
       // ------------------------------------------------------------------
 
-      if (!latency_exempt && edge_count > fence_activity_until) begin
+      if (!latency_exempt && edge_count > fence_activity_until && walker_quiet) begin
         for (int n = 0; n < 4; n++) begin
           for (int i = 0; i < lane[n].size() && i < 8; i++) begin
             if (lane[n][i].kind == BEAT_WRITE && !lane[n][i].late_reported
@@ -1386,8 +1412,7 @@ module rsj_tb;
         if (!core_in_reset_window && hw_stall_run[n] > 6 && rsp_ready[n] && edge_count > fence_activity_until) begin
           fail($sformatf("pl%0d_rsp_ready high after %0d cycles of stall on hw%0d", n, hw_stall_run[n], n));
         end
-        if (!core_in_reset_window && hw_ready_run[n] > 6 && !rsp_ready[n]
-            && edge_count > fence_activity_until && !latency_exempt && !bist_window) begin
+        if (!core_in_reset_window && hw_ready_run[n] > 6 && !rsp_ready[n] && walker_quiet && !bist_window) begin
           fail($sformatf("pl%0d_rsp_ready low with hw%0d_ready high for %0d cycles", n, n, hw_ready_run[n]));
         end
       end
@@ -1714,6 +1739,35 @@ module rsj_tb;
     control_mirror = enables;
   endtask
 
+  // A walker read of scoreboard N stalls lane N, so pl_rsp_ready may drop
+  // while any tag can still become or stay pending. The window closes only
+  // when STATUS shows no pending tag and an idle walker, and every fenced
+  // plane reads zero outstanding, which means its drain has nothing to add.
+  task automatic poll_walker_quiet_work(input int tries);
+    logic [31:0] status;
+    logic [31:0] outstanding;
+    int          epoch;
+    bit          undrained;
+
+    for (int attempt = 0; attempt < tries && !walker_quiet; attempt++) begin
+      epoch     = fence_epoch;
+      undrained = 0;
+      for (int n = 0; n < 4; n++) begin
+        if (plane_fenced[n]) begin
+          reg_read(REG_OUTSTANDING + 12'(4 * n), outstanding);
+          undrained |= (outstanding & 32'h7FFF_00FF) != 32'h0;
+        end
+      end
+      reg_read(REG_STATUS, status);
+      if (!undrained && status[12:8] == 5'h0 && epoch == fence_epoch) begin
+        walker_quiet = 1;
+      end
+      else begin
+        wait_core(20);
+      end
+    end
+  endtask
+
   task automatic wait_in_service_work(input int plane);
     logic [31:0] status;
     int          tries;
@@ -1732,6 +1786,7 @@ module rsj_tb;
     end
     plane_fenced[plane] = 0;
     fence_activity_until = edge_count + 200;
+    poll_walker_quiet_work(6);
   endtask
 
   // ==========================================================================
@@ -1867,6 +1922,9 @@ module rsj_tb;
     reg_read(REG_STATUS, value);
     if (!value[13] || value[12] || value[11:8] != 4'h0) begin
       fail($sformatf("STATUS %h when the block should be idle", value));
+    end
+    else begin
+      walker_quiet = 1;
     end
     for (int n = 0; n < 4; n++) begin
       reg_expect(REG_OUTSTANDING + 12'(4 * n), 32'h0, 32'h7FFF_00FF, $sformatf("OUTSTANDING_%0d", n));
@@ -2372,6 +2430,87 @@ module rsj_tb;
     reg_read(REG_REISSUE, value);
     $display("REISSUE_COUNT %0d, %0d sub-requests finished in the lane after their plane was fenced", value, fence_retired);
     check_idle_registers();
+
+    // walker holds an entry that no plane can take, both ways round
+    walker_holds_entry(0, 1);
+    walker_holds_entry(1, 0);
+  endtask
+
+  // The lost plane holds one sub-request and stays down. The kept plane is
+  // fenced by software with 128 of its own tags, so it comes back with every
+  // tag pending and a BEAT_LIMIT that holds back its larger copies. Every
+  // read must still complete on the kept plane alone.
+  task automatic walker_holds_entry(input int lost_plane, input int kept_plane);
+    logic [3:0]  both;
+    logic [31:0] expected;
+    int          cycles;
+
+    both = 4'(1 << lost_plane) | 4'(1 << kept_plane);
+    set_control(both);
+    for (int n = 0; n < 4; n++) begin
+      if (both[n]) begin
+        wait_in_service(n);
+      end
+    end
+    reg_write(REG_READ_LIMIT + 12'(4 * lost_plane), 32'd1);
+    reg_write(REG_READ_LIMIT + 12'(4 * kept_plane), 32'd128);
+    reg_write(REG_BEAT_LIMIT + 12'(4 * kept_plane), 32'h7FFF);
+    for (int n = 0; n < 4; n++) begin
+      plane_round_trip[n] = 1000000;
+      plane_order[n]      = 1;
+      plane_hold[n]       = 0;
+    end
+
+    // 4,160-byte reads: one 128-beat and one 2-beat sub-request each
+    for (int i = 0; i < 66; i++) begin
+      queue_read(4160, 0);
+    end
+    cycles = 0;
+    while ((plane_reads[lost_plane] < 1 || plane_reads[kept_plane] < 128) && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    wait_core(20);
+    if (plane_reads[lost_plane] != 1 || plane_reads[kept_plane] != 128) begin
+      fail($sformatf("planes %0d and %0d hold %0d and %0d sub-requests, expected 1 and 128", lost_plane, kept_plane,
+                     plane_reads[lost_plane], plane_reads[kept_plane]));
+    end
+
+    // lost plane down for good, kept plane fenced by software
+    set_plane_down(lost_plane, 1'b1);
+    plane_lose[lost_plane] <= !plane_lose[lost_plane];
+    wait_core(10);
+    set_control(4'h0);
+    plane_lose[kept_plane] <= !plane_lose[kept_plane];
+    wait_core(60);
+    expected = 32'h0000_000F | (32'(both) << 8) | (32'(1 << lost_plane) << 4);
+    reg_expect(REG_STATUS, expected, 32'h0000_2FFF, "STATUS with both planes fenced and their tags pending");
+    reg_expect(REG_OUTSTANDING + 12'(4 * kept_plane), 32'h0, 32'h7FFF_00FF, "OUTSTANDING of the kept plane after its drain");
+
+    // The kept plane returns alone with room for its 2-beat copies only, so
+    // its 128-beat copies must wait. The limit then rises to a value that is
+    // no multiple of 128.
+    reg_write(REG_BEAT_LIMIT + 12'(4 * kept_plane), 32'd100);
+    max_plane_beats[kept_plane]  = 0;
+    plane_round_trip[kept_plane] = 30;
+    set_control(4'(1 << kept_plane));
+    wait_in_service(kept_plane);
+    wait_core(200);
+    reg_write(REG_BEAT_LIMIT + 12'(4 * kept_plane), 32'd1000);
+    wait_drained(40000);
+    $display("plane %0d alone after the loss: %0d outstanding beats at most under BEAT_LIMIT 1000", kept_plane,
+             max_plane_beats[kept_plane]);
+    check_idle_registers();
+
+    // restore the lost plane and the limits
+    set_plane_down(lost_plane, 1'b0);
+    wait_core(4);
+    plane_round_trip[lost_plane] = 30;
+    reg_write(REG_READ_LIMIT + 12'(4 * lost_plane), 32'd16);
+    reg_write(REG_READ_LIMIT + 12'(4 * kept_plane), 32'd16);
+    reg_write(REG_BEAT_LIMIT + 12'(4 * kept_plane), 32'd4096);
+    set_control(control_mirror | both);
+    wait_in_service(lost_plane);
   endtask
 
   task automatic test_backpressure();
@@ -2448,6 +2587,56 @@ module rsj_tb;
     queue_read(262144, 1);
     wait_drained(6000);
     check_idle_registers();
+
+    // every tag of every plane lost at once
+    all_tags_lost();
+  endtask
+
+  // Small reads take the low slots, so that eight 64-sub reads land in the
+  // slots above them. The planes hold every answer until all 512 tags are
+  // outstanding, then lose them, and the walker must bring back each tag
+  // while the splitter still has sub-requests waiting for a free tag.
+  task automatic all_tags_lost();
+    int cycles;
+    bit full;
+
+    set_limits(128, 32'h7FFF);
+    for (int n = 0; n < 4; n++) begin
+      plane_round_trip[n] = 1000000;
+      plane_order[n]      = 1;
+      plane_hold[n]       = 0;
+    end
+    for (int i = 0; i < 88; i++) begin
+      queue_read(32, 0);
+    end
+    for (int i = 0; i < 8; i++) begin
+      queue_read(262144, 0);
+    end
+    cycles = 0;
+    full   = 0;
+    while (!full && cycles < 3000) begin
+      @(posedge core_clk);
+      cycles++;
+      full = 1;
+      for (int n = 0; n < 4; n++) begin
+        full &= plane_reads[n] == 128;
+      end
+    end
+    wait_core(20);
+    for (int n = 0; n < 4; n++) begin
+      if (plane_reads[n] != 128) begin
+        fail($sformatf("plane %0d holds %0d sub-requests, expected all 128 tags", n, plane_reads[n]));
+      end
+      plane_round_trip[n] = 30;
+    end
+
+    // the planes return with room for the 1-beat copies only
+    set_limits(128, 100);
+    outage(4'b1111, 0, 0, 60);
+    wait_core(200);
+    set_limits(128, 32'h7FFF);
+    wait_drained(40000);
+    check_idle_registers();
   endtask
 
   // Slot-limited reads come in bursts of one full set of slots, so the rate
@@ -2471,6 +2660,7 @@ module rsj_tb;
     if (slots_filled < 96 || slots_filled > 128) begin
       fail($sformatf("%0d reads accepted while none can complete, the slot count must be 96 to 128", slots_filled));
     end
+    slots_known = slots_filled;
     for (int n = 0; n < 4; n++) begin
       plane_round_trip[n] = 200;
       plane_hold[n]       <= 1'b1;
@@ -2750,6 +2940,30 @@ module rsj_tb;
     wait_core(200);
     auto_traffic = 0;
     wait_drained(6000);
+    check_idle_registers();
+
+    // unmapped addresses that share the low bits of every register, written
+    // while the counters and limits hold values that a stray write would change
+    for (int n = 0; n < 4; n++) begin
+      reg_write(REG_READ_LIMIT + 12'(4 * n), 32'(40 + n));
+      reg_write(REG_BEAT_LIMIT + 12'(4 * n), 32'(3000 + n));
+    end
+    for (int offset = 0; offset < 128; offset += 4) begin
+      reg_write(12'h080 + 12'(offset), 32'h0);
+      reg_write(12'hF80 + 12'(offset), 32'h0);
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'h0);
+    for (int n = 0; n < 4; n++) begin
+      reg_write(REG_GENERATION + 12'(4 * n), 32'h0);
+      reg_write(REG_OUTSTANDING + 12'(4 * n), 32'h0);
+    end
+    reg_expect(REG_CONTROL, 32'hF, 32'hFFFF_FFFF, "CONTROL after writes to unmapped addresses");
+    reg_expect(REG_BIST, 32'h0, 32'hFFFF, "BIST after writes to unmapped addresses");
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(REG_READ_LIMIT + 12'(4 * n), 32'(40 + n), 32'hFFFF_FFFF, "READ_LIMIT after writes to unmapped addresses");
+      reg_expect(REG_BEAT_LIMIT + 12'(4 * n), 32'(3000 + n), 32'hFFFF_FFFF, "BEAT_LIMIT after writes to unmapped addresses");
+    end
     check_idle_registers();
     reg_write(REG_DESC_COUNT, 32'hDEAD_BEEF);
     reg_write(REG_CPL_COUNT, 32'h0);
