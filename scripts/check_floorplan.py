@@ -103,14 +103,14 @@ def check_macros(block, dbu, core):
     judge("macros/count", len(macros) == 8, f"{len(macros)} {MACRO}")
     boxes = {inst.getName(): microns(inst.getBBox(), dbu) for inst in macros}
 
+    # The keep-out is made by cutting rows, so it is judged on the rows and
+    # holds alike before and after legalization.
     crowded = []
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
-        box = microns(inst.getBBox(), dbu)
-        crowded += [inst.getName() for name, macro in boxes.items() if overlaps(box, grow(macro, KEEP_OUT - 0.001))]
+    for row in block.getRows():
+        box = microns(row.getBBox(), dbu)
+        crowded += [f"{row.getName()} at {name}" for name, macro in boxes.items() if overlaps(box, grow(macro, KEEP_OUT - 0.001))]
     judge("macros/keep-out", not crowded,
-          f"{len(crowded)} cells within {KEEP_OUT} um of a macro" + (f", such as {crowded[0]}" if crowded else ""))
+          f"{len(crowded)} rows within {KEEP_OUT} um of a macro" + (f", such as {crowded[0]}" if crowded else ""))
 
     wrong = [inst.getName() for inst in macros if str(inst.getOrient()) not in ("R0", "MY")]
     judge("macros/orientation", not wrong, "all R0 or MY, supply bars horizontal" if not wrong else f"{wrong}")
