@@ -32,8 +32,13 @@ RSJ_SYNTH_SETTINGS = DESIGN_NAME|PLATFORM|VERILOG_FILES|SYNTH_[A-Z_]+|VERILOG_TO
 
 RSJ_SYNTH_INPUTS     = grep -E '^export +($(RSJ_SYNTH_SETTINGS)) ' flow/config.mk; \
 	cat $(RSJ_RTL) design.json
-RSJ_FLOORPLAN_INPUTS = cat $(RSJ_STAMPS)/synth flow/config.mk constraints/rsj.sdc constraints/rsj_flow.sdc \
-	flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
+# Settings of the clock tree, routing and finish stages are left out of the
+# floorplan's inputs, so a change there keeps the placed database.
+RSJ_LATE_SETTINGS = [A-Z_]*CTS[A-Z_]*|[A-Z_]*ROUTE[A-Z_]*|[A-Z_]*FINAL[A-Z_]*|[A-Z_]*FILL[A-Z_]*|[A-Z_]*ANTENNA[A-Z_]*|GDS_[A-Z_]+
+
+RSJ_FLOORPLAN_INPUTS = cat $(RSJ_STAMPS)/synth constraints/rsj.sdc constraints/rsj_flow.sdc \
+	flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl; \
+	grep -v -E '^ *(\#|$$)' flow/config.mk | grep -v -E '^export +($(RSJ_LATE_SETTINGS)) '
 RSJ_PLACE_INPUTS     = cat $(RSJ_STAMPS)/floorplan flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl \
 	flow/scripts/place_repair.tcl
 
@@ -82,3 +87,43 @@ ir-estimate: bumps
 
 check-floorplan: place
 	openroad -no_splash -exit -python scripts/check_floorplan.py $(RSJ_RESULTS)/3_place.odb
+
+# --------------------------------------------------------------------------
+# Clock tree, routing and finish
+# --------------------------------------------------------------------------
+
+RSJ_CTS_INPUTS    = cat $(RSJ_STAMPS)/place flow/scripts/cts_tree.tcl flow/scripts/post_cts.tcl
+RSJ_ROUTE_INPUTS  = cat $(RSJ_STAMPS)/cts flow/scripts/route_layers.tcl flow/scripts/route_gate.tcl
+RSJ_FINISH_INPUTS = cat $(RSJ_STAMPS)/route flow/scripts/layer_rc.tcl flow/scripts/finish_corners.tcl
+
+RSJ_RECORDS = $(RSJ_BUILD)/reports/records_$(RSJ_VARIANT).txt
+
+# Slack and area of a stage, functional mode, SS setup and FF hold
+define rsj_records
+	@mkdir -p $(RSJ_BUILD)/reports
+	for corner in slow fast; do \
+		RSJ_ODB=$(2) RSJ_STAGE=$(1) RSJ_CORNER=$$corner RSJ_REPORT=$(RSJ_RECORDS) $(3) QT_QPA_PLATFORM=offscreen \
+			openroad -no_splash -exit -threads 4 -log $(RSJ_BUILD)/logs/records_$(1)_$${corner}_$(RSJ_VARIANT).log \
+			flow/scripts/finish_records.tcl & \
+	done; wait
+endef
+
+.PHONY: cts route finish records-cts check-clock-tree
+
+cts: place
+	$(call rsj_stage,cts,$(RSJ_CTS_INPUTS),do-cts,$(RSJ_RESULTS)/4_cts.odb)
+
+route: cts
+	$(call rsj_stage,route,$(RSJ_ROUTE_INPUTS),do-route,$(RSJ_RESULTS)/5_route.odb)
+
+finish: route
+	$(call rsj_stage,finish,$(RSJ_FINISH_INPUTS),do-finish do-gds,$(RSJ_RESULTS)/6_final.gds)
+	$(call rsj_records,final,$(RSJ_RESULTS)/6_final.odb,RSJ_SPEF=$(RSJ_RESULTS)/6_final.spef RSJ_IMAGE=$(RSJ_BUILD)/reports/route_$(RSJ_VARIANT).png)
+
+# The tree's figures, read while routing runs
+records-cts:
+	$(call rsj_records,cts,$(RSJ_RESULTS)/4_cts.odb)
+
+check-clock-tree: finish
+	RSJ_ODB=$(RSJ_RESULTS)/6_final.odb RSJ_SPEF=$(RSJ_RESULTS)/6_final.spef \
+		openroad -no_splash -exit -threads 4 scripts/check_clock_tree.tcl
