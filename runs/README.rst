@@ -20,6 +20,7 @@ R01    r01_trial_synthesis.rst         synthesis  \-          \-         \-     
 R02    r02_ir_estimate.rst             floorplan  \-          \-         \-         \-           \-        \-          cb19d14
 R03a   r03_first_placement.rst         placement  -0.5        -0.7       not run    \-           \-        13,867      4ea5bf7
 R03b   r03_first_placement.rst         placement  +0.5        0.0        not run    \-           \-        13,963      working copy, 128 slots
+R04    r04_placement_96.rst            placement  +10.6       0.0        not run    \-           \-        13,615      cb19d14 (96 slots)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

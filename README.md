@@ -10,13 +10,13 @@ under a new generation. The block is one flat ASAP7 partition clocked by
 500 MHz and eight `fakeregfile_128x64` macros (four scoreboards and a
 four-macro parent store).
 
-![Placed rsj, run R03b](runs/images/r03_placed.png)
+![Placed rsj, run R04](runs/images/r04_placed.png)
 
 **Status: not signed off.** The RTL, testbench, models, constraints and the
 flow through placement exist at full size. The clock tree, routing, GDS and
 the full sign-off run have not been run yet, so timing with a built tree,
 hold, IR drop under the virus load, DRC and LVS are open. Open items are
-listed in `signoff/pending` and at the end of this page.
+listed at the end of this page.
 
 ## Targets and measured results
 
@@ -25,22 +25,22 @@ in `runs/`. Placement figures use ideal clocks and placement parasitics.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Response beats per cycle | 4 | 4.000 | bench `+test=virus` and `+test=sustained` | 4c98c16 |
-| Issues per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | 4c98c16 |
-| Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | 4c98c16 |
-| Beat to host write port | within 6 cycles | 4 cycles, every beat | bench, all runs | 4c98c16 |
-| Setup at SS, `func`, placed | WNS >= -55 ps (trial bound), 0 at sign-off | +0.5 ps, TNS 0 | R03b | working copy between 4ea5bf7 and 4c98c16, 128 slots |
+| Response beats per cycle | 4 | 4.000 | bench `+test=virus` and `+test=sustained` | c41bef1 |
+| Issues per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | c41bef1 |
+| Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | c41bef1 |
+| Beat to host write port | within 6 cycles | 4 cycles, every beat | bench, all runs | c41bef1 |
+| Setup at SS, `func`, placed | WNS >= -55 ps (trial bound), 0 at sign-off | +10.6 ps, TNS 0 | R04 | cb19d14 |
 | Hold at FF | 0 ps | not run | | |
 | Clock insertion / skew | < 350 ps / < 80 ps | not run | | |
-| Utilization (sign-off's figure) | 54% | 49.1% placed | R03b | same as above |
-| SLVT share of instances | at most 28% | 5.8% placed | R03b | same as above |
-| Placed cells | about 48,000 (limit 96,000) | 96,741 at 128 slots | R03b | same as above |
-| Synthesized cells | | 92,623 at 128 slots, 89,936 at 96 | R01 | 4ea5bf7 |
+| Utilization (sign-off's figure) | 54% | 48.0% placed | R04 | cb19d14 |
+| SLVT share of instances | at most 28% | 7.4% placed | R04 | cb19d14 |
+| Placed cells | about 48,000 (limit 96,000) | 93,750 at 96 slots | R04 | cb19d14 |
+| Synthesized cells | | 92,561 at 96 slots (92,623 at 128 before the fixes) | R04, R01 | cb19d14, 4ea5bf7 |
 | Static IR drop at virus power | 2.4% (3% at 1.25 times) | 1.71% with an estimated load on the floorplan grid | R02 | cb19d14 |
-| RTL line / branch coverage | 90% / 90% | 98.7% / 97.5% | `signoff --only coverage` | 4c98c16 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 14 of 20 | `signoff --only mutants` | 4c98c16 |
+| RTL line / branch coverage | 90% / 90% | 98.7% / 97.8% | `signoff --only coverage` | c41bef1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` | c41bef1 |
 | Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) | `make model` | e8371ad |
-| Scan | 16 + 2 balanced chains | stitched 16 + 2 | R03b, `check_floorplan.py` | same as R03b |
+| Scan | 16 + 2 balanced chains | 16 of 1,155 to 1,156 flops, 2 of 44 | R04, `check_floorplan.py` | cb19d14 |
 
 ## Tools
 
@@ -96,6 +96,6 @@ committed; a clean checkout rebuilds everything from committed files.
 
 - Clock tree, routing, GDS and the full sign-off run in both modes.
 - Static IR drop under the virus workload, and the sustained-workload map.
-- Mutants: 23 of 30 caught against the bar of 26.
+- Mutants: 26 of 30 caught, exactly the bar; the four survivors are explained in `tb/README.rst`.
 - The block is about twice the planned cell count (see `runs/r01_trial_synthesis.rst`).
 - M8 and M9 carry 33% metal per rail, not the plan's 40% (`doc/design_review.rst`, row D1).
