@@ -242,6 +242,27 @@ growth the same core would read 51 to 57%. The cell growth from the scan
 netlist to routing has not yet been measured. The outline is fixed at RTL
 freeze from the growth measured in the first full pass.
 
+The first synthesis replaced these estimates with measured figures, which
+the following table compares (run records R01 and R04). The lanes hold
+seven 256-bit beats each and the tag tables 1,319 flops each, so the block
+has about 40% more flops than estimated and twice the cells.
+
+.. table::
+
+   ===================================  ===========  ===========================================
+   Item                                 um²          Basis
+   ===================================  ===========  ===========================================
+   Cells after synthesis, 96 slots      11,893       92,561 cells, 18,580 flops (R04)
+   Scan flop swap                       +1,354       18,580 x (0.3645 - 0.2916)
+   Cells and taps placed                13,615       93,750 cells after repair (R04)
+   Macros                               2,247        8 x 8.36 x 33.6
+   ===================================  ===========  ===========================================
+
+The core was therefore set to 257.04 x 128.52 um (4,760 sites by 476
+rows, 33,035 um²), which reads 48.0% after placement. The remaining
+growth through the clock tree, hold repair and routing decides whether
+the outline is narrowed at RTL freeze to reach 54%.
+
 4.2 Regions
 -----------
 
