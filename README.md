@@ -61,7 +61,8 @@ It runs the reference model's tests, then
 then the flow through global placement, `signoff run --early` on that
 database, and `scripts/check_floorplan.py`, which holds the placed design to
 the floorplan and scan targets. `.ci/run` installs what it needs and calls
-it. At this size the flow part takes most of the time (about 40 minutes).
+it. From a clean checkout it took 35 minutes with four flow threads, of
+which synthesis, floorplan and global placement took 25.
 
 ## Building
 
