@@ -105,6 +105,25 @@ export HOLD_SLACK_MARGIN      = 15
 export PRE_FINAL_REPORT_TCL   = $(RSJ_SCRIPTS)/layer_rc.tcl
 
 # --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# The trunk, the H-tree and the tree builder's arguments are set up in
+# cts_tree.tcl. Timing is repaired in post_cts.tcl, after the port budgets
+# have been moved to the built tree.
+export PRE_CTS_TCL            = $(RSJ_SCRIPTS)/cts_tree.tcl
+export POST_CTS_TCL           = $(RSJ_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# --------------------------------------------------------------------------
+# Routing and finish
+# --------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(RSJ_SCRIPTS)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(RSJ_SCRIPTS)/route_gate.tcl
+export POST_FINAL_REPORT_TCL  = $(RSJ_SCRIPTS)/finish_corners.tcl
+
+# --------------------------------------------------------------------------
 # Run
 # --------------------------------------------------------------------------
 
