@@ -20,7 +20,8 @@ R01    r01_trial_synthesis.rst         synthesis  \-          \-         \-     
 R02    r02_ir_estimate.rst             floorplan  \-          \-         \-         \-           \-        \-          cb19d14
 R03a   r03_first_placement.rst         placement  -0.5        -0.7       not run    \-           \-        13,867      4ea5bf7
 R03b   r03_first_placement.rst         placement  +0.5        0.0        not run    \-           \-        13,963      working copy, 128 slots
-R04    r04_placement_96.rst            placement  +10.6       0.0        not run    \-           \-        13,615      cb19d14 (96 slots)
+R04    r04_placement_96.rst            placement  +10.6       0.0        +1.3         \-           \-        13,615      cb19d14 (96 slots)
+R05    r05_clock_tree.rst              global rt  -20.0       \-         repaired   0            \-        15,419      c5b419f (CTS area)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

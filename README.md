@@ -13,9 +13,10 @@ four-macro parent store).
 ![Placed rsj, run R04](runs/images/r04_placed.png)
 
 **Status: not signed off.** The RTL, testbench, models, constraints and the
-flow through placement exist at full size. The clock tree, routing, GDS and
-the full sign-off run have not been run yet, so timing with a built tree,
-hold, IR drop under the virus load, DRC and LVS are open. Open items are
+flow exist at full size. The first clock tree and global route have run
+(R05, no overflow); detailed routing, the GDS and the full sign-off run
+have not, so routed timing in both modes, IR drop under the virus load, DRC
+and LVS are open. Open items are
 listed at the end of this page.
 
 ## Targets and measured results
@@ -30,8 +31,8 @@ in `runs/`. Placement figures use ideal clocks and placement parasitics.
 | Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | c41bef1 |
 | Beat to host write port | within 6 cycles | 4 cycles, every beat | bench, all runs | c41bef1 |
 | Setup at SS, `func`, placed | WNS >= -55 ps (trial bound), 0 at sign-off | +10.6 ps, TNS 0 | R04 | cb19d14 |
-| Hold at FF | 0 ps | not run | | |
-| Clock insertion / skew | < 350 ps / < 80 ps | not run | | |
+| Hold at FF | 0 ps | +1.3 ps placed; -21.7 ps after the first tree, repaired at global route | R04, R05 | cb19d14, c5b419f |
+| Clock insertion / skew at SS | < 350 ps / < 80 ps | 314.2 ps / 80.9 ps (placement parasitics, misses skew) | R05 | c5b419f |
 | Utilization (sign-off's figure) | 54% | 48.0% placed | R04 | cb19d14 |
 | SLVT share of instances | at most 28% | 7.4% placed | R04 | cb19d14 |
 | Placed cells | about 48,000 (limit 96,000) | 93,750 at 96 slots | R04 | cb19d14 |
@@ -95,7 +96,8 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- Clock tree, routing, GDS and the full sign-off run in both modes.
+- Detailed routing, GDS and the full sign-off run in both modes.
+- Clock skew at SS is 80.9 ps against 80 after the first tree, and hold repair added 17,857 buffers (`runs/r05_clock_tree.rst`).
 - Static IR drop under the virus workload, and the sustained-workload map.
 - Mutants: 26 of 30 caught, exactly the bar; the four survivors are explained in `tb/README.rst`.
 - The block is about twice the planned cell count (see `runs/r01_trial_synthesis.rst`).
