@@ -92,7 +92,7 @@ check-floorplan: place
 # Clock tree, routing and finish
 # --------------------------------------------------------------------------
 
-RSJ_CTS_INPUTS    = cat $(RSJ_STAMPS)/place flow/scripts/cts_tree.tcl flow/scripts/post_cts.tcl
+RSJ_CTS_INPUTS    = cat $(RSJ_STAMPS)/place flow/scripts/cts_tree.tcl flow/scripts/scan_reorder.tcl flow/scripts/post_cts.tcl
 RSJ_ROUTE_INPUTS  = cat $(RSJ_STAMPS)/cts flow/scripts/route_layers.tcl flow/scripts/route_gate.tcl
 RSJ_FINISH_INPUTS = cat $(RSJ_STAMPS)/route flow/scripts/layer_rc.tcl flow/scripts/finish_corners.tcl
 

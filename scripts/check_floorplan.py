@@ -18,6 +18,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CONFIG = ROOT / "flow" / "config.mk"
 
 UTILIZATION_MAX = 54.0       # % of the core, final target
+SLVT_MAX = 28.0              # % of standard-cell instances
 KEEP_OUT = 1.0               # um of clear rows around a macro
 PIN_CHANNEL = 10.0           # um in front of a macro's pins
 COLUMN_WIDTH = 48.0          # um, west control column
@@ -91,6 +92,19 @@ def check_utilization(block, dbu, core):
     share = 100 * (cells + macros) / ((core[2] - core[0]) * (core[3] - core[1]))
     judge("utilization", share <= UTILIZATION_MAX,
           f"{share:.1f}% (cells and taps {cells:.0f} um2, macros {macros:.0f} um2), at most {UTILIZATION_MAX}%")
+
+
+def check_threshold(block):
+    cells = slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.isFiller() or master.getType() != "CORE":
+            continue
+        cells += 1
+        slvt += master.getName().endswith("_ASAP7_75t_SL")
+    share = 100 * slvt / cells if cells else 100.0
+    judge("threshold/slvt", cells > 0 and share <= SLVT_MAX,
+          f"{share:.1f}% of {cells} cells are SLVT, at most {SLVT_MAX}%")
 
 
 def pin_side(inst):
@@ -283,6 +297,7 @@ def main(path):
     config = settings()
     die, core = check_outline(block, dbu)
     check_utilization(block, dbu, core)
+    check_threshold(block)
     check_macros(block, dbu, core)
     check_pins(block, dbu, die, core)
     check_chains(block)

@@ -170,19 +170,14 @@ foreach iterm $registers {
 # --------------------------------------------------------------------------
 
 # A gated register sees the gate and a sub-tree of its own below the gate,
-# so the gates of a quadrant are fed one level above its tap: by a buffer
+# so the gates of a quadrant are fed one level above its tap: by buffers
 # beside the quadrant's H-tree parent, on the net that feeds that parent.
 # The tree builder moves each gate to the centre of its registers, so a
-# gate belongs to the quadrant of that centre. ICGx1 is upsized, since it
+# gate belongs to the quadrant of that centre. One feed buffer drove up to
+# 19 gates in the first tree (97 fF, 56 ps of slew), which made its gates
+# 45 ps slow, so a feed takes at most six gates. ICGx1 is upsized, since it
 # drives the root wire of its sub-tree slowly.
-set feeds {}
-foreach node $nodes {
-    lassign $node x y width height net input parent_x parent_y parent_input
-    set name clk_gate_[llength $feeds]
-    set feed [add_net $name]
-    add_buffer $name $parent_x $parent_y $parent_input $feed
-    lappend feeds [list $x $y $feed]
-}
+set gates_per_feed 6
 
 proc sink_centre {net} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -199,11 +194,31 @@ proc sink_centre {net} {
     return [list [expr {$x / max($count, 1)}] [expr {$y / max($count, 1)}]]
 }
 
+set quadrant_gates {}
 foreach inst $gates {
-    set feed [nearest_node {*}[sink_centre [[$inst findITerm GCLK] getNet]] $feeds]
-    $inst swapMaster [[ord::get_db] findMaster $gate_cell]
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect [lindex $feed 2]
+    lassign [sink_centre [[$inst findITerm GCLK] getNet]] x y
+    set node [nearest_node $x $y $nodes]
+    dict lappend quadrant_gates [lindex $node 4] [list $x $inst]
+}
+
+set feed_count 0
+foreach node $nodes {
+    lassign $node x y width height net input parent_x parent_y parent_input
+    if {![dict exists $quadrant_gates $net]} continue
+    set members [lmap item [lsort -real -index 0 [dict get $quadrant_gates $net]] { lindex $item 1 }]
+    set feeds [expr {int(ceil([llength $members] / double($gates_per_feed)))}]
+    for {set feed_index 0} {$feed_index < $feeds} {incr feed_index} {
+        set name clk_gate_$feed_count
+        set feed [add_net $name]
+        add_buffer $name $parent_x $parent_y $parent_input $feed
+        incr feed_count
+        foreach inst [lrange $members [expr {$feed_index * [llength $members] / $feeds}] \
+                [expr {($feed_index + 1) * [llength $members] / $feeds - 1}]] {
+            $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+            [$inst findITerm CLK] disconnect
+            [$inst findITerm CLK] connect $feed
+        }
+    }
 }
 
 # --------------------------------------------------------------------------
@@ -240,4 +255,4 @@ set ::env(CTS_ARGS) [list \
     -sink_clustering_enable \
     -repair_clock_nets]
 
-puts "cts_tree: [expr {$segments + 1}] trunk buffers, [llength $nodes] taps, [llength $registers] registers, [llength $gates] gates, [llength $::rsj_macro_clock_pins] macro clock pins"
+puts "cts_tree: [expr {$segments + 1}] trunk buffers, [llength $nodes] taps, [llength $registers] registers, [llength $gates] gates on $feed_count feeds, [llength $::rsj_macro_clock_pins] macro clock pins"

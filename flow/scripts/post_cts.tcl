@@ -96,64 +96,122 @@ dict for {inst_name pin_names} $macros {
 }
 
 # --------------------------------------------------------------------------
-# Gated sub-trees
+# Scan order by clock leaf
 # --------------------------------------------------------------------------
 
-# Buffer levels from a clock net down to its deepest register
-proc tree_depth {net} {
-    set depth 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        set depth [expr {max($depth, 1 + [tree_depth $output])}]
+source $::env(RSJ_SCRIPTS)/scan_reorder.tcl
+
+# --------------------------------------------------------------------------
+# Branch balance
+# --------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source $::env(RSJ_SDC)
+estimate_parasitics -placement
+
+# The branch of a register: its tap net, or the clock gate above it
+proc branch_of {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        if {[$net getName] in $::rsj_tap_nets} { return [$net getName] }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return [$driver getName] }
+        if {![string match BUF* $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
     }
-    return $depth
+    return ""
 }
 
-# The tree builder gives a small gated group one buffer level less than
-# the rest, which clocks it about 30 ps early. Each such gate gets a buffer
-# ahead of its clock pin for every level that its sub-tree lacks.
-set gate_depths {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set feed [[$inst findITerm CLK] getNet]
-    if {$feed eq "NULL" || ![string match clk_gate_* [$feed getName]]} continue
-    dict set gate_depths $inst [tree_depth [[$inst findITerm GCLK] getNet]]
+# Mean slow-corner latency of each branch's registers, in ps
+proc branch_means {} {
+    set sums {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+        set seconds [expr {[dict exists $corners slow] ? [dict get $corners slow] : [tcl::mathfunc::max {*}[dict values $corners]]}]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} { error "post_cts: no database pin for [get_full_name $pin]" }
+        set branch [branch_of [$iterm getNet]]
+        if {$branch eq ""} continue
+        dict update sums $branch entry { lappend entry [expr {$seconds * 1e12}] }
+    }
+    set means {}
+    dict for {branch values} $sums {
+        dict set means $branch [list [expr {[tcl::mathfunc::sum 0 {*}$values] / [llength $values]}] [llength $values]]
+    }
+    return $means
 }
-set deepest [tcl::mathfunc::max 0 {*}[dict values $gate_depths]]
+proc tcl::mathfunc::sum {args} { tcl::mathop::+ {*}$args }
+
+# Gated branches have a gate and a sub-tree of their own under their feed,
+# and come out later than the taps' registers. Each early branch gets
+# buffers at its root until it is within half a buffer of the registers'
+# mean behind gates. A buffer at the slow corner adds about 15 ps.
+set buffer_ps 15.0
+set means [branch_means]
+set gated_sum 0.0
+set gated_count 0
+dict for {branch entry} $means {
+    lassign $entry mean count
+    if {$branch in $::rsj_tap_nets} continue
+    set gated_sum [expr {$gated_sum + $mean * $count}]
+    incr gated_count $count
+}
+set target [expr {$gated_count ? $gated_sum / $gated_count : 0.0}]
 
 set buffer_master [[ord::get_db] findMaster $::rsj_clock_buffer]
-set index 0
-dict for {inst depth} $gate_depths {
-    set location [$inst getLocation]
-    for {set level $depth} {$level < $deepest} {incr level} {
-        set pin [$inst findITerm CLK]
-        set feed [$pin getNet]
-        set name clk_gate_delay_$index
+set added 0
+dict for {branch entry} $means {
+    lassign $entry mean count
+    set levels [expr {int(floor(($target - $mean) / $buffer_ps + 0.5))}]
+    puts [format "post_cts: branch %-48s %5d registers, mean %6.1f ps, %d buffers" $branch $count $mean [expr {max($levels, 0)}]]
+    if {$levels <= 0} continue
+    if {$branch in $::rsj_tap_nets} {
+        set root [$block findNet $branch]
+        set driver NULL
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        set pin $driver
+    } else {
+        set pin [[$block findInst $branch] findITerm CLK]
+    }
+    set location [[$pin getInst] getLocation]
+    for {set level 0} {$level < $levels} {incr level} {
+        set name clk_balance_$added
         set net [odb::dbNet_create $block $name]
         $net setSigType CLOCK
         set buffer [odb::dbInst_create $block $buffer_master $name]
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $net
+        set old [$pin getNet]
         $pin disconnect
         $pin connect $net
-        incr index
+        if {[$pin isOutputSignal]} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $old
+        } else {
+            [$buffer findITerm A] connect $old
+            [$buffer findITerm Y] connect $net
+        }
+        incr added
     }
 }
-puts "post_cts: $index buffers ahead of gates whose sub-trees are under $deepest levels"
+puts [format "post_cts: target %.1f ps from %d gated registers, %d balance buffers" $target $gated_count $added]
 
 # --------------------------------------------------------------------------
 # Port budgets against the built tree
 # --------------------------------------------------------------------------
 
-set ::clock_tree_built 1
+# The budgets count from the registers' mean arrival, which the balance
+# buffers moved.
 source $::env(RSJ_SDC)
-
 estimate_parasitics -placement
+foreach {branch entry} [branch_means] {
+    puts [format "post_cts: balanced %-48s mean %6.1f ps" $branch [lindex $entry 0]]
+}
 report_clock_latency -clocks core_clk
 report_worst_slack -max
 report_tns
@@ -163,8 +221,11 @@ report_worst_slack -min
 # Setup and hold repair
 # --------------------------------------------------------------------------
 
-# Both corners are loaded, so setup is repaired at slow and hold at fast,
-# with HOLD_SLACK_MARGIN.
+# Both corners are loaded, so setup is repaired at slow and hold at fast.
+# Placement repairs hold with 15 ps of margin against an ideal clock. With
+# the tree built and the scan links inside their clock leaves, 5 ps is
+# kept for the change from placement to routed parasitics.
+set ::env(HOLD_SLACK_MARGIN) 5
 repair_timing_helper
 
 detailed_placement

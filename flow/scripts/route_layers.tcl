@@ -13,3 +13,10 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.25
 set_global_routing_layer_adjustment M7 0.25
+
+# Repair after global routing
+# The first routed run spent 40 of its 52 minutes of repair in the last-gasp
+# phase on scan enable pins, which the flow times at the functional period
+# and sign-off in shift mode at 10 ns. Hold keeps the clock tree's margin.
+set ::env(SKIP_LAST_GASP)    1
+set ::env(HOLD_SLACK_MARGIN) 5
