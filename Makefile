@@ -38,6 +38,33 @@ mutants:
 # --------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/ir.mk
+include scripts/gate.mk
+
+# --------------------------------------------------------------------------
+# Sign-off: the routed layout, the sign-off command and the own checks
+# --------------------------------------------------------------------------
+
+# Every check runs even after one has failed, and the target fails at the
+# end if any did. The sign-off verdict is the last line of its log.
+RSJ_SIGNOFF_CHECKS = \
+	"signoff run signoff/rsj.toml -j 8 --out build/signoff/full" \
+	"openroad -no_splash -exit -python scripts/check_floorplan.py $(RSJ_RESULTS)/6_final.odb" \
+	"$(MAKE) --no-print-directory check-clock-tree" \
+	"$(MAKE) --no-print-directory check-scan-flush" \
+	"$(MAKE) --no-print-directory check-xprop" \
+	"$(MAKE) --no-print-directory ir-map-virus" \
+	"$(MAKE) --no-print-directory ir-sustained"
+
+.PHONY: signoff
+signoff: finish
+	@mkdir -p build/signoff
+	@for check in $(RSJ_SIGNOFF_CHECKS); do \
+		echo "== $$check"; \
+		if eval "$$check"; then echo "signoff-step PASS: $$check"; \
+		else echo "signoff-step FAIL: $$check"; fi; \
+	done | tee build/signoff/make_signoff.log; \
+	! grep -q '^signoff-step FAIL' build/signoff/make_signoff.log
 
 # --------------------------------------------------------------------------
 # Continuous integration: function, then the flow through global placement

@@ -39,9 +39,11 @@ set pin_y [expr {max(([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu, $core_y0 
 # Helpers
 # --------------------------------------------------------------------------
 
+# A buffer takes its output net's name with _buf, since a Verilog netlist
+# gives instances and nets one name space.
 proc add_buffer {name x y input output} {
     set master [[ord::get_db] findMaster $::rsj_clock_buffer]
-    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    set inst [odb::dbInst_create [ord::get_db_block] $master ${name}_buf]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED

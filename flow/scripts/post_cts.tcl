@@ -84,7 +84,7 @@ dict for {inst_name pin_names} $macros {
     set name clk_macro_$index
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buf]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
@@ -183,7 +183,7 @@ dict for {branch entry} $means {
         set name clk_balance_$added
         set net [odb::dbNet_create $block $name]
         $net setSigType CLOCK
-        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set buffer [odb::dbInst_create $block $buffer_master ${name}_buf]
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
         set old [$pin getNet]
