@@ -522,6 +522,15 @@ checks. The macro clock pins are taken off the macro tree that the tree
 builder makes and hung on the register tree, so that each macro is clocked
 with the flops that drive it.
 
+The gates are fed one H-tree level above the taps, by feed buffers of at
+most six gates each, because a gate and its own sub-tree add about one
+level to a branch. After the tree is built, the mean slow-corner arrival of
+each branch (a tap's free registers, or a gate's registers) is measured,
+and every branch that is earlier than the mean of the gated registers by
+more than half a buffer gets buffers of about 15 ps each at its root. Only
+early branches can be corrected this way, so the latest branch sets the
+insertion delay.
+
 6.2 ``fabric_clk``
 ------------------
 
@@ -656,6 +665,13 @@ table derives the chains from the flop count of section 4.1.
 odd length returns its input inverted. The scan shift simulation checks
 each chain with its own length. Scan insertion is the project's own script
 on the database, and no chain ends on the first stage of a synchronizer.
+
+Chains are stitched by location after global placement, which fixes their
+members and lengths. Once the clock tree is built, each chain is reordered
+by leaf clock net, with the same members and ports, so that a scan link
+joins two registers on one leaf buffer wherever it can. A link between
+branches carries their skew as hold time, and on the first clock tree
+(run record R05) such links took 9,323 of the 17,857 hold buffers.
 
 8.2 BIST
 --------
