@@ -31,8 +31,10 @@ in `runs/`. Placement figures use ideal clocks and placement parasitics.
 | Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | c41bef1 |
 | Beat to host write port | within 6 cycles | 4 cycles, every beat | bench, all runs | c41bef1 |
 | Setup at SS, `func`, placed | WNS >= -55 ps (trial bound), 0 at sign-off | +10.6 ps, TNS 0 | R04 | cb19d14 |
-| Hold at FF | 0 ps | +1.3 ps placed; -21.7 ps after the first tree, repaired at global route | R04, R05 | cb19d14, c5b419f |
-| Clock insertion / skew at SS | < 350 ps / < 80 ps | 314.2 ps / 80.9 ps (placement parasitics, misses skew) | R05 | c5b419f |
+| Hold at FF | 0 ps | +1.3 ps placed; +4.4 ps after the tree with 5,637 hold buffers (placement parasitics) | R04, R06 | cb19d14, dc2d42c |
+| Setup at SS, `func`, after the tree | 0 ps | +2.0 ps, TNS 0 (placement parasitics) | R06 | dc2d42c |
+| Clock insertion / skew at SS | < 350 ps / < 80 ps | 311.6 ps / 64.3 ps (placement parasitics; FF 46.9 ps, TT 52.7 ps) | R06 | dc2d42c |
+| Clock pin slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 33.7 ps | R06 | dc2d42c |
 | Utilization (sign-off's figure) | 54% | 48.0% placed | R04 | cb19d14 |
 | SLVT share of instances | at most 28% | 7.4% placed | R04 | cb19d14 |
 | Placed cells | about 48,000 (limit 96,000) | 93,750 at 96 slots | R04 | cb19d14 |
@@ -42,6 +44,8 @@ in `runs/`. Placement figures use ideal clocks and placement parasitics.
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` | c41bef1 |
 | Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) | `make model` | e8371ad |
 | Scan | 16 + 2 balanced chains | 16 of 1,155 to 1,156 flops, 2 of 44 | R04, `check_floorplan.py` | cb19d14 |
+| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the clock-tree netlist of R05; not yet run on a final netlist | `make check-scan-flush` | dc2d42c |
+| Control outputs known after reset (own, Icarus) | every one | 16 of 16, on the synthesized netlist and the clock-tree netlist of R05 | `make check-xprop` | dc2d42c |
 
 ## Tools
 
@@ -100,7 +104,6 @@ committed; a clean checkout rebuilds everything from committed files.
 ## Open items
 
 - Detailed routing, GDS and the full sign-off run in both modes.
-- Clock skew at SS is 80.9 ps against 80 after the first tree, and hold repair added 17,857 buffers (`runs/r05_clock_tree.rst`).
 - Static IR drop under the virus workload, and the sustained-workload map.
 - Mutants: 26 of 30 caught, exactly the bar; the four survivors are explained in `tb/README.rst`.
 - The block is about twice the planned cell count (see `runs/r01_trial_synthesis.rst`).
