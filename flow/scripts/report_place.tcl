@@ -40,7 +40,9 @@ foreach path_end [lrange [find_timing_paths -path_delay max -group_path_count 10
     set cells {}
     foreach pin [lrange [$path pins] 1 end] {
         if {$pin eq $start} break
-        dict set cells [get_name [$pin instance]] 1
+        # A port on the path has no instance, and asking for one is an error.
+        if {[catch {$pin instance} inst] || $inst eq "NULL"} continue
+        dict set cells [get_name $inst] 1
     }
     puts $report [format "%-56s %-56s %9.1f %6d" [get_full_name $start] [get_full_name [$path_end pin]] \
         [sta::time_sta_ui [$path_end slack]] [dict size $cells]]

@@ -1,0 +1,81 @@
+# ==========================================================================
+# ir.mk: IR drop maps of the virus and sustained workloads
+# ==========================================================================
+
+RSJ_IRMAP        = build/irmap
+RSJ_SIGNOFF_OUT ?= build/signoff/full
+RSJ_ODB         ?= build/flow/results/asap7/rsj/base/6_final.odb
+RSJ_SPEF        ?= $(RSJ_ODB:.odb=.spef)
+RSJ_VCD         ?= $(RSJ_IRMAP)/sustained/sim/sustained.vcd
+
+RSJ_SIM = $(RSJ_IRMAP)/sustained/sim
+
+RSJ_DESIGN      = $(or $(PYTHON_EXE),python3) -c 'import json; d = json.load(open("design.json")); print($(1))'
+RSJ_BENCH_FILES = $(shell $(call RSJ_DESIGN," ".join(d["files"] + d["bench"]["files"])))
+RSJ_CORE_PERIOD = $(shell $(call RSJ_DESIGN,d["clocks"][0]["period_ns"]))
+
+.PHONY: ir-map-virus ir-sustained
+
+# --------------------------------------------------------------------------
+# Virus map from the sign-off run
+# --------------------------------------------------------------------------
+
+ir-map-virus:
+	@mkdir -p $(RSJ_IRMAP)/virus
+	openroad -no_splash -exit -threads 4 -python flow/scripts/ir_map.py \
+		--voltages $(RSJ_SIGNOFF_OUT)/ir --odb $(RSJ_ODB) \
+		--out $(RSJ_IRMAP)/virus/ir_drop.png --summary $(RSJ_IRMAP)/virus/summary.txt \
+		--label "virus workload, sign-off ir of $(RSJ_SIGNOFF_OUT)" \
+		--note "1.0 times the virus power that sign-off measured"
+
+# --------------------------------------------------------------------------
+# Sustained run on the RTL
+# --------------------------------------------------------------------------
+
+# Bound into the bench, so the bench itself stays free of file output. The
+# window is the bench's own measurement of 1,000 cycles. Verilator ignores
+# the scope of $dumpvars and $dumpoff, so the whole bench is dumped to the
+# end and ir_sustained.tcl cuts the window out.
+define RSJ_DUMP_MODULE
+module rsj_dump;
+  realtime start;
+
+  initial begin
+    $$timeformat(-12, 0, "", 0);
+    @(posedge rsj_tb.measure_on);
+    start = $$realtime;
+    $$dumpfile("$(RSJ_SIM)/sustained.vcd");
+    $$dumpvars(0, rsj_tb.dut);
+    @(negedge rsj_tb.measure_on);
+    $$display("rsj_dump: window from %t ps to %t ps", start, $$realtime);
+  end
+endmodule
+
+bind rsj_tb rsj_dump u_dump ();
+endef
+export RSJ_DUMP_MODULE
+
+# The kit's Verilog model stands in for the clock gate cell that the RTL
+# instantiates.
+$(RSJ_SIM)/obj/Vrsj_tb: $(RSJ_BENCH_FILES) flow/ir.mk
+	@mkdir -p $(RSJ_SIM)
+	printf '%s\n' "$$RSJ_DUMP_MODULE" > $(RSJ_SIM)/rsj_dump.sv
+	verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
+		--top-module rsj_tb --Mdir $(RSJ_SIM)/obj $(RSJ_BENCH_FILES) \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		$(RSJ_SIM)/rsj_dump.sv > $(RSJ_SIM)/build.log 2>&1
+
+$(RSJ_SIM)/run.log $(RSJ_SIM)/sustained.vcd &: $(RSJ_SIM)/obj/Vrsj_tb
+	rm -f $(RSJ_SIM)/run.log $(RSJ_SIM)/sustained.vcd
+	$(RSJ_SIM)/obj/Vrsj_tb +test=sustained +period_ns=$(RSJ_CORE_PERIOD) > $(RSJ_SIM)/run.log.part
+	mv $(RSJ_SIM)/run.log.part $(RSJ_SIM)/run.log
+
+# --------------------------------------------------------------------------
+# Sustained map
+# --------------------------------------------------------------------------
+
+ir-sustained: $(RSJ_SIM)/run.log $(RSJ_SIM)/sustained.vcd
+	RSJ_ROOT=$(CURDIR) RSJ_ODB=$(RSJ_ODB) RSJ_SPEF=$(RSJ_SPEF) RSJ_VCD=$(RSJ_VCD) \
+		RSJ_SIM_LOG=$(RSJ_SIM)/run.log RSJ_SOURCES=signoff/rsj_bumps.toml \
+		RSJ_OUT=$(RSJ_IRMAP)/sustained openroad -no_splash -exit -threads 4 \
+		-log $(RSJ_IRMAP)/sustained/ir_sustained.log flow/scripts/ir_sustained.tcl

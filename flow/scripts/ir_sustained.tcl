@@ -1,0 +1,328 @@
+# ==========================================================================
+# ir_sustained.tcl: static IR drop of the sustained workload
+# ==========================================================================
+
+set odb_file     $::env(RSJ_ODB)
+set spef_file    $::env(RSJ_SPEF)
+set vcd_file     $::env(RSJ_VCD)
+set sim_log      $::env(RSJ_SIM_LOG)
+set sources_file $::env(RSJ_SOURCES)
+set out_dir      $::env(RSJ_OUT)
+set root         $::env(RSJ_ROOT)
+file delete -force $out_dir/ir $out_dir/summary.txt $out_dir/ir_drop.png
+file mkdir $out_dir
+
+set supply_volts 0.7
+set macro_mw     2.0
+set scope        rsj_tb/dut
+
+foreach file [list $odb_file $vcd_file $sim_log $sources_file] {
+    if {![file isfile $file]} { error "ir_sustained: no such file $file" }
+}
+
+# --------------------------------------------------------------------------
+# Design
+# --------------------------------------------------------------------------
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach file [glob -directory $lib_dir "asap7sc7p5t_*_TT_nldm_*.lib*"] {
+    if {[regexp {_(L|R|SL)VT_} $file]} { read_liberty $file }
+}
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_db $odb_file
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+# Cells added after the grid was built may have open supply pins, and the
+# solver then drops their current without a word. They are connected in
+# this session only, and counted in the summary.
+proc loose_cells {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr count; break }
+        }
+    }
+    return $count
+}
+set loose [loose_cells $block]
+global_connect
+if {[loose_cells $block] > 0} { error "ir_sustained: supply pins still open after global_connect" }
+utl::info FLW 942 "ir_sustained: $loose cells had open supply pins in [file tail $odb_file]"
+
+# An empty RSJ_SPEF is allowed before routing, and the summary says so.
+if {$spef_file ne ""} {
+    if {![file isfile $spef_file]} { error "ir_sustained: no such file $spef_file" }
+    read_spef $spef_file
+    set wires "extracted parasitics"
+} else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+    set wires "wires estimated from placement"
+}
+read_sdc $root/constraints/rsj_func.sdc
+
+# --------------------------------------------------------------------------
+# Bench window
+# --------------------------------------------------------------------------
+
+set text [read [set stream [open $sim_log]]]
+close $stream
+if {![regexp -line {^BENCH PASS$} $text] || [regexp {BENCH FAIL} $text]} {
+    error "ir_sustained: $sim_log does not end in BENCH PASS"
+}
+if {![regexp {rsj_dump: window from (\d+) ps to (\d+) ps} $text -> window_start window_end]} {
+    error "ir_sustained: $sim_log gives no measurement window"
+}
+if {$window_end <= $window_start} {
+    error "ir_sustained: empty window $window_start to $window_end ps in $sim_log"
+}
+
+# --------------------------------------------------------------------------
+# Activity
+# --------------------------------------------------------------------------
+
+# read_vcd annotates pins only, and the flat netlist keeps an RTL name as
+# an escaped net name (u_intake.d1_remote\[17\]) or as the name of a
+# register bit's flip-flop (u_splitter.head_q\[60\]$_DFF_P_). Each bit of
+# the bench's dump is therefore renamed to the pin that drives its net or
+# the output of its flip-flop, written as a one-bit variable, and the times
+# are shifted so that the file spans the window alone.
+set registers [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)\$_[A-Z0-9_]+_$} [$inst getName] -> register]} { dict set registers $register $inst }
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] eq "SIGNAL"} {
+            return "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return ""
+}
+
+proc driver_pin {block registers name} {
+    if {[$block findBTerm $name] ne "NULL"} { return $name }
+    set escaped [string map {[ \\[ ] \\]} $name]
+    if {[dict exists $registers $escaped]} { return [output_pin [dict get $registers $escaped]] }
+    set net [$block findNet $escaped]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return [output_pin [$iterm getInst]] }
+    }
+    return ""
+}
+
+proc vcd_code {number} {
+    set code ""
+    while {1} {
+        append code [format %c [expr {33 + $number % 94}]]
+        set number [expr {$number / 94}]
+        if {$number == 0} { return $code }
+    }
+}
+
+set pin_vcd $out_dir/sustained_pins.vcd
+set input  [open $vcd_file]
+set output [open $pin_vcd w]
+puts $output "\$timescale 1ps \$end"
+puts $output "\$scope module [lindex [split $scope /] 0] \$end"
+puts $output "\$scope module [lindex [split $scope /] 1] \$end"
+
+set stack   {}
+set targets [dict create]
+set pins    [dict create]
+set bits_seen   0
+set bits_mapped 0
+while {[gets $input line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+        "\$timescale" {
+            if {![regexp {1\s*ps} $line] && ![regexp {1\s*ps} [gets $input]]} {
+                error "ir_sustained: $vcd_file is not in ps"
+            }
+        }
+        "\$scope"   { lappend stack [lindex $fields 2] }
+        "\$upscope" { set stack [lrange $stack 0 end-1] }
+        "\$var" {
+            if {[join [lrange $stack 0 1] /] ne $scope || [lindex $fields 1] eq "real"} continue
+            lassign $fields - - width code name range
+            set path [join [concat [lrange $stack 2 end] [list $name]] .]
+            if {$range eq "\$end"} {
+                set bits [list $path]
+            } elseif {[regexp {^\[(-?\d+):(-?\d+)\]$} $range -> msb lsb]} {
+                set bits {}
+                set step [expr {$msb >= $lsb ? -1 : 1}]
+                for {set index $msb} {$index != $lsb + $step} {incr index $step} { lappend bits "$path\[$index\]" }
+            } elseif {[regexp {^\[(-?\d+)\]$} $range -> index]} {
+                set bits [list "$path\[$index\]"]
+            } else {
+                error "ir_sustained: cannot read the variable line '$line' of $vcd_file"
+            }
+            if {[llength $bits] != $width} { error "ir_sustained: width and range disagree in '$line'" }
+            set position [llength $bits]
+            foreach bit $bits {
+                incr position -1
+                incr bits_seen
+                set pin [driver_pin $block $registers $bit]
+                if {$pin eq "" || [dict exists $pins $pin]} continue
+                set new [vcd_code [dict size $pins]]
+                dict set pins $pin $new
+                dict lappend targets $code $position $new
+                puts $output "\$var wire 1 $new $pin \$end"
+                incr bits_mapped
+            }
+        }
+        "\$enddefinitions" { break }
+    }
+}
+puts $output "\$upscope \$end\n\$upscope \$end\n\$enddefinitions \$end"
+
+set last    [dict create]
+set started 0
+while {[gets $input line] >= 0} {
+    set first [string index $line 0]
+    if {$first eq "#"} {
+        set time [string range $line 1 end]
+        if {![string is wide -strict $time]} { error "ir_sustained: bad time line '$line' in $vcd_file" }
+        if {$time > $window_end} break
+        set started 1
+        puts $output "#[expr {max(0, $time - $window_start)}]"
+        continue
+    }
+    if {$first eq "b"} {
+        lassign [split $line " "] value code
+        set value [string range $value 1 end]
+    } elseif {$first in {0 1 x z X Z}} {
+        set value $first
+        set code [string range $line 1 end]
+    } else {
+        continue
+    }
+    if {![dict exists $targets $code]} continue
+    set size [string length $value]
+    set fill [expr {[string index $value 0] in {x z X Z} ? [string index $value 0] : 0}]
+    foreach {position new} [dict get $targets $code] {
+        set bit [expr {$position < $size ? [string index $value end-$position] : $fill}]
+        if {[dict exists $last $new] && [dict get $last $new] eq $bit} continue
+        dict set last $new $bit
+        puts $output "$bit$new"
+    }
+}
+close $input
+puts $output "#[expr {$window_end - $window_start}]"
+close $output
+if {!$started} { error "ir_sustained: $vcd_file has no time inside the window" }
+utl::info FLW 940 "ir_sustained: $bits_mapped of $bits_seen dumped bits drive a netlist pin"
+if {$bits_mapped == 0} { error "ir_sustained: no dumped bit matches the netlist" }
+
+read_vcd -scope $scope $pin_vcd
+report_activity_annotation > $out_dir/annotation.txt
+set text [read [set stream [open $out_dir/annotation.txt]]]
+close $stream
+if {![regexp {vcd\s+(\d+)} $text -> annotated] || ![regexp {unannotated\s+(\d+)} $text -> unannotated]} {
+    error "ir_sustained: cannot read $out_dir/annotation.txt"
+}
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+# Each instance's power is handed to the solver explicitly. Left to itself,
+# analyze_power_grid reported the same total with and without the dump.
+# The macros' Liberty power is replaced by the specification's 2.0 mW each.
+report_power > $out_dir/power.txt
+set scene  [sta::cmd_scene]
+set macros {}
+set cell_w 0.0
+foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+        psm::set_inst_power $inst $scene [expr {$macro_mw * 1e-3}]
+        continue
+    }
+    set watts [lindex [sta::instance_power $cell $scene] 3]
+    psm::set_inst_power $inst $scene $watts
+    set cell_w [expr {$cell_w + $watts}]
+}
+set power [sta::design_power $scene]
+set expected [expr {[lindex $power 3] - [lindex $power 19]}]
+if {abs($cell_w - $expected) > 1e-3 * $expected} {
+    error [format "ir_sustained: instances sum to %.3f mW, the design to %.3f mW" \
+        [expr {$cell_w * 1e3}] [expr {$expected * 1e3}]]
+}
+set total_mw [expr {$cell_w * 1e3 + $macro_mw * [llength $macros]}]
+utl::info FLW 941 [format "ir_sustained: cells %.2f mW, %d macros %.1f mW, total %.2f mW" \
+    [expr {$cell_w * 1e3}] [llength $macros] [expr {$macro_mw * [llength $macros]}] $total_mw]
+
+# --------------------------------------------------------------------------
+# Layer resistance
+# --------------------------------------------------------------------------
+
+# Taken from ir_estimate.tcl, so that both maps stay on the same values
+set text [read [set stream [open $root/flow/scripts/ir_estimate.tcl]]]
+close $stream
+if {![regexp {set ohms \{([^\}]*)\}} $text -> ohms] || [llength $ohms] % 2 || [llength $ohms] < 30} {
+    error "ir_sustained: no layer resistance table in ir_estimate.tcl"
+}
+dict for {layer value} $ohms { [$tech findLayer $layer] setResistance $value }
+
+# --------------------------------------------------------------------------
+# Bump sources
+# --------------------------------------------------------------------------
+
+# A 2 um square pin on M9 at each source point, so the solver feeds the
+# net there alone
+set text [read [set stream [open $sources_file]]]
+close $stream
+set half [expr {round(1.0 * $dbu)}]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {[llength [$net getBTerms]] > 0} { error "ir_sustained: $net_name already has block pins" }
+    if {![regexp "$net_name = \\\[(.*?)\\n\\\]" $text -> body]} {
+        error "ir_sustained: no $net_name sources in $sources_file"
+    }
+    set points [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $body]
+    if {[llength $points] == 0} { error "ir_sustained: no M9 point for $net_name in $sources_file" }
+    set port [odb::dbBTerm_create $net ${net_name}_bumps]
+    $port setIoType INOUT
+    $port setSigType [$net getSigType]
+    set pin [odb::dbBPin_create $port]
+    foreach {- x y} $points {
+        set cx [expr {round($x * $dbu)}]
+        set cy [expr {round($y * $dbu)}]
+        odb::dbBox_create $pin [$tech findLayer M9] [expr {$cx - $half}] [expr {$cy - $half}] \
+            [expr {$cx + $half}] [expr {$cy + $half}]
+    }
+    $pin setPlacementStatus FIRM
+}
+
+# --------------------------------------------------------------------------
+# Analysis
+# --------------------------------------------------------------------------
+
+set_pdnsim_net_voltage -net VDD -voltage $supply_volts
+set_pdnsim_net_voltage -net VSS -voltage 0
+file mkdir $out_dir/ir
+foreach net_name {VDD VSS} {
+    analyze_power_grid -net $net_name -voltage_file $out_dir/ir/$net_name.voltage.csv
+}
+
+# --------------------------------------------------------------------------
+# Map
+# --------------------------------------------------------------------------
+
+set note [format "%.2f mW in all at 1.0 times its own power (cells %.2f mW from the bench's activity over %.1f ns,\
+%d of %d pins annotated from the dump and the rest propagated, %s, TT; macros %.1f mW each by the\
+specification, not by their typical-only model), an estimate" \
+    $total_mw [expr {$cell_w * 1e3}] [expr {($window_end - $window_start) / 1e3}] \
+    $annotated [expr {$annotated + $unannotated}] $wires $macro_mw]
+if {$loose > 0} {
+    append note ". $loose cells with open supply pins in the database were connected for this run"
+}
+exec openroad -no_splash -exit -python $root/flow/scripts/ir_map.py --voltages $out_dir/ir --odb $odb_file \
+    --out $out_dir/ir_drop.png --summary $out_dir/summary.txt \
+    --label "sustained workload, own run on [file tail $odb_file]" --note $note >@ stdout 2>@ stderr
