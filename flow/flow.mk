@@ -93,7 +93,8 @@ check-floorplan: place
 # --------------------------------------------------------------------------
 
 RSJ_CTS_INPUTS    = cat $(RSJ_STAMPS)/place flow/scripts/cts_tree.tcl flow/scripts/scan_reorder.tcl flow/scripts/post_cts.tcl
-RSJ_ROUTE_INPUTS  = cat $(RSJ_STAMPS)/cts flow/scripts/route_layers.tcl flow/scripts/route_gate.tcl
+RSJ_GRT_INPUTS    = cat $(RSJ_STAMPS)/cts flow/scripts/route_layers.tcl flow/scripts/route_gate.tcl
+RSJ_ROUTE_INPUTS  = cat $(RSJ_STAMPS)/global-route
 RSJ_FINISH_INPUTS = cat $(RSJ_STAMPS)/route flow/scripts/layer_rc.tcl flow/scripts/finish_corners.tcl
 
 RSJ_RECORDS = $(RSJ_BUILD)/reports/records_$(RSJ_VARIANT).txt
@@ -108,13 +109,18 @@ define rsj_records
 	done; wait
 endef
 
-.PHONY: cts route finish records-cts check-clock-tree
+.PHONY: cts global-route route finish records-cts check-clock-tree
 
 cts: place
 	$(call rsj_stage,cts,$(RSJ_CTS_INPUTS),do-cts,$(RSJ_RESULTS)/4_cts.odb)
 
-route: cts
-	$(call rsj_stage,route,$(RSJ_ROUTE_INPUTS),do-route,$(RSJ_RESULTS)/5_route.odb)
+# Detailed routing starts from a saved global route, which takes about half
+# an hour at this size.
+global-route: cts
+	$(call rsj_stage,global-route,$(RSJ_GRT_INPUTS),do-5_1_grt,$(RSJ_RESULTS)/5_1_grt.odb)
+
+route: global-route
+	$(call rsj_stage,route,$(RSJ_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(RSJ_RESULTS)/5_route.odb)
 
 finish: route
 	$(call rsj_stage,finish,$(RSJ_FINISH_INPUTS),do-finish do-gds,$(RSJ_RESULTS)/6_final.gds)
