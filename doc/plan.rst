@@ -255,13 +255,24 @@ has about 40% more flops than estimated and twice the cells.
    Cells after synthesis, 96 slots      11,893       92,561 cells, 18,580 flops (R04)
    Scan flop swap                       +1,354       18,580 x (0.3645 - 0.2916)
    Cells and taps placed                13,615       93,750 cells after repair (R04)
+   Cells after the clock tree           14,531       106,786 cells, 5,637 hold buffers (R06)
+   Cells after global route repair      14,574       453 more hold buffers (R06)
    Macros                               2,247        8 x 8.36 x 33.6
    ===================================  ===========  ===========================================
 
 The core was therefore set to 257.04 x 128.52 um (4,760 sites by 476
-rows, 33,035 um²), which reads 48.0% after placement. The remaining
-growth through the clock tree, hold repair and routing decides whether
-the outline is narrowed at RTL freeze to reach 54%.
+rows, 33,035 um²), which reads 48.0% after placement and 50.9% after
+global routing (16,821 um² with the macros). Cell area grew 22.5% from
+synthesis to the routed flow's last repair, of which 14.5% came with scan
+and placement repair and 8.0% with the clock tree and hold repair.
+Detailed routing adds no cells.
+
+For 54% at the measured area, the core needs 31,150 um². The outline
+proposed at RTL freeze is a core of 249.48 x 124.74 um (4,620 sites by 462
+rows, 31,120 um², 54.05%) in a die of 253.80 x 126.90 um, both 2:1 with
+the long edges north and south. The regions of section 4.2 shrink with the
+core by 3%, and the macros keep their places relative to the north edge
+and the west column.
 
 4.2 Regions
 -----------

@@ -3,9 +3,9 @@
    r06_clock_tree_balanced.rst: clock tree with scan reorder and balance
    ==========================================================================
 
-=======================================
-R06 Clock Tree with Scan Reorder
-=======================================
+=============================================
+R06 Clock Tree with Scan Reorder and Route
+=============================================
 
 1 Purpose
 =========
@@ -84,11 +84,68 @@ R06 tree (placement parasitics). Its lines at the slow corner:
    slow     shift  core_clk        7460    311.6     57.4        -  pass
    slow     func   fabric_clk        88     70.6      2.7        -  pass
 
-5 Not checked
+5 Global route
+==============
+
+Global routing ran on the R06 tree with the repair of commit 6b1b42f (no
+last-gasp phase, 5 ps hold margin). Repair took 512 s, against 3,095 s in
+R05, and antenna repair found nothing to do. The setup figure is the
+flow's own, with both corners loaded, and its worst endpoints are scan
+enable pins, which sign-off times in ``shift`` at 10 ns. The routing gate
+found no functional endpoint under -25 ps.
+
+.. code-block:: text
+
+   Total          4599614       1198842           26.06%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 876477 um
+   final |  ... | -10.872 | ... | -63.0 | 6 | u_ahb_bridge.hrdata_q\[29\]$_SDFFE_PP0P_/SE
+   [INFO RSZ-0032] Inserted 453 hold buffers.
+   [INFO ANT-0002] Found 0 net violations.
+   worst slack max -7.22
+   worst slack min 4.83
+   route_gate: functional setup under -25.0 ps: worst 0.0 ps; scan enable worst -7.2 ps
+   Design area 16821 um^2 51% utilization.
+   grt    cells 107295, cell area 14574 um2
+
+The following table gives the usage of each layer. R05 used 27.9% in all,
+with 940,029 um of wire.
+
+=======  ==========  ==========
+Layer    Usage (%)   Overflow
+=======  ==========  ==========
+M2       39.5        0
+M3       44.2        0
+M4       20.9        0
+M5       20.1        0
+M6       11.5        0
+M7       1.3         0
+Total    26.1        0
+=======  ==========  ==========
+
+.. image:: images/r06_global_route.png
+
+6 Sustained IR estimate
+=======================
+
+``make ir-sustained`` ran on the R06 clock-tree database, with the sustained
+bench run's activity, estimated wires, the typical corner and 2.0 mW in
+each macro. It gave 61.56 mW, a VDD drop of 16.31 mV (2.33%) and a VSS rise
+of 22.22 mV (3.17%), against the specification's 2.4% at virus power. The
+worst points are the macro clock buffers beside the north scoreboards and
+the parent store in the west column. The script uses 0.401 ohm a square on
+M8 and M9, which is more than sign-off's value, and the cause of the local
+peaks (the rails of the rows beside the macros, or the feed of those rows
+from the straps) has not been found yet.
+
+.. image:: images/r06_ir_sustained.png
+
+7 Not checked
 =============
 
-The figures rest on placement parasitics, and the routed figures come with
-the next stages. In ``shift`` the clock figures cover only the 7,460
+The clock and slack figures of section 4 rest on placement parasitics.
+Detailed routing was started at 15:41 from the global route and was not
+finished in this record, so the routed timing, DRC, the GDS and the full
+sign-off run are not in it. In ``shift`` the clock figures cover only the 7,460
 registers behind no gate, because a gate whose SE is held at 1 passes no
 edge in OpenSTA. The latest branches (plane 1 joiner and head registers at
 about 261 ps mean) set the insertion delay, since the balance can only

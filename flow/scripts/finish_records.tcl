@@ -73,5 +73,6 @@ if {[info exists ::env(RSJ_IMAGE)]} {
     save_image -width 640 \
         -display_option {{Nets/Power} false} \
         -display_option {{Nets/Ground} false} \
+        -display_option {{Misc/Detailed view} true} \
         $::env(RSJ_IMAGE)
 }

@@ -10,14 +10,23 @@ under a new generation. The block is one flat ASAP7 partition clocked by
 500 MHz and eight `fakeregfile_128x64` macros (four scoreboards and a
 four-macro parent store).
 
-![Placed rsj, run R04](runs/images/r04_placed.png)
+![Globally routed rsj, run R06](runs/images/r06_global_route.png)
 
 **Status: not signed off.** The RTL, testbench, models, constraints and the
-flow exist at full size. The first clock tree and global route have run
-(R05, no overflow); detailed routing, the GDS and the full sign-off run
-have not, so routed timing in both modes, IR drop under the virus load, DRC
-and LVS are open. Open items are
-listed at the end of this page.
+flow exist at full size. The balanced clock tree and the global route have
+run (R06: setup +2.0 ps and hold +4.4 ps after the tree, no routing
+overflow); detailed routing, the GDS and the full sign-off run have not
+finished, so routed timing in both modes, IR drop under the virus load,
+DRC and LVS are open. Open items are listed at the end of this page.
+
+**RTL freeze.** The RTL is frozen as of commit cb19d14 (`rtl/` and
+`design.json` unchanged since). The runs after it (R04 to R06) called for no
+RTL change: the hold-heavy structure was the scan order and the gate feeds,
+fixed in the clock-tree stage, and the long tag-table paths seen at global
+route were closed by sizing. From now on an RTL change needs a reason from
+a report, a review or a failing test, recorded with the change. The outline
+proposed for 54% on the final layout is a core of 249.48 x 124.74 um in a
+die of 253.80 x 126.90 um (`doc/plan.rst`, section 4.1).
 
 ## Targets and measured results
 
@@ -33,13 +42,15 @@ in `runs/`. Placement figures use ideal clocks and placement parasitics.
 | Setup at SS, `func`, placed | WNS >= -55 ps (trial bound), 0 at sign-off | +10.6 ps, TNS 0 | R04 | cb19d14 |
 | Hold at FF | 0 ps | +1.3 ps placed; +4.4 ps after the tree with 5,637 hold buffers (placement parasitics) | R04, R06 | cb19d14, dc2d42c |
 | Setup at SS, `func`, after the tree | 0 ps | +2.0 ps, TNS 0 (placement parasitics) | R06 | dc2d42c |
+| Global route | no overflow | 0 overflow, 26.1% usage, 876,477 um; flow's setup -7.2 ps on scan enable pins only | R06 | dc2d42c |
 | Clock insertion / skew at SS | < 350 ps / < 80 ps | 311.6 ps / 64.3 ps (placement parasitics; FF 46.9 ps, TT 52.7 ps) | R06 | dc2d42c |
 | Clock pin slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 33.7 ps | R06 | dc2d42c |
-| Utilization (sign-off's figure) | 54% | 48.0% placed | R04 | cb19d14 |
+| Utilization | 54% | 48.0% placed, 50.9% after global route (16,821 um2 with macros); 54.05% proposed with the outline above | R04, R06 | cb19d14, dc2d42c |
 | SLVT share of instances | at most 28% | 7.4% placed | R04 | cb19d14 |
 | Placed cells | about 48,000 (limit 96,000) | 93,750 at 96 slots | R04 | cb19d14 |
 | Synthesized cells | | 92,561 at 96 slots (92,623 at 128 before the fixes) | R04, R01 | cb19d14, 4ea5bf7 |
-| Static IR drop at virus power | 2.4% (3% at 1.25 times) | 1.71% with an estimated load on the floorplan grid | R02 | cb19d14 |
+| Static IR drop at virus power | 2.4% (3% at 1.25 times) | 1.71% with an estimated load on the floorplan grid; not yet run by sign-off | R02 | cb19d14 |
+| Static IR drop, sustained workload (own, estimate) | map only | VDD 2.33%, VSS 3.17% at 61.56 mW on the clock-tree database (estimated wires, TT) | R06, `make ir-sustained` | cff78a6 |
 | RTL line / branch coverage | 90% / 90% | 98.7% / 97.8% | `signoff --only coverage` | c41bef1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` | c41bef1 |
 | Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) | `make model` | e8371ad |
@@ -103,8 +114,11 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- Detailed routing, GDS and the full sign-off run in both modes.
-- Static IR drop under the virus workload, and the sustained-workload map.
+- Detailed routing, the GDS and the full sign-off run in both modes: detailed routing of R06 was started from the saved global route and had not finished at this record; `make finish` continues from it.
+- Static IR drop: the own sustained-workload estimate on the clock-tree database reads 3.17% VSS rise at the macro clock buffers beside the north scoreboards and the parent store, above the 2.4% that the virus load may use. The cause (row rails beside the macros, or their feed from the straps) is not yet found, and sign-off's virus figure is not yet measured.
+- The virus IR map script (`make ir-map-virus`) reads sign-off's voltage files, whose header is assumed from OpenROAD's own format until a sign-off run has written one; it fails if the header differs.
+- The proposed outline (54.05%) is not yet built; the current core reads 50.9% after global route.
 - Mutants: 26 of 30 caught, exactly the bar; the four survivors are explained in `tb/README.rst`.
 - The block is about twice the planned cell count (see `runs/r01_trial_synthesis.rst`).
 - M8 and M9 carry 33% metal per rail, not the plan's 40% (`doc/design_review.rst`, row D1).
+- Gate-level checks are zero-delay: the scan flush covers shifting only, not capture, and the four-state run covers an idle start only (`scripts/gate/README.rst`).
