@@ -133,9 +133,12 @@ each macro. It gave 61.56 mW, a VDD drop of 16.31 mV (2.33%) and a VSS rise
 of 22.22 mV (3.17%), against the specification's 2.4% at virus power. The
 worst points are the macro clock buffers beside the north scoreboards and
 the parent store in the west column. The script uses 0.401 ohm a square on
-M8 and M9, which is more than sign-off's value, and the cause of the local
-peaks (the rails of the rows beside the macros, or the feed of those rows
-from the straps) has not been found yet.
+M8 and M9, which is more than sign-off's value. Both worst points are
+``BUFx12f`` macro clock buffers in the top row (y = 127.84 um), and the
+database shows full-height M5 straps of both rails 1.9 to 2.6 um from them
+and M6 straps 0.5 to 1.9 um away, so a missing strap is not the cause. The
+current assigned to those buffers and the path from the top row's rails to
+the straps are still to be checked.
 
 .. image:: images/r06_ir_sustained.png
 

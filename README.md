@@ -115,7 +115,7 @@ committed; a clean checkout rebuilds everything from committed files.
 ## Open items
 
 - Detailed routing, the GDS and the full sign-off run in both modes: detailed routing of R06 was started from the saved global route and had not finished at this record; `make finish` continues from it.
-- Static IR drop: the own sustained-workload estimate on the clock-tree database reads 3.17% VSS rise at the macro clock buffers beside the north scoreboards and the parent store, above the 2.4% that the virus load may use. The cause (row rails beside the macros, or their feed from the straps) is not yet found, and sign-off's virus figure is not yet measured.
+- Static IR drop: the own sustained-workload estimate on the clock-tree database reads 3.17% VSS rise at the macro clock buffers beside the north scoreboards and the parent store, above the 2.4% that the virus load may use. Both worst points are macro clock buffers in the top row with M5 and M6 straps of both rails within 2.6 um, so the cause is not a missing strap and is not yet found; sign-off's virus figure is not yet measured.
 - The virus IR map script (`make ir-map-virus`) reads sign-off's voltage files, whose header is assumed from OpenROAD's own format until a sign-off run has written one; it fails if the header differs.
 - The proposed outline (54.05%) is not yet built; the current core reads 50.9% after global route.
 - Mutants: 26 of 30 caught, exactly the bar; the four survivors are explained in `tb/README.rst`.
