@@ -84,6 +84,12 @@ R06 tree (placement parasitics). Its lines at the slow corner:
    slow     shift  core_clk        7460    311.6     57.4        -  pass
    slow     func   fabric_clk        88     70.6      2.7        -  pass
 
+The reordered chains were flushed on the R06 clock-tree netlist
+(``make check-scan-flush RSJ_NETLIST=build/gate/4_cts.v``): 18 of 18 chains
+bit-exact, 1,155 or 1,156 flops on ``core_clk`` and 44 on ``fabric_clk``.
+The four-state reset run passed too (16 of 16 control outputs known), and
+no instance of the netlist shares a name with a net.
+
 5 Global route
 ==============
 

@@ -55,8 +55,8 @@ in `runs/`. Placement figures use ideal clocks and placement parasitics.
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` | c41bef1 |
 | Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) | `make model` | e8371ad |
 | Scan | 16 + 2 balanced chains | 16 of 1,155 to 1,156 flops, 2 of 44 | R04, `check_floorplan.py` | cb19d14 |
-| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the clock-tree netlist of R05; not yet run on a final netlist | `make check-scan-flush` | dc2d42c |
-| Control outputs known after reset (own, Icarus) | every one | 16 of 16, on the synthesized netlist and the clock-tree netlist of R05 | `make check-xprop` | dc2d42c |
+| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the clock-tree netlist of R06, after the reorder; not yet run on a final netlist | R06, `make check-scan-flush` | dc2d42c |
+| Control outputs known after reset (own, Icarus) | every one | 16 of 16, on the synthesized netlist and the clock-tree netlists of R05 and R06 | R06, `make check-xprop` | dc2d42c |
 
 ## Tools
 
