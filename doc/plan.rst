@@ -318,6 +318,15 @@ lane, which leaves rows for the plane port registers, with its pin channel
 on its west side. Rows within 1.08 um of any macro are removed, so the halo
 is a hard keep-out.
 
+A macro's signal pins are 24 nm squares on M4 at a 48 nm step, and detailed
+routing reaches such a pin only along an M4 track through its centre. The
+macros are therefore put in place with OpenROAD's place_macro, which keeps
+the origin in x and lifts it in y to the next M4 track (95.856 and
+60.240 um, not the row-height multiples 95.850 and 60.210). Placed by row
+height alone, every pin missed its track by 6 to 18 nm and detailed routing
+of run R06 stopped on 15 pins with no path (DRT-0255). check_floorplan.py
+holds every macro signal pin on its layer's tracks (rule macros/pin-tracks).
+
 Every macro has a pin channel of at least 10 um. A macro has 146 signal and
 clock pins on its 33.6 um edge with the write mask tied, which must turn
 onto vertical layers in the channel. M3 alone gives 277 tracks in 10 um

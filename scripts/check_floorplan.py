@@ -160,6 +160,36 @@ def check_macros(block, dbu, core):
     judge("macros/scoreboards", not misplaced and sum("u_scoreboard" in i.getName() for i in macros) == 4,
           "one at the north of each lane, pins east" if not misplaced else f"{misplaced}")
 
+    # Detailed routing reaches a 24 nm pin only along a track through its
+    # centre: R06's macros at row height alone missed the M4 tracks by 6 to
+    # 18 nm and 15 pins got no path (DRT-0255).
+    off_track = []
+    grids = {}
+    for inst in macros:
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            layers = {shape.getTechLayer().getName(): shape.getTechLayer()
+                      for mpin in iterm.getMTerm().getMPins() for shape in mpin.getGeometry()}
+            if len(layers) != 1:
+                raise RuntimeError(f"{iterm.getMTerm().getName()} has shapes on {sorted(layers)}, one layer expected")
+            layer = next(iter(layers.values()))
+            if layer.getName() not in grids:
+                grid = block.findTrackGrid(layer)
+                if grid is None:
+                    raise RuntimeError(f"no track grid on {layer.getName()}")
+                grids[layer.getName()] = (layer.getDirection(), set(grid.getGridX()), set(grid.getGridY()))
+            direction, xs, ys = grids[layer.getName()]
+            box = iterm.getBBox()
+            if direction == "HORIZONTAL":
+                on = (box.yMin() + box.yMax()) // 2 in ys
+            else:
+                on = (box.xMin() + box.xMax()) // 2 in xs
+            if not on:
+                off_track.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    judge("macros/pin-tracks", not off_track and bool(grids),
+          f"{len(off_track)} macro signal pins off their layer's tracks" + (f", such as {off_track[0]}" if off_track else ""))
+
 
 def edge_of(box, die):
     x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2

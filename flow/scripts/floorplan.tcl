@@ -79,10 +79,16 @@ set scoreboard   [find_macros $block u_scoreboard]
 
 proc snap {value step} { expr {round($value / $step) * $step} }
 
-proc place_macro {inst x y orient} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+# OpenROAD's place_macro moves the macro onto the routing grid: its M4 pins
+# are 24 nm squares at a 48 nm step, and placed by row height alone (95.850
+# and 60.210 um) their centres missed the M4 tracks by 6 to 18 nm. Detailed
+# routing of R06 then found no path into 15 of them (DRT-0255) and stopped.
+# The command keeps the origin in x and lifts it to the next M4 track in y
+# (95.856 and 60.240 um); it refuses a macro that is already placed, so the
+# status is cleared first.
+proc put_macro {inst x y orient} {
+    $inst setPlacementStatus UNPLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
@@ -98,10 +104,10 @@ set east_x  [expr {$west_x + [snap [expr {$macro_w + $store_channel}] $site_widt
 set upper_y [expr {$core_y0 + floor(($core_y1 - $macro_h - $core_y0) / $row_height) * $row_height}]
 set lower_y [expr {$upper_y - [snap [expr {$macro_h + $pair_gap}] $row_height]}]
 
-place_macro [dict get $parent_store 0] $west_x $upper_y MY
-place_macro [dict get $parent_store 1] $east_x $upper_y R0
-place_macro [dict get $parent_store 2] $west_x $lower_y MY
-place_macro [dict get $parent_store 3] $east_x $lower_y R0
+put_macro [dict get $parent_store 0] $west_x $upper_y MY
+put_macro [dict get $parent_store 1] $east_x $upper_y R0
+put_macro [dict get $parent_store 2] $west_x $lower_y MY
+put_macro [dict get $parent_store 3] $east_x $lower_y R0
 
 # --------------------------------------------------------------------------
 # Scoreboards: one at the north of each lane
@@ -112,7 +118,7 @@ place_macro [dict get $parent_store 3] $east_x $lower_y R0
 for {set plane 0} {$plane < 4} {incr plane} {
     set lane_x0 [expr {$core_x0 + $column_width + $plane * $lane_width}]
     set x [expr {$core_x0 + [snap [expr {$lane_x0 - $core_x0 + 1.08}] $site_width]}]
-    place_macro [dict get $scoreboard $plane] $x $upper_y MY
+    put_macro [dict get $scoreboard $plane] $x $upper_y MY
 }
 
 # --------------------------------------------------------------------------
