@@ -24,6 +24,7 @@ R04    r04_placement_96.rst            placement  +10.6       0.0        +1.3   
 R05    r05_clock_tree.rst              global rt  -20.0       \-         repaired   0            \-        15,419      c5b419f (CTS area)
 R06    r06_clock_tree_balanced.rst     CTS        +2.0        0.0        +4.4       \-           \-        14,531      dc2d42c
 R06    r06_clock_tree_balanced.rst     global rt  -7.2        -216       +4.8       0            \-        14,574      dc2d42c (flow's figures)
+R06    r06_clock_tree_balanced.rst     detail rt  \-          \-         \-         0            stopped   \-          dc2d42c (DRT-0255, 15 pins)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

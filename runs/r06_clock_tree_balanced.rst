@@ -148,13 +148,46 @@ the straps are still to be checked.
 
 .. image:: images/r06_ir_sustained.png
 
-7 Not checked
+7 Detailed routing
+==================
+
+Detailed routing started at 15:39 from the saved global route (8 threads)
+and stopped after 19 minutes, at 20% of the first iteration, with a peak
+of 29.4 GB:
+
+.. code-block:: text
+
+   Failed to find a path between pin u_parent_store.u_word_3.u_macro/rdata_out[26] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net u_parent_store.u_word_3.read_data\[26\] in worker of routeBox ( 31920 63840 ) ( 35910 67830 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net clk_macro_5 in worker of routeBox ( 31920 127680 ) ( 35910 130680 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net gen_plane\[3\].u_lane.sb_read_data\[1\] in worker of routeBox ( 215460 95760 ) ( 219450 99750 ).
+   Error: detail_route.tcl, 54 DRT-0255
+   Elapsed time: 18:58.19[h:]min:sec. CPU time: user 8288.68 sys 125.99 (739%). Peak memory: 29438068KB.
+
+Fifteen nets failed, all at the pin edges of the parent store's east pair
+(x = 33.21 um) and of scoreboard 3 (x = 216.37 um). The log also warns, for
+every macro pin, that no routing track passes through its centre
+(DRT-0419). Diagnosis: a macro pin is a 24 nm square on M4, on a 48 nm step
+from 0.060 um above the macro's origin; the M4 tracks run at 12 nm plus
+multiples of 48 nm. The floorplan script placed the macros at multiples of
+the row height (y = 95.850 and 60.210 um), so each pin centre missed its
+track by 6 or 18 nm, and where neighbouring pins took the off-track
+approaches the router found none left.
+
+Fix (commit c12a35f): the floorplan script puts the macros with OpenROAD's
+``place_macro``, which lifts each origin to the next M4 track
+(95.856 and 60.240 um) and keeps x. ``scripts/check_floorplan.py`` gained the
+rule ``macros/pin-tracks``; on R06's floorplan database it reads FAIL (1,680
+macro signal pins off their tracks), on the new floorplan PASS. The rows
+around the macros change with the origin, so the flow runs again from the
+floorplan as R07.
+
+8 Not checked
 =============
 
 The clock and slack figures of section 4 rest on placement parasitics.
-Detailed routing was started at 15:41 from the global route and was not
-finished in this record, so the routed timing, DRC, the GDS and the full
-sign-off run are not in it. In ``shift`` the clock figures cover only the 7,460
+Detailed routing stopped (section 7), so the routed timing, DRC, the GDS
+and the full sign-off run are not in this record. In ``shift`` the clock figures cover only the 7,460
 registers behind no gate, because a gate whose SE is held at 1 passes no
 edge in OpenSTA. The latest branches (plane 1 joiner and head registers at
 about 261 ps mean) set the insertion delay, since the balance can only
