@@ -63,10 +63,14 @@ dict for {inst_name pin_names} $macros {
         set x [expr {$x + $pin_x / [llength $pin_names]}]
         set y [expr {$y + $pin_y / [llength $pin_names]}]
     }
+    # Six um out, past the 2 um halo in which the grid has no M2 to M5 vias:
+    # at 2.5 um (R06) the buffer sat at the end of a rail fed from one side,
+    # 3 um from the nearest via stack, and read 9 mV of drop below M9 in the
+    # sustained run, against 1 mV for the median cell.
     if {$x - [$box xMin] < [$box xMax] - $x} {
-        set x [expr {[$box xMin] - round(2.5 * $dbu)}]
+        set x [expr {[$box xMin] - round(6.0 * $dbu)}]
     } else {
-        set x [expr {[$box xMax] + round(2.5 * $dbu)}]
+        set x [expr {[$box xMax] + round(6.0 * $dbu)}]
     }
 
     set feed ""
