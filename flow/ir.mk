@@ -14,7 +14,7 @@ RSJ_DESIGN      = $(or $(PYTHON_EXE),python3) -c 'import json; d = json.load(ope
 RSJ_BENCH_FILES = $(shell $(call RSJ_DESIGN," ".join(d["files"] + d["bench"]["files"])))
 RSJ_CORE_PERIOD = $(shell $(call RSJ_DESIGN,d["clocks"][0]["period_ns"]))
 
-.PHONY: ir-map-virus ir-sustained
+.PHONY: ir-map-virus ir-sustained ir-grid-study
 
 # --------------------------------------------------------------------------
 # Virus map from the sign-off run
@@ -39,12 +39,14 @@ ir-map-virus:
 define RSJ_DUMP_MODULE
 module rsj_dump;
   realtime start;
+  string   file;
 
   initial begin
     $$timeformat(-12, 0, "", 0);
+    if (!$$value$$plusargs("dump=%s", file)) file = "$(RSJ_SIM)/sustained.vcd";
     @(posedge rsj_tb.measure_on);
     start = $$realtime;
-    $$dumpfile("$(RSJ_SIM)/sustained.vcd");
+    $$dumpfile(file);
     $$dumpvars(0, rsj_tb.dut);
     @(negedge rsj_tb.measure_on);
     $$display("rsj_dump: window from %t ps to %t ps", start, $$realtime);
@@ -79,3 +81,46 @@ ir-sustained: $(RSJ_SIM)/run.log $(RSJ_SIM)/sustained.vcd
 		RSJ_SIM_LOG=$(RSJ_SIM)/run.log RSJ_SOURCES=signoff/rsj_bumps.toml \
 		RSJ_OUT=$(RSJ_IRMAP)/sustained openroad -no_splash -exit -threads 4 \
 		-log $(RSJ_IRMAP)/sustained/ir_sustained.log flow/scripts/ir_sustained.tcl
+
+# --------------------------------------------------------------------------
+# Grid study on the clock-tree database
+# --------------------------------------------------------------------------
+
+# Not part of make signoff. The own static IR run, at the power of the
+# virus bench run on the clock-tree database, for three cases: the flow's
+# grid and bumps, the reinforced M6 and M7 of grid_reinforced.tcl, and the
+# flow's grid with both rails' bumps at 50 um (a checkerboard of 25 um).
+RSJ_VIRUS_SIM  = $(RSJ_IRMAP)/virus-sim
+RSJ_STUDY      = $(RSJ_IRMAP)/study
+RSJ_STUDY_ODB ?= build/flow/results/asap7/rsj/base/4_cts.odb
+
+$(RSJ_VIRUS_SIM)/run.log $(RSJ_VIRUS_SIM)/virus.vcd &: $(RSJ_SIM)/obj/Vrsj_tb
+	@mkdir -p $(RSJ_VIRUS_SIM)
+	rm -f $(RSJ_VIRUS_SIM)/run.log $(RSJ_VIRUS_SIM)/virus.vcd
+	$(RSJ_SIM)/obj/Vrsj_tb +test=virus +period_ns=$(RSJ_CORE_PERIOD) +dump=$(RSJ_VIRUS_SIM)/virus.vcd \
+		> $(RSJ_VIRUS_SIM)/run.log.part
+	mv $(RSJ_VIRUS_SIM)/run.log.part $(RSJ_VIRUS_SIM)/run.log
+
+$(RSJ_STUDY)/bumps_25um.toml: $(RSJ_STUDY_ODB) flow/scripts/bumps.py
+	@mkdir -p $(RSJ_STUDY)
+	openroad -no_splash -exit -python flow/scripts/bumps.py $(RSJ_STUDY_ODB) $@ 25
+
+RSJ_STUDY_RUN = RSJ_ROOT=$(CURDIR) RSJ_SCRIPTS=$(CURDIR)/flow/scripts RSJ_ODB=$(RSJ_STUDY_ODB) RSJ_SPEF= \
+	RSJ_VCD=$(RSJ_VIRUS_SIM)/virus.vcd RSJ_SIM_LOG=$(RSJ_VIRUS_SIM)/run.log RSJ_WORKLOAD=virus \
+	openroad -no_splash -exit -threads 2
+
+ir-grid-study: $(RSJ_VIRUS_SIM)/run.log $(RSJ_STUDY)/bumps_25um.toml
+	set -e; pids=""; \
+	for case in flow_grid reinforced bumps_25um; do \
+		case $$case in \
+			flow_grid)  sources=signoff/rsj_bumps.toml;           grid= ;; \
+			reinforced) sources=signoff/rsj_bumps.toml;           grid=flow/scripts/grid_reinforced.tcl ;; \
+			bumps_25um) sources=$(RSJ_STUDY)/bumps_25um.toml; grid= ;; \
+		esac; \
+		mkdir -p $(RSJ_STUDY)/$$case; \
+		RSJ_SOURCES=$$sources RSJ_PDN=$$grid RSJ_OUT=$(RSJ_STUDY)/$$case $(RSJ_STUDY_RUN) \
+			-log $(RSJ_STUDY)/$$case/run.log flow/scripts/ir_sustained.tcl > $(RSJ_STUDY)/$$case/stdout.txt 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done
+	head -n 1 $(RSJ_STUDY)/flow_grid/summary.txt $(RSJ_STUDY)/reinforced/summary.txt $(RSJ_STUDY)/bumps_25um/summary.txt

@@ -15,6 +15,7 @@ file mkdir $out_dir
 set supply_volts 0.7
 set macro_mw     2.0
 set scope        rsj_tb/dut
+set workload     [expr {[info exists ::env(RSJ_WORKLOAD)] ? $::env(RSJ_WORKLOAD) : "sustained"}]
 
 foreach file [list $odb_file $vcd_file $sim_log $sources_file] {
     if {![file isfile $file]} { error "ir_sustained: no such file $file" }
@@ -31,6 +32,16 @@ foreach file [glob -directory $lib_dir "asap7sc7p5t_*_TT_nldm_*.lib*"] {
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_db $odb_file
 set block [ord::get_db_block]
+
+# A grid study (make ir-grid-study) rebuilds the grid from another script
+# before the analysis; the routed database is never written back.
+if {[info exists ::env(RSJ_PDN)] && $::env(RSJ_PDN) ne ""} {
+    pdngen -ripup
+    pdngen -reset
+    source $::env(RSJ_PDN)
+    pdngen
+    utl::info FLW 943 "ir_sustained: grid rebuilt from $::env(RSJ_PDN)"
+}
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
 
@@ -325,4 +336,4 @@ if {$loose > 0} {
 }
 exec openroad -no_splash -exit -python $root/flow/scripts/ir_map.py --voltages $out_dir/ir --odb $odb_file \
     --out $out_dir/ir_drop.png --summary $out_dir/summary.txt \
-    --label "sustained workload, own run on [file tail $odb_file]" --note $note >@ stdout 2>@ stderr
+    --label "$workload workload, own run on [file tail $odb_file]" --note $note >@ stdout 2>@ stderr
