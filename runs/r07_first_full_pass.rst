@@ -50,6 +50,18 @@ Tool lines of the clock-tree stage (``4_1_cts.log``) and of global routing
    route_gate: functional setup under -25.0 ps: worst -22.5 ps; scan enable worst -50.0 ps
    Design area 16801 um^2 51% utilization.
 
+``scripts/check_clock_tree.tcl`` on the clock-tree database (placement
+parasitics, one corner a session) passed at every corner and mode:
+
+.. code-block:: text
+
+   corner   mode   clock           pins   ins/ps  skew/ps  slew/ps  verdict
+   slow     func   core_clk       18516    311.1     63.6        -  pass
+   fast     func   core_clk       18516    213.4     49.4        -  pass
+   typical  func   core_clk       18516    245.7     53.2     40.3  pass
+   slow     shift  core_clk        7460    311.1     52.5        -  pass
+   slow     func   fabric_clk        88     70.2      1.3        -  pass
+
 The tree and the global route are close to R06's (5,575 hold buffers
 against 5,637; no overflow, 26.13% usage against 26.06%). Setup repair at
 global route took 1,253 s against 512 s and ended at -50.0 ps, on scan

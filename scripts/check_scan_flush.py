@@ -3,7 +3,6 @@
 # check_scan_flush.py: shift a pattern through every scan chain
 # ==========================================================================
 
-import argparse
 import os
 import random
 import re
@@ -291,25 +290,10 @@ def report_table(chains):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--out", default="build/gate/scan_flush")
-    parser.add_argument("--timeout", type=int, default=3600)
-    arguments = parser.parse_args()
-
-    started = time.monotonic()
-    stem = os.path.splitext(os.path.basename(arguments.netlist))[0]
-    out_dir = os.path.join(arguments.out, stem)
-    os.makedirs(out_dir, exist_ok=True)
-    report = [f"Scan flush of {arguments.netlist}", ""]
-
-    gatesim.require_tools("iverilog", "vvp")
-    compared = gatesim.check_cell_models(os.path.join(out_dir, "cells"))
-    report.append(f"Own SDFH, DFFHQN and ICG models match the kit RVT models in "
-                  f"{compared} comparisons.")
+    arguments, started, out_dir, report, netlist = gatesim.begin(
+        "Scan flush of", "build/gate/scan_flush", 3600)
 
     # Structure
-    netlist = gatesim.read_netlist(arguments.netlist)
     sources, directions, stubs = gatesim.build_library(netlist, os.path.join(out_dir, "lib"))
     if stubs:
         report.append(f"Cells simulated as empty stubs: {', '.join(stubs)}.")

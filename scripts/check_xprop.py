@@ -3,7 +3,6 @@
 # check_xprop.py: control outputs known after reset from X
 # ==========================================================================
 
-import argparse
 import os
 import re
 import sys
@@ -69,25 +68,10 @@ def read_samples(log_path, outputs):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--out", default="build/gate/xprop")
-    parser.add_argument("--timeout", type=int, default=1800)
-    arguments = parser.parse_args()
-
-    started = time.monotonic()
-    stem = os.path.splitext(os.path.basename(arguments.netlist))[0]
-    out_dir = os.path.join(arguments.out, stem)
-    os.makedirs(out_dir, exist_ok=True)
-    report = [f"X propagation after reset of {arguments.netlist}", ""]
-
-    gatesim.require_tools("iverilog", "vvp")
-    compared = gatesim.check_cell_models(os.path.join(out_dir, "cells"))
-    report.append(f"Own SDFH, DFFHQN and ICG models match the kit RVT models in "
-                  f"{compared} comparisons.")
+    arguments, started, out_dir, report, netlist = gatesim.begin(
+        "X propagation after reset of", "build/gate/xprop", 1800)
 
     # Ports
-    netlist = gatesim.read_netlist(arguments.netlist)
     outputs = {}
     for name, (direction, msb, lsb) in netlist.ports.items():
         if direction == "output":

@@ -2,6 +2,7 @@
 # gatesim.py: netlist reader and Icarus runs for gate-level checks
 # ==========================================================================
 
+import argparse
 import os
 import re
 import shutil
@@ -436,3 +437,25 @@ def check_cell_models(out_dir, timeout=120):
         fail(f"own cell models differ from the kit models in {mismatches} of {compared} "
              f"comparisons, see {log_path}")
     return compared
+
+
+def begin(title, default_out, default_timeout):
+    """Common start of a gate-level check: arguments, output folder, the cell
+    model comparison and the parsed netlist."""
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--out", default=default_out)
+    parser.add_argument("--timeout", type=int, default=default_timeout)
+    arguments = parser.parse_args()
+
+    started = time.monotonic()
+    stem = os.path.splitext(os.path.basename(arguments.netlist))[0]
+    out_dir = os.path.join(arguments.out, stem)
+    os.makedirs(out_dir, exist_ok=True)
+    report = [f"{title} {arguments.netlist}", ""]
+
+    require_tools("iverilog", "vvp")
+    compared = check_cell_models(os.path.join(out_dir, "cells"))
+    report.append(f"Own SDFH, DFFHQN and ICG models match the kit RVT models in "
+                  f"{compared} comparisons.")
+    return arguments, started, out_dir, report, read_netlist(arguments.netlist)
