@@ -13,11 +13,15 @@ four-macro parent store).
 ![Globally routed rsj, run R06](runs/images/r06_global_route.png)
 
 **Status: not signed off.** The RTL, testbench, models, constraints and the
-flow exist at full size. The balanced clock tree and the global route have
-run (R06: setup +2.0 ps and hold +4.4 ps after the tree, no routing
-overflow); detailed routing, the GDS and the full sign-off run have not
-finished, so routed timing in both modes, IR drop under the virus load,
-DRC and LVS are open. Open items are listed at the end of this page.
+flow exist at full size. R06's detailed routing stopped on macro pins that
+lay off their M4 tracks (DRT-0255); the macros are now placed on the tracks
+and run R07 takes the flow again from the floorplan (record
+`runs/r07_first_full_pass.rst`). R07's clock tree and global route match
+R06's (setup +0.8 ps and hold +3.9 ps after the tree, no routing overflow).
+The own IR study at the virus power reads 3.16% VSS rise against 2.4% on
+the present grid and bump plan, and 2.67% with a reinforced M6 and M7, so
+static IR drop is not met by the present floorplan (see Open items).
+Open items are listed at the end of this page.
 
 **RTL freeze.** The RTL is frozen as of commit cb19d14 (`rtl/` and
 `design.json` unchanged since). The runs after it (R04 to R06) called for no
@@ -42,21 +46,22 @@ in `runs/`. Placement figures use ideal clocks and placement parasitics.
 | Setup at SS, `func`, placed | WNS >= -55 ps (trial bound), 0 at sign-off | +10.6 ps, TNS 0 | R04 | cb19d14 |
 | Hold at FF | 0 ps | +1.3 ps placed; +4.4 ps after the tree with 5,637 hold buffers (placement parasitics) | R04, R06 | cb19d14, dc2d42c |
 | Setup at SS, `func`, after the tree | 0 ps | +2.0 ps, TNS 0 (placement parasitics) | R06 | dc2d42c |
-| Global route | no overflow | 0 overflow, 26.1% usage, 876,477 um; flow's setup -7.2 ps on scan enable pins only | R06 | dc2d42c |
-| Clock insertion / skew at SS | < 350 ps / < 80 ps | 311.6 ps / 64.3 ps (placement parasitics; FF 46.9 ps, TT 52.7 ps) | R06 | dc2d42c |
-| Clock pin slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 33.7 ps | R06 | dc2d42c |
+| Global route | no overflow | 0 overflow, 26.13% usage, 876,223 um; flow's setup -22.5 ps functional, -50.0 ps on scan enable pins | R07 | 7145480 |
+| Clock insertion / skew at SS | < 350 ps / < 80 ps | 311.1 ps / 63.6 ps (placement parasitics; FF 49.4 ps, TT 53.2 ps) | R07 CTS, `check_clock_tree.tcl` | 7145480 |
+| Clock pin slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 40.3 ps | R07 CTS, `check_clock_tree.tcl` | 7145480 |
 | Utilization | 54% | 48.0% placed, 50.9% after global route (16,821 um2 with macros); 54.05% proposed with the outline above | R04, R06 | cb19d14, dc2d42c |
 | SLVT share of instances | at most 28% | 7.4% placed | R04 | cb19d14 |
 | Placed cells | about 48,000 (limit 96,000) | 93,750 at 96 slots | R04 | cb19d14 |
 | Synthesized cells | | 92,561 at 96 slots (92,623 at 128 before the fixes) | R04, R01 | cb19d14, 4ea5bf7 |
 | Static IR drop at virus power | 2.4% (3% at 1.25 times) | 1.71% with an estimated load on the floorplan grid; not yet run by sign-off | R02 | cb19d14 |
+| Static IR drop at virus power (own, estimate) | 2.4% | VDD 2.15%, VSS 3.16% at 78.61 mW on the clock-tree database (estimated wires, TT); 2.67% VSS with M6 and M7 reinforced; 1.22% with each rail's bumps at 50 um | R07, `make ir-grid-study` | 0f77dc6 |
 | Static IR drop, sustained workload (own, estimate) | map only | VDD 2.33%, VSS 3.17% at 61.56 mW on the clock-tree database (estimated wires, TT) | R06, `make ir-sustained` | cff78a6 |
 | RTL line / branch coverage | 90% / 90% | 98.7% / 97.8% | `signoff --only coverage` | c41bef1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` | c41bef1 |
 | Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) | `make model` | e8371ad |
 | Scan | 16 + 2 balanced chains | 16 of 1,155 to 1,156 flops, 2 of 44 | R04, `check_floorplan.py` | cb19d14 |
-| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the clock-tree netlist of R06, after the reorder; not yet run on a final netlist | R06, `make check-scan-flush` | dc2d42c |
-| Control outputs known after reset (own, Icarus) | every one | 16 of 16, on the synthesized netlist and the clock-tree netlists of R05 and R06 | R06, `make check-xprop` | dc2d42c |
+| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the clock-tree netlists of R06 and R07 | R07 CTS, `make check-scan-flush` | c1b2181 |
+| Control outputs known after reset (own, Icarus) | every one | 16 of 16, on the synthesized netlist and the clock-tree netlists of R05 to R07 | R07 CTS, `make check-xprop` | c1b2181 |
 
 ## Tools
 
@@ -87,6 +92,7 @@ which synthesis, floorplan and global placement took 25.
 | `make synth`, `make floorplan`, `make place` | ORFS stages under `build/flow/`; a stage is redone when the content of its inputs changes |
 | `make synth PARENT_SLOTS=128` | the same block at another slot count, in its own variant folder |
 | `make ir-estimate` | estimated-load IR drop on the floorplan grid |
+| `make ir-grid-study` | own static IR at the virus bench run's power on the clock-tree database, for the flow's grid, a reinforced M6 and M7 (`flow/scripts/grid_reinforced.tcl`) and bumps of each rail at 50 um; outside `make signoff` |
 | `make check-floorplan` | floorplan, SLVT and scan check on the placed database |
 | `make cts`, `make route`, `make finish` | clock tree, routing, fill and GDS, with each stage's slack and area in `build/flow/reports/` |
 | `make signoff` | the full sign-off run (`build/signoff/full`) and every own check on the final layout: `check_floorplan.py` (utilization, SLVT share, chains), `check_clock_tree.tcl` (insertion, skew, clock slew at every corner and mode), the scan flush and four-state reset simulations (`scripts/gate/README.rst`), and the IR maps of the virus and sustained workloads |
@@ -115,7 +121,7 @@ committed; a clean checkout rebuilds everything from committed files.
 ## Open items
 
 - Detailed routing, the GDS and the full sign-off run in both modes: detailed routing of R06 was started from the saved global route and had not finished at this record; `make finish` continues from it.
-- Static IR drop: the own sustained-workload estimate on the clock-tree database reads 3.17% VSS rise at the macro clock buffers beside the north scoreboards and the parent store, above the 2.4% that the virus load may use. Both worst points are macro clock buffers in the top row with M5 and M6 straps of both rails within 2.6 um, so the cause is not a missing strap and is not yet found; sign-off's virus figure is not yet measured.
+- Static IR drop: the own run at the virus power on R07's clock-tree database reads 3.16% VSS rise against 2.4%, at the parent store's clock buffers and its word 0 macro in the north-west corner. About 70% of that drop is the spread through M8 and M9 from VSS bumps 50 to 65 um away (runs/r07_first_full_pass.rst, section 3). M6 and M7 reinforced within the kit's width table give 2.67%; each rail's bumps at 50 um (the other reading of the requirement, not the plan's) give 1.22%. The next full run needs the reinforced grid, the parent store's clock buffers out of the channel's top row, and the parent store off the north-west corner, or the bump reading settled.
 - The virus IR map script (`make ir-map-virus`) reads sign-off's voltage files, whose header is assumed from OpenROAD's own format until a sign-off run has written one; it fails if the header differs.
 - The proposed outline (54.05%) is not yet built; the current core reads 50.9% after global route.
 - Mutants: 26 of 30 caught, exactly the bar; the four survivors are explained in `tb/README.rst`.
