@@ -6,13 +6,18 @@
 # carry only the supply.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Capacity kept back on each layer, as the placer's congestion model saw it
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.25
-set_global_routing_layer_adjustment M7 0.25
+# Capacity kept back on each layer. At 0.25 on every layer (R07), global
+# route filled M2 to 39% and M3 to 44% against 20% on M4 and M5 and 13% on
+# M6, and detailed routing's first pass left 36,145 violations, 11,385 of
+# them M2 end-of-line keep-outs and 3,149 M2 shorts, with 46 and 65 minutes
+# for its first two passes. More is kept back on M2 and M3 and less above,
+# so that the global route moves wires up; to be judged at global route.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.15
 
 # Repair after global routing
 # The first routed run spent 40 of its 52 minutes of repair in the last-gasp
