@@ -25,6 +25,9 @@ R05    r05_clock_tree.rst              global rt  -20.0       \-         repaire
 R06    r06_clock_tree_balanced.rst     CTS        +2.0        0.0        +4.4       \-           \-        14,531      dc2d42c
 R06    r06_clock_tree_balanced.rst     global rt  -7.2        -216       +4.8       0            \-        14,574      dc2d42c (flow's figures)
 R06    r06_clock_tree_balanced.rst     detail rt  \-          \-         \-         0            stopped   \-          dc2d42c (DRT-0255, 15 pins)
+R07    r07_first_full_pass.rst         CTS        +0.8        \-         +3.9       \-           \-        \-          7145480 (16,355 um2 design)
+R07    r07_first_full_pass.rst         global rt  -22.5       \-         +4.9       0            \-        \-          7145480 (flow's figures)
+R07    r07_first_full_pass.rst         detail rt  \-          \-         \-         0            137 (p6)  \-          7145480 (NDR widths)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

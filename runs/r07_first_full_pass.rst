@@ -132,3 +132,89 @@ nearest VSS bump, or the bump reading settled.
 .. image:: images/r07_ir_virus_flow_grid.png
 
 .. image:: images/r07_ir_virus_reinforced.png
+
+4 Detailed routing
+==================
+
+Detailed routing started at 18:50 from the global route (8 threads, peak
+36.7 GB). Violations after each pass:
+
+=====  ===========  ==============
+Pass   Violations   Elapsed (min)
+=====  ===========  ==============
+0      36,145       47
+1      4,943        65
+2      3,493        42
+3      271          17
+4      172          about 5
+5      138          about 3
+6      137          3
+=====  ===========  ==============
+
+The first pass's violations were mostly on M2 (11,385 end-of-line
+keep-outs, 6,748 rechecks, 3,149 shorts, 2,018 end-of-line), where global
+route had left 39% usage against 20% on M4 and M5. The router's report
+after pass 5 (``5_route_drc.rpt-5.rpt``) places 137 of the 138 markers on
+the clock trunk and H-tree nets (``clk_h_centre``, ``clk_h1_1``,
+``clk_trunk_1`` and others), and one M2 short between two signal nets:
+
+.. code-block:: text
+
+   93 Rect Only      M5  clock tree nets
+   21 Rect Only      M4  clock tree nets
+   20 Metal Spacing  M4  clock tree nets, 15 of them against VDD or VSS
+    3 Rect Only      M2  clock tree nets
+    1 Short          M2  two signal nets
+
+   violation type: Rect Only
+        srcs: net:clk_h_centre
+        bbox = (179.1840, 65.2690) - (179.2080, 65.2960) on Layer M5
+
+Diagnosis: ``cts_tree.tcl`` gave these nets a non-default rule of twice the
+minimum width, 0.048 um on M4 and M5. The kit allows only the widths of
+each layer's width table (M4 and M5: 0.024, 0.12, 0.216 um and up; M2 and
+M3: 0.018, 0.09 um and up; M6 and M7: 0.032, 0.16 um and up), so no route
+of those nets can be clean, and further passes cannot remove the markers.
+
+Fix for the next run (commit 80a9fcc, not yet run): the rule takes widths
+from the tables (0.12 um on M4 and M5, 0.16 um on M6 and M7, the minimum on
+M2 and M3 for the buffers' pins) and keeps twice the spacing. The same
+commit keeps more global-route capacity back on M2 (0.50) and M3 (0.35) and
+less on M4 to M7 (0.15), to move wires off M2; that is to be judged at
+global route.
+
+State at this record (22:00): the router was still in its seventh pass with
+137 markers and up to 64 passes to go, at about 3 minutes a pass, so the
+routed database, fill, the GDS and the full sign-off run were not reached in
+this session. A routed database with these markers would still need the
+clock nets rerouted.
+
+5 Sign-off runs on R07's intermediate databases
+===============================================
+
+Two partial runs, each in its own folder:
+
+.. code-block:: text
+
+   signoff run signoff/rsj.toml --only lock,design,bench,coverage,mutants,size -j 4 --out build/signoff/pre
+   PASS  lock  design  size  bench (16 of 16)  coverage  mutants (582 s)
+   SIGNOFF PARTIAL rsj (not signed off): 6 passed
+
+   signoff run signoff/rsj.toml --early build/flow/results/asap7/rsj/base/5_1_grt.odb -j 4 --out build/signoff/early_grt
+   PASS  lock  placement (taps)  exceptions  constrained  sdc
+   figures: timed_endpoints=79432 exceptions=8 excepted_endpoints=416 max_delays_ns=1.111
+   SIGNOFF PARTIAL rsj (not signed off): 5 passed
+
+The gate-level checks passed on the clock-tree netlist
+(``build/gate/4_cts.v``): scan flush 18 of 18 chains bit-exact, and 16 of 16
+control outputs known after reset.
+
+6 Not checked
+=============
+
+No full sign-off run, routed timing in either mode, DRC, LVS, antenna check
+on routed wires, sign-off's power and IR on the final netlist, or the routed
+layout picture exist for R07. The IR figures of section 3 are the project's
+own estimates with wires estimated from placement. The cause of the larger
+setup repair at global route (1,253 s, -22.5 ps functional, against 512 s
+and no functional miss in R06) was not analysed.

@@ -15,13 +15,17 @@ four-macro parent store).
 **Status: not signed off.** The RTL, testbench, models, constraints and the
 flow exist at full size. R06's detailed routing stopped on macro pins that
 lay off their M4 tracks (DRT-0255); the macros are now placed on the tracks
-and run R07 takes the flow again from the floorplan (record
+and run R07 took the flow again from the floorplan (record
 `runs/r07_first_full_pass.rst`). R07's clock tree and global route match
 R06's (setup +0.8 ps and hold +3.9 ps after the tree, no routing overflow).
-The own IR study at the virus power reads 3.16% VSS rise against 2.4% on
-the present grid and bump plan, and 2.67% with a reinforced M6 and M7, so
-static IR drop is not met by the present floorplan (see Open items).
-Open items are listed at the end of this page.
+Its detailed routing came down to 137 markers by the sixth pass, all but one
+on the clock trunk and H-tree, whose wide-wire rule used widths outside the
+kit's width table; the rule is corrected for the next run, which has not
+run. There is therefore no routed database, GDS or full sign-off run yet:
+routed timing in both modes, DRC, LVS and sign-off's IR drop are open. The
+own IR study at the virus power reads 3.16% VSS rise against 2.4% on the
+present grid and bump plan, and 2.67% with a reinforced M6 and M7, so the
+floorplan does not yet meet static IR drop (see Open items).
 
 **RTL freeze.** The RTL is frozen as of commit cb19d14 (`rtl/` and
 `design.json` unchanged since). The runs after it (R04 to R06) called for no
@@ -44,8 +48,8 @@ in `runs/`. Placement figures use ideal clocks and placement parasitics.
 | Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | c41bef1 |
 | Beat to host write port | within 6 cycles | 4 cycles, every beat | bench, all runs | c41bef1 |
 | Setup at SS, `func`, placed | WNS >= -55 ps (trial bound), 0 at sign-off | +10.6 ps, TNS 0 | R04 | cb19d14 |
-| Hold at FF | 0 ps | +1.3 ps placed; +4.4 ps after the tree with 5,637 hold buffers (placement parasitics) | R04, R06 | cb19d14, dc2d42c |
-| Setup at SS, `func`, after the tree | 0 ps | +2.0 ps, TNS 0 (placement parasitics) | R06 | dc2d42c |
+| Hold at FF | 0 ps | +1.3 ps placed; +3.9 ps after the tree with 5,575 hold buffers (placement parasitics) | R04, R07 | cb19d14, 7145480 |
+| Setup at SS, `func`, after the tree | 0 ps | +0.8 ps (flow, placement parasitics; R06 +2.0 ps) | R07 | 7145480 |
 | Global route | no overflow | 0 overflow, 26.13% usage, 876,223 um; flow's setup -22.5 ps functional, -50.0 ps on scan enable pins | R07 | 7145480 |
 | Clock insertion / skew at SS | < 350 ps / < 80 ps | 311.1 ps / 63.6 ps (placement parasitics; FF 49.4 ps, TT 53.2 ps) | R07 CTS, `check_clock_tree.tcl` | 7145480 |
 | Clock pin slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 40.3 ps | R07 CTS, `check_clock_tree.tcl` | 7145480 |
@@ -120,10 +124,11 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- Detailed routing, the GDS and the full sign-off run in both modes: detailed routing of R06 was started from the saved global route and had not finished at this record; `make finish` continues from it.
-- Static IR drop: the own run at the virus power on R07's clock-tree database reads 3.16% VSS rise against 2.4%, at the parent store's clock buffers and its word 0 macro in the north-west corner. About 70% of that drop is the spread through M8 and M9 from VSS bumps 50 to 65 um away (runs/r07_first_full_pass.rst, section 3). M6 and M7 reinforced within the kit's width table give 2.67%; each rail's bumps at 50 um (the other reading of the requirement, not the plan's) give 1.22%. The next full run needs the reinforced grid, the parent store's clock buffers out of the channel's top row, and the parent store off the north-west corner, or the bump reading settled.
+- Detailed routing, the GDS and the full sign-off run in both modes: not reached. R07's detailed routing kept 137 markers on the clock tree nets (widths outside the kit's width table) and was still iterating at the end of this record; the wide-wire rule and the global-route layer adjustments are changed for the next run (commit 80a9fcc), not yet run. Partial sign-off runs on R07 passed: lock, design, size, bench, coverage, mutants, and the early run's sdc, constrained, exceptions and taps on the global-route database.
+- Static IR drop: the own run at the virus power on R07's clock-tree database reads 3.16% VSS rise against 2.4%, at the parent store's clock buffers and its word 0 macro in the north-west corner. In the sustained run on R06 split the same way, 70 to 80% of the drop at those points was the spread through M8 and M9 from VSS bumps 50 to 65 um away (runs/r07_first_full_pass.rst, section 3). M6 and M7 reinforced within the kit's width table give 2.67%; each rail's bumps at 50 um (the other reading of the requirement, not the plan's) give 1.22%. The next full run needs the reinforced grid, the parent store's clock buffers out of the channel's top row, and the parent store off the north-west corner, or the bump reading settled.
 - The virus IR map script (`make ir-map-virus`) reads sign-off's voltage files, whose header is assumed from OpenROAD's own format until a sign-off run has written one; it fails if the header differs.
-- The proposed outline (54.05%) is not yet built; the current core reads 50.9% after global route.
+- The proposed outline (54.05%) is not yet built; the current core reads 51% after R07's global route.
+- R07's setup repair at global route took 1,253 s and ended at -22.5 ps on a functional path (R06: 512 s, scan enable pins only); not analysed.
 - Mutants: 26 of 30 caught, exactly the bar; the four survivors are explained in `tb/README.rst`.
 - The block is about twice the planned cell count (see `runs/r01_trial_synthesis.rst`).
 - M8 and M9 carry 33% metal per rail, not the plan's 40% (`doc/design_review.rst`, row D1).
