@@ -183,11 +183,15 @@ commit keeps more global-route capacity back on M2 (0.50) and M3 (0.35) and
 less on M4 to M7 (0.15), to move wires off M2; that is to be judged at
 global route.
 
-State at this record (22:00): the router was still in its seventh pass with
-137 markers and up to 64 passes to go, at about 3 minutes a pass, so the
-routed database, fill, the GDS and the full sign-off run were not reached in
-this session. A routed database with these markers would still need the
-clock nets rerouted.
+The router was stopped at 22:02 in its seventh pass: with 137 markers that
+no pass could remove and up to 64 passes at about 3 minutes each, it was
+not converging, and a routed database with these markers would still have
+needed the clock nets rerouted. So the routed database, fill, the GDS and
+the full sign-off run were not reached. The global-route and clock-tree
+databases and the router's log are kept under ``build/flow-scratch/r07/``
+(not committed). A run from the clock tree with the corrected rule and the
+new adjustments (R08) was started at 22:05 on the same floorplan; it has no
+record yet.
 
 5 Sign-off runs on R07's intermediate databases
 ===============================================
