@@ -73,6 +73,11 @@ macros moved by 6 to 30 nm and the rows cut around them changed, so
 placement differs, and the cause of the larger negative count was not
 analysed before detailed routing.
 
+The placed layout (``report_place.tcl``; macros in green, the soft
+blockages of the pin channels hatched, ports at the edges):
+
+.. image:: images/r07_placed.png
+
 3 IR study on the clock-tree database
 =====================================
 
