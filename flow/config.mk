@@ -123,6 +123,11 @@ export PRE_GLOBAL_ROUTE_TCL   = $(RSJ_SCRIPTS)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(RSJ_SCRIPTS)/route_gate.tcl
 export POST_FINAL_REPORT_TCL  = $(RSJ_SCRIPTS)/finish_corners.tcl
 
+# Detailed routing ends after 20 passes, clean or not, so that a run that
+# stops converging still writes its database for the DRC markers and an ECO.
+# R07's passes after the fourth took 3 to 4 minutes each at 8 threads.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # --------------------------------------------------------------------------
 # Run
 # --------------------------------------------------------------------------

@@ -92,10 +92,17 @@ check-floorplan: place
 # Clock tree, routing and finish
 # --------------------------------------------------------------------------
 
-RSJ_CTS_INPUTS    = cat $(RSJ_STAMPS)/place flow/scripts/cts_tree.tcl flow/scripts/scan_reorder.tcl flow/scripts/post_cts.tcl
-RSJ_GRT_INPUTS    = cat $(RSJ_STAMPS)/cts flow/scripts/route_layers.tcl flow/scripts/route_gate.tcl
-RSJ_ROUTE_INPUTS  = cat $(RSJ_STAMPS)/global-route
-RSJ_FINISH_INPUTS = cat $(RSJ_STAMPS)/route flow/scripts/layer_rc.tcl flow/scripts/finish_corners.tcl
+# Each later stage also hashes its own settings of config.mk.
+rsj_settings = grep -E '^export +($(1)) ' flow/config.mk || true
+
+RSJ_CTS_INPUTS    = cat $(RSJ_STAMPS)/place flow/scripts/cts_tree.tcl flow/scripts/scan_reorder.tcl flow/scripts/post_cts.tcl; \
+	$(call rsj_settings,[A-Z_]*CTS[A-Z_]*)
+RSJ_GRT_INPUTS    = cat $(RSJ_STAMPS)/cts flow/scripts/route_layers.tcl flow/scripts/route_gate.tcl; \
+	$(call rsj_settings,GLOBAL_ROUTE[A-Z_]*|[A-Z_]*ANTENNA[A-Z_]*)
+RSJ_ROUTE_INPUTS  = cat $(RSJ_STAMPS)/global-route; \
+	$(call rsj_settings,DETAILED_ROUTE[A-Z_]*|[A-Z_]*FILL[A-Z_]*)
+RSJ_FINISH_INPUTS = cat $(RSJ_STAMPS)/route flow/scripts/layer_rc.tcl flow/scripts/finish_corners.tcl; \
+	$(call rsj_settings,[A-Z_]*FINAL[A-Z_]*|GDS_[A-Z_]+)
 
 RSJ_RECORDS = $(RSJ_BUILD)/reports/records_$(RSJ_VARIANT).txt
 
