@@ -227,15 +227,14 @@ foreach node $nodes {
 # Wide wires
 # --------------------------------------------------------------------------
 
-# Trunk, H-tree and gate feeds are routed wide and at twice the spacing,
-# which lowers their resistance against the estimate and keeps neighbours
-# off them. The kit allows only the widths of each layer's width table
-# (M4 and M5: 0.024, 0.12, ...; M6 and M7: 0.032, 0.16, ...). At twice the
-# minimum width (R07) every such wire broke the table, and detailed routing
-# kept 137 markers on these nets alone from its fifth pass on (Rect Only on
-# M5 and M4, spacing to the straps). M2 and M3 keep the minimum width for
-# the pins of the tree's buffers.
-create_ndr -name clock_trunk -width {M2 0.018 M3 0.018 M4 0.12 M5 0.12 M6 0.16 M7 0.16} -spacing {*2}
+# Trunk, H-tree and gate feeds keep the minimum width at twice the
+# spacing, which keeps neighbours off them. The kit allows only the widths
+# of each layer's width table (M4 and M5: 0.024, 0.12, ...; M6 and M7:
+# 0.032, 0.16, ...). At twice the minimum width (R07) every such wire broke
+# the table, and detailed routing kept 137 markers on these nets alone. At
+# the next width of the table (R08) the added capacitance raised the
+# insertion delay from 311 to 355 ps at SS, over the 350 ps budget.
+create_ndr -name clock_trunk -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} -spacing {*2}
 foreach name $::rsj_tree_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
