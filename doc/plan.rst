@@ -297,12 +297,32 @@ regions, with x and y from the core's southwest corner.
    ====================  ===============  ===============  ===============================================
 
 The four parent store macros stand as two face-to-face pairs, stacked north
-to south at the top of the column. In each pair the west macro is mirrored
-(MY) so that its pins face the pins of the east macro (R0). The two pairs
-share one pin channel, which runs north to south between the macros of
-each pair and opens south toward the column's logic. The stack is 8.36 + 10 + 8.36 = 26.7 um wide and
-67.2 um tall, and a strip of at least 10 um on each side gives the column's
-width of about 48 um. The column's logic is about 1,700 flops and 6,000
+to south and centred on the core's height. In each pair the west macro is
+mirrored (MY) so that its pins face the pins of the east macro (R0). The
+two pairs share one pin channel, which runs north to south between the
+macros of each pair and opens north and south into the column's logic. The
+stack is 8.36 + 10 + 8.36 = 26.7 um wide and 67.2 um tall, and a strip of
+at least 10 um on each side gives the column's width of about 48 um.
+
+The stack's centre lies on the VSS bump of the west column's middle row,
+with VDD bumps 50 um to the north and south (section 7.1). At the top of
+the column (runs R02 to R08) the store drew its VSS current from bumps 50
+to 65 um away, and the spread through M8 and M9 set the block's worst VSS
+rise. The following table gives the own virus estimate on placed databases
+of both positions (estimated wires, no clock tree, TT).
+
+.. table::
+
+   ==========================  ===========  ===========  ===========  ===========
+   Store position              VDD, 0.288   VSS, 0.288   VDD, M6/M7   VSS, M6/M7
+                               um M6        um M6        reinforced   reinforced
+   ==========================  ===========  ===========  ===========  ===========
+   Top of the column           2.20%        2.67%        1.95%        2.29%
+   Centred on the VSS bump     2.06%        2.32%        1.81%        2.04%
+   ==========================  ===========  ===========  ===========  ===========
+
+The move cost 9 ps of setup slack at placement (+12.4 to +3.3 ps, SS,
+ideal clocks, 8 and 4 threads) and 0.3% of wire length. The column's logic is about 1,700 flops and 6,000
 other cells, or 1,800 um² routed (est.), against about 3,600 um² left
 beside and below the stack, so its local density is about 50% (est.), under
 the 65% that the column is held to.
@@ -606,18 +626,21 @@ gives the straps of each rail.
    M1     horizontal   0.018        0.54         rails, with M2
    M2     horizontal   0.018        0.54         rails
    M5     vertical     0.12         5.4          about 6% of the M5 tracks, both rails
-   M6     horizontal   0.288        5.4          reinforced at hot spots
-   M7     vertical     0.544        10.8         about 11% of the M7 tracks, both rails
-   M8     horizontal   0.48         1.2          40% a rail, reinforced at hot spots
-   M9     vertical     0.48         1.2          40% a rail
+   M6     horizontal   0.416        2.7          15% a rail
+   M7     vertical     0.544        2.7          20% a rail
+   M8     horizontal   2.0          6.0          33% a rail
+   M9     vertical     2.0          6.0          33% a rail
    =====  ===========  ===========  ===========  ===========================================
 
-M8 and M9 need at least 40% metal for each rail. The technology LEF lets
-straps under 0.5 um wide stand 0.04 um apart, but straps 1.0 um or wider
-need 1.0 um beside a long run, so 2.0 um straps reach only 33% a rail.
-Narrow straps are therefore used. Whether the kit's DRC deck accepts them
-is not yet checked, and the grid script must confirm it before the first
-placement.
+The plan asked for 40% metal a rail on M8 and M9. The technology LEF lets
+straps under 0.5 um wide stand 0.04 um apart, but the kit's width table
+ends at 2.0 um and straps 1.0 um or wider need 1.0 um beside a long run, so
+the densest mesh is a pair of 2.0 um straps every 6 um (33% a rail). M6 and
+M7 therefore carry part of the spread from the bumps, at widths from their
+width tables. The own virus estimate on the R07 clock-tree database read
+VSS 3.16% with M6 at 0.288 um and M7 every 10.8 um, and 2.67% with the
+straps of this table. The deck's check of the grid comes from signoff's
+drc on the first full run that builds it.
 
 7.3 Drop budget
 ---------------
@@ -655,10 +678,9 @@ current per bump alone it would read 5.7% here. The
 grid is therefore checked with an estimated load on the floorplan before
 the first placement, and by signoff's IR check on every full run.
 
-The counter file and the buffer clusters beside the macros are the
-expected hot spots. They are reinforced with added M6 and M8 straps, which
-run east to west and leave the vertical M5 and M7 tracks of the response
-bits free.
+The parent store and the clock buffers beside the macros are the hot spots
+found by the own estimates. The store's position (section 4.2) and the M6
+and M7 straps (section 7.2) answer them.
 
 8 Test
 ======

@@ -87,12 +87,14 @@ ir-sustained: $(RSJ_SIM)/run.log $(RSJ_SIM)/sustained.vcd
 # --------------------------------------------------------------------------
 
 # Not part of make signoff. The own static IR run, at the power of the
-# virus bench run on the clock-tree database, for three cases: the flow's
-# grid and bumps, the reinforced M6 and M7 of grid_reinforced.tcl, and the
-# flow's grid with both rails' bumps at 50 um (a checkerboard of 25 um).
+# virus bench run on the clock-tree database, for two cases: the flow's
+# bumps, and both rails' bumps at 50 um (a checkerboard of 25 um). The grid
+# is the database's own, or the candidate script that RSJ_STUDY_PDN names
+# (a copy of pdn.tcl with other straps).
 RSJ_VIRUS_SIM  = $(RSJ_IRMAP)/virus-sim
 RSJ_STUDY      = $(RSJ_IRMAP)/study
 RSJ_STUDY_ODB ?= build/flow/results/asap7/rsj/base/4_cts.odb
+RSJ_STUDY_PDN ?=
 
 $(RSJ_VIRUS_SIM)/run.log $(RSJ_VIRUS_SIM)/virus.vcd &: $(RSJ_SIM)/obj/Vrsj_tb
 	@mkdir -p $(RSJ_VIRUS_SIM)
@@ -111,16 +113,15 @@ RSJ_STUDY_RUN = RSJ_ROOT=$(CURDIR) RSJ_SCRIPTS=$(CURDIR)/flow/scripts RSJ_ODB=$(
 
 ir-grid-study: $(RSJ_VIRUS_SIM)/run.log $(RSJ_STUDY)/bumps_25um.toml
 	set -e; pids=""; \
-	for case in flow_grid reinforced bumps_25um; do \
+	for case in flow_bumps bumps_25um; do \
 		case $$case in \
-			flow_grid)  sources=signoff/rsj_bumps.toml;           grid= ;; \
-			reinforced) sources=signoff/rsj_bumps.toml;           grid=flow/scripts/grid_reinforced.tcl ;; \
-			bumps_25um) sources=$(RSJ_STUDY)/bumps_25um.toml; grid= ;; \
+			flow_bumps) sources=signoff/rsj_bumps.toml ;; \
+			bumps_25um) sources=$(RSJ_STUDY)/bumps_25um.toml ;; \
 		esac; \
 		mkdir -p $(RSJ_STUDY)/$$case; \
-		RSJ_SOURCES=$$sources RSJ_PDN=$$grid RSJ_OUT=$(RSJ_STUDY)/$$case $(RSJ_STUDY_RUN) \
+		RSJ_SOURCES=$$sources RSJ_PDN=$(RSJ_STUDY_PDN) RSJ_OUT=$(RSJ_STUDY)/$$case $(RSJ_STUDY_RUN) \
 			-log $(RSJ_STUDY)/$$case/run.log flow/scripts/ir_sustained.tcl > $(RSJ_STUDY)/$$case/stdout.txt 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid; done
-	head -n 1 $(RSJ_STUDY)/flow_grid/summary.txt $(RSJ_STUDY)/reinforced/summary.txt $(RSJ_STUDY)/bumps_25um/summary.txt
+	head -n 1 $(RSJ_STUDY)/flow_bumps/summary.txt $(RSJ_STUDY)/bumps_25um/summary.txt

@@ -97,12 +97,19 @@ proc put_macro {inst x y orient} {
 # --------------------------------------------------------------------------
 
 # Pins are on the west edge in R0, so MY turns them east. The west stack
-# faces east and the east stack faces west, into a channel that opens south
-# toward the column's logic.
+# faces east and the east stack faces west, into a channel that opens north
+# and south into the column's logic.
 set west_x  [expr {$core_x0 + [snap $edge_gap $site_width]}]
 set east_x  [expr {$west_x + [snap [expr {$macro_w + $store_channel}] $site_width]}]
-set upper_y [expr {$core_y0 + floor(($core_y1 - $macro_h - $core_y0) / $row_height) * $row_height}]
-set lower_y [expr {$upper_y - [snap [expr {$macro_h + $pair_gap}] $row_height]}]
+
+# The stack is centred on the core, which puts it on the VSS bump at
+# (30.68, 65.34) um with VDD bumps 50 um to the north and south. In the
+# north-west corner its VSS current came from bumps 50 to 65 um away, and
+# the spread through M8 and M9 set the block's worst VSS rise.
+set pair_step [snap [expr {$macro_h + $pair_gap}] $row_height]
+set stack_h   [expr {$pair_step + $macro_h}]
+set lower_y   [expr {$core_y0 + [snap [expr {($core_y1 - $core_y0 - $stack_h) / 2.0}] $row_height]}]
+set upper_y   [expr {$lower_y + $pair_step}]
 
 put_macro [dict get $parent_store 0] $west_x $upper_y MY
 put_macro [dict get $parent_store 1] $east_x $upper_y R0
@@ -115,10 +122,12 @@ put_macro [dict get $parent_store 3] $east_x $lower_y R0
 
 # Each scoreboard stands at the west side of its lane with its pins facing
 # east, into the lane where its tag table and joiner are.
+set north_y [expr {$core_y0 + floor(($core_y1 - $macro_h - $core_y0) / $row_height) * $row_height}]
+
 for {set plane 0} {$plane < 4} {incr plane} {
     set lane_x0 [expr {$core_x0 + $column_width + $plane * $lane_width}]
     set x [expr {$core_x0 + [snap [expr {$lane_x0 - $core_x0 + 1.08}] $site_width]}]
-    put_macro [dict get $scoreboard $plane] $x $upper_y MY
+    put_macro [dict get $scoreboard $plane] $x $north_y MY
 }
 
 # --------------------------------------------------------------------------
@@ -141,7 +150,7 @@ soft_blockage $block \
 for {set plane 0} {$plane < 4} {incr plane} {
     set box [[dict get $scoreboard $plane] getBBox]
     set x1 [expr {[$box xMax] / double($dbu)}]
-    soft_blockage $block $x1 $upper_y [expr {$x1 + $pin_channel}] [expr {$upper_y + $macro_h}]
+    soft_blockage $block $x1 $north_y [expr {$x1 + $pin_channel}] [expr {$north_y + $macro_h}]
 }
 
 # --------------------------------------------------------------------------

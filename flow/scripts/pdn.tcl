@@ -21,16 +21,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M8 and M9 end at 2.0 um wide and need 1.0 um to the next long strap, so a
 # VDD and VSS pair every 6 um is the densest mesh the kit allows (33% a rail).
-# M6 has twice the stock density: the estimated drop at the parent store
-# fell from 2.1% to 1.7% with it, and the vertical layers stay free for the
-# response bits.
+# M6 (15% a rail) and M7 (20% a rail) therefore share the spread from the
+# bumps, at widths from the kit's width tables. With M6 at 0.288 um and M7
+# every 10.8 um, the virus estimate on the R07 clock-tree database read
+# 2.15% VDD and 3.16% VSS, and 1.76% and 2.67% with these straps.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.160 -pitch 2.7  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 2.7  -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 1.0
 
