@@ -28,6 +28,9 @@ R06    r06_clock_tree_balanced.rst     detail rt  \-          \-         \-     
 R07    r07_first_full_pass.rst         CTS        +0.8        \-         +3.9       \-           \-        \-          7145480 (16,355 um2 design)
 R07    r07_first_full_pass.rst         global rt  -22.5       \-         +4.9       0            \-        \-          7145480 (flow's figures)
 R07    r07_first_full_pass.rst         detail rt  \-          \-         \-         0            137 (p6)  \-          7145480 (NDR widths)
+R08a   r08_routed_pass.rst             CTS        -4.7        \-         +2.8       \-           \-        \-          9505f4c (stopped)
+R08    r08_routed_pass.rst             CTS        -4.7        \-         +2.8       \-           \-        \-          4c03ce0
+R08    r08_routed_pass.rst             global rt  -11.0       \-         +5.0       0            \-        16,945      4c03ce0 (flow's figures)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

@@ -1,0 +1,169 @@
+..
+   ==========================================================================
+   r08_routed_pass.rst: run R08, clock tree to GDS and sign-off
+   ==========================================================================
+
+=====================================
+R08: Clock tree to GDS and sign-off
+=====================================
+
+1 Changes and purpose
+=====================
+
+R08 runs the flow from the clock tree on R07's placed database (same
+floorplan and placement), at PARENT_SLOTS = 96 and 8 threads. It carries
+the fixes that R07's detailed routing called for:
+
+- The clock trunk, H-tree and gate feeds keep a non-default rule of twice
+  the spacing, now at the minimum width of each layer (commit 4c03ce0). R07
+  used twice the minimum width (0.048 um), which is not in the kit's width
+  tables, and its router kept 137 markers on these nets.
+- Global-route capacity kept back: M2 0.50, M3 0.35, M4 to M7 0.15 (commit
+  80a9fcc; R07 had 0.25 everywhere and left most first-pass violations on
+  M2).
+- Detailed routing ends after 20 passes (commit 9505f4c), so that a run
+  that stops converging still writes its database. Each later stage now
+  hashes its own settings of ``config.mk``.
+
+2 Trial tree with the table's next width (R08a)
+===============================================
+
+A first tree (R08a, 22:53) gave the wide nets the next width of each table
+(0.12 um on M4 and M5, 0.16 um on M6 and M7). Its clock-tree stage ended
+with these lines (``4_1_cts.log``):
+
+.. code-block:: text
+
+   post_cts: target 269.8 ps from 11056 gated registers, 27 balance buffers
+    178.44  355.43 latency
+   [INFO RSZ-0032] Inserted 7258 hold buffers.
+   worst slack max -4.69
+   worst slack min 2.81
+
+against a target of 241.0 ps, 20 balance buffers and 5,575 hold buffers in
+R07. The 355 ps is the stage's latency report with both corners loaded.
+The run was stopped after the tree and restarted with minimum widths
+(R08b, 23:14). R08b's tree came out identical to R08a's in every printed
+figure, so the width of the rule was not the cause.
+
+The cause was found by reading R07's and R08's clock-tree databases in one
+script (SS only, placement parasitics, M5 clock RC): the trunk's buffers
+are placed alike, but the arrival at the H-tree centre reads 68.2 ps in
+R07 and 82.2 ps in R08, and at the second H-tree level 141.9 and 165.9 ps.
+With R07's rule taken off its nets, R07's database reads exactly R08's
+arrivals. OpenROAD's placement estimate therefore credits a rule given as
+a multiple of the width (``-width {*2}``, R07) with a lower resistance,
+and ignores widths given per layer. R07's 311 ps was an estimate for
+0.048 um wires that no legal route can have. With minimum-width wires the
+estimate is the honest one: at SS alone the tree reads 229.8 to 329.5 ps
+(rise) and 239.6 to 343.7 ps (fall), inside the 350 ps budget. The final
+figures come from the routed, extracted database (section 6). The comment
+in ``cts_tree.tcl`` that blames the added capacitance of the 0.12 um width
+is wrong and is to be corrected with the next change of that file.
+
+3 Clock tree and global route (R08b)
+====================================
+
+Tool lines of the clock-tree stage and of global routing (``5_1_grt.log``):
+
+.. code-block:: text
+
+   post_cts: target 269.8 ps from 11056 gated registers, 27 balance buffers
+   [INFO RSZ-0032] Inserted 7258 hold buffers.
+   worst slack max -4.69
+   worst slack min 2.81
+
+   M2              511601        237118           46.35%             0 /  0 /  0
+   M3              916870        426696           46.54%             0 /  0 /  0
+   M4              945591        230482           24.37%             0 /  0 /  0
+   Total          4497391       1212587           26.96%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 885537 um
+       final |       4 |     278 |       17 |      2 |     1 |    +0.0% |  -21.162 |   -30713.5 |    -1570.5 |    233 | _158267_/SE
+   [INFO RSZ-0032] Inserted 601 hold buffers.
+   Took 1341 seconds: repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -skip_last_gasp -verbose
+   [INFO ANT-0002] Found 0 net violations.
+   Design area 16945 um^2 51% utilization.
+   route_gate: functional setup under -25.0 ps: worst -11.0 ps; scan enable worst -21.2 ps
+
+The following table compares the stage figures with R07's.
+
+==========================================  ============  ============
+Figure                                      R07           R08b
+==========================================  ============  ============
+Hold buffers after the tree                 5,575         7,258
+Setup / hold after the tree (ps)            +0.8 / +3.9   -4.7 / +2.8
+Global route overflow                       0             0
+M2 / M3 usage of the adjusted capacity      39.4 / 43.6%  46.4 / 46.5%
+Wire length (um)                            876,223       885,537
+Worst functional setup at global route      -22.5 ps      -11.0 ps
+Worst scan enable setup (flow SDC)          -50.0 ps      -21.2 ps
+Hold buffers at global route                338           601
+Design area (um²)                           16,801        16,945
+==========================================  ============  ============
+
+The post-tree repair works on the slower tree estimate of section 2, which
+is the likely cause of the 1,683 further hold buffers; where they stand
+was not analysed. With a third less capacity on M2, its usage rose by 7
+points only, and M4 and M5 rose from about 20% to 24%.
+
+4 Parent store position (IR, placed databases)
+==============================================
+
+R07's IR study left the parent store in the north-west corner as the cause
+of the worst VSS rise (record r07, section 3). A copy of the flow in its
+own build folder placed a variant with the store's two pairs centred on
+the core's height, on the VSS bump at (30.68, 65.34) um, with everything
+else unchanged; its bump file came out identical to
+``signoff/rsj_bumps.toml``. Both placed databases (R07's and the variant's)
+were analysed by ``ir_sustained.tcl`` at the virus bench run's power
+(estimated wires, no clock tree, TT), with the flow's grid and with M6 and
+M7 reinforced:
+
+==============================  ===========  ===========  =================================================
+Case                            VDD drop     VSS rise     Worst VSS point
+==============================  ===========  ===========  =================================================
+Top of column, flow grid        2.20%        2.67%        parent store word 0 macro, (14.98, 112.42) um
+Top of column, reinforced       1.95%        2.29%        splitter clock gate, (87.18, 74.52) um
+Centred, flow grid              2.06%        2.32%        lane 1 j0 clock gate, (125.42, 106.38) um
+Centred, reinforced             1.81%        2.04%        lane 1 j0 clock gate
+==============================  ===========  ===========  =================================================
+
+Power was 63.1 and 63.8 mW (cells 47 mW, eight macros at 2.0 mW). In the
+west column alone the move takes 6.2 mV of VSS rise off with the flow grid
+and 4.6 mV with the reinforced one, and adds at most 0.5 mV of VDD drop.
+The move cost 9 ps of setup at placement (+12.4 to +3.3 ps, SS, ideal
+clocks; the variant was placed with 4 threads, R07 with 8, so part of it
+may be run-to-run difference) and 0.3% of wire length;
+``check_floorplan.py`` passes all 21 rules on the variant.
+
+Not covered: the databases have no clock tree, so clock power (about
+15 mW on R07's tree) is missing, and before the tree each clock gate
+carries the power of its whole gated net, so the lane worst points are
+partly an artefact of the method. With the clock gates left out, the worst
+VSS rise reads 2.67% against 2.22% (flow grid) and 2.18% against 1.94%
+(reinforced).
+
+Both changes are committed for the next run from the floorplan (commit
+5c0d345): the centred store in ``floorplan.tcl``, M6 at 0.416 um and M7
+every 2.7 um in ``pdn.tcl``. R08 keeps the R07 floorplan and grid, so its
+sign-off IR is expected to read about R07's 3.2% of VSS rise.
+
+.. image:: images/r08_ir_virus_store_top.png
+
+.. image:: images/r08_ir_virus_store_centred.png
+
+5 Detailed routing
+==================
+
+Detailed routing started at 00:38 (8 threads, peak 34.4 GB in pass 0).
+Violations after each pass:
+
+=====  ===========  ==============  ============
+Pass   Violations   Elapsed (min)   R07
+=====  ===========  ==============  ============
+0      30,580       43              36,145 (47)
+=====  ===========  ==============  ============
+
+Pass 0 left 9,585 M2 end-of-line keep-outs (R07: 11,385), 6,310 M2
+rechecks and 2,065 M2 shorts: fewer, but M2 is still the router's main
+work.

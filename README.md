@@ -96,7 +96,7 @@ which synthesis, floorplan and global placement took 25.
 | `make synth`, `make floorplan`, `make place` | ORFS stages under `build/flow/`; a stage is redone when the content of its inputs changes |
 | `make synth PARENT_SLOTS=128` | the same block at another slot count, in its own variant folder |
 | `make ir-estimate` | estimated-load IR drop on the floorplan grid |
-| `make ir-grid-study` | own static IR at the virus bench run's power on the clock-tree database, for the flow's grid, a reinforced M6 and M7 (`flow/scripts/grid_reinforced.tcl`) and bumps of each rail at 50 um; outside `make signoff` |
+| `make ir-grid-study` | own static IR at the virus bench run's power on the clock-tree database, with the flow's bumps and with bumps of each rail at 50 um (`RSJ_STUDY_PDN` may name a candidate grid script); outside `make signoff` |
 | `make check-floorplan` | floorplan, SLVT and scan check on the placed database |
 | `make cts`, `make route`, `make finish` | clock tree, routing, fill and GDS, with each stage's slack and area in `build/flow/reports/` |
 | `make signoff` | the full sign-off run (`build/signoff/full`) and every own check on the final layout: `check_floorplan.py` (utilization, SLVT share, chains), `check_clock_tree.tcl` (insertion, skew, clock slew at every corner and mode), the scan flush and four-state reset simulations (`scripts/gate/README.rst`), and the IR maps of the virus and sustained workloads |
