@@ -231,9 +231,10 @@ foreach node $nodes {
 # spacing, which keeps neighbours off them. The kit allows only the widths
 # of each layer's width table (M4 and M5: 0.024, 0.12, ...; M6 and M7:
 # 0.032, 0.16, ...). At twice the minimum width (R07) every such wire broke
-# the table, and detailed routing kept 137 markers on these nets alone. At
-# the next width of the table (R08) the added capacitance raised the
-# insertion delay from 311 to 355 ps at SS, over the 350 ps budget.
+# the table, and detailed routing kept 137 markers on these nets alone.
+# Note that the placement estimate credits a rule given as a width multiple
+# with less resistance but ignores widths given per layer, so R07's tree
+# read 25 ps faster than its wires could be.
 create_ndr -name clock_trunk -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} -spacing {*2}
 foreach name $::rsj_tree_nets {
     assign_ndr -ndr clock_trunk -net $name
