@@ -57,9 +57,10 @@ and ignores widths given per layer. R07's 311 ps was an estimate for
 0.048 um wires that no legal route can have. With minimum-width wires the
 estimate is the honest one: at SS alone the tree reads 229.8 to 329.5 ps
 (rise) and 239.6 to 343.7 ps (fall), inside the 350 ps budget. The final
-figures come from the routed, extracted database (section 6). The comment
-in ``cts_tree.tcl`` that blames the added capacitance of the 0.12 um width
-is wrong and is to be corrected with the next change of that file.
+figures come from the routed, extracted database (section 6). The message
+of commit 4c03ce0 blames the added capacitance of the 0.12 um width, which
+this comparison disproved; the comment in ``cts_tree.tcl`` is corrected in
+commit 389c754.
 
 3 Clock tree and global route (R08b)
 ====================================
