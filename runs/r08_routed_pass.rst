@@ -156,15 +156,31 @@ sign-off IR is expected to read about R07's 3.2% of VSS rise.
 5 Detailed routing
 ==================
 
-Detailed routing started at 00:38 (8 threads, peak 34.4 GB in pass 0).
-Violations after each pass:
+Detailed routing started at 00:38 (8 threads, peak 37.1 GB) and ended
+clean after pass 6, 2 h 21 min later. Violations after each pass:
 
-=====  ===========  ==============  ============
-Pass   Violations   Elapsed (min)   R07
-=====  ===========  ==============  ============
-0      30,580       43              36,145 (47)
-=====  ===========  ==============  ============
+=====  ===========  ==============  ==================
+Pass   Violations   Elapsed (min)   R07 (min)
+=====  ===========  ==============  ==================
+0      30,580       43.2            36,145 (47)
+1      3,645        52.5            4,943 (65)
+2      2,411        30.3            3,493 (42)
+3      30           11.6            271 (17)
+4      5            0.4             172
+5      5            0.4             138
+6      0            2.9             137, stopped at 7
+=====  ===========  ==============  ==================
 
 Pass 0 left 9,585 M2 end-of-line keep-outs (R07: 11,385), 6,310 M2
-rechecks and 2,065 M2 shorts: fewer, but M2 is still the router's main
-work.
+rechecks and 2,065 M2 shorts, so M2 is still most of the router's work.
+No pass reported a Rect Only marker: with widths from the tables the clock
+nets route clean. The router's antenna check found 0 net and 0 pin
+violations, and the design area stayed 16,945 um² (51%).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 17:34:15, elapsed time = 02:21:15, memory = 32903.90 (MB), peak = 37106.46 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
