@@ -31,6 +31,8 @@ R07    r07_first_full_pass.rst         detail rt  \-          \-         \-     
 R08a   r08_routed_pass.rst             CTS        -4.7        \-         +2.8       \-           \-        \-          9505f4c (stopped)
 R08    r08_routed_pass.rst             CTS        -4.7        \-         +2.8       \-           \-        \-          4c03ce0
 R08    r08_routed_pass.rst             global rt  -11.0       \-         +5.0       0            \-        16,945      4c03ce0 (flow's figures)
+R08    r08_routed_pass.rst             detail rt  \-          \-         \-         0            0 (p6)    \-          4c03ce0
+R08    r08_routed_pass.rst             sign-off   -38.3       -201       -0.8       0            pass      14,698      4c03ce0 (equiv fails)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

@@ -184,3 +184,153 @@ violations, and the design area stayed 16,945 um² (51%).
    [INFO DRT-0267] cpu time = 17:34:15, elapsed time = 02:21:15, memory = 32903.90 (MB), peak = 37106.46 (MB)
    [INFO ANT-0002] Found 0 net violations.
    [INFO ANT-0001] Found 0 pin violations.
+
+6 Finish and sign-off
+=====================
+
+The finish stage wrote the final database, SPEF and GDS at 03:21 (fill,
+extraction, the flow's reports at each corner). The flow's own figures on
+the extracted database (``build/flow/reports/records_base.txt``):
+
+.. code-block:: text
+
+   final  SS func  setup WNS   -38.3 ps  TNS     -201.4 ps
+   final  cells 109091, cell area 14698 um2
+   final  FF func  hold  WNS    -0.8 ps  TNS       -1.2 ps
+
+The routed layout (VDD and VSS straps omitted):
+
+.. image:: images/r08_routed.png
+
+``signoff run signoff/rsj.toml -j 8 --record --out build/signoff/full``
+ran in full on this database and GDS, in both modes, from 03:21. Its
+results, check by check:
+
+=============  =======  ==================================================================
+Check          Result   Figure or first failure
+=============  =======  ==================================================================
+lock           pass     2 of 2
+design         pass     14 of 14
+bench          pass     16 of 16
+coverage       pass     3 of 3
+mutants        pass     2 of 2
+size           pass     2 of 2
+placement      pass     4 of 4
+macros         pass     7 of 7
+grid           pass     7 of 7
+routing        pass     6 of 6
+drc            pass     3 of 3 (the kit's deck on the GDS, 76 windows)
+lvs            pass     7 of 7
+parasitics     pass     3 of 3
+corners        pass     11 of 11
+power          pass     4 of 4
+antenna        N/A      the kit has no antenna rules (the router's check found 0)
+structure      fail     4 constant outputs (hwN_strb[0]), 38 unread inputs, not listed
+crossings      fail     2 unlisted reset crossings, 2 entries that match nothing
+electrical     fail     154 pins over 0.32 ns slew at SS, 1 output over 23.04 fF
+slack          fail     setup -38.3 ps (13 endpoints) SS func; hold -0.8 ps (3) FF
+equiv          fail     9 registers of the plane 1 tag table differ from synthesis
+rtl            fail     the same 9, hwN_strb[0], 61 unmatched and 5 undecided registers
+gatesim        fail     12 of 24: every run on the final netlist fails
+ir             fail     VSS 2.68% (18.8 mV) at parent store word 0; VDD passes
+=============  =======  ==================================================================
+
+The timing audits behind clocks, sdc, constrained and exceptions (one
+OpenROAD process for each mode at SS) were still running at 04:15, after
+55 minutes, so those checks and the project checks after them (goals,
+faults, record, levels) have no result in this record, and the run has no
+verdict line. The slack, electrical and corners figures above come from
+the same run's timing reports, which were complete.
+
+DRC ran the kit's deck on 76 of the die's 378 windows, as sign-off draws
+them, and judged none of its 82,063 markers, which lie in 17 rules that
+stock blocks break too. The routing check notes that nets with a
+non-default rule were held to the LEF's spacing, not to the rule's.
+
+Equivalence by stage. equiv was run alone (``--only equiv``, own
+``--out``) on earlier databases of the same run to find where the plane 1
+difference enters:
+
+==================  ============================================
+Database            equiv
+==================  ============================================
+2_floorplan.odb     pass, 6 of 6
+3_place.odb         pass, 6 of 6 (R07's placement, used by R08)
+4_cts.odb           fail, the same 9 registers
+5_1_grt.odb         fail, the same 9 registers
+6_final.odb         fail, the same 9 registers
+==================  ============================================
+
+The registers (pending_any, pending_found, pending_tag[6:0] of the plane 1
+tag table) are clocked straight from the tree in both databases, so the
+difference is in their next-state logic, changed by a step of the
+clock-tree stage: the tree and its buffers, the scan reorder (17,039 scan
+inputs moved), the balance buffers or the post-tree repair. Every
+gate-level bench run on the final netlist fails in line with it (plane 1
+response ready held low), while the own scan flush and four-state checks
+pass, since they shift chains and start idle. Not yet found; the next
+run must write the database after each step of the stage and run equiv
+on each.
+
+The worst setup path after routing (sign-off, SS, ``func``):
+
+.. code-block:: text
+
+   Startpoint: u_walker.plane_q[0]$_SDFFE_PP1P_
+   Endpoint:   gen_plane[1].u_tag_table.free_tag_q[2]$_SDFF_PP0_
+    94   82.0923    0.1012    0.0379    0.5203 ^ place17594/Y (BUFx10_ASAP7_75t_L)
+     7   11.0487    0.2027    0.3005    0.8208 v _128336_/Y (AOI21x1_ASAP7_75t_R)
+                                       -0.0383   slack (VIOLATED)
+
+An AOI21x1 with 7 loads takes 300 ps there; the flow's last timing repair
+is at global route, where the worst functional slack read -11.0 ps on
+the flow's estimate. The slew
+misses (154 pins at SS) come from the same cause.
+
+7 Own checks on the final layout
+================================
+
+The own checks of ``make signoff`` were run one by one on the final
+database and netlist, beside the sign-off run (the make target itself
+was not used, since the floorplan scripts had changed for the next run
+and make would have rerun the flow):
+
+============================  =======  =========================================================
+Check                         Result   Figure
+============================  =======  =========================================================
+check_floorplan.py            pass     21 rules; 51.3% utilization, SLVT 8.7% of 103,634 cells
+check_clock_tree.tcl          fail     clock slew 75.9 ps at TT ``func`` (limit 60); insertion
+                                       322.3 ps and skew 66.0 ps at SS, all others pass
+check_scan_flush.py           pass     18 of 18 chains bit-exact on ``6_final.v``
+check_xprop.py                pass     16 of 16 control outputs known after reset
+ir-map-virus                  done     sign-off's ir files: VDD 2.34%, VSS 2.68%
+ir-sustained                  done     62.40 mW, VDD 1.99%, VSS 3.05% (extracted, TT)
+============================  =======  =========================================================
+
+.. image:: images/r08_ir_virus_signoff.png
+
+.. image:: images/r08_ir_sustained.png
+
+Sign-off's ir check read the same VSS point as the own estimate on the
+placed database (2.67% at word 0, section 4), which supports using the
+estimate to judge the next floorplan.
+
+After the run, the configuration gained the missing structure and
+crossing entries: the four strobe bits and 38 unread inputs under
+``[[allow]]`` with their reasons, the registered resets that synthesis
+keeps (``bridge_fabric_rst_q``, ``u_splitter.u_plane_select.rst_q``) as
+the sources of the handshake-clearing synchronizers in place of the
+synchronizer outputs, and no ``shift`` entry for the reset ports, which
+sign-off does not search in that mode. A run of those two checks alone
+(``--only structure,crossings``, own ``--out``) then passed: structure 7 of
+7, crossings 7 of 7.
+
+8 Not checked
+=============
+
+- The sign-off checks clocks, sdc, constrained, exceptions, goals, faults,
+  record and levels on the routed database (timing audits not finished).
+- The cause of the plane 1 difference, and the pin with 75.9 ps of clock
+  slew.
+- An ECO stage for the routed timing and design-rule misses.
+- The new floorplan and grid (commit 5c0d345) in a full run.

@@ -77,23 +77,48 @@ modes  = ["func"]
 reason = "each reset is asserted asynchronously and enters only its 2-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "fabric_rst_n"]
-modes  = ["shift"]
-reason = "in scan mode the reset ports bypass their synchronizers and are driven by the tester"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_bridge.request_toggle_q", "u_ahb_bridge.acknowledge_toggle_q"]
 reason = "AHB request and acknowledge toggles, each into a 2-flop synchronizer"
 
+# Synthesis merges the core domain's equal reset registers, and
+# u_splitter.u_plane_select.rst_q is the one that it keeps.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.u_sync.sync_stage2", "u_fabric_reset.u_sync.sync_stage2"]
-reason = "each domain's reset clears the other half of the AHB handshake through a 2-flop synchronizer"
+from   = ["bridge_fabric_rst_q", "u_splitter.u_plane_select.rst_q"]
+reason = "each domain's registered reset clears the other half of the AHB handshake through a 2-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_bridge.held_write_q", "u_ahb_bridge.held_address_q", "u_ahb_bridge.held_write_data_q",
           "u_ahb_bridge.held_error_q", "u_ahb_bridge.held_read_data_q"]
 reason = "held request and response words, read only after the synchronized toggle shows them stable"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["hw0_strb[0]", "hw1_strb[0]", "hw2_strb[0]", "hw3_strb[0]"]
+reason = "strobe 0 is set on every beat, since a beat carries at least one byte and bytes start at byte 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, so only htrans[1] is read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+          "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field reaches above bit 14 (BEAT_LIMIT_N is the widest)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pl0_rsp_hdr[27]", "pl0_rsp_hdr[28]", "pl0_rsp_hdr[29]", "pl0_rsp_hdr[30]", "pl0_rsp_hdr[31]",
+          "pl1_rsp_hdr[27]", "pl1_rsp_hdr[28]", "pl1_rsp_hdr[29]", "pl1_rsp_hdr[30]", "pl1_rsp_hdr[31]",
+          "pl2_rsp_hdr[27]", "pl2_rsp_hdr[28]", "pl2_rsp_hdr[29]", "pl2_rsp_hdr[30]", "pl2_rsp_hdr[31]",
+          "pl3_rsp_hdr[27]", "pl3_rsp_hdr[28]", "pl3_rsp_hdr[29]", "pl3_rsp_hdr[30]", "pl3_rsp_hdr[31]"]
+reason = "response header bits 31 to 27 are reserved and ignored"

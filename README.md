@@ -10,22 +10,23 @@ under a new generation. The block is one flat ASAP7 partition clocked by
 500 MHz and eight `fakeregfile_128x64` macros (four scoreboards and a
 four-macro parent store).
 
-![Globally routed rsj, run R06](runs/images/r06_global_route.png)
+![Routed rsj, run R08](runs/images/r08_routed.png)
 
-**Status: not signed off.** The RTL, testbench, models, constraints and the
-flow exist at full size. R06's detailed routing stopped on macro pins that
-lay off their M4 tracks (DRT-0255); the macros are now placed on the tracks
-and run R07 took the flow again from the floorplan (record
-`runs/r07_first_full_pass.rst`). R07's clock tree and global route match
-R06's (setup +0.8 ps and hold +3.9 ps after the tree, no routing overflow).
-Its detailed routing came down to 137 markers by the sixth pass, all but one
-on the clock trunk and H-tree, whose wide-wire rule used widths outside the
-kit's width table; the rule is corrected for the next run, which has not
-run. There is therefore no routed database, GDS or full sign-off run yet:
-routed timing in both modes, DRC, LVS and sign-off's IR drop are open. The
-own IR study at the virus power reads 3.16% VSS rise against 2.4% on the
-present grid and bump plan, and 2.67% with a reinforced M6 and M7, so the
-floorplan does not yet meet static IR drop (see Open items).
+**Status: not signed off.** Run R08 (record `runs/r08_routed_pass.rst`)
+took the R07 placement through the clock tree, a clean detailed route (no
+violations after six passes, no antenna violations), fill and GDS, and
+the first full `signoff run` in both modes ran on it. Layout checks pass:
+placement, macros, grid, routing, DRC and LVS on the GDS, parasitics,
+corners and power, with lock, design, bench, coverage, mutants and size.
+Misses, each in `signoff/pending` or below: the final netlist differs from
+the synthesized one in 9 registers of the plane 1 tag table, and every
+gate-level bench run on it fails (the difference first appears in the
+clock-tree database, cause not yet found); setup -38.3 ps at SS and hold
+-0.8 ps at FF after routing; 154 slew and one capacitance violation; VSS
+drop 2.68% against 2.4% at the parent store; unlisted structure items and
+reset crossings, fixed in the configuration after the run. The floorplan
+for the next run moves the parent store onto a VSS bump and reinforces M6
+and M7 (commit 5c0d345).
 
 **RTL freeze.** The RTL is frozen as of commit cb19d14 (`rtl/` and
 `design.json` unchanged since). The runs after it (R04 to R06) called for no
@@ -48,24 +49,30 @@ in `runs/`. Placement figures use ideal clocks and placement parasitics.
 | Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | c41bef1 |
 | Beat to host write port | within 6 cycles | 4 cycles, every beat | bench, all runs | c41bef1 |
 | Setup at SS, `func`, placed | WNS >= -55 ps (trial bound), 0 at sign-off | +10.6 ps, TNS 0 | R04 | cb19d14 |
-| Hold at FF | 0 ps | +1.3 ps placed; +3.9 ps after the tree with 5,575 hold buffers (placement parasitics) | R04, R07 | cb19d14, 7145480 |
-| Setup at SS, `func`, after the tree | 0 ps | +0.8 ps (flow, placement parasitics; R06 +2.0 ps) | R07 | 7145480 |
-| Global route | no overflow | 0 overflow, 26.13% usage, 876,223 um; flow's setup -22.5 ps functional, -50.0 ps on scan enable pins | R07 | 7145480 |
-| Clock insertion / skew at SS | < 350 ps / < 80 ps | 311.1 ps / 63.6 ps (placement parasitics; FF 49.4 ps, TT 53.2 ps) | R07 CTS, `check_clock_tree.tcl` | 7145480 |
-| Clock pin slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 40.3 ps | R07 CTS, `check_clock_tree.tcl` | 7145480 |
-| Utilization | 54% | 48.0% placed, 50.9% after global route (16,821 um2 with macros); 54.05% proposed with the outline above | R04, R06 | cb19d14, dc2d42c |
-| SLVT share of instances | at most 28% | 7.4% placed | R04 | cb19d14 |
-| Placed cells | about 48,000 (limit 96,000) | 93,750 at 96 slots | R04 | cb19d14 |
+| Hold at FF | 0 ps | -0.8 ps routed, 3 endpoints on scan inputs (sign-off); +1.3 ps placed, +2.8 ps after the tree with 7,258 hold buffers (placement parasitics) | R08, R04 | 4c03ce0, cb19d14 |
+| Setup at SS, `func`, after the tree | 0 ps | -4.7 ps (flow, placement parasitics; R07's +0.8 ps credited wires that no legal route has) | R08 | 4c03ce0 |
+| Setup at SS, `func`, routed | 0 ps | -38.3 ps, 13 of 37,847 endpoints, -201 ps in all (sign-off, both modes read) | R08 | 4c03ce0 |
+| Global route | no overflow | 0 overflow, 26.96% usage, 885,537 um; flow's setup -11.0 ps functional, -21.2 ps on scan enable pins | R08 | 4c03ce0 |
+| Detailed routing | no violations | 0 after 6 passes (2 h 21 min at 8 threads), 0 antenna violations | R08 | 4c03ce0 |
+| DRC and LVS (sign-off) | clean | DRC pass (kit deck, 76 of 378 windows), LVS 7 of 7, routing 6 of 6 | R08 | 4c03ce0 |
+| Final netlist against synthesis and RTL (sign-off equiv, rtl) | proved equal | 9 registers of the plane 1 tag table differ (from the clock-tree stage on); rtl also hwN_strb[0] | R08 | 4c03ce0 |
+| Gate-level bench (sign-off gatesim) | every run passes | 12 of 24 fail, every run on the final netlist | R08 | 4c03ce0 |
+| Slew and capacitance (sign-off electrical) | Liberty and SDC limits | 154 pins over 0.32 ns at SS, 1 output over 23.04 fF | R08 | 4c03ce0 |
+| Clock insertion / skew at SS | < 350 ps / < 80 ps | 322.3 ps / 66.0 ps routed and extracted (FF 234.4 / 54.0, TT 262.5 / 57.2) | R08, `check_clock_tree.tcl` | 4c03ce0 |
+| Clock pin slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 75.9 ps in `func` (fails), 45.9 ps in `shift`, routed | R08, `check_clock_tree.tcl` | 4c03ce0 |
+| Utilization | 54% | 51.3% routed (cells and taps 14,698 um2, macros 2,247 um2); 54.05% proposed with the outline above | R08, `check_floorplan.py` | 4c03ce0 |
+| SLVT share of instances | at most 28% | 8.7% of 103,634 routed | R08, `check_floorplan.py` | 4c03ce0 |
+| Placed cells | about 48,000 (limit 96,000) | 93,750 placed at 96 slots; 109,091 routed with the tree and repair | R04, R08 | cb19d14, 4c03ce0 |
 | Synthesized cells | | 92,561 at 96 slots (92,623 at 128 before the fixes) | R04, R01 | cb19d14, 4ea5bf7 |
-| Static IR drop at virus power | 2.4% (3% at 1.25 times) | 1.71% with an estimated load on the floorplan grid; not yet run by sign-off | R02 | cb19d14 |
-| Static IR drop at virus power (own, estimate) | 2.4% | VDD 2.15%, VSS 3.16% at 78.61 mW on the clock-tree database (estimated wires, TT); 2.67% VSS with M6 and M7 reinforced; 1.22% with each rail's bumps at 50 um | R07, `make ir-grid-study` | 0f77dc6 |
-| Static IR drop, sustained workload (own, estimate) | map only | VDD 2.33%, VSS 3.17% at 61.56 mW on the clock-tree database (estimated wires, TT) | R06, `make ir-sustained` | cff78a6 |
+| Static IR drop at virus power (sign-off ir) | 2.4% (3% at 1.25 times) | VSS 2.68% (18.8 mV at parent store word 0), VDD 2.34%; map `runs/images/r08_ir_virus_signoff.png` | R08, `make ir-map-virus` | 4c03ce0 |
+| Static IR drop at virus power (own, estimate) | 2.4% | placed databases: VSS 2.67% with the store at the top of the column, 2.04% centred on a VSS bump with M6 and M7 reinforced (adopted for the next run); R07 clock-tree database 3.16% | R08 study, R07 | 5c0d345, 0f77dc6 |
+| Static IR drop, sustained workload (own) | map only | VDD 1.99%, VSS 3.05% at 62.40 mW on the routed, extracted database (TT) | R08, `make ir-sustained` | 4c03ce0 |
 | RTL line / branch coverage | 90% / 90% | 98.7% / 97.8% | `signoff --only coverage` | c41bef1 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` | c41bef1 |
 | Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) | `make model` | e8371ad |
 | Scan | 16 + 2 balanced chains | 16 of 1,155 to 1,156 flops, 2 of 44 | R04, `check_floorplan.py` | cb19d14 |
-| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the clock-tree netlists of R06 and R07 | R07 CTS, `make check-scan-flush` | c1b2181 |
-| Control outputs known after reset (own, Icarus) | every one | 16 of 16, on the synthesized netlist and the clock-tree netlists of R05 to R07 | R07 CTS, `make check-xprop` | c1b2181 |
+| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the final netlist | R08, `make check-scan-flush` | 4c03ce0 |
+| Control outputs known after reset (own, Icarus) | every one | 16 of 16 on the final netlist | R08, `make check-xprop` | 4c03ce0 |
 
 ## Tools
 
@@ -124,12 +131,16 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- Detailed routing, the GDS and the full sign-off run in both modes: not reached. R07's detailed routing kept 137 markers on the clock tree nets (widths outside the kit's width table) and was still iterating at the end of this record; the wide-wire rule and the global-route layer adjustments are changed for the next run (commit 80a9fcc), not yet run. Partial sign-off runs on R07 passed: lock, design, size, bench, coverage, mutants, and the early run's sdc, constrained, exceptions and taps on the global-route database.
-- Static IR drop: the own run at the virus power on R07's clock-tree database reads 3.16% VSS rise against 2.4%, at the parent store's clock buffers and its word 0 macro in the north-west corner. In the sustained run on R06 split the same way, 70 to 80% of the drop at those points was the spread through M8 and M9 from VSS bumps 50 to 65 um away (runs/r07_first_full_pass.rst, section 3). M6 and M7 reinforced within the kit's width table give 2.67%; each rail's bumps at 50 um (the other reading of the requirement, not the plan's) give 1.22%. The next full run needs the reinforced grid, the parent store's clock buffers out of the channel's top row, and the parent store off the north-west corner, or the bump reading settled.
-- The virus IR map script (`make ir-map-virus`) reads sign-off's voltage files, whose header is assumed from OpenROAD's own format until a sign-off run has written one; it fails if the header differs.
-- The proposed outline (54.05%) is not yet built; the current core reads 51% after R07's global route.
-- R07's setup repair at global route took 1,253 s and ended at -22.5 ps on a functional path (R06: 512 s, scan enable pins only); not analysed.
+- Final netlist function: sign-off's equiv finds 9 registers of the plane 1 tag table (pending_any, pending_found, pending_tag) whose next state differs from the synthesized netlist, and every gate-level bench run on the final netlist fails (plane 1 responses stall). equiv passes on the floorplan and placed databases and fails on the clock-tree database, so a step of the clock-tree stage (tree, scan reorder, balance buffers or post-tree repair) changed that logic. Not yet found; it must be before any sign-off. The own scan flush and X checks pass on the same netlist, since they do not exercise that logic.
+- Timing after routing: setup -38.3 ps at SS (13 endpoints), hold -0.8 ps at FF (3 scan inputs), 154 slew and one capacitance violation; the flow repairs at global route only. An ECO stage on the routed database (repair_design and repair_timing, then incremental routing) is next.
+- Clock pin slew: 75.9 ps at TT in `func` against 60 ps (`check_clock_tree.tcl` on R08's routed database); the pin was not yet identified.
+- Static IR drop: sign-off reads VSS 2.68% at the parent store in the north-west corner. The next run's floorplan centres the store on a VSS bump and reinforces M6 and M7 (own estimate 2.04% on a placed database, without the clock tree's power).
+- Structure and crossings: the first full run failed on unlisted constant strobe bits, unread inputs and reset crossings (the core domain's registered resets are merged by synthesis); the configuration lists them now with reasons, checked by an `--only` run after R08 (record, section 6).
+- `rtl`: hwN_strb[0] is a register without reset and with a constant input in the RTL, which synthesis replaces by a constant; 61 registers unmatched and 5 undecided, not yet analysed.
+- DRC ran on 76 of the die's 378 windows, as sign-off draws them; 82,063 markers in 17 rules that stock blocks also break are not judged by sign-off.
+- The virus IR map (`make ir-map-virus`) read sign-off's voltage files of R08 as assumed; VDD 2.34% is within 0.06 points of the limit.
+- The proposed outline (54.05%) is not yet built; the routed core reads 51.3%.
 - Mutants: 26 of 30 caught, exactly the bar; the four survivors are explained in `tb/README.rst`.
 - The block is about twice the planned cell count (see `runs/r01_trial_synthesis.rst`).
 - M8 and M9 carry 33% metal per rail, not the plan's 40% (`doc/design_review.rst`, row D1).
-- Gate-level checks are zero-delay: the scan flush covers shifting only, not capture, and the four-state run covers an idle start only (`scripts/gate/README.rst`).
+- Gate-level own checks are zero-delay: the scan flush covers shifting only, not capture, and the four-state run covers an idle start only (`scripts/gate/README.rst`).
