@@ -36,3 +36,5 @@ R08    r08_routed_pass.rst             sign-off   -38.3       -201       -0.8   
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.
+``signoff.csv`` holds the figures of R08's full sign-off run, written by
+``signoff run --record``; later runs are compared with it.

@@ -233,14 +233,32 @@ equiv          fail     9 registers of the plane 1 tag table differ from synthes
 rtl            fail     the same 9, hwN_strb[0], 61 unmatched and 5 undecided registers
 gatesim        fail     12 of 24: every run on the final netlist fails
 ir             fail     VSS 2.68% (18.8 mV) at parent store word 0; VDD passes
+clocks         fail     clock slew 75.9 ps at TT (limit 60), 9 pins, both modes
+constrained    pass     19 of 19
+sdc            pass     23 of 23
+exceptions     pass     3 of 3
+goals          pass     3 of 3
+levels         N/A      no hardened block
+faults         N/A      no fault listed
+record         N/A      figures written to runs/signoff.csv
 =============  =======  ==================================================================
 
-The timing audits behind clocks, sdc, constrained and exceptions (one
-OpenROAD process for each mode at SS) were still running at 04:15, after
-55 minutes, so those checks and the project checks after them (goals,
-faults, record, levels) have no result in this record, and the run has no
-verdict line. The slack, electrical and corners figures above come from
-the same run's timing reports, which were complete.
+The run ended at 04:21, after an hour (the timing audits of the two
+modes took most of it), with this verdict:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 3587 s
+           fail slew/func/TT: 75.937 ps (at most 60), u_splitter.gen_request[2].plane_head_q[1]$_DFF_P_/CLK; 9 of 18580 pins over
+   PASS  constrained  19 of 19 items passed, 3588 s
+   PASS  sdc          23 of 23 items passed, 3592 s
+   PASS  exceptions   3 of 3 items passed, 3585 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rsj (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, crossings, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds the figures that ``--record`` wrote; later runs
+are compared with it.
 
 DRC ran the kit's deck on 76 of the die's 378 windows, as sign-off draws
 them, and judged none of its 82,063 markers, which lie in 17 rules that
@@ -263,14 +281,32 @@ Database            equiv
 
 The registers (pending_any, pending_found, pending_tag[6:0] of the plane 1
 tag table) are clocked straight from the tree in both databases, so the
-difference is in their next-state logic, changed by a step of the
-clock-tree stage: the tree and its buffers, the scan reorder (17,039 scan
-inputs moved), the balance buffers or the post-tree repair. Every
-gate-level bench run on the final netlist fails in line with it (plane 1
-response ready held low), while the own scan flush and four-state checks
-pass, since they shift chains and start idle. Not yet found; the next
-run must write the database after each step of the stage and run equiv
-on each.
+difference is in their next-state logic. Tracing the input cone of
+pending_tag[0] in both databases shows one change: a BUFx6f whose input was
+the QN of ``gen_plane[1].u_tag_table.pending_q[58]`` takes it from
+``gen_plane[1].u_lane.gen_skid[0].data_q[223]`` in the clock-tree database.
+pending_q[58] was the last register of a chain, and that buffer, inserted
+by repair, drove both tag-table logic and the path to the scan-out port.
+``scan_reorder.tcl`` relinks a chain's tail by moving the input of the
+repeater nearest the last register, so the logic moved with it to the new
+last register. Every gate-level bench run on the final netlist fails in
+line with it (plane 1 response ready held low), while the own scan flush
+and four-state checks pass, since they shift chains and start idle.
+
+Fix (committed after the run): only repeaters whose output drives nothing
+but the path to the port move with the tail; a shared one keeps its input.
+The committed and the fixed script were each run alone on the placed
+database (``3_place.odb``), and equiv was run on each result (``--only
+equiv``, own ``--out``):
+
+==================  ===================================================
+Script              equiv on the reordered placed database
+==================  ===================================================
+as in R08           fail, the same 9 registers (249 s)
+fixed               pass, 6 of 6 (82 s)
+==================  ===================================================
+
+The fix has not yet run in a full flow.
 
 The worst setup path after routing (sign-off, SS, ``func``):
 
@@ -328,9 +364,7 @@ sign-off does not search in that mode. A run of those two checks alone
 8 Not checked
 =============
 
-- The sign-off checks clocks, sdc, constrained, exceptions, goals, faults,
-  record and levels on the routed database (timing audits not finished).
-- The cause of the plane 1 difference, and the pin with 75.9 ps of clock
+- The scan-reorder fix in a full flow, and the pin with 75.9 ps of clock
   slew.
 - An ECO stage for the routed timing and design-rule misses.
 - The new floorplan and grid (commit 5c0d345) in a full run.

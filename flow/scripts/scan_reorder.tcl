@@ -126,18 +126,27 @@ foreach bterm [$block getBTerms] {
         set inst [scan_next [[$inst findITerm QN] getNet]]
     }
 
-    # Tail: the pin on the last register's output that leads to the scan-out port
+    # Tail: the pin on the last register's output that leads to the scan-out
+    # port. Only repeaters that drive nothing but the path to the port may
+    # move with it: a repeater that also drives logic (R08: a repair buffer
+    # on a tag-table register) would take that logic to the new last register.
     set out_name [string map {_in\[ _out\[} $name]
     set out [$block findBTerm $out_name]
     set net [$out getNet]
     set tail [list bterm $out]
+    set exclusive 1
     while {[scan_driver $net] ne [lindex $members end]} {
         set driver [scan_driver $net]
         if {$driver eq "NULL" || ![scan_is_repeater $driver]} {
             error "scan_reorder: $out_name is not driven by the last register of $name"
         }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} { set exclusive 0 }
         set input [scan_input $driver]
-        set tail [list iterm $input]
+        if {$exclusive} {
+            set tail [list iterm $input]
+        } else {
+            lappend ::scan_repeaters $driver
+        }
         set net [$input getNet]
     }
     dict set chains $name [list $head_net $members $tail]

@@ -17,11 +17,12 @@ took the R07 placement through the clock tree, a clean detailed route (no
 violations after six passes, no antenna violations), fill and GDS, and
 the first full `signoff run` in both modes ran on it. Layout checks pass:
 placement, macros, grid, routing, DRC and LVS on the GDS, parasitics,
-corners and power, with lock, design, bench, coverage, mutants and size.
+corners and power, with lock, design, bench, coverage, mutants, size, sdc,
+constrained, exceptions and goals.
 Misses, each in `signoff/pending` or below: the final netlist differs from
 the synthesized one in 9 registers of the plane 1 tag table, and every
-gate-level bench run on it fails (the difference first appears in the
-clock-tree database, cause not yet found); setup -38.3 ps at SS and hold
+gate-level bench run on it fails (a fault of the scan-reorder script,
+found and fixed after the run); setup -38.3 ps at SS and hold
 -0.8 ps at FF after routing; 154 slew and one capacitance violation; VSS
 drop 2.68% against 2.4% at the parent store; unlisted structure items and
 reset crossings, fixed in the configuration after the run. The floorplan
@@ -55,11 +56,11 @@ in `runs/`. Placement figures use ideal clocks and placement parasitics.
 | Global route | no overflow | 0 overflow, 26.96% usage, 885,537 um; flow's setup -11.0 ps functional, -21.2 ps on scan enable pins | R08 | 4c03ce0 |
 | Detailed routing | no violations | 0 after 6 passes (2 h 21 min at 8 threads), 0 antenna violations | R08 | 4c03ce0 |
 | DRC and LVS (sign-off) | clean | DRC pass (kit deck, 76 of 378 windows), LVS 7 of 7, routing 6 of 6 | R08 | 4c03ce0 |
-| Final netlist against synthesis and RTL (sign-off equiv, rtl) | proved equal | 9 registers of the plane 1 tag table differ (from the clock-tree stage on); rtl also hwN_strb[0] | R08 | 4c03ce0 |
+| Final netlist against synthesis and RTL (sign-off equiv, rtl) | proved equal | 9 registers of the plane 1 tag table differ (scan-reorder fault, fixed after the run); rtl also hwN_strb[0] | R08 | 4c03ce0 |
 | Gate-level bench (sign-off gatesim) | every run passes | 12 of 24 fail, every run on the final netlist | R08 | 4c03ce0 |
 | Slew and capacitance (sign-off electrical) | Liberty and SDC limits | 154 pins over 0.32 ns at SS, 1 output over 23.04 fF | R08 | 4c03ce0 |
 | Clock insertion / skew at SS | < 350 ps / < 80 ps | 322.3 ps / 66.0 ps routed and extracted (FF 234.4 / 54.0, TT 262.5 / 57.2) | R08, `check_clock_tree.tcl` | 4c03ce0 |
-| Clock pin slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 75.9 ps in `func` (fails), 45.9 ps in `shift`, routed | R08, `check_clock_tree.tcl` | 4c03ce0 |
+| Clock pin slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 75.9 ps at u_splitter.gen_request[2].plane_head_q[1], 9 pins over (sign-off clocks and `check_clock_tree.tcl`, routed) | R08 | 4c03ce0 |
 | Utilization | 54% | 51.3% routed (cells and taps 14,698 um2, macros 2,247 um2); 54.05% proposed with the outline above | R08, `check_floorplan.py` | 4c03ce0 |
 | SLVT share of instances | at most 28% | 8.7% of 103,634 routed | R08, `check_floorplan.py` | 4c03ce0 |
 | Placed cells | about 48,000 (limit 96,000) | 93,750 placed at 96 slots; 109,091 routed with the tree and repair | R04, R08 | cb19d14, 4c03ce0 |
@@ -131,9 +132,9 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- Final netlist function: sign-off's equiv finds 9 registers of the plane 1 tag table (pending_any, pending_found, pending_tag) whose next state differs from the synthesized netlist, and every gate-level bench run on the final netlist fails (plane 1 responses stall). equiv passes on the floorplan and placed databases and fails on the clock-tree database, so a step of the clock-tree stage (tree, scan reorder, balance buffers or post-tree repair) changed that logic. Not yet found; it must be before any sign-off. The own scan flush and X checks pass on the same netlist, since they do not exercise that logic.
+- Final netlist function: sign-off's equiv finds 9 registers of the plane 1 tag table whose next state differs from the synthesized netlist, and every gate-level bench run on the final netlist fails. Cause found: `scan_reorder.tcl` moved a repair buffer that fed both tag-table logic and a chain's scan-out path to the new last register. Fixed after R08 (a shared repeater keeps its input); the fixed script passes equiv on the placed database, the old one reproduces the fault (record r08, section 6). Not yet in a full run.
 - Timing after routing: setup -38.3 ps at SS (13 endpoints), hold -0.8 ps at FF (3 scan inputs), 154 slew and one capacitance violation; the flow repairs at global route only. An ECO stage on the routed database (repair_design and repair_timing, then incremental routing) is next.
-- Clock pin slew: 75.9 ps at TT in `func` against 60 ps (`check_clock_tree.tcl` on R08's routed database); the pin was not yet identified.
+- Clock pin slew: 75.9 ps at TT against 60 ps on 9 pins behind one leaf (u_splitter.gen_request[2].plane_head_q[1] the worst), in sign-off's clocks check and `check_clock_tree.tcl`; the leaf was not yet examined.
 - Static IR drop: sign-off reads VSS 2.68% at the parent store in the north-west corner. The next run's floorplan centres the store on a VSS bump and reinforces M6 and M7 (own estimate 2.04% on a placed database, without the clock tree's power).
 - Structure and crossings: the first full run failed on unlisted constant strobe bits, unread inputs and reset crossings (the core domain's registered resets are merged by synthesis); the configuration lists them now with reasons, checked by an `--only` run after R08 (record, section 6).
 - `rtl`: hwN_strb[0] is a register without reset and with a constant input in the RTL, which synthesis replaces by a constant; 61 registers unmatched and 5 undecided, not yet analysed.
