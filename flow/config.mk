@@ -65,10 +65,11 @@ export SYNTH_HIERARCHICAL = 0
 # Floorplan
 # --------------------------------------------------------------------------
 
-# Core 257.04 x 128.52 um (4,760 sites by 476 rows) inside a die of
-# 261.36 x 130.68 um, both 2:1. The size is derived in floorplan.tcl.
-export CORE_AREA = 2.16 1.08 259.20 129.60
-export DIE_AREA  = 0 0 261.36 130.68
+# Core 249.48 x 124.74 um (4,620 sites by 462 rows) inside a die of
+# 253.80 x 126.90 um, both 2:1: 54% of the core with R08's routed cell
+# area. The size is derived in the design plan, section 4.1.
+export CORE_AREA = 2.16 1.08 251.64 125.82
+export DIE_AREA  = 0 0 253.80 126.90
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7

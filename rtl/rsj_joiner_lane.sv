@@ -104,14 +104,14 @@ module rsj_joiner_lane (
 
   logic [255:0]      head_data;
   logic [51:0]       head_addr;
-  logic [31:0]       head_strb;
+  logic [31:1]       head_strb;
   logic [6:0]        head_tag;
   logic [6:0]        head_slot;
   logic              head_final;
 
   logic [255:0]      tail_data;
   logic [51:0]       tail_addr;
-  logic [31:0]       tail_strb;
+  logic [31:1]       tail_strb;
   logic [6:0]        tail_tag;
   logic [6:0]        tail_slot;
   logic              tail_final;
@@ -341,12 +341,14 @@ module rsj_joiner_lane (
     j2_final <= count_final;
   end
 
+  // Every beat writes its first byte, so strobe 0 is a constant and has no
+  // register.
   logic [51:0] j2_addr;
-  logic [31:0] j2_strb;
+  logic [31:1] j2_strb;
 
   always_comb begin
     j2_addr = j2_host + {40'd0, j2_beat, 5'd0};
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 1; i < 32; i++) begin
       j2_strb[i] = 5'(i) <= j2_bytes;
     end
   end
@@ -408,7 +410,7 @@ module rsj_joiner_lane (
 
   assign hw_addr         = head_addr;
   assign hw_data         = head_data;
-  assign hw_strb         = head_strb;
+  assign hw_strb         = {head_strb, 1'b1};
   assign retire_valid    = retire_q;
   assign retire_tag      = retire_tag_q;
   assign retire_slot     = retire_slot_q;

@@ -124,6 +124,7 @@ module rsj_walker
   walk_state_t state_q;
   logic [1:0]  plane_q;
   logic [1:0]  next_plane_q;
+  logic [3:0]  home_q;
   logic [6:0]  tag_q;
   logic [6:0]  slot_q;
   logic [51:0] host_q;
@@ -174,15 +175,19 @@ module rsj_walker
   assign rest_big  = rest_less[18:12] != 7'd0;
 
   // A copy that no plane takes in its offer cycle is dropped, and its tag
-  // stays pending until a later visit.
+  // stays pending until a later visit. The offer's plane is registered
+  // one-hot, so that each tag table's free-tag search starts at a register
+  // of its own rather than at a decode of plane_q, which fans out to all four.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       state_q      <= WALK_IDLE;
       plane_q      <= 2'd3;
       next_plane_q <= 2'd0;
+      home_q       <= 4'd0;
       reissue_q    <= 1'b0;
     end else begin
       next_plane_q <= next_plane;
+      home_q       <= (state_q == WALK_SUM) ? (4'd1 << plane_q) : 4'd0;
       reissue_q    <= 1'b0;
       case (state_q)
         WALK_IDLE: begin
@@ -248,10 +253,10 @@ module rsj_walker
   assign sb_tag        = pending_tag[next_plane_q];
   assign ps_read       = state_q == WALK_PARENT;
   assign ps_address    = slot_q;
-  assign release_valid = (request_taken && (state_q == WALK_OFFER)) ? (4'd1 << plane_q) : 4'd0;
+  assign release_valid = request_taken ? home_q : 4'd0;
   assign release_tag   = tag_q;
   assign request_valid = state_q == WALK_OFFER;
-  assign request_home  = (state_q == WALK_OFFER) ? (4'd1 << plane_q) : 4'd0;
+  assign request_home  = home_q;
   assign request       = request_q;
   assign busy          = state_q != WALK_IDLE;
   assign event_reissue = reissue_q;

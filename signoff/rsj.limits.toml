@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 96000                      # ceiling: twice the planned 48,000 placed cells
+cells = 96000                      # planned cells: 92,561 synthesized at 96 slots (first estimate 48,000 placed)
 
 [limits]
 ir_drop_pct = 2.4                  # 3% at 1.25 times the virus power
@@ -106,3 +106,12 @@ min    = 1.0
 [[goal]]
 figure = "bench_completions_per_cycle"
 min    = 1.0
+
+# --------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------
+
+# 54% on the final layout: core 249.48 x 124.74 um in a die of 253.80 x 126.90 um
+[[goal]]
+figure = "die_area_um2"
+max    = 32210

@@ -6,13 +6,8 @@
 # Core size
 # --------------------------------------------------------------------------
 
-# Synthesis at PARENT_SLOTS = 128 gives 11,967 um2 of cells with 18,731
-# flops, and 2,247 um2 of register files. SDFHx1 adds 0.073 um2 a flop
-# (13,332 um2 of cells), and 15% more to routing gives 15,330 um2. With
-# 130 um2 of taps, 54% utilization needs a core of 32,790 um2. At 2:1 that
-# is 257.04 x 128.52 um (4,760 sites by 476 rows, 33,035 um2), set in
-# config.mk. The plan's first estimate, 228 x 114 um, assumed 9,100 um2 of
-# cells before scan.
+# The core, 249.48 x 124.74 um, is set in config.mk and derived in the
+# design plan, section 4.1. Everything below scales with it.
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -103,7 +98,7 @@ set west_x  [expr {$core_x0 + [snap $edge_gap $site_width]}]
 set east_x  [expr {$west_x + [snap [expr {$macro_w + $store_channel}] $site_width]}]
 
 # The stack is centred on the core, which puts it on the VSS bump at
-# (30.68, 65.34) um with VDD bumps 50 um to the north and south. In the
+# (26.90, 63.45) um with VDD bumps 50 um to the north and south. In the
 # north-west corner its VSS current came from bumps 50 to 65 um away, and
 # the spread through M8 and M9 set the block's worst VSS rise.
 set pair_step [snap [expr {$macro_h + $pair_gap}] $row_height]

@@ -25,3 +25,11 @@ set_global_routing_layer_adjustment M7 0.15
 # and sign-off in shift mode at 10 ns. Hold keeps the clock tree's margin.
 set ::env(SKIP_LAST_GASP)    1
 set ::env(HOLD_SLACK_MARGIN) 5
+
+# R08 read its worst functional path 27 ps better here than sign-off did on
+# the extracted layout (-11.0 against -38.3 ps), and 154 pins over the slew
+# limit that this repair had left clean. Setup is repaired to a margin that
+# covers that error, and slew and capacitance to 80% of their limits.
+set ::env(SETUP_SLACK_MARGIN) 30
+set ::env(SLEW_MARGIN)        20
+set ::env(CAP_MARGIN)         20
