@@ -67,12 +67,21 @@ signoff: finish
 	! grep -q '^signoff-step FAIL' build/signoff/make_signoff.log
 
 # --------------------------------------------------------------------------
-# Continuous integration: function, then the flow through global placement
+# Continuous integration: function beside the flow through global placement
 # --------------------------------------------------------------------------
 
+# The function checks need no layout, so they run beside synthesis and
+# placement, with 6 threads against the flow's 8. Their log is printed once
+# both have ended, and either failure fails the target.
 ci: model-test
-	signoff run signoff/rsj.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	$(MAKE) global-place
+	@mkdir -p build/signoff
+	signoff run signoff/rsj.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci \
+		> build/signoff/ci.log 2>&1 & function=$$!; \
+	$(MAKE) global-place NUM_CORES=8; place=$$?; \
+	wait $$function; checks=$$?; \
+	cat build/signoff/ci.log; \
+	echo "ci: function checks exit $$checks, flow exit $$place"; \
+	[ $$checks -eq 0 ] && [ $$place -eq 0 ]
 	signoff run signoff/rsj.toml --early $(RSJ_RESULTS)/3_3_place_gp.odb -j 8 --out build/signoff/ci-early
 	openroad -no_splash -exit -python scripts/check_floorplan.py $(RSJ_RESULTS)/3_3_place_gp.odb
 

@@ -53,6 +53,10 @@ module rsj_ahb_bridge (
 
   logic        acknowledge_toggle_synced;
   logic        core_reset_synced;
+
+  // Kept out of FSM re-encoding, so that the register names and values of
+  // the final netlist can be compared with the RTL's.
+  (* fsm_encoding = "none" *)
   state_t      state_q;
   state_t      state_next;
   logic        hreadyout_q;

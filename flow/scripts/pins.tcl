@@ -12,6 +12,7 @@ set core  [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 set column_width 48.0
 set lane_width   [expr {($core_x1 - $core_x0 - $column_width) / 4.0}]
@@ -54,15 +55,16 @@ set_io_pin_constraint -region bottom:$clock_x0-$clock_x1 -pin_names [ports core_
 # West: control interfaces, south to north as the column's units
 # --------------------------------------------------------------------------
 
-# Heights above the core's south edge, in um.
-set west_bands {
-    {1    10   {core_rst_n fabric_rst_n fabric_clk scan_en scan_mode}}
-    {10   22   {scan_core_in* scan_core_out* scan_fabric_in* scan_fabric_out*}}
-    {22   40   {ahb_*}}
-    {40   50   {cpl_*}}
-    {50   53   {plane_down*}}
-    {53   126  {desc_*}}
-}
+# Heights above the core's south edge, in um. The last band ends 1 um
+# below the core's north edge.
+set west_top [expr {$core_y1 - $core_y0 - 1.0}]
+set west_bands [list \
+    {1    10   {core_rst_n fabric_rst_n fabric_clk scan_en scan_mode}} \
+    {10   22   {scan_core_in* scan_core_out* scan_fabric_in* scan_fabric_out*}} \
+    {22   40   {ahb_*}} \
+    {40   50   {cpl_*}} \
+    {50   53   {plane_down*}} \
+    [list 53 $west_top {desc_*}]]
 foreach band $west_bands {
     lassign $band low high patterns
     set y0 [expr {$core_y0 + $low}]
