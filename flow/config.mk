@@ -93,6 +93,12 @@ export POST_GLOBAL_PLACE_TCL  = $(RSJ_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(RSJ_SCRIPTS)/place_repair.tcl
 
 export PLACE_DENSITY          = 0.62
+
+# One free site each side of every cell at legalization, which also holds
+# for the buffers that the clock tree and its repair add. Global placement
+# keeps no padding, since R08's placed bins were at most 79% full and its
+# 32 bins over 85% all came from hold buffers legalized after the tree.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
@@ -126,8 +132,10 @@ export POST_FINAL_REPORT_TCL  = $(RSJ_SCRIPTS)/finish_corners.tcl
 
 # Detailed routing ends after 20 passes, clean or not, so that a run that
 # stops converging still writes its database for the DRC markers and an ECO.
-# R07's passes after the fourth took 3 to 4 minutes each at 8 threads.
-export DETAILED_ROUTE_END_ITERATION = 20
+# R07's passes after the fourth took 3 to 4 minutes each at 8 threads. The
+# markers of every pass are written (5_route_drc.rpt-N.rpt), since the first
+# passes set the routing time. These arguments replace the flow's own.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 20 -drc_report_iter_step 1 -verbose 1
 
 # --------------------------------------------------------------------------
 # Run

@@ -109,8 +109,9 @@ for {set index 0} {$index < $segments} {incr index} {
     set input $output
 }
 
+set trunk_net  $input
 set centre_net [add_net clk_h_centre]
-add_buffer clk_h_centre $centre_x $centre_y $input $centre_net
+add_buffer clk_h_centre $centre_x $centre_y $trunk_net $centre_net
 
 # --------------------------------------------------------------------------
 # H-tree
@@ -196,30 +197,52 @@ proc sink_centre {net} {
     return [list [expr {$x / max($count, 1)}] [expr {$y / max($count, 1)}]]
 }
 
-set quadrant_gates {}
+# Two kinds of gate are fed otherwise. In R08 the gates of lane 1 stood
+# astride the core's centre line and were fed from the east parent, 71 to
+# 105 um away, so that lane came out 33 ps late, which the balance below
+# cannot undo. Gates within an eighth of the core's width of the centre
+# line are therefore fed from buffers at the centre, on the centre net.
+# The skid gates clock the registers that capture the input ports. Those
+# ports' hold budget counts from the mean clock arrival, and R08 gave their
+# paths 4,991 hold buffers, so the skid gates are fed one level up, from the
+# trunk at the centre, and post_cts.tcl leaves them unbalanced.
+set centre_band [expr {($core_x1 - $core_x0) / 8.0}]
+set ::rsj_early_gates {}
+set gate_groups {}
 foreach inst $gates {
     lassign [sink_centre [[$inst findITerm GCLK] getNet]] x y
-    set node [nearest_node $x $y $nodes]
-    dict lappend quadrant_gates [lindex $node 4] [list $x $inst]
+    set side [expr {$x < $centre_x ? "west" : "east"}]
+    if {[string match *gen_skid* [$inst getName]]} {
+        lappend ::rsj_early_gates [$inst getName]
+        set key [list skid_$side $centre_x $centre_y $trunk_net]
+    } elseif {abs($x - $centre_x) < $centre_band} {
+        set key [list centre_$side $centre_x $centre_y $centre_net]
+    } else {
+        set node [nearest_node $x $y $nodes]
+        lassign $node node_x node_y width height net input parent_x parent_y parent_input
+        set key [list [$net getName] $parent_x $parent_y $parent_input]
+    }
+    dict lappend gate_groups $key [list $x $inst]
 }
 
 set feed_count 0
-foreach node $nodes {
-    lassign $node x y width height net input parent_x parent_y parent_input
-    if {![dict exists $quadrant_gates $net]} continue
-    set members [lmap item [lsort -real -index 0 [dict get $quadrant_gates $net]] { lindex $item 1 }]
+dict for {key items} $gate_groups {
+    lassign $key group feed_x feed_y feed_input
+    set members [lmap item [lsort -real -index 0 $items] { lindex $item 1 }]
     set feeds [expr {int(ceil([llength $members] / double($gates_per_feed)))}]
     for {set feed_index 0} {$feed_index < $feeds} {incr feed_index} {
         set name clk_gate_$feed_count
         set feed [add_net $name]
-        add_buffer $name $parent_x $parent_y $parent_input $feed
+        add_buffer $name $feed_x $feed_y $feed_input $feed
         incr feed_count
-        foreach inst [lrange $members [expr {$feed_index * [llength $members] / $feeds}] \
-                [expr {($feed_index + 1) * [llength $members] / $feeds - 1}]] {
+        set first [expr {$feed_index * [llength $members] / $feeds}]
+        set last  [expr {($feed_index + 1) * [llength $members] / $feeds - 1}]
+        foreach inst [lrange $members $first $last] {
             $inst swapMaster [[ord::get_db] findMaster $gate_cell]
             [$inst findITerm CLK] disconnect
             [$inst findITerm CLK] connect $feed
         }
+        puts "cts_tree: $name feeds [expr {$last - $first + 1}] gates of group $group"
     }
 }
 

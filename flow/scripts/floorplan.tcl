@@ -34,9 +34,11 @@ set master      [[ord::get_db] findMaster fakeregfile_128x64]
 set macro_w     [expr {[$master getWidth]  / double($dbu)}]
 set macro_h     [expr {[$master getHeight] / double($dbu)}]
 
-# The parent store stands 8.64 um off the west edge, so that west pins can
-# still escape beside it, and its shared pin channel is 14 um wide.
-set edge_gap      8.64
+# The parent store stands 12 um off the west edge, so that west pins can
+# still escape beside it, and its shared pin channel is 14 um wide. In R08
+# the 8.64 um strip held the descriptor port's skid registers and their hold
+# buffers at 87 to 104% of its rows after the clock tree.
+set edge_gap      12.0
 set store_channel 14.04
 set pair_gap      2.16
 set pin_channel   10.0

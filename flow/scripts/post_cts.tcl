@@ -106,6 +106,46 @@ dict for {inst_name pin_names} $macros {
 source $::env(RSJ_SCRIPTS)/scan_reorder.tcl
 
 # --------------------------------------------------------------------------
+# Leaf buffers onto their registers
+# --------------------------------------------------------------------------
+
+# The tree builder left the leaf buffers of some small gated nets stacked
+# beside their gate. In R08 one of them stood 19 um from its nine
+# registers, and the routed leaf (84 um, 14.7 fF) gave them 75.9 ps of
+# clock slew at TT against a limit of 60. A leaf buffer more than 8 um from
+# the centre of its registers is moved there before legalization.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set x 0.0
+    set y 0.0
+    set registers 0
+    set others 0
+    foreach load [$output getITerms] {
+        if {[$load isOutputSignal]} continue
+        set load_inst [$load getInst]
+        if {[string match clkload* [$load_inst getName]]} continue
+        if {![string match SDF* [[$load_inst getMaster] getName]]} { incr others; continue }
+        lassign [$load getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+        incr registers
+    }
+    if {$others || !$registers} continue
+    set x [expr {round($x / $registers)}]
+    set y [expr {round($y / $registers)}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+    if {$distance <= 8.0} continue
+    puts [format "post_cts: leaf buffer %s moved %.1f um onto its %d registers" [$inst getName] $distance $registers]
+    $inst setLocation $x $y
+    incr moved
+}
+puts "post_cts: $moved leaf buffers moved"
+
+# --------------------------------------------------------------------------
 # Branch balance
 # --------------------------------------------------------------------------
 
@@ -152,14 +192,15 @@ proc tcl::mathfunc::sum {args} { tcl::mathop::+ {*}$args }
 # Gated branches have a gate and a sub-tree of their own under their feed,
 # and come out later than the taps' registers. Each early branch gets
 # buffers at its root until it is within half a buffer of the registers'
-# mean behind gates. A buffer at the slow corner adds about 15 ps.
+# mean behind gates. A buffer at the slow corner adds about 15 ps. The skid
+# gates that cts_tree.tcl feeds early are left out on purpose.
 set buffer_ps 15.0
 set means [branch_means]
 set gated_sum 0.0
 set gated_count 0
 dict for {branch entry} $means {
     lassign $entry mean count
-    if {$branch in $::rsj_tap_nets} continue
+    if {$branch in $::rsj_tap_nets || $branch in $::rsj_early_gates} continue
     set gated_sum [expr {$gated_sum + $mean * $count}]
     incr gated_count $count
 }
@@ -170,6 +211,7 @@ set added 0
 dict for {branch entry} $means {
     lassign $entry mean count
     set levels [expr {int(floor(($target - $mean) / $buffer_ps + 0.5))}]
+    if {$branch in $::rsj_early_gates} { set levels 0 }
     puts [format "post_cts: branch %-48s %5d registers, mean %6.1f ps, %d buffers" $branch $count $mean [expr {max($levels, 0)}]]
     if {$levels <= 0} continue
     if {$branch in $::rsj_tap_nets} {
