@@ -4,17 +4,19 @@
 
 RSJ_IRMAP        = build/irmap
 RSJ_SIGNOFF_OUT ?= build/signoff/full
-RSJ_ODB         ?= build/flow/results/asap7/rsj/base/6_final.odb
+RSJ_ODB         ?= build/flow/results/asap7/rsj/eco/6_final.odb
 RSJ_SPEF        ?= $(RSJ_ODB:.odb=.spef)
 RSJ_VCD         ?= $(RSJ_IRMAP)/sustained/sim/sustained.vcd
+RSJ_BUMPS       ?= signoff/rsj_bumps.toml
 
-RSJ_SIM = $(RSJ_IRMAP)/sustained/sim
+RSJ_SIM       = $(RSJ_IRMAP)/sustained/sim
+RSJ_VIRUS_SIM = $(RSJ_IRMAP)/virus-sim
 
 RSJ_DESIGN      = $(or $(PYTHON_EXE),python3) -c 'import json; d = json.load(open("design.json")); print($(1))'
 RSJ_BENCH_FILES = $(shell $(call RSJ_DESIGN," ".join(d["files"] + d["bench"]["files"])))
 RSJ_CORE_PERIOD = $(shell $(call RSJ_DESIGN,d["clocks"][0]["period_ns"]))
 
-.PHONY: ir-map-virus ir-sustained ir-grid-study
+.PHONY: ir-map-virus ir-sustained ir-virus ir-grid-study
 
 # --------------------------------------------------------------------------
 # Virus map from the sign-off run
@@ -29,7 +31,7 @@ ir-map-virus:
 		--note "1.0 times the virus power that sign-off measured"
 
 # --------------------------------------------------------------------------
-# Sustained run on the RTL
+# Bench runs on the RTL
 # --------------------------------------------------------------------------
 
 # Bound into the bench, so the bench itself stays free of file output. The
@@ -72,15 +74,35 @@ $(RSJ_SIM)/run.log $(RSJ_SIM)/sustained.vcd &: $(RSJ_SIM)/obj/Vrsj_tb
 	$(RSJ_SIM)/obj/Vrsj_tb +test=sustained +period_ns=$(RSJ_CORE_PERIOD) > $(RSJ_SIM)/run.log.part
 	mv $(RSJ_SIM)/run.log.part $(RSJ_SIM)/run.log
 
+$(RSJ_VIRUS_SIM)/run.log $(RSJ_VIRUS_SIM)/virus.vcd &: $(RSJ_SIM)/obj/Vrsj_tb
+	@mkdir -p $(RSJ_VIRUS_SIM)
+	rm -f $(RSJ_VIRUS_SIM)/run.log $(RSJ_VIRUS_SIM)/virus.vcd
+	$(RSJ_SIM)/obj/Vrsj_tb +test=virus +period_ns=$(RSJ_CORE_PERIOD) +dump=$(RSJ_VIRUS_SIM)/virus.vcd \
+		> $(RSJ_VIRUS_SIM)/run.log.part
+	mv $(RSJ_VIRUS_SIM)/run.log.part $(RSJ_VIRUS_SIM)/run.log
+
 # --------------------------------------------------------------------------
 # Sustained map
 # --------------------------------------------------------------------------
 
 ir-sustained: $(RSJ_SIM)/run.log $(RSJ_SIM)/sustained.vcd
 	RSJ_ROOT=$(CURDIR) RSJ_ODB=$(RSJ_ODB) RSJ_SPEF=$(RSJ_SPEF) RSJ_VCD=$(RSJ_VCD) \
-		RSJ_SIM_LOG=$(RSJ_SIM)/run.log RSJ_SOURCES=signoff/rsj_bumps.toml \
+		RSJ_SIM_LOG=$(RSJ_SIM)/run.log RSJ_SOURCES=$(RSJ_BUMPS) \
 		RSJ_OUT=$(RSJ_IRMAP)/sustained openroad -no_splash -exit -threads 4 \
 		-log $(RSJ_IRMAP)/sustained/ir_sustained.log flow/scripts/ir_sustained.tcl
+
+# --------------------------------------------------------------------------
+# Own virus map
+# --------------------------------------------------------------------------
+
+# Not part of make signoff. The own method on the bench's virus run, for a
+# comparison with sign-off's power and ir on the same database and bumps.
+ir-virus: $(RSJ_VIRUS_SIM)/run.log $(RSJ_VIRUS_SIM)/virus.vcd
+	@mkdir -p $(RSJ_IRMAP)/virus-own
+	RSJ_ROOT=$(CURDIR) RSJ_ODB=$(RSJ_ODB) RSJ_SPEF=$(RSJ_SPEF) RSJ_VCD=$(RSJ_VIRUS_SIM)/virus.vcd \
+		RSJ_SIM_LOG=$(RSJ_VIRUS_SIM)/run.log RSJ_SOURCES=$(RSJ_BUMPS) RSJ_WORKLOAD=virus \
+		RSJ_OUT=$(RSJ_IRMAP)/virus-own openroad -no_splash -exit -threads 4 \
+		-log $(RSJ_IRMAP)/virus-own/ir_sustained.log flow/scripts/ir_sustained.tcl
 
 # --------------------------------------------------------------------------
 # Grid study on the clock-tree database
@@ -91,17 +113,9 @@ ir-sustained: $(RSJ_SIM)/run.log $(RSJ_SIM)/sustained.vcd
 # bumps, and both rails' bumps at 50 um (a checkerboard of 25 um). The grid
 # is the database's own, or the candidate script that RSJ_STUDY_PDN names
 # (a copy of pdn.tcl with other straps).
-RSJ_VIRUS_SIM  = $(RSJ_IRMAP)/virus-sim
 RSJ_STUDY      = $(RSJ_IRMAP)/study
 RSJ_STUDY_ODB ?= build/flow/results/asap7/rsj/base/4_cts.odb
 RSJ_STUDY_PDN ?=
-
-$(RSJ_VIRUS_SIM)/run.log $(RSJ_VIRUS_SIM)/virus.vcd &: $(RSJ_SIM)/obj/Vrsj_tb
-	@mkdir -p $(RSJ_VIRUS_SIM)
-	rm -f $(RSJ_VIRUS_SIM)/run.log $(RSJ_VIRUS_SIM)/virus.vcd
-	$(RSJ_SIM)/obj/Vrsj_tb +test=virus +period_ns=$(RSJ_CORE_PERIOD) +dump=$(RSJ_VIRUS_SIM)/virus.vcd \
-		> $(RSJ_VIRUS_SIM)/run.log.part
-	mv $(RSJ_VIRUS_SIM)/run.log.part $(RSJ_VIRUS_SIM)/run.log
 
 $(RSJ_STUDY)/bumps_25um.toml: $(RSJ_STUDY_ODB) flow/scripts/bumps.py
 	@mkdir -p $(RSJ_STUDY)
@@ -115,7 +129,7 @@ ir-grid-study: $(RSJ_VIRUS_SIM)/run.log $(RSJ_STUDY)/bumps_25um.toml
 	set -e; pids=""; \
 	for case in flow_bumps bumps_25um; do \
 		case $$case in \
-			flow_bumps) sources=signoff/rsj_bumps.toml ;; \
+			flow_bumps) sources=$(RSJ_BUMPS) ;; \
 			bumps_25um) sources=$(RSJ_STUDY)/bumps_25um.toml ;; \
 		esac; \
 		mkdir -p $(RSJ_STUDY)/$$case; \

@@ -9,10 +9,9 @@ set sim_log      $::env(RSJ_SIM_LOG)
 set sources_file $::env(RSJ_SOURCES)
 set out_dir      $::env(RSJ_OUT)
 set root         $::env(RSJ_ROOT)
-file delete -force $out_dir/ir $out_dir/summary.txt $out_dir/ir_drop.png
+file delete -force $out_dir/ir $out_dir/summary.txt $out_dir/ir_drop.png $out_dir/instances.tsv
 file mkdir $out_dir
 
-set supply_volts 0.7
 set macro_mw     2.0
 set scope        rsj_tb/dut
 set workload     [expr {[info exists ::env(RSJ_WORKLOAD)] ? $::env(RSJ_WORKLOAD) : "sustained"}]
@@ -33,34 +32,14 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 read_db $odb_file
 set block [ord::get_db_block]
 
-# A grid study (make ir-grid-study) rebuilds the grid from another script
-# before the analysis; the routed database is never written back.
-if {[info exists ::env(RSJ_PDN)] && $::env(RSJ_PDN) ne ""} {
-    pdngen -ripup
-    pdngen -reset
-    source $::env(RSJ_PDN)
-    pdngen
-    utl::info FLW 943 "ir_sustained: grid rebuilt from $::env(RSJ_PDN)"
-}
-set tech  [ord::get_db_tech]
-set dbu   [$tech getDbUnitsPerMicron]
-
-# Cells added after the grid was built may have open supply pins, and the
-# solver then drops their current without a word. They are connected in
-# this session only, and counted in the summary.
-proc loose_cells {block} {
-    set count 0
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr count; break }
-        }
+# Cells added after the grid was built may have open supply pins. The grid
+# session connects them; the count goes into the summary.
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr loose; break }
     }
-    return $count
 }
-set loose [loose_cells $block]
-global_connect
-if {[loose_cells $block] > 0} { error "ir_sustained: supply pins still open after global_connect" }
-utl::info FLW 942 "ir_sustained: $loose cells had open supply pins in [file tail $odb_file]"
 
 # An empty RSJ_SPEF is allowed before routing, and the summary says so.
 if {$spef_file ne ""} {
@@ -72,7 +51,13 @@ if {$spef_file ne ""} {
     estimate_parasitics -placement
     set wires "wires estimated from placement"
 }
+
+# Once the tree is built the clocks are propagated, so that clock pins see
+# the tree's slews as they do in sign-off. With ideal clocks they see none,
+# and R08's clock tree read 11% below sign-off's power.
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $root/constraints/rsj_func.sdc
+set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 
 # --------------------------------------------------------------------------
 # Bench window
@@ -241,96 +226,58 @@ if {![regexp {vcd\s+(\d+)} $text -> annotated] || ![regexp {unannotated\s+(\d+)}
 # Power
 # --------------------------------------------------------------------------
 
-# Each instance's power is handed to the solver explicitly. Left to itself,
-# analyze_power_grid reported the same total with and without the dump.
-# The macros' Liberty power is replaced by the specification's 2.0 mW each.
+# Each macro takes its Liberty power plus the specification's 2.0 mW, which
+# is how sign-off counts macro_mw.
 report_power > $out_dir/power.txt
-set scene  [sta::cmd_scene]
-set macros {}
-set cell_w 0.0
+set scene [sta::cmd_scene]
+set table [open $out_dir/instances.tsv w]
+puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tgrid_w"
+set cell_w  0.0
+set macro_w 0.0
+set macros  0
 foreach cell [get_cells *] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros $inst
-        psm::set_inst_power $inst $scene [expr {$macro_mw * 1e-3}]
-        continue
+    set power [sta::instance_power $cell $scene]
+    set watts [lindex $power 3]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        incr macros
+        set grid_w [expr {$watts + $macro_mw * 1e-3}]
+        set macro_w [expr {$macro_w + $grid_w}]
+    } else {
+        set grid_w $watts
+        set cell_w [expr {$cell_w + $watts}]
     }
-    set watts [lindex [sta::instance_power $cell $scene] 3]
-    psm::set_inst_power $inst $scene $watts
-    set cell_w [expr {$cell_w + $watts}]
+    puts $table [join [list [string map {\\ {}} [get_full_name $cell]] [get_property $cell ref_name] {*}$power $grid_w] \t]
 }
-set power [sta::design_power $scene]
-set expected [expr {[lindex $power 3] - [lindex $power 19]}]
-if {abs($cell_w - $expected) > 1e-3 * $expected} {
+close $table
+set design_w [lindex [sta::design_power $scene] 3]
+if {abs($cell_w + $macro_w - $macros * $macro_mw * 1e-3 - $design_w) > 1e-3 * $design_w} {
     error [format "ir_sustained: instances sum to %.3f mW, the design to %.3f mW" \
-        [expr {$cell_w * 1e3}] [expr {$expected * 1e3}]]
+        [expr {($cell_w + $macro_w) * 1e3 - $macros * $macro_mw}] [expr {$design_w * 1e3}]]
 }
-set total_mw [expr {$cell_w * 1e3 + $macro_mw * [llength $macros]}]
-utl::info FLW 941 [format "ir_sustained: cells %.2f mW, %d macros %.1f mW, total %.2f mW" \
-    [expr {$cell_w * 1e3}] [llength $macros] [expr {$macro_mw * [llength $macros]}] $total_mw]
+set total_mw [expr {($cell_w + $macro_w) * 1e3}]
+utl::info FLW 941 [format "ir_sustained: cells %.2f mW, %d macros %.2f mW, total %.2f mW" \
+    [expr {$cell_w * 1e3}] $macros [expr {$macro_w * 1e3}] $total_mw]
 
 # --------------------------------------------------------------------------
-# Layer resistance
+# Grid
 # --------------------------------------------------------------------------
 
-# Taken from ir_estimate.tcl, so that both maps stay on the same values
-set text [read [set stream [open $root/flow/scripts/ir_estimate.tcl]]]
-close $stream
-if {![regexp {set ohms \{([^\}]*)\}} $text -> ohms] || [llength $ohms] % 2 || [llength $ohms] < 30} {
-    error "ir_sustained: no layer resistance table in ir_estimate.tcl"
-}
-dict for {layer value} $ohms { [$tech findLayer $layer] setResistance $value }
-
-# --------------------------------------------------------------------------
-# Bump sources
-# --------------------------------------------------------------------------
-
-# A 2 um square pin on M9 at each source point, so the solver feeds the
-# net there alone
-set text [read [set stream [open $sources_file]]]
-close $stream
-set half [expr {round(1.0 * $dbu)}]
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    if {[llength [$net getBTerms]] > 0} { error "ir_sustained: $net_name already has block pins" }
-    if {![regexp "$net_name = \\\[(.*?)\\n\\\]" $text -> body]} {
-        error "ir_sustained: no $net_name sources in $sources_file"
-    }
-    set points [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $body]
-    if {[llength $points] == 0} { error "ir_sustained: no M9 point for $net_name in $sources_file" }
-    set port [odb::dbBTerm_create $net ${net_name}_bumps]
-    $port setIoType INOUT
-    $port setSigType [$net getSigType]
-    set pin [odb::dbBPin_create $port]
-    foreach {- x y} $points {
-        set cx [expr {round($x * $dbu)}]
-        set cy [expr {round($y * $dbu)}]
-        odb::dbBox_create $pin [$tech findLayer M9] [expr {$cx - $half}] [expr {$cy - $half}] \
-            [expr {$cx + $half}] [expr {$cy + $half}]
-    }
-    $pin setPlacementStatus FIRM
-}
-
-# --------------------------------------------------------------------------
-# Analysis
-# --------------------------------------------------------------------------
-
-set_pdnsim_net_voltage -net VDD -voltage $supply_volts
-set_pdnsim_net_voltage -net VSS -voltage 0
-file mkdir $out_dir/ir
-foreach net_name {VDD VSS} {
-    analyze_power_grid -net $net_name -voltage_file $out_dir/ir/$net_name.voltage.csv
-}
+# The solver runs in a session of its own without Liberty. With Liberty
+# loaded, analyze_power_grid adds the power that STA computes to the power
+# it is given, and R08's virus map then read about twice sign-off's drop.
+exec env RSJ_POWER=$out_dir/instances.tsv RSJ_OUT=$out_dir/ir RSJ_ODB=$odb_file RSJ_SOURCES=$sources_file \
+    openroad -no_splash -exit -threads [sta::thread_count] -log $out_dir/grid.log \
+    $root/flow/scripts/ir_estimate.tcl >@ stdout 2>@ stderr
 
 # --------------------------------------------------------------------------
 # Map
 # --------------------------------------------------------------------------
 
-set note [format "%.2f mW in all at 1.0 times its own power (cells %.2f mW from the bench's activity over %.1f ns,\
-%d of %d pins annotated from the dump and the rest propagated, %s, TT; macros %.1f mW each by the\
-specification, not by their typical-only model), an estimate" \
+set note [format "%.2f mW in all (cells %.2f mW from the bench's activity over %.1f ns, %d of %d pins\
+annotated from the dump and the rest propagated, %s, %s, TT; macros %.2f mW, their Liberty power plus\
+%.1f mW each), an estimate" \
     $total_mw [expr {$cell_w * 1e3}] [expr {($window_end - $window_start) / 1e3}] \
-    $annotated [expr {$annotated + $unannotated}] $wires $macro_mw]
+    $annotated [expr {$annotated + $unannotated}] $wires $clocks [expr {$macro_w * 1e3}] $macro_mw]
 if {$loose > 0} {
     append note ". $loose cells with open supply pins in the database were connected for this run"
 }
