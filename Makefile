@@ -38,6 +38,8 @@ mutants:
 # --------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/eco.mk
+include flow/picture.mk
 include flow/ir.mk
 include scripts/gate.mk
 
@@ -49,7 +51,7 @@ include scripts/gate.mk
 # end if any did. The sign-off verdict is the last line of its log.
 RSJ_SIGNOFF_CHECKS = \
 	"signoff run signoff/rsj.toml -j 8 --out build/signoff/full" \
-	"openroad -no_splash -exit -python scripts/check_floorplan.py $(RSJ_RESULTS)/6_final.odb" \
+	"openroad -no_splash -exit -python scripts/check_floorplan.py $(RSJ_ECO_RESULTS)/6_final.odb" \
 	"$(MAKE) --no-print-directory check-clock-tree" \
 	"$(MAKE) --no-print-directory check-scan-flush" \
 	"$(MAKE) --no-print-directory check-xprop" \
@@ -57,7 +59,7 @@ RSJ_SIGNOFF_CHECKS = \
 	"$(MAKE) --no-print-directory ir-sustained"
 
 .PHONY: signoff
-signoff: finish
+signoff: eco
 	@mkdir -p build/signoff
 	@for check in $(RSJ_SIGNOFF_CHECKS); do \
 		echo "== $$check"; \

@@ -137,6 +137,7 @@ finish: route
 records-cts:
 	$(call rsj_records,cts,$(RSJ_RESULTS)/4_cts.odb)
 
-check-clock-tree: finish
-	RSJ_ODB=$(RSJ_RESULTS)/6_final.odb RSJ_SPEF=$(RSJ_RESULTS)/6_final.spef \
+# The tree is judged on the layout that sign-off reads, after the ECO stage.
+check-clock-tree: eco
+	RSJ_ODB=$(RSJ_ECO_RESULTS)/6_final.odb RSJ_SPEF=$(RSJ_ECO_RESULTS)/6_final.spef \
 		openroad -no_splash -exit -threads 4 scripts/check_clock_tree.tcl

@@ -1,0 +1,146 @@
+# ==========================================================================
+# eco.tcl: timing and slew repair on the routed block
+# ==========================================================================
+
+# Runs through the ORFS 'run' target of the ECO variant, from the
+# repository root. RSJ_ECO_SOURCE is the results folder of the routed
+# variant. The result is this variant's 6_1_fill.odb and .sdc, from which
+# the ORFS final report and GDS steps are run.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(RSJ_SCRIPTS)/eco_procs.tcl
+
+set source_dir  $::env(RSJ_ECO_SOURCE)
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set started     [clock seconds]
+
+# --------------------------------------------------------------------------
+# Settings
+# --------------------------------------------------------------------------
+
+# Margins in ps and percent of the Liberty limits. The repair reads the
+# extracted parasitics of the routed nets and none on the nets that it
+# changes, so a little is kept back.
+set setup_margin     10
+set hold_margin       5
+set slew_margin      10
+set cap_margin       10
+
+set route_iterations 10
+set antenna_rounds    3
+
+# --------------------------------------------------------------------------
+# Design, parasitics and constraints
+# --------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source_dir/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Sign-off extracts the layout once with the platform's rules and reads
+# that SPEF at every corner, as the flow's final report does.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $source_dir/6_final.spef
+}
+
+set ::clock_tree_built 1
+source $::env(RSJ_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+eco_figures before
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+remove_fillers
+source $::env(RSJ_SCRIPTS)/route_layers.tcl
+log_cmd global_route -start_incremental
+
+set before [eco_signatures $block]
+
+log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+
+# Setup is repaired in the functional mode, which sign-off judges. The flow
+# constraints leave scan_en free, which puts the scan enable tree on the
+# functional period.
+set scan_controls [get_ports {scan_en scan_mode}]
+set_case_analysis 0 $scan_controls
+log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -verbose
+unset_case_analysis $scan_controls
+
+# Hold is repaired with scan free, so shift paths are covered too.
+log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+
+# --------------------------------------------------------------------------
+# Legalisation
+# --------------------------------------------------------------------------
+
+# Only new and resized cells may move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+log_cmd detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+set changed [eco_changed_nets $block $before]
+set destroyed [eco_destroy_wires $block $changed]
+puts [format "eco: %d nets changed, %d wires destroyed" [llength $changed] $destroyed]
+
+log_cmd global_route -end_incremental
+
+eco_detailed_route $block $route_iterations
+
+for {set round 1} {[check_antennas] > 0 && $round <= $antenna_rounds} {incr round} {
+    repair_antennas
+    eco_detailed_route $block $route_iterations
+}
+set antenna_violations [check_antennas -report_file $reports_dir/6_eco_antennas.log]
+if {$antenna_violations > 0} {
+    error "eco: $antenna_violations antenna violations remain"
+}
+
+# --------------------------------------------------------------------------
+# Fill and supply
+# --------------------------------------------------------------------------
+
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# --------------------------------------------------------------------------
+# Results
+# --------------------------------------------------------------------------
+
+write_db $results_dir/6_1_fill.odb
+file copy -force $source_dir/6_final.sdc $results_dir/6_1_fill.sdc
+file copy -force $source_dir/6_final.sdc $results_dir/6_final.sdc
+
+# --------------------------------------------------------------------------
+# Figures on the extracted result
+# --------------------------------------------------------------------------
+
+set spef $::env(OBJECTS_DIR)/6_eco.spef
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+eco_figures after
+
+set peak [lindex [exec grep VmHWM /proc/[pid]/status] 1]
+puts [format "eco: done in %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $started) / 60.0}] [expr {$peak / 1048576.0}]]
