@@ -1,0 +1,444 @@
+..
+   ==========================================================================
+   integration.rst: views, ports, clocks and bring-up of rsj
+   ==========================================================================
+
+=====================
+RSJ Integration Guide
+=====================
+
+1 Design
+========
+
+1.1 Block
+---------
+
+RSJ is the RDMA read splitter and response joiner of the NIC. It cuts each
+RDMA read descriptor into sub-requests of at most 4,096 bytes, issues them
+on four 200 Gb/s network planes and writes the returned 32-byte beats to
+host memory on four host write ports. A completion leaves when every host
+write of its read has been accepted. Function, formats and registers are
+given in RSJ Interface Description. The block is one flat ASAP7 partition
+with ``PARENT_SLOTS`` set to 96 and eight ``fakeregfile_128x64`` macros
+(four scoreboards and a four-macro parent store).
+
+Every measured figure in this guide names the run that produced it. R08 is
+the last full run on record, and its figures stand until the final layout
+has been run and recorded. The following table gives the physical data.
+
+=========================  ================================================  ===================
+Item                       Value                                             Source or run
+=========================  ================================================  ===================
+Die                        253.80 x 126.90 um, long edges north and south    RSJ Design Plan,
+                                                                             section 4.1
+Core                       249.48 x 124.74 um (54.05% planned)               same
+Signal layers              M1 to M7                                          same, section 4.3
+Supply layers              M1, M2, M5 to M9 (M8 and M9 power only)           same, section 7.2
+Macros                     8 x ``fakeregfile_128x64``, 8.36 x 33.6 um each   same, section 4.1
+Cells, cell area           109,091 cells, 14,698 um² with taps               R08
+Utilization                51.3% of R08's core (257.04 x 128.52 um)          R08
+=========================  ================================================  ===================
+
+1.2 Views
+---------
+
+The following table lists the views delivered for the NIC top. ``make
+views`` builds them from the final database. The LEF abstract and the
+Liberty models are committed under ``views/``, and the SDC files are the
+block's own constraints.
+
+==============  ===========================================================  =========
+View            Content                                                      Committed
+==============  ===========================================================  =========
+GDS             final layout with fill                                       no
+LEF             abstract with pins, every layer used blocked over the block  yes
+Liberty         timing model at SS, TT and FF (section 4)                    yes
+Verilog         final netlist with scan chains and clock tree, without       no
+                taps, fillers and decaps
+SPEF            parasitics of the final layout from the kit's extraction     no
+                rules
+SDC             ``func`` and ``shift`` modes (``rsj_func.sdc``,              yes
+                ``rsj_shift.sdc``)
+==============  ===========================================================  =========
+
+The register file macros and the M8 and M9 straps leave no channel for
+the NIC top's routing over the block. The kit's extraction rules hold one
+corner, so one SPEF serves SS, TT and FF, and sign-off read the same wire
+capacitance at the slow and fast corners (122.3 pF in R08).
+
+Both SDC files read the block's common constraints and the helper of the
+``signoff`` command that gives the mean clock arrival of section 2.1, so
+they load only where that command is installed.
+
+2 Ports
+=======
+
+2.1 Edges and budgets
+---------------------
+
+Pins of the north and south edges are on M5 and M7, and pins of the west
+edge on M4 and M6. The east edge has no pins. East of a 48 um control
+column the core is cut into four lanes of equal width, plane 0 in the
+west, and plane port N and host write port N sit over lane N. West pins lie
+in bands whose heights are measured from the core's south edge.
+
+A budget is the input or output delay in ``func`` mode, counted from the
+mean arrival of the clock at the block's port registers (section 3.2). An
+input budget is the latest time at which the neighbour's data reaches the
+pin. An output budget is the time left to the path outside the block,
+including the neighbour's setup. Every minimum delay is 0 ps. In ``shift``
+mode every port has 3,000 ps in and out against the 10 ns period. The
+following table gives the ports by edge.
+
+=====  ============  ==================================================  ============  =======  ========
+Edge   Band (um)     Ports                                               Clock         In (ps)  Out (ps)
+=====  ============  ==================================================  ============  =======  ========
+North  lane N        ``plN_req_*``, ``plN_rsp_*``                        core_clk      444      444
+South  lane N        ``hwN_*``                                           core_clk      555      555
+South  1 to 4        ``core_clk``, from the core's west end              clock         \-       \-
+West   1 to 10       ``core_rst_n``, ``fabric_rst_n``                    asynchronous  \-       \-
+West   1 to 10       ``fabric_clk``                                      clock         \-       \-
+West   1 to 10       ``scan_en``, ``scan_mode``                          static        \-       \-
+West   10 to 22      ``scan_core_in``, ``scan_core_out``                 core_clk      500      500
+West   10 to 22      ``scan_fabric_in``, ``scan_fabric_out``             fabric_clk    800      800
+West   22 to 40      ``ahb_*``                                           fabric_clk    800      800
+West   40 to 50      ``cpl_*``                                           core_clk      500      500
+West   50 to 53      ``plane_down[3:0]``                                 asynchronous  \-       \-
+West   above 53      ``desc_*``                                          core_clk      500      500
+East   \-            none                                                \-            \-       \-
+=====  ============  ==================================================  ============  =======  ========
+
+The scan ports are used only by the tester, and their ``func`` budgets
+keep their paths short.
+
+2.2 Drivers and loads
+---------------------
+
+Every input is timed as driven by the Y pin of ``BUFx4_ASAP7_75t_R``, and
+every output as loaded with 4 fF. A weaker driver or a larger load lies
+outside what the block is signed off for.
+
+Some ports carry no information. Host write strobe 0 (``hwN_strb[0]``) is a
+constant 1, since every beat writes its first byte. The inputs
+``ahb_htrans[0]``, ``ahb_hwdata[31:15]`` and ``plN_rsp_hdr[31:27]`` are not
+read.
+
+2.3 Asynchronous and static inputs
+----------------------------------
+
+``plane_down``, ``core_rst_n`` and ``fabric_rst_n`` have no budget. Inside
+the block each enters only a two-stage synchronizer, and its path from the
+pin is bounded to 1,111 ps with no hold check. A ``plane_down`` pulse
+shorter than two ``core_clk`` periods may be missed (RSJ Interface
+Description, section 10). ``scan_en`` and ``scan_mode`` are constants in
+each mode (low in ``func``, high in ``shift``) and are not timed.
+
+3 Clocks
+========
+
+3.1 Clocks and modes
+--------------------
+
+The two clocks are asynchronous to each other. They meet only in the
+register handshake of the AHB bridge, which crosses by toggles through
+two-stage synchronizers (RSJ Design Plan, section 5.2). The following
+table gives them.
+
+==============  ===========  ==========  ==========  ===========  ============================
+Clock           Frequency    ``func``    ``shift``   Uncertainty  Loads
+                             (ps)        (ps)        setup, hold
+==============  ===========  ==========  ==========  ===========  ============================
+``core_clk``    900 MHz      1,111       10,000      30, 8 ps     everything but the AHB slave
+``fabric_clk``  500 MHz      2,000       10,000      30, 8 ps     AHB slave half of the bridge
+==============  ===========  ==========  ==========  ===========  ============================
+
+Cells and nets are derated by 5% early and late, the macros by 10%
+because their Liberty view is typical only. ``core_clk`` enters at the
+south-west corner and drives a pre-placed trunk to the die centre and a
+balanced H-tree (RSJ Design Plan, section 6.1). ``fabric_clk`` has a small
+tree of its own and is not balanced to ``core_clk``.
+
+3.2 Measured tree
+-----------------
+
+The following table gives the tree for the NIC top's clock balancing, in
+``func`` mode. Insertion is the latest rising-edge arrival from the clock
+pin at any register or macro clock pin, and skew the spread of those
+arrivals, read with the SDC's driver and derates on the routed and
+extracted database. The port-register columns give sign-off's mean arrival
+at the port registers, which is the reference of every budget, and the
+largest distance of a port register from that mean. Insertion must stay
+below 350 ps and skew below 80 ps.
+
+==============  ======  ===========  ========  ===========  ===========  =====
+Clock           Corner  Insertion    Skew      Port mean    Port spread  Run
+                        (ps)         (ps)      (ps)         (ps)
+==============  ======  ===========  ========  ===========  ===========  =====
+``core_clk``    SS      322.3        66.0      258.4        21.9         R08
+``core_clk``    TT      262.5        57.2      209.8        22.3         R08
+``core_clk``    FF      234.4        54.0      186.4        23.6         R08
+``fabric_clk``  SS      62.6         1.8       56.5         0.8          R08
+``fabric_clk``  TT      47.0         1.9       42.4         0.9          R08
+``fabric_clk``  FF      39.1         2.1       35.2         1.0          R08
+==============  ======  ===========  ========  ===========  ===========  =====
+
+In ``shift`` mode the insertion is the same and the ``core_clk`` skew is
+57.0, 50.5 and 48.6 ps at SS, TT and FF (R08). The worst clock pin slew at
+TT is 75.9 ps on ``core_clk`` against a limit of 60 ps, on 9 pins behind
+one leaf, and 10.8 ps on ``fabric_clk`` (R08).
+
+4 Timing model
+==============
+
+The Liberty model is written by OpenROAD from the final database, one
+corner per OpenROAD session, with that corner's kit libraries and SPEF.
+The SDC used for it sets no driving cell on the clock ports, so the clock
+slew at those pins is the one of the NIC top's own tree. The macros have
+only a typical view, which every corner reads. The following table gives
+the corners.
+
+======  ==============================  =================  ====================
+Corner  Kit libraries                   Operating point    Arcs
+======  ==============================  =================  ====================
+SS      ASAP7 NLDM, LVT, RVT and SLVT   0.63 V, 100 C      none in R08
+TT      ASAP7 NLDM, LVT, RVT and SLVT   0.70 V, 25 C       none in R08
+FF      ASAP7 NLDM, LVT, RVT and SLVT   0.77 V, 0 C        none in R08
+======  ==============================  =================  ====================
+
+Setup is signed off at SS and hold at FF. The model carries the open
+timing items of section 8.
+
+5 Resets and bring-up
+=====================
+
+5.1 Resets
+----------
+
+ASAP7 has no scan flop with an asynchronous clear, so every register of
+the block has a synchronous reset. Each reset port is synchronized on both
+edges by a two-stage synchronizer in its own clock and registered once
+more in each unit. It is also synchronized into the other clock, where it
+clears that side of the register crossing. The following table gives the
+behaviour (RSJ Interface Description, section 9).
+
+================  =============================  ======================================  ==================
+Reset             Enters and leaves reset        Outputs during reset                    Minimum low time
+================  =============================  ======================================  ==================
+``core_rst_n``    third rising ``core_clk``      valid and ready of every core port      20 ns, 18 cycles
+                  edge after the port falls      low, AHB accesses end in ERROR          of ``core_clk``
+                  or rises
+``fabric_rst_n``  third rising ``fabric_clk``    ``ahb_hreadyout`` high, ``ahb_hresp``   20 ns, 10 cycles
+                  edge after the port falls      low, ``ahb_hrdata`` 0, data path        of ``fabric_clk``
+                  or rises                       unaffected
+================  =============================  ======================================  ==================
+
+Setup at the first stage can add one edge to either figure. Both clocks
+must run during a reset. The longest chain of reset steps, including the
+handshake clear across both clocks, ends 16.7 ns after the port falls
+(RSJ Design Plan, section 5.3), which the 20 ns minimum covers. Only
+control outputs are defined after a reset. In R08's four-state run on the
+final netlist every one of the 16 control outputs was known by the fourth
+rising edge of its clock after release, while 1,818 of 1,858 data output
+bits stayed unknown until their first transfer. With ``scan_mode`` high the reset ports bypass
+the synchronizers (section 7.1).
+
+5.2 Plane enable after a core reset
+-----------------------------------
+
+Planes leave a core reset fenced, disabled and drained, with nothing
+outstanding. No sub-request is issued until software enables a plane
+(RSJ Interface Description, sections 6.4 and 9.1). The block is brought up
+in this order:
+
+1. Run both clocks and hold both resets low for at least 20 ns, then
+   release them.
+2. Wait until the core has left reset. Until then every AHB access ends
+   with ERROR, and afterwards ID reads 0x52534A01.
+3. If the macros are to be tested, run BIST now (section 7.2), since the
+   block is idle.
+4. Write READ_LIMIT_N and BEAT_LIMIT_N if the reset values (0x20 and
+   0x1000) do not suit the planes.
+5. For each plane in use, make sure that the plane has answered or
+   discarded every sub-request issued to it before the reset and that
+   ``plane_down[N]`` is low, then set bit N of CONTROL.
+
+Plane N enters service in the first cycle in which its drain is complete,
+``plane_down[N]`` is low and its enable bit is set, and its fenced bit in
+STATUS then clears. Descriptors sent earlier are accepted while slots are
+free and wait for an eligible plane.
+
+6 Power
+=======
+
+6.1 Supply and bumps
+--------------------
+
+The block has one supply pair, VDD and VSS at 0.7 V. The bumps form a
+50 um checkerboard of VDD and VSS, centred on the die with a VDD bump at
+the south-west, so the nearest bumps of one rail are 70.7 um apart. Each
+bump is a 16 um pad on M9, fed at every crossing of an M8 and an M9 strap
+of its rail under the pad (55 VDD and 46 VSS points in R08). The grid has
+M1 and M2 rails, M5 and M7 vertical straps, M6 horizontal straps, and
+2.0 um straps every 6 um of each rail on M8 and M9 (RSJ Design Plan,
+section 7.2). If the NIC top places the bumps otherwise, the drop must be
+analysed again.
+
+6.2 Power figures
+-----------------
+
+The following table gives the power of the two bench workloads. The macros
+are counted at the specification's 2.0 mW each (16 mW for eight) in the
+own analysis. Sign-off takes the macro power from the macro's Liberty view
+together with the same 2.0 mW, and its macro group reads 56.3 mW. The
+split between those two sources was not examined.
+
+===========  ===========  ================================================  ==============================  =====
+Workload     Total (mW)   Parts (mW)                                        Analysis                        Run
+===========  ===========  ================================================  ==============================  =====
+Virus        122.6        clock 16.5, sequential 27.4, combinational        sign-off power, bench virus     R08
+                          22.4, macros 56.3                                 window of 444.4 ns, ``func``,
+                                                                            TT, 100% of pins annotated
+Sustained    62.40        cells 46.40, macros 16.0                          own static analysis, bench      R08
+                                                                            sustained run over 1,111 ns,
+                                                                            extracted, TT
+===========  ===========  ================================================  ==============================  =====
+
+Activity comes from zero-delay simulation, so glitch power is not counted.
+
+6.3 IR drop
+-----------
+
+The limit is 3% of 0.7 V at 1.25 times the virus power, which is 2.4%
+(16.8 mV) at the virus power itself. The following table gives the static
+drop of each rail. The two workloads were analysed by different tools
+(sign-off's ir check and the own analysis), which were not compared on one
+load.
+
+======  ===============================================  ===============================  =====
+Rail    Virus (sign-off)                                 Sustained (own)                  Run
+======  ===============================================  ===============================  =====
+VDD     2.34% (16.4 mV) at a hold buffer,                1.99% (13.95 mV) at              R08
+        (166.35, 128.25) um                              (55.43, 112.80) um
+VSS     2.68% (18.8 mV) at parent store word 0,          3.05% (21.38 mV) at              R08
+        (14.98, 112.42) um                               (27.81, 127.98) um
+======  ===============================================  ===============================  =====
+
+VSS exceeds the limit in R08. The floorplan of the next run centres the
+parent store on a VSS bump and reinforces M6 and M7, which the own
+estimate on a placed database put at 2.04% (run record R08, section 4).
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Every register is an ``SDFHx1`` scan flop, and each chain holds registers
+of one clock only, so no lockup latch is needed. ``SDFHx1`` has only a QN
+output, so every stage inverts and a chain of odd length returns its input
+inverted. Clock gates take ``scan_en`` on their test enable, so every gated
+branch shifts. The eight macros are not on the chains and are tested by
+BIST. The following table gives the chains.
+
+==============  ======  ============================================  ================  ==============  =====
+Clock           Chains  Ports                                         Length (flops)    Load at 10 ns   Run
+==============  ======  ============================================  ================  ==============  =====
+``core_clk``    16      ``scan_core_in[i]`` to ``scan_core_out[i]``   1,155 (chains 0,  11.56 us        R08
+                                                                      4, 8, 12) or
+                                                                      1,156
+``fabric_clk``  2       ``scan_fabric_in[i]`` to                      44                0.44 us         R08
+                        ``scan_fabric_out[i]``
+==============  ======  ============================================  ================  ==============  =====
+
+The tester applies this protocol:
+
+1. Hold ``scan_mode`` high for the whole test. The reset ports then reach
+   the logic without the synchronizers, and are held high (released)
+   unless a pattern drives them.
+2. To shift, set ``scan_en`` high and run both clocks at 10 ns (100 MHz).
+   Scan inputs must arrive, and scan outputs are valid, within the 3,000 ps
+   budgets of the ``shift`` mode.
+3. To capture, set ``scan_en`` low for the capture pulses, then high again
+   to unload.
+4. In functional operation hold ``scan_en`` and ``scan_mode`` low.
+
+The R08 final netlist shifted every bit through all 18 chains in the own
+zero-delay flush (18,580 registers).
+
+7.2 BIST
+--------
+
+BIST runs March C- over all eight macros in parallel, in six elements of
+129 steps and a last compare, which takes 775 ``core_clk`` cycles (0.86 us
+at 900 MHz). Each step reads one word and writes the word read in the step
+before, so the two ports of a macro never meet on one address. While BIST
+runs, ``desc_ready`` and every ``plN_rsp_ready`` are low and no
+sub-request or completion is sent. Macro contents are undefined afterwards.
+The following table gives the registers involved (RSJ Interface
+Description, sections 7.2 and 8).
+
+=======  ======  ======  =========================================================
+Offset   Name    Bits    Use
+=======  ======  ======  =========================================================
+0x008    STATUS  13      idle, required for a start
+0x00C    BIST    0       write 1 to start, read busy
+0x00C    BIST    1       done
+0x00C    BIST    2       fail, set when any macro failed
+0x00C    BIST    3       refused, set when a start was written while not idle
+0x00C    BIST    11:8    failing scoreboards of planes 0 to 3
+0x00C    BIST    15:12   failing parent store macros 0 to 3
+=======  ======  ======  =========================================================
+
+Software checks that STATUS reads idle, writes 0x1 to BIST, and polls BIST
+until busy clears and done is set. Fail and the failing-macro bits then
+give the result. A start written while the block is busy or not idle is
+refused and changes nothing else. Done, fail, refused and the failing-macro
+bits hold until the next accepted start.
+
+8 Known limits and open items
+=============================
+
+8.1 Limits of use
+-----------------
+
+- One read a cycle is sustained only while each read lives for at most 96
+  cycles, which holds a plane round trip of up to 80 cycles (RSJ Interface
+  Description, section 4.3, and RSJ Design Plan, section 1).
+- A sub-request reissued after a plane loss returns every beat again, so
+  host bytes already written can be written a second time with the same
+  data (RSJ Interface Description, section 6.2).
+- The macro has only a typical Liberty view. Its timing is derated by 10%,
+  and its power rests partly on the specification's figure, which makes
+  power and IR drop estimates.
+- Sign-off times the ``func`` and ``shift`` modes only, with ``scan_en``
+  constant in each, so capture cycles and the ``scan_en`` transition are
+  not timed. The own scan flush covers shift only, not capture or the reset
+  bypass.
+
+8.2 Open items
+--------------
+
+R08 did not sign off. The following table gives its open items and what
+the next run carries for each. None of the changes has yet run in a full
+flow.
+
+================================  =============================================  =============================================
+Item                              R08                                            Next run
+================================  =============================================  =============================================
+Final netlist function            9 registers of the plane 1 tag table differ    scan reorder moves only repeaters that drive
+                                  from synthesis, 12 of 24 gate-level runs fail  nothing else, passes equiv on a placed
+                                                                                 database
+RTL against netlist               the same 9 registers, 61 unmatched and 5       strobe 0 is a constant without a register,
+                                  undecided, not analysed                        the rest open
+Setup at SS                       -38.3 ps, 13 of 37,847 endpoints               walker registers its offer plane one-hot for
+                                                                                 each tag table, repair to a 30 ps margin
+Hold at FF                        -0.8 ps, 3 scan inputs                         open
+Slew and capacitance              154 pins over 0.32 ns at SS, 1 output over     repair to 80% of the limits at global route
+                                  23.04 fF
+Clock pin slew at TT              75.9 ps against 60 ps, 9 pins                  leaf not yet examined
+IR drop, VSS                      2.68% against 2.4%                             store centred on a VSS bump, M6 and M7
+                                                                                 reinforced
+Outline                           51.3% on a larger core                         54.05% outline of section 1.1
+DRC                               76 of 378 windows, 82,063 markers in 17 rules  unchanged
+                                  that stock blocks also break, not judged
+================================  =============================================  =============================================
