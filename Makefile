@@ -42,6 +42,7 @@ include flow/eco.mk
 include flow/picture.mk
 include flow/ir.mk
 include scripts/gate.mk
+include flow/views.mk
 
 # --------------------------------------------------------------------------
 # Sign-off: the routed layout, the sign-off command and the own checks
@@ -50,13 +51,15 @@ include scripts/gate.mk
 # Every check runs even after one has failed, and the target fails at the
 # end if any did. The sign-off verdict is the last line of its log.
 RSJ_SIGNOFF_CHECKS = \
+	"$(MAKE) --no-print-directory views" \
 	"signoff run signoff/rsj.toml -j 8 --out build/signoff/full" \
 	"openroad -no_splash -exit -python scripts/check_floorplan.py $(RSJ_ECO_RESULTS)/6_final.odb" \
 	"$(MAKE) --no-print-directory check-clock-tree" \
 	"$(MAKE) --no-print-directory check-scan-flush" \
 	"$(MAKE) --no-print-directory check-xprop" \
 	"$(MAKE) --no-print-directory ir-map-virus" \
-	"$(MAKE) --no-print-directory ir-sustained"
+	"$(MAKE) --no-print-directory ir-sustained" \
+	"$(MAKE) --no-print-directory check-timing-model"
 
 .PHONY: signoff
 signoff: eco

@@ -79,3 +79,17 @@ build   = "sed -i 's/^BENCH PASS$/BENCH FAIL/' build/irmap/sustained/sim/run.log
 command = "RSJ_ROOT=. RSJ_ODB=$results/6_final.odb RSJ_SPEF=$results/6_final.spef RSJ_VCD=build/irmap/sustained/sim/sustained.vcd RSJ_SIM_LOG=build/irmap/sustained/sim/run.log RSJ_SOURCES=signoff/rsj_bumps.toml RSJ_OUT=build/faults/ir_sustained openroad -no_splash -exit -threads 2 flow/scripts/ir_sustained.tcl"
 says    = "does not end in BENCH PASS"
 release = true
+
+# --------------------------------------------------------------------------
+# Timing model
+# --------------------------------------------------------------------------
+
+# The fast model is replaced by the slow one, as a model written with the
+# slow corner's libraries loaded would be.
+[[fault]]
+name    = "fast_model_from_slow_corner"
+needs   = ["build/views/rsj.odb", "build/views/rsj.spef", "views/rsj_SS.lib", "views/rsj_FF.lib"]
+build   = "cp views/rsj_SS.lib views/rsj_FF.lib"
+command = "make --no-print-directory check-timing-model RSJ_VIEWS_CHECK_CORNERS=FF"
+says    = "check_timing_model: FAIL"
+release = true
