@@ -268,11 +268,12 @@ and placement repair and 8.0% with the clock tree and hold repair.
 Detailed routing adds no cells.
 
 For 54% at the measured area, the core needs 31,150 um². The outline
-proposed at RTL freeze is a core of 249.48 x 124.74 um (4,620 sites by 462
-rows, 31,120 um², 54.05%) in a die of 253.80 x 126.90 um, both 2:1 with
-the long edges north and south. The regions of section 4.2 shrink with the
-core by 3%, and the macros keep their places relative to the north edge
-and the west column.
+frozen from run R09 on is a core of 249.48 x 124.74 um (4,620 sites by 462
+rows, 31,120 um², 54.05% at R08's routed area) in a die of 253.80 x
+126.90 um, both 2:1 with the long edges north and south. The regions of
+section 4.2 shrink with the core by 3%, and the macros keep their places
+relative to the north edge and the west column. R09 reads 50.9% after
+placement on this core.
 
 4.2 Regions
 -----------
@@ -301,8 +302,11 @@ to south and centred on the core's height. In each pair the west macro is
 mirrored (MY) so that its pins face the pins of the east macro (R0). The
 two pairs share one pin channel, which runs north to south between the
 macros of each pair and opens north and south into the column's logic. The
-stack is 8.36 + 10 + 8.36 = 26.7 um wide and 67.2 um tall, and a strip of
-at least 10 um on each side gives the column's width of about 48 um.
+stack is 8.36 + 14.04 + 8.36 = 30.8 um wide and 69.4 um tall. It stands
+12 um from the west edge, which leaves a strip for the descriptor port's
+skid registers and the west pins, and about 5 um to the column's east side
+at 48 um. In R08 the strip was 8.64 um wide, and after the clock tree its
+rows were 87 to 104% full with those registers' hold buffers.
 
 The stack's centre lies on the VSS bump of the west column's middle row,
 with VDD bumps 50 um to the north and south (section 7.1). At the top of
@@ -570,6 +574,18 @@ and every branch that is earlier than the mean of the gated registers by
 more than half a buffer gets buffers of about 15 ps each at its root. Only
 early branches can be corrected this way, so the latest branch sets the
 insertion delay.
+
+Gates whose registers lie within an eighth of the core's width of its
+centre line are fed from buffers at the centre. Fed from a parent node, the
+gates of lane 1 came out 33 ps late in run R08, which the balance cannot
+undo. The ten skid gates, which clock the registers that capture the plane
+and descriptor ports, are fed from the trunk at the centre, one level above
+the other gates, and are left out of the balance. Their registers then
+capture before the mean arrival from which the input budgets count, which
+took the port paths' hold buffers from 4,991 to 2,267 in run R09. A leaf
+buffer more than 8 um from the centre of its registers is moved there
+before legalization. In R08 one such leaf, 19 um from its nine registers,
+gave them 75.9 ps of clock slew at TT against the limit of 60 ps.
 
 6.2 ``fabric_clk``
 ------------------

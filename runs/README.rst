@@ -33,6 +33,10 @@ R08    r08_routed_pass.rst             CTS        -4.7        \-         +2.8   
 R08    r08_routed_pass.rst             global rt  -11.0       \-         +5.0       0            \-        16,945      4c03ce0 (flow's figures)
 R08    r08_routed_pass.rst             detail rt  \-          \-         \-         0            0 (p6)    \-          4c03ce0
 R08    r08_routed_pass.rst             sign-off   -38.3       -201       -0.8       0            pass      14,698      4c03ce0 (equiv fails)
+R08b   r08b_ir_method.rst              IR method  \-          \-         \-         \-           \-        \-          85bd686 (own IR = sign-off)
+R09    r09_closure_pass.rst            placement  +3.2        0.0        \-         \-           \-        13,593      117dcbe (50.9%)
+R09    r09_closure_pass.rst            CTS        +0.7        0.0        +1.9       \-           \-        14,514      117dcbe (5,776 hold bufs)
+R09    r09_closure_pass.rst            global rt  -8.7        \-         +2.1       0            \-        \-          117dcbe (flow's figures)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.
