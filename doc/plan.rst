@@ -325,6 +325,14 @@ of both positions (estimated wires, no clock tree, TT).
    Centred on the VSS bump     2.06%        2.32%        1.81%        2.04%
    ==========================  ===========  ===========  ===========  ===========
 
+These figures come from the own method before it was matched to
+sign-off's (run record R08b), when its grid solver counted the cells'
+power twice and the macros at 2.0 mW, so they are not comparable with
+sign-off's. With the store centred, sign-off read VDD 1.91% and VSS 1.44%
+on R09's routed layout, and the matched method on R09's placement put the
+worst VDD point at two intake clock gates at a row end west of the store
+(run record R09, section 9).
+
 The move cost 9 ps of setup slack at placement (+12.4 to +3.3 ps, SS,
 ideal clocks, 8 and 4 threads) and 0.3% of wire length. The column's logic is about 1,700 flops and 6,000
 other cells, or 1,800 um² routed (est.), against about 3,600 um² left

@@ -122,3 +122,25 @@ names  = ["pl0_rsp_hdr[27]", "pl0_rsp_hdr[28]", "pl0_rsp_hdr[29]", "pl0_rsp_hdr[
           "pl2_rsp_hdr[27]", "pl2_rsp_hdr[28]", "pl2_rsp_hdr[29]", "pl2_rsp_hdr[30]", "pl2_rsp_hdr[31]",
           "pl3_rsp_hdr[27]", "pl3_rsp_hdr[28]", "pl3_rsp_hdr[29]", "pl3_rsp_hdr[30]", "pl3_rsp_hdr[31]"]
 reason = "response header bits 31 to 27 are reserved and ignored"
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# make views writes these under build/views from the database above, and
+# make views-update copies them into views/.
+[[rebuilt]]
+committed = "views/rsj.lef"
+built     = "build/views/rsj.lef"
+
+[[rebuilt]]
+committed = "views/rsj_SS.lib"
+built     = "build/views/rsj_SS.lib"
+
+[[rebuilt]]
+committed = "views/rsj_TT.lib"
+built     = "build/views/rsj_TT.lib"
+
+[[rebuilt]]
+committed = "views/rsj_FF.lib"
+built     = "build/views/rsj_FF.lib"
