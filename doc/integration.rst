@@ -22,9 +22,10 @@ given in RSJ Interface Description. The block is one flat ASAP7 partition
 with ``PARENT_SLOTS`` set to 96 and eight ``fakeregfile_128x64`` macros
 (four scoreboards and a four-macro parent store).
 
-Every measured figure in this guide names the run that produced it. R08 is
-the last full run on record, and its figures stand until the final layout
-has been run and recorded. The following table gives the physical data.
+Every measured figure in this guide names the run that produced it. R09
+figures were read on R09's routed database, before its ECO stage. Where
+R09 has no figure, the one of R08 is kept and named as such. The following
+table gives the physical data.
 
 =========================  ================================================  ===================
 Item                       Value                                             Source or run
@@ -35,8 +36,8 @@ Core                       249.48 x 124.74 um (54.05% planned)               sam
 Signal layers              M1 to M7                                          same, section 4.3
 Supply layers              M1, M2, M5 to M9 (M8 and M9 power only)           same, section 7.2
 Macros                     8 x ``fakeregfile_128x64``, 8.36 x 33.6 um each   same, section 4.1
-Cells, cell area           109,091 cells, 14,698 um² with taps               R08
-Utilization                51.3% of R08's core (257.04 x 128.52 um)          R08
+Cells, cell area           107,268 cells, 14,606 um² with taps               R09
+Utilization                54.2% of the core above, against a bar of 54.0%   R09
 =========================  ================================================  ===================
 
 1.2 Views
@@ -64,7 +65,8 @@ SDC             ``func`` and ``shift`` modes (``rsj_func.sdc``,              yes
 The register file macros and the M8 and M9 straps leave no channel for
 the NIC top's routing over the block. The kit's extraction rules hold one
 corner, so one SPEF serves SS, TT and FF, and sign-off read the same wire
-capacitance at the slow and fast corners (122.3 pF in R08).
+capacitance at the slow and fast corners (122.3 pF in R08, not read for
+R09).
 
 Both SDC files read the block's common constraints and the helper of the
 ``signoff`` command that gives the mean clock arrival of section 2.1, so
@@ -170,22 +172,25 @@ at the port registers, which is the reference of every budget, and the
 largest distance of a port register from that mean. Insertion must stay
 below 350 ps and skew below 80 ps.
 
-==============  ======  ===========  ========  ===========  ===========  =====
-Clock           Corner  Insertion    Skew      Port mean    Port spread  Run
-                        (ps)         (ps)      (ps)         (ps)
-==============  ======  ===========  ========  ===========  ===========  =====
-``core_clk``    SS      322.3        66.0      258.4        21.9         R08
-``core_clk``    TT      262.5        57.2      209.8        22.3         R08
-``core_clk``    FF      234.4        54.0      186.4        23.6         R08
-``fabric_clk``  SS      62.6         1.8       56.5         0.8          R08
-``fabric_clk``  TT      47.0         1.9       42.4         0.9          R08
-``fabric_clk``  FF      39.1         2.1       35.2         1.0          R08
-==============  ======  ===========  ========  ===========  ===========  =====
+==============  ======  ===========  ========  =====
+Clock           Corner  Insertion    Skew      Run
+                        (ps)         (ps)
+==============  ======  ===========  ========  =====
+``core_clk``    SS      317.9        96.6      R09
+``core_clk``    TT      258.4        79.7      R09
+``core_clk``    FF      235.3        77.4      R09
+``fabric_clk``  SS      65.4         4.4       R09
+``fabric_clk``  TT      49.5         4.1       R09
+``fabric_clk``  FF      41.4         4.0       R09
+==============  ======  ===========  ========  =====
 
-In ``shift`` mode the insertion is the same and the ``core_clk`` skew is
-57.0, 50.5 and 48.6 ps at SS, TT and FF (R08). The worst clock pin slew at
-TT is 75.9 ps on ``core_clk`` against a limit of 60 ps, on 9 pins behind
-one leaf, and 10.8 ps on ``fabric_clk`` (R08).
+In R09 the skid registers that capture the plane and descriptor ports are
+clocked early on purpose, which sets the minimum of the spread, so the
+``core_clk`` skew at SS exceeds 80 ps (an open item). In ``shift`` mode
+the ``core_clk`` skew is 44.8 and 36.4 ps at SS and FF. The worst clock
+pin slew at TT is 40.9 ps on ``core_clk`` and 14.0 ps on ``fabric_clk``
+(R09). The port-register mean arrival of R08 was 258.4, 209.8 and
+186.4 ps at SS, TT and FF; it was not read again for R09.
 
 4 Timing model
 ==============
@@ -200,13 +205,19 @@ the corners.
 ======  ==============================  =================  ====================
 Corner  Kit libraries                   Operating point    Arcs
 ======  ==============================  =================  ====================
-SS      ASAP7 NLDM, LVT, RVT and SLVT   0.63 V, 100 C      none in R08
-TT      ASAP7 NLDM, LVT, RVT and SLVT   0.70 V, 25 C       none in R08
-FF      ASAP7 NLDM, LVT, RVT and SLVT   0.77 V, 0 C        none in R08
+SS      ASAP7 NLDM, LVT, RVT and SLVT   0.63 V, 100 C      9,568 (R09)
+TT      ASAP7 NLDM, LVT, RVT and SLVT   0.70 V, 25 C       9,568 (R09)
+FF      ASAP7 NLDM, LVT, RVT and SLVT   0.77 V, 0 C        9,568 (R09)
 ======  ==============================  =================  ====================
 
 Setup is signed off at SS and hold at FF. The model carries the open
-timing items of section 8.
+timing items of section 8. In R09 each corner holds 9,568 port arcs, which
+``check_timing_model.tcl`` compares with flat timing of the routed block
+under the same port conditions. The model leaves out the SDC's derates, so
+flat setup lies up to 33.9 ps and hold up to 26.0 ps above the model at
+SS, and it keeps only the late clock to output, which lies up to 359.5 ps
+above the early one at SS. A top must therefore apply its own derates to
+the block's arcs and time hold at the block's outputs with margin.
 
 5 Resets and bring-up
 =====================
@@ -236,10 +247,10 @@ Setup at the first stage can add one edge to either figure. Both clocks
 must run during a reset. The longest chain of reset steps, including the
 handshake clear across both clocks, ends 16.7 ns after the port falls
 (RSJ Design Plan, section 5.3), which the 20 ns minimum covers. Only
-control outputs are defined after a reset. In R08's four-state run on the
-final netlist every one of the 16 control outputs was known by the fourth
-rising edge of its clock after release, while 1,818 of 1,858 data output
-bits stayed unknown until their first transfer. With ``scan_mode`` high the reset ports bypass
+control outputs are defined after a reset. In R09's four-state run on the
+final netlist all 16 control outputs were known after release. The data
+outputs were counted in R08 only, where 1,818 of 1,858 bits stayed unknown
+until their first transfer. With ``scan_mode`` high the reset ports bypass
 the synchronizers (section 7.1).
 
 5.2 Plane enable after a core reset
@@ -277,7 +288,7 @@ The block has one supply pair, VDD and VSS at 0.7 V. The bumps form a
 50 um checkerboard of VDD and VSS, centred on the die with a VDD bump at
 the south-west, so the nearest bumps of one rail are 70.7 um apart. Each
 bump is a 16 um pad on M9, fed at every crossing of an M8 and an M9 strap
-of its rail under the pad (55 VDD and 46 VSS points in R08). The grid has
+of its rail under the pad (55 VDD and 54 VSS points in R09). The grid has
 M1 and M2 rails, M5 and M7 vertical straps, M6 horizontal straps, and
 2.0 um straps every 6 um of each rail on M8 and M9 (RSJ Design Plan,
 section 7.2). If the NIC top places the bumps otherwise, the drop must be
@@ -286,11 +297,11 @@ analysed again.
 6.2 Power figures
 -----------------
 
-The following table gives the power of the two bench workloads. The macros
-are counted at the specification's 2.0 mW each (16 mW for eight) in the
-own analysis. Sign-off takes the macro power from the macro's Liberty view
-together with the same 2.0 mW, and its macro group reads 56.3 mW. The
-split between those two sources was not examined.
+The following table gives the power of the two bench workloads. Sign-off
+and the own analysis both take the macro power from the macro's Liberty
+view together with the specification's 2.0 mW each. The split between
+those two sources was not examined. Sign-off's virus power was not read
+for R09, so the R08 figure is kept.
 
 ===========  ===========  ================================================  ==============================  =====
 Workload     Total (mW)   Parts (mW)                                        Analysis                        Run
@@ -298,9 +309,9 @@ Workload     Total (mW)   Parts (mW)                                        Anal
 Virus        122.6        clock 16.5, sequential 27.4, combinational        sign-off power, bench virus     R08
                           22.4, macros 56.3                                 window of 444.4 ns, ``func``,
                                                                             TT, 100% of pins annotated
-Sustained    62.40        cells 46.40, macros 16.0                          own static analysis, bench      R08
-                                                                            sustained run over 1,111 ns,
-                                                                            extracted, TT
+Sustained    103.72       cells 47.92, macros 55.79                         own static analysis, method of  R09
+                                                                            run record R08b, bench
+                                                                            sustained run, extracted, TT
 ===========  ===========  ================================================  ==============================  =====
 
 Activity comes from zero-delay simulation, so glitch power is not counted.
@@ -310,22 +321,19 @@ Activity comes from zero-delay simulation, so glitch power is not counted.
 
 The limit is 3% of 0.7 V at 1.25 times the virus power, which is 2.4%
 (16.8 mV) at the virus power itself. The following table gives the static
-drop of each rail. The two workloads were analysed by different tools
-(sign-off's ir check and the own analysis), which were not compared on one
-load.
+drop of each rail in R09. The virus workload was analysed by sign-off's ir
+check and the sustained workload by the own analysis, whose method was
+matched to sign-off's in run record R08b.
 
-======  ===============================================  ===============================  =====
-Rail    Virus (sign-off)                                 Sustained (own)                  Run
-======  ===============================================  ===============================  =====
-VDD     2.34% (16.4 mV) at a hold buffer,                1.99% (13.95 mV) at              R08
-        (166.35, 128.25) um                              (55.43, 112.80) um
-VSS     2.68% (18.8 mV) at parent store word 0,          3.05% (21.38 mV) at              R08
-        (14.98, 112.42) um                               (27.81, 127.98) um
-======  ===============================================  ===============================  =====
+======  ===============================  ==========================================
+Rail    Virus (sign-off, R09)            Sustained (own, R09)
+======  ===============================  ==========================================
+VDD     1.91% (13.4 mV)                  1.80% (12.57 mV) at a hold buffer,
+                                         (25.30, 76.95) um
+VSS     1.44% (10.1 mV)                  1.32% (9.24 mV) at the plane 3 scoreboard
+======  ===============================  ==========================================
 
-VSS exceeds the limit in R08. The floorplan of the next run centres the
-parent store on a VSS bump and reinforces M6 and M7, which the own
-estimate on a placed database put at 2.04% (run record R08, section 4).
+Both rails pass the 2.4% limit in R09.
 
 7 Test
 ======
@@ -343,10 +351,8 @@ BIST. The following table gives the chains.
 ==============  ======  ============================================  ================  ==============  =====
 Clock           Chains  Ports                                         Length (flops)    Load at 10 ns   Run
 ==============  ======  ============================================  ================  ==============  =====
-``core_clk``    16      ``scan_core_in[i]`` to ``scan_core_out[i]``   1,155 (chains 0,  11.56 us        R08
-                                                                      4, 8, 12) or
-                                                                      1,156
-``fabric_clk``  2       ``scan_fabric_in[i]`` to                      44                0.44 us         R08
+``core_clk``    16      ``scan_core_in[i]`` to ``scan_core_out[i]``   1,156             11.56 us        R09
+``fabric_clk``  2       ``scan_fabric_in[i]`` to                      41                0.41 us         R09
                         ``scan_fabric_out[i]``
 ==============  ======  ============================================  ================  ==============  =====
 
@@ -362,8 +368,8 @@ The tester applies this protocol:
    to unload.
 4. In functional operation hold ``scan_en`` and ``scan_mode`` low.
 
-The R08 final netlist shifted every bit through all 18 chains in the own
-zero-delay flush (18,580 registers).
+The R09 final netlist shifted every bit through all 18 chains in the own
+zero-delay flush (18,578 registers).
 
 7.2 BIST
 --------
@@ -418,27 +424,36 @@ bits hold until the next accepted start.
 8.2 Open items
 --------------
 
-R08 did not sign off. The following table gives its open items and what
-the next run carries for each. None of the changes has yet run in a full
-flow.
+R09 did not sign off. The following table gives its open items. The ECO
+stage for setup, hold and slew on the routed database is written but has
+not yet run.
 
-================================  =============================================  =============================================
-Item                              R08                                            Next run
-================================  =============================================  =============================================
-Final netlist function            9 registers of the plane 1 tag table differ    scan reorder moves only repeaters that drive
-                                  from synthesis, 12 of 24 gate-level runs fail  nothing else, passes equiv on a placed
-                                                                                 database
-RTL against netlist               the same 9 registers, 61 unmatched and 5       strobe 0 is a constant without a register,
-                                  undecided, not analysed                        the rest open
-Setup at SS                       -38.3 ps, 13 of 37,847 endpoints               walker registers its offer plane one-hot for
-                                                                                 each tag table, repair to a 30 ps margin
-Hold at FF                        -0.8 ps, 3 scan inputs                         open
-Slew and capacitance              154 pins over 0.32 ns at SS, 1 output over     repair to 80% of the limits at global route
-                                  23.04 fF
-Clock pin slew at TT              75.9 ps against 60 ps, 9 pins                  leaf not yet examined
-IR drop, VSS                      2.68% against 2.4%                             store centred on a VSS bump, M6 and M7
-                                                                                 reinforced
-Outline                           51.3% on a larger core                         54.05% outline of section 1.1
-DRC                               76 of 378 windows, 82,063 markers in 17 rules  unchanged
-                                  that stock blocks also break, not judged
-================================  =============================================  =============================================
+==========================  ==================================================
+Item                        R09
+==========================  ==================================================
+Setup at SS                 -3.5 ps, 3 endpoints
+Hold at FF                  -3.8 ps, plane 2 skid register to J0 data
+Slew at SS                  6 pins over 0.32 ns, worst 0.340 ns
+Clock skew, SS ``func``     96.6 ps against 80 ps, skid registers clocked
+                            early on purpose (section 3.2)
+Utilization                 54.2% against 54.0%
+DRC                         not read for R09, 76 of 378 windows and 82,063
+                            markers in 17 rules in R08, which stock blocks
+                            also break, not judged
+==========================  ==================================================
+
+The following table gives the items of R08 that R09 closed.
+
+==========================  ================================================  ========================
+Item                        R08                                               R09
+==========================  ================================================  ========================
+Final netlist function      9 registers of the plane 1 tag table differ       equiv passes,
+                            from synthesis, 12 of 24 gate-level runs fail     24 of 24 gate-level runs
+                                                                              pass, BIST included
+RTL against netlist         the same 9 registers, 61 unmatched and 5          passes
+                            undecided
+Clock pin slew at TT        75.9 ps against 60 ps, 9 pins                     40.9 ps
+IR drop, VSS                2.68% against 2.4%                                1.44%
+==========================  ================================================  ========================
+
+The structure and crossing checks also pass in R09.

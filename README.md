@@ -10,70 +10,78 @@ under a new generation. The block is one flat ASAP7 partition clocked by
 500 MHz and eight `fakeregfile_128x64` macros (four scoreboards and a
 four-macro parent store).
 
-![Routed rsj, run R08](runs/images/r08_routed.png)
+![Routed rsj, run R09: macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r09_layout.png)
 
-**Status: not signed off.** Run R08 (record `runs/r08_routed_pass.rst`)
-took the R07 placement through the clock tree, a clean detailed route (no
-violations after six passes, no antenna violations), fill and GDS, and
-the first full `signoff run` in both modes ran on it. Layout checks pass:
-placement, macros, grid, routing, DRC and LVS on the GDS, parasitics,
-corners and power, with lock, design, bench, coverage, mutants, size, sdc,
-constrained, exceptions and goals.
-Misses, each in `signoff/pending` or below: the final netlist differs from
-the synthesized one in 9 registers of the plane 1 tag table, and every
-gate-level bench run on it fails (a fault of the scan-reorder script,
-found and fixed after the run); setup -38.3 ps at SS and hold
--0.8 ps at FF after routing; 154 slew and one capacitance violation; VSS
-drop 2.68% against 2.4% at the parent store; unlisted structure items and
-reset crossings, fixed in the configuration after the run. The floorplan
-for the next run moves the parent store onto a VSS bump and reinforces M6
-and M7 (commit 5c0d345).
+**Status: not signed off.** Run R09 (record `runs/r09_closure_pass.rst`) took the RTL fixes
+and the 54% outline from synthesis through a clean detailed route, fill and
+GDS, and the full `signoff run` read it in both modes, before the ECO
+stage. It passes equiv, rtl (every register proved), gatesim (24 of 24
+runs, the BIST run among them), structure, crossings, ir (VDD 1.91%, VSS
+1.44%), DRC, LVS, routing, placement, macros, grid, power, parasitics,
+corners, bench, coverage and mutants. Misses, each in `signoff/pending` or
+below: setup -3.5 ps at SS (3 endpoints) and hold -3.8 ps at FF (skid to J0
+paths of plane 2); 6 slew pins at SS; utilization 54.2% against the own
+check's 54.0%; clock skew 96.6 ps at SS in `func` against 80 ps (own
+`check_clock_tree.tcl`), because the skid registers are now clocked early
+on purpose. The ECO stage that is to repair the timing and slew misses is
+written and part of `make signoff`, but has not yet run on a routed
+layout, so the committed `signoff/rsj.toml` reads results that this
+session did not produce.
 
-**RTL freeze.** The RTL is frozen as of commit cb19d14 (`rtl/` and
-`design.json` unchanged since). The runs after it (R04 to R06) called for no
-RTL change: the hold-heavy structure was the scan order and the gate feeds,
-fixed in the clock-tree stage, and the long tag-table paths seen at global
-route were closed by sizing. From now on an RTL change needs a reason from
-a report, a review or a failing test, recorded with the change. The outline
-proposed for 54% on the final layout is a core of 249.48 x 124.74 um in a
-die of 253.80 x 126.90 um (`doc/plan.rst`, section 4.1).
+**RTL changes after the freeze.** The RTL was frozen at commit cb19d14.
+Three changes followed, each with its report as the reason (record
+`runs/r09_closure_pass.rst`, section 2): the walker registers its offer
+plane one-hot, one register per tag table (R08's worst setup path ran from
+`plane_q` through a fanout of 94); strobe 0 of a beat is a constant without
+a register (sign-off's rtl check read the reset-less register as a
+constant); the AHB bridge's state register is kept out of Yosys's FSM
+re-encoding (the rtl check could not pair the 61 bridge registers that
+depend on it). The bench, coverage and mutants were rerun on the changed
+RTL. The outline for 54% is frozen from R09 on: core 249.48 x 124.74 um in
+a die of 253.80 x 126.90 um.
 
 ## Targets and measured results
 
 Each figure names the run and the commit that produced it. Run records are
-in `runs/`. Placement figures use ideal clocks and placement parasitics.
+in `runs/`. R09 ran the whole flow from synthesis at commit 117dcbe (flow
+inputs) on the RTL of commit 486bec8; its sign-off run read the routed
+database before the ECO stage, which has not run on it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Response beats per cycle | 4 | 4.000 | bench `+test=virus` and `+test=sustained` | c41bef1 |
-| Issues per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | c41bef1 |
-| Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | c41bef1 |
-| Beat to host write port | within 6 cycles | 4 cycles, every beat | bench, all runs | c41bef1 |
-| Setup at SS, `func`, placed | WNS >= -55 ps (trial bound), 0 at sign-off | +10.6 ps, TNS 0 | R04 | cb19d14 |
-| Hold at FF | 0 ps | -0.8 ps routed, 3 endpoints on scan inputs (sign-off); +1.3 ps placed, +2.8 ps after the tree with 7,258 hold buffers (placement parasitics) | R08, R04 | 4c03ce0, cb19d14 |
-| Setup at SS, `func`, after the tree | 0 ps | -4.7 ps (flow, placement parasitics; R07's +0.8 ps credited wires that no legal route has) | R08 | 4c03ce0 |
-| Setup at SS, `func`, routed | 0 ps | -38.3 ps, 13 of 37,847 endpoints, -201 ps in all (sign-off, both modes read) | R08 | 4c03ce0 |
-| Global route | no overflow | 0 overflow, 26.96% usage, 885,537 um; flow's setup -11.0 ps functional, -21.2 ps on scan enable pins | R08 | 4c03ce0 |
-| Detailed routing | no violations | 0 after 6 passes (2 h 21 min at 8 threads), 0 antenna violations | R08 | 4c03ce0 |
-| DRC and LVS (sign-off) | clean | DRC pass (kit deck, 76 of 378 windows), LVS 7 of 7, routing 6 of 6 | R08 | 4c03ce0 |
-| Final netlist against synthesis and RTL (sign-off equiv, rtl) | proved equal | 9 registers of the plane 1 tag table differ (scan-reorder fault, fixed after the run); rtl also hwN_strb[0] | R08 | 4c03ce0 |
-| Gate-level bench (sign-off gatesim) | every run passes | 12 of 24 fail, every run on the final netlist | R08 | 4c03ce0 |
-| Slew and capacitance (sign-off electrical) | Liberty and SDC limits | 154 pins over 0.32 ns at SS, 1 output over 23.04 fF | R08 | 4c03ce0 |
-| Clock insertion / skew at SS | < 350 ps / < 80 ps | 322.3 ps / 66.0 ps routed and extracted (FF 234.4 / 54.0, TT 262.5 / 57.2) | R08, `check_clock_tree.tcl` | 4c03ce0 |
-| Clock pin slew at TT | at most 60 ps (sign-off's ASAP7 bar) | 75.9 ps at u_splitter.gen_request[2].plane_head_q[1], 9 pins over (sign-off clocks and `check_clock_tree.tcl`, routed) | R08 | 4c03ce0 |
-| Utilization | 54% | 51.3% routed (cells and taps 14,698 um2, macros 2,247 um2); 54.05% proposed with the outline above | R08, `check_floorplan.py` | 4c03ce0 |
-| SLVT share of instances | at most 28% | 8.7% of 103,634 routed | R08, `check_floorplan.py` | 4c03ce0 |
-| Placed cells | about 48,000 (limit 96,000) | 93,750 placed at 96 slots; 109,091 routed with the tree and repair | R04, R08 | cb19d14, 4c03ce0 |
-| Synthesized cells | | 92,561 at 96 slots (92,623 at 128 before the fixes) | R04, R01 | cb19d14, 4ea5bf7 |
-| Static IR drop at virus power (sign-off ir) | 2.4% (3% at 1.25 times) | VSS 2.68% (18.8 mV at parent store word 0), VDD 2.34%; map `runs/images/r08_ir_virus_signoff.png` | R08, `make ir-map-virus` | 4c03ce0 |
-| Static IR drop at virus power (own, estimate) | 2.4% | placed databases: VSS 2.67% with the store at the top of the column, 2.04% centred on a VSS bump with M6 and M7 reinforced (adopted for the next run); R07 clock-tree database 3.16% | R08 study, R07 | 5c0d345, 0f77dc6 |
-| Static IR drop, sustained workload (own) | map only | VDD 1.99%, VSS 3.05% at 62.40 mW on the routed, extracted database (TT) | R08, `make ir-sustained` | 4c03ce0 |
-| RTL line / branch coverage | 90% / 90% | 98.7% / 97.8% | `signoff --only coverage` | c41bef1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` | c41bef1 |
+| Response beats per cycle | 4 | 4.000 | bench `+test=virus` and `+test=sustained` | 486bec8 |
+| Issues per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | 486bec8 |
+| Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | 486bec8 |
+| Beat to host write port | within 6 cycles | 4 cycles, every beat | bench, all 16 runs | 486bec8 |
+| Setup at SS, `func`, placed | 0 at sign-off | +3.2 ps, TNS 0 (ideal clocks) | R09 | 117dcbe |
+| Setup at SS, `func`, after the tree | 0 ps | +0.7 ps (flow, placement parasitics) | R09 | 117dcbe |
+| Global route | no overflow | 0 overflow, 32.0% usage, 916,579 um; flow's setup -8.7 ps functional, -6.7 ps on scan enable pins; hold +2.1 ps | R09 | 117dcbe |
+| Detailed routing | no violations | 0 after 8 passes (2 h 27 min at 8 threads), 0 antenna violations | R09 | 117dcbe |
+| Setup at SS, `func`, routed (sign-off slack) | 0 ps | -3.5 ps, 3 endpoints (R08 -38.3 ps, 13 endpoints); `shift` +589 ps | R09 | 117dcbe |
+| Hold at FF, routed (sign-off slack) | 0 ps | -3.8 ps, plane 2 skid to J0 data paths (R08 -0.8 ps) | R09 | 117dcbe |
+| Slew and capacitance (sign-off electrical) | Liberty and SDC limits | 6 pins over 0.32 ns at SS (worst 0.340 ns), none at TT or FF, no capacitance violation (R08 154 and 1) | R09 | 117dcbe |
+| Clock pin slew (sign-off clocks) | at most 60 ps | 40.9 ps at TT (own check; R08 75.9 ps) | R09 | 117dcbe |
+| Clock insertion / skew (own `check_clock_tree.tcl`) | < 350 ps / < 80 ps | SS `func` 317.9 / 96.6 ps (misses skew), SS `shift` 317.9 / 44.8, FF `func` 235.3 / 77.4, FF `shift` 231.2 / 36.4, TT `func` 258.4 / 79.7 ps with 40.9 ps of clock pin slew | R09 | 117dcbe |
+| Hold buffers after the tree | (none) | 5,776 (R08 7,258); port paths 2,267 (R08 4,991) | R09 | 117dcbe |
+| Final netlist against synthesis (sign-off equiv) | proved equal | pass, 6 of 6 | R09 | 117dcbe |
+| Final netlist against the RTL (sign-off rtl) | proved equal | pass, every register and output proved, no unproved point | R09 | 117dcbe |
+| Gate-level bench, BIST run among them (sign-off gatesim) | every run passes | pass, 24 of 24 on the synthesized and final netlists | R09 | 117dcbe |
+| DRC and LVS (sign-off) | clean | DRC pass (3 of 3), LVS pass (7 of 7), routing 6 of 6 | R09 | 117dcbe |
+| Static IR drop at virus power (sign-off ir) | 2.4% | VDD 1.91% (13.4 mV), VSS 1.44% (10.1 mV) | R09 | 117dcbe |
+| Static IR drop, sustained workload (own, method matched to sign-off's) | map only | VDD 1.80%, VSS 1.32% at 103.72 mW on the routed, extracted database (TT) | R09 | 117dcbe |
+| Own IR method against sign-off | agree | 122.33 against 122.57 mW, VDD 2.33 / 2.34%, VSS 2.67 / 2.68% on R08's routed database | R08b | 85bd686 |
+| Utilization (`check_floorplan.py`) | 54% | 54.2% routed (cells and taps 14,606 um2, macros 2,247 um2), over the check's bar of 54.0% | R09 | 117dcbe |
+| Die area (goal) | at most 32,210 um2 | 32,207 um2 (253.80 x 126.90 um) | R09 | 117dcbe |
+| SLVT share of instances | at most 28% | 8.0% of 101,983 routed | R09 | 117dcbe |
+| Placed cells | about 48,000 (limit 96,000) | 93,249 placed at 96 slots (taps aside); 107,268 routed | R09 | 117dcbe |
+| Synthesized cells | | 91,792 at 96 slots | R09 | 486bec8 |
+| RTL line / branch coverage | 90% / 90% | 98.7% / 97.8% | `signoff --only coverage` | 486bec8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` | 486bec8 |
 | Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) | `make model` | e8371ad |
-| Scan | 16 + 2 balanced chains | 16 of 1,155 to 1,156 flops, 2 of 44 | R04, `check_floorplan.py` | cb19d14 |
-| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the final netlist | R08, `make check-scan-flush` | 4c03ce0 |
-| Control outputs known after reset (own, Icarus) | every one | 16 of 16 on the final netlist | R08, `make check-xprop` | 4c03ce0 |
+| Scan | 16 + 2 balanced chains | 16 of 1,156 flops, 2 of 41 (`check_floorplan.py`) | R09 | 117dcbe |
+| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the final netlist | R09, `make check-scan-flush` | 117dcbe |
+| Control outputs known after reset (own, Icarus) | every one | 16 of 16 on the final netlist | R09, `make check-xprop` | 117dcbe |
+| Timing models against flat timing (own) | within 2 ps | SS: 9,568 arcs, 0 over (TT and FF listed in the record) | R09, `make check-timing-model` | a456da8 |
 
 ## Tools
 
@@ -90,12 +98,14 @@ make ci
 ```
 
 It runs the reference model's tests, then
-`signoff run signoff/rsj.toml --only lock,design,bench,coverage,mutants`,
-then the flow through global placement, `signoff run --early` on that
-database, and `scripts/check_floorplan.py`, which holds the placed design to
-the floorplan and scan targets. `.ci/run` installs what it needs and calls
-it. From a clean checkout it took 35 minutes with four flow threads, of
-which synthesis, floorplan and global placement took 25.
+`signoff run signoff/rsj.toml --only lock,design,bench,coverage,mutants`
+beside the flow through global placement, then `signoff run --early` on
+that database, and `scripts/check_floorplan.py`, which holds the placed
+design to the floorplan and scan targets. `.ci/run` installs what it needs
+and calls it. Run one after the other, the function checks took about 10
+minutes and synthesis, floorplan and global placement about 30 (35 minutes
+in all at the last landing); side by side the target is bounded by the
+flow. The new arrangement has not yet been timed in CI.
 
 ## Building
 
@@ -138,16 +148,17 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- Final netlist function: sign-off's equiv finds 9 registers of the plane 1 tag table whose next state differs from the synthesized netlist, and every gate-level bench run on the final netlist fails. Cause found: `scan_reorder.tcl` moved a repair buffer that fed both tag-table logic and a chain's scan-out path to the new last register. Fixed after R08 (a shared repeater keeps its input); the fixed script passes equiv on the placed database, the old one reproduces the fault (record r08, section 6). Not yet in a full run.
-- Timing after routing: setup -38.3 ps at SS (13 endpoints), hold -0.8 ps at FF (3 scan inputs), 154 slew and one capacitance violation; the flow repairs at global route only. An ECO stage on the routed database (repair_design and repair_timing, then incremental routing) is next.
-- Clock pin slew: 75.9 ps at TT against 60 ps on 9 pins behind one leaf (u_splitter.gen_request[2].plane_head_q[1] the worst), in sign-off's clocks check and `check_clock_tree.tcl`; the leaf was not yet examined.
-- Static IR drop: sign-off reads VSS 2.68% at the parent store in the north-west corner. The next run's floorplan centres the store on a VSS bump and reinforces M6 and M7 (own estimate 2.04% on a placed database, without the clock tree's power).
-- Structure and crossings: the first full run failed on unlisted constant strobe bits, unread inputs and reset crossings (the core domain's registered resets are merged by synthesis); the configuration lists them now with reasons, checked by an `--only` run after R08 (record, section 6).
-- `rtl`: hwN_strb[0] is a register without reset and with a constant input in the RTL, which synthesis replaces by a constant; 61 registers unmatched and 5 undecided, not yet analysed.
-- DRC ran on 76 of the die's 378 windows, as sign-off draws them; 82,063 markers in 17 rules that stock blocks also break are not judged by sign-off.
-- The virus IR map (`make ir-map-virus`) read sign-off's voltage files of R08 as assumed; VDD 2.34% is within 0.06 points of the limit.
-- The proposed outline (54.05%) is not yet built; the routed core reads 51.3%.
+- ECO stage: written (`flow/scripts/eco.tcl`, `make eco`) and the source of sign-off's files, but never finished on a layout. Its test on R08 reached detailed routing and was stopped at 17 GB in the first pass to keep memory for R09's routing. Its detailed route is expected to take about an hour at 8 threads and 30 GB or more.
+- Setup -3.5 ps at SS (3 endpoints), hold -3.8 ps at FF (plane 2 skid to J0 data), 6 slew pins at SS, after R09's routing (sign-off timing reports). Left to the ECO stage.
+- Clock skew: 96.6 ps at SS in `func` against 80 ps (`check_clock_tree.tcl`), from the skid registers that the tree now clocks early so that the input ports need fewer hold buffers (port paths 2,267 against 4,991). The skid registers' early launch also cost 824 hold buffers on the skid to J0 paths. A tree that clocks the skid and J0 registers alike, or the skid registers less early, is the next step.
+- Utilization 54.2% on the routed layout, against `check_floorplan.py`'s bar of 54.0%. The hold buffers (5,776 after the tree) are the main growth from placement (50.9%).
+- Detailed routing still takes about 2.5 hours at 8 threads (R09 2 h 27 min, R08 2 h 21 min). After the second pass the markers are spread over the tag tables and the counter file, where small gates crowd M2 pin access, not in the macro or port channels. One site of padding changed little.
+- Static IR: R09 passes (VDD 1.91%, VSS 1.44%). An own study on R09's placement shows its worst VDD point at two intake clock gates at a row end west of the parent store, and proposes splitting the store's pairs and a 13.5 um edge gap (record R09, section 9); not adopted.
+- Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 34 ps and hold up to 26 ps above the model at SS) and keeps only the late clock-to-output. The integration guide states the margins a top must add.
+- The virus draws the same power as the sustained workload in the parent store, the scoreboards, the clock tree, the registers and the AHB bridge, and less in the top-level glue (0.7 uW); the bench's virus run is unchanged (record R08b, section 8).
+- DRC is judged by sign-off on its windows only; stock-block rule families are not judged.
 - Mutants: 26 of 30 caught, exactly the bar; the four survivors are explained in `tb/README.rst`.
 - The block is about twice the planned cell count (see `runs/r01_trial_synthesis.rst`).
 - M8 and M9 carry 33% metal per rail, not the plan's 40% (`doc/design_review.rst`, row D1).
 - Gate-level own checks are zero-delay: the scan flush covers shifting only, not capture, and the four-state run covers an idle start only (`scripts/gate/README.rst`).
+- The bump reading (each rail at 50 um or a 50 um checkerboard) follows the stricter reading; R09 meets 2.4% under it.
