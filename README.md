@@ -26,7 +26,7 @@ check's 54.0%; clock skew 96.6 ps at SS in `func` against 80 ps (own
 on purpose. The ECO stage that is to repair the timing and slew misses is
 written and part of `make signoff`, but has not yet run on a routed
 layout, so the committed `signoff/rsj.toml` reads results that this
-session did not produce.
+session did not produce. The sign-off run's timing audits had not finished at this landing, so its verdict and `runs/signoff.csv` (still R08's) were not renewed; the slack and slew figures come from its timing reports.
 
 **RTL changes after the freeze.** The RTL was frozen at commit cb19d14.
 Three changes followed, each with its report as the reason (record
