@@ -49,27 +49,44 @@ include flow/views.mk
 # --------------------------------------------------------------------------
 
 # Every check runs even after one has failed, and the target fails at the
-# end if any did. The sign-off verdict is the last line of its log.
-RSJ_SIGNOFF_CHECKS = \
-	"$(MAKE) --no-print-directory views" \
-	"signoff run signoff/rsj.toml -j 8 --out build/signoff/full" \
+# end if any did. The sign-off step passes only on SIGNOFF PASS. The
+# views come first, since sign-off's rebuilt check and the timing-model
+# check read them; then three lanes run side by side (about 16 threads in
+# all): the sign-off run and the virus IR map that reads its ir output; the
+# timing-model check; the other own checks. Each lane writes
+# build/signoff/make_signoff_LANE.log, and make_signoff.log joins them.
+RSJ_SIGNOFF_VIEWS = "$(MAKE) --no-print-directory views"
+RSJ_SIGNOFF_RUN = \
+	"signoff run signoff/rsj.toml -j 8 --out build/signoff/full > build/signoff/full.log 2>&1; cat build/signoff/full.log; grep -q '^SIGNOFF PASS' build/signoff/full.log" \
+	"$(MAKE) --no-print-directory ir-map-virus"
+RSJ_SIGNOFF_MODEL = "$(MAKE) --no-print-directory check-timing-model"
+RSJ_SIGNOFF_OWN = \
 	"openroad -no_splash -exit -python scripts/check_floorplan.py $(RSJ_ECO_RESULTS)/6_final.odb" \
 	"$(MAKE) --no-print-directory check-clock-tree" \
 	"$(MAKE) --no-print-directory check-scan-flush" \
 	"$(MAKE) --no-print-directory check-xprop" \
-	"$(MAKE) --no-print-directory ir-map-virus" \
-	"$(MAKE) --no-print-directory ir-sustained" \
-	"$(MAKE) --no-print-directory check-timing-model"
+	"$(MAKE) --no-print-directory ir-sustained"
+RSJ_SIGNOFF_STEPS = 9
+
+define rsj_lane
+	for check in $(2); do \
+		echo "== $$check"; \
+		if eval "$$check"; then echo "signoff-step PASS: $$check"; \
+		else echo "signoff-step FAIL: $$check"; fi; \
+	done > build/signoff/make_signoff_$(1).log 2>&1
+endef
 
 .PHONY: signoff
 signoff: eco
 	@mkdir -p build/signoff
-	@for check in $(RSJ_SIGNOFF_CHECKS); do \
-		echo "== $$check"; \
-		if eval "$$check"; then echo "signoff-step PASS: $$check"; \
-		else echo "signoff-step FAIL: $$check"; fi; \
-	done | tee build/signoff/make_signoff.log; \
-	! grep -q '^signoff-step FAIL' build/signoff/make_signoff.log
+	@$(call rsj_lane,views,$(RSJ_SIGNOFF_VIEWS)); \
+	$(call rsj_lane,run,$(RSJ_SIGNOFF_RUN)) & \
+	$(call rsj_lane,model,$(RSJ_SIGNOFF_MODEL)) & \
+	$(call rsj_lane,own,$(RSJ_SIGNOFF_OWN)) & \
+	wait; \
+	cat $(foreach lane,views run model own,build/signoff/make_signoff_$(lane).log) > build/signoff/make_signoff.log; \
+	grep '^signoff-step\|^SIGNOFF' build/signoff/make_signoff.log; \
+	[ $$(grep -c '^signoff-step PASS' build/signoff/make_signoff.log) -eq $(RSJ_SIGNOFF_STEPS) ]
 
 # --------------------------------------------------------------------------
 # Continuous integration: function beside the flow through global placement

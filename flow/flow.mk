@@ -138,6 +138,7 @@ records-cts:
 	$(call rsj_records,cts,$(RSJ_RESULTS)/4_cts.odb)
 
 # The tree is judged on the layout that sign-off reads, after the ECO stage.
-check-clock-tree: eco
+# On the ECO variant's results; make eco or make signoff builds them.
+check-clock-tree:
 	RSJ_ODB=$(RSJ_ECO_RESULTS)/6_final.odb RSJ_SPEF=$(RSJ_ECO_RESULTS)/6_final.spef \
 		openroad -no_splash -exit -threads 4 scripts/check_clock_tree.tcl

@@ -20,11 +20,23 @@ set started     [clock seconds]
 
 # Margins in ps and percent of the Liberty limits. The repair reads the
 # extracted parasitics of the routed nets and none on the nets that it
-# changes, so a little is kept back.
+# changes, so a little is kept back. Hold gets 1 ps: the flow and sign-off
+# read R09's hold alike (-3.8 ps), and every ps costs buffers against the
+# utilization target (on R09, a 5 ps margin took 795 hold buffers where
+# about 100 brought the slack to zero). A new net has no parasitics, so the
+# session reads a hold buffer's path without the part of the wire that the
+# buffer takes over; sign-off reads the routed wires.
 set setup_margin     10
-set hold_margin       5
+set hold_margin       1
 set slew_margin      10
 set cap_margin       10
+
+# Skid registers may lead the mean clock arrival by this much at SS (ps).
+# Sign-off's clocks check allows registers on port paths 5% of the period
+# (55.6 ps) from the mean; R09's plane 1 skid registers led by 60 ps. At 40
+# ps the earliest register stands about 75 ps before the latest (macro clock
+# pins, 318 ps), under check_clock_tree.tcl's skew limit of 80 ps.
+set skid_lead        40
 
 set route_iterations 10
 set antenna_rounds    3
@@ -49,6 +61,7 @@ source $::env(RSJ_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
 eco_figures before
+eco_clock_figures before core_clk
 
 # --------------------------------------------------------------------------
 # Repair
@@ -59,6 +72,9 @@ source $::env(RSJ_SCRIPTS)/route_layers.tcl
 log_cmd global_route -start_incremental
 
 set before [eco_signatures $block]
+
+set swapped [eco_skid_delay core_clk $skid_lead]
+puts "eco: [llength $swapped] skid clock cells swapped to a slower threshold voltage"
 
 log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 
@@ -141,6 +157,7 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
 eco_figures after
+eco_clock_figures after core_clk
 
 set peak [lindex [exec grep VmHWM /proc/[pid]/status] 1]
 puts [format "eco: done in %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $started) / 60.0}] [expr {$peak / 1048576.0}]]

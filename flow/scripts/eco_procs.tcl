@@ -168,3 +168,108 @@ proc eco_detailed_route {block iterations} {
         error "eco: detailed route left $markers markers"
     }
 }
+
+# --------------------------------------------------------------------------
+# Clock arrival of the skid registers
+# --------------------------------------------------------------------------
+
+# Late arrival at the slow corner of every register clock pin of a clock,
+# as name-arrival pairs. Arrivals exist only after a timing update.
+proc eco_register_arrivals {clock} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL" || $path eq ""} continue
+        if {![regexp {\S+ \S+ \S+ (\S+) [v^] \(clock prop} [$path tag] -> name] || $name ne $clock} continue
+        lappend arrivals [get_full_name $pin] [sta::time_sta_ui [$path arrival]]
+    }
+    return $arrivals
+}
+
+proc eco_clock_figures {label clock} {
+    set times [dict values [eco_register_arrivals $clock]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "eco %-6s %s at SS: %d registers, mean %.1f ps, earliest %.1f, latest %.1f" \
+        $label $clock [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    return $mean
+}
+
+# The skid registers capture the input ports, whose budgets count from the
+# mean arrival. Their gates are fed from the trunk so that those paths need
+# few hold buffers, but a gate that stands next to the feed comes out too
+# early. Each skid whose earliest register leads the mean by more than
+# lead_ps at SS is made later by threshold voltage: its gate, then the first
+# buffer after the gate, from SLVT to LVT, then both to RVT, one step a
+# round until the lead is met. A swap keeps the cell's footprint and pins,
+# so the extracted parasitics stay valid and no wire is rerouted. (A delay
+# cell ahead of the gate was tried first: its new nets have no parasitics,
+# so the session lost the feed's wire delay, read the skid clocks 20 ps
+# early, and hold repair added buffers for paths that were not failing.)
+# Returns the swapped instances.
+proc eco_skid_delay {clock lead_ps} {
+    set arrivals [eco_register_arrivals $clock]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    # Each skid's gate and the buffers that its gated clock drives
+    set stages {}
+    foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        set name [string map {\\ {}} [get_full_name $inst]]
+        if {![regexp {^(.*\.gen_skid\[\d+\])\.u_gate\.u_icg$} $name -> skid]} continue
+        set buffers {}
+        foreach pin [get_pins -of_objects $inst] {
+            if {[get_property $pin direction] ne "output"} continue
+            foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+                if {[get_property $load direction] ne "input"} continue
+                set load_inst [$load instance]
+                if {[string match BUF* [get_property $load_inst ref_name]]} { lappend buffers $load_inst }
+            }
+        }
+        dict set stages $skid [list [list $inst] $buffers]
+    }
+    set steps {{0 L} {1 L} {0 R} {1 R}}
+    set swapped {}
+    set done {}
+    while {1} {
+        set earliest {}
+        dict for {pin time} $arrivals {
+            if {![regexp {^(.*\.gen_skid\[\d+\])\.} [string map {\\ {}} $pin] -> skid]} continue
+            if {![dict exists $earliest $skid] || $time < [dict get $earliest $skid]} {
+                dict set earliest $skid $time
+            }
+        }
+        if {[lsort [dict keys $earliest]] ne [lsort [dict keys $stages]]} {
+            error "eco: skid registers in [dict keys $earliest], skid gates in [dict keys $stages]"
+        }
+        set changed 0
+        dict for {skid time} $earliest {
+            set lead [expr {$mean - $time}]
+            if {$lead <= $lead_ps} continue
+            set step [expr {[dict exists $done $skid] ? [dict get $done $skid] : 0}]
+            if {$step >= [llength $steps]} {
+                error [format "eco: %s leads the mean by %.1f ps with every step taken" $skid $lead]
+            }
+            lassign [lindex $steps $step] stage vt
+            foreach inst [lindex [dict get $stages $skid] $stage] {
+                set old [get_property $inst ref_name]
+                set new [regsub {_(SL|L|R)$} $old _$vt]
+                if {$new ne $old} {
+                    replace_cell $inst $new
+                    dict set swapped [get_full_name $inst] $new
+                }
+            }
+            puts [format "eco: %s leads the mean (%.1f ps) by %.1f ps at SS: %s to %s" \
+                $skid $mean $lead [expr {$stage ? "its first buffers" : "its gate"}] $vt]
+            dict set done $skid [expr {$step + 1}]
+            set changed 1
+        }
+        if {!$changed} break
+        set arrivals [eco_register_arrivals $clock]
+    }
+    return [dict keys $swapped]
+}
+
+proc eco_pin_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} { error "eco: no arrival at [get_full_name $pin]" }
+    return [sta::time_sta_ui [$path arrival]]
+}

@@ -117,12 +117,12 @@ flow. The new arrangement has not yet been timed in CI.
 | `make ir-grid-study` | own static IR at the virus bench run's power on the clock-tree database, with the flow's bumps and with bumps of each rail at 50 um (`RSJ_STUDY_PDN` may name a candidate grid script); outside `make signoff` |
 | `make check-floorplan` | floorplan, SLVT and scan check on the placed database |
 | `make cts`, `make global-route`, `make route`, `make finish` | clock tree, routing, fill and GDS, with each stage's slack and area in `build/flow/reports/` |
-| `make eco` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`): repair_design, setup repair in `func`, hold repair, legalization of changed cells, incremental global and detailed routing, antenna check, fill, then the ORFS final report and GDS in the `eco` variant, which sign-off reads |
+| `make eco` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`): skid clock cells made later by threshold voltage where the skid registers lead the mean clock arrival by over 40 ps at SS, repair_design, setup repair in `func`, hold repair, legalization of changed cells, incremental global and detailed routing, antenna check, fill, then the ORFS final report and GDS in the `eco` variant, which sign-off reads |
 | `make views` | hand-off views from the database that sign-off reads, under `build/views/`: GDS, LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF, mode SDCs; `make views-update` copies the LEF and Liberty into `views/` |
 | `make check-timing-model` | the committed Liberty models against flat timing of the routed block, every port arc within 2 ps |
 | `make layout-picture RSJ_RUN=Rnn` | a small picture of the routed block, cells coloured by unit (`build/picture/`) |
 | `make ir-virus` | the own IR map of the bench's virus run on the final database, for comparison with sign-off's ir |
-| `make signoff` | the ECO stage, the views, the full sign-off run (`build/signoff/full`) and every own check on the final layout: `check_floorplan.py` (utilization, SLVT share, chains), `check_clock_tree.tcl` (insertion, skew, clock slew at every corner and mode), the scan flush and four-state reset simulations (`scripts/gate/README.rst`), the IR maps of the virus and sustained workloads, and the timing-model check |
+| `make signoff` | the ECO stage, then the views, then three lanes side by side: the full sign-off run (`build/signoff/full`, its log `build/signoff/full.log`) and the virus IR map from its ir output; the timing-model check; the other own checks on the final layout: `check_floorplan.py` (utilization, SLVT share, chains), `check_clock_tree.tcl` (insertion, skew, clock slew at every corner and mode), the scan flush and four-state reset simulations (`scripts/gate/README.rst`), the sustained IR map. It fails unless every step passes and sign-off says SIGNOFF PASS; `build/signoff/make_signoff.log` lists the steps |
 | `make check-scan-flush`, `make check-xprop` | the gate-level checks alone, on `RSJ_NETLIST` (default the final netlist) |
 | `make model` | the Murphi models (outside CI, about 10 minutes) |
 | `make model-test`, `make vectors` | reference-model tests, directed vectors for the bench |
