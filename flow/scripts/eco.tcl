@@ -25,8 +25,9 @@ set started     [clock seconds]
 # utilization target (on R09, a 5 ps margin took 795 hold buffers where
 # about 100 brought the slack to zero). A new net has no parasitics, so the
 # session reads a hold buffer's path without the part of the wire that the
-# buffer takes over; sign-off reads the routed wires.
-set setup_margin     10
+# buffer takes over; sign-off reads the routed wires. Setup gets 15 ps: in
+# R10 a 10 ps margin ended at +1.0 ps once the changed nets were routed.
+set setup_margin     15
 set hold_margin       1
 set slew_margin      10
 set cap_margin       10
@@ -76,6 +77,15 @@ set before [eco_signatures $block]
 set swapped [eco_skid_delay core_clk $skid_lead]
 puts "eco: [llength $swapped] skid clock cells swapped to a slower threshold voltage"
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. The swaps move the mean,
+# so they are read again, as sign-off reads them on the result. (R10 kept
+# the budgets picked on R09's arrivals: the stage ended at +1.0 ps, and
+# sign-off read -0.8 ps from hw1_ready, whose budget counts from such a
+# register.)
+source $::env(RSJ_SDC)
+eco_figures swapped
+
 log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 
 # Setup is repaired in the functional mode, which sign-off judges. The flow
@@ -86,8 +96,10 @@ set_case_analysis 0 $scan_controls
 log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -verbose
 unset_case_analysis $scan_controls
 
-# Hold is repaired with scan free, so shift paths are covered too.
-log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+# Hold is repaired with scan free, so shift paths are covered too. It is
+# given the setup margin as well, so that its buffers keep setup above it.
+log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+eco_figures repaired
 
 # --------------------------------------------------------------------------
 # Legalisation
