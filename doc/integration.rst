@@ -22,9 +22,10 @@ given in RSJ Interface Description. The block is one flat ASAP7 partition
 with ``PARENT_SLOTS`` set to 96 and eight ``fakeregfile_128x64`` macros
 (four scoreboards and a four-macro parent store).
 
-Every measured figure in this guide names the run that produced it. R09
-figures were read on R09's routed database, before its ECO stage. Where
-R09 has no figure, the one of R08 is kept and named as such. The following
+Every measured figure in this guide names the run that produced it. R10
+is the ECO stage run on R09's routed database, and its figures were read on
+the stage's result, which the views come from. Where R10 has no figure,
+the one of R09 or R08 is kept and named as such. The following
 table gives the physical data.
 
 =========================  ================================================  ===================
@@ -36,8 +37,8 @@ Core                       249.48 x 124.74 um (54.05% planned)               sam
 Signal layers              M1 to M7                                          same, section 4.3
 Supply layers              M1, M2, M5 to M9 (M8 and M9 power only)           same, section 7.2
 Macros                     8 x ``fakeregfile_128x64``, 8.36 x 33.6 um each   same, section 4.1
-Cells, cell area           107,268 cells, 14,606 um² with taps               R09
-Utilization                54.2% of the core above, against a bar of 54.0%   R09
+Cells, cell area           107,414 cells, 14,616 um² with taps               R10
+Utilization                54.2% of the core above, against a bar of 54.0%   R10
 =========================  ================================================  ===================
 
 1.2 Views
@@ -66,7 +67,7 @@ The register file macros and the M8 and M9 straps leave no channel for
 the NIC top's routing over the block. The kit's extraction rules hold one
 corner, so one SPEF serves SS, TT and FF, and sign-off read the same wire
 capacitance at the slow and fast corners (122.3 pF in R08, not read for
-R09).
+R09 or R10).
 
 Both SDC files read the block's common constraints and the helper of the
 ``signoff`` command that gives the mean clock arrival of section 2.1, so
@@ -176,21 +177,24 @@ below 350 ps and skew below 80 ps.
 Clock           Corner  Insertion    Skew      Run
                         (ps)         (ps)
 ==============  ======  ===========  ========  =====
-``core_clk``    SS      317.9        96.6      R09
-``core_clk``    TT      258.4        79.7      R09
-``core_clk``    FF      235.3        77.4      R09
-``fabric_clk``  SS      65.4         4.4       R09
-``fabric_clk``  TT      49.5         4.1       R09
-``fabric_clk``  FF      41.4         4.0       R09
+``core_clk``    SS      318.1        72.8      R10
+``core_clk``    TT      258.8        63.6      R10
+``core_clk``    FF      235.6        67.7      R10
+``fabric_clk``  SS      65.5         4.4       R10
+``fabric_clk``  TT      49.6         4.1       R10
+``fabric_clk``  FF      41.4         4.0       R10
 ==============  ======  ===========  ========  =====
 
-In R09 the skid registers that capture the plane and descriptor ports are
-clocked early on purpose, which sets the minimum of the spread, so the
-``core_clk`` skew at SS exceeds 80 ps (an open item). In ``shift`` mode
-the ``core_clk`` skew is 44.8 and 36.4 ps at SS and FF. The worst clock
-pin slew at TT is 40.9 ps on ``core_clk`` and 14.0 ps on ``fabric_clk``
-(R09). The port-register mean arrival of R08 was 258.4, 209.8 and
-186.4 ps at SS, TT and FF; it was not read again for R09.
+The skid registers that capture the plane and descriptor ports are
+clocked early on purpose, which sets the minimum of the spread. In R10 the
+ECO stage made the earliest of them later by threshold voltage, so that
+every skid register leads the mean arrival by at most 40 ps at SS (245.3
+to 248.5 ps against a mean of 281.8 ps in the stage's session). In
+``shift`` mode the ``core_clk`` skew is 44.7 and 36.4 ps at SS and FF. The
+worst clock pin slew at TT is 40.9 ps on ``core_clk`` and 14.0 ps on
+``fabric_clk`` (R10). The port-register mean arrival of R08 was 258.4,
+209.8 and 186.4 ps at SS, TT and FF; sign-off's clocks check, which reads
+it, did not report for R09 or R10.
 
 4 Timing model
 ==============
@@ -205,18 +209,18 @@ the corners.
 ======  ==============================  =================  ====================
 Corner  Kit libraries                   Operating point    Arcs
 ======  ==============================  =================  ====================
-SS      ASAP7 NLDM, LVT, RVT and SLVT   0.63 V, 100 C      9,568 (R09)
-TT      ASAP7 NLDM, LVT, RVT and SLVT   0.70 V, 25 C       9,568 (R09)
-FF      ASAP7 NLDM, LVT, RVT and SLVT   0.77 V, 0 C        9,568 (R09)
+SS      ASAP7 NLDM, LVT, RVT and SLVT   0.63 V, 100 C      9,568 (R10)
+TT      ASAP7 NLDM, LVT, RVT and SLVT   0.70 V, 25 C       9,568 (R10)
+FF      ASAP7 NLDM, LVT, RVT and SLVT   0.77 V, 0 C        9,568 (R10)
 ======  ==============================  =================  ====================
 
 Setup is signed off at SS and hold at FF. The model carries the open
-timing items of section 8. In R09 each corner holds 9,568 port arcs, which
+timing items of section 8. In R10 each corner holds 9,568 port arcs, which
 ``check_timing_model.tcl`` compares with flat timing of the routed block
 under the same port conditions. The model leaves out the SDC's derates, so
-flat setup lies up to 33.9 ps and hold up to 26.0 ps above the model at
-SS, and it keeps only the late clock to output, which lies up to 359.5 ps
-above the early one at SS. A top must therefore apply its own derates to
+flat setup lies up to 33.9 ps and hold up to 26.2 ps above the model at
+SS, and it keeps only the late clock to output, which lies up to 359.4 ps
+above the early one at SS (R10). A top must therefore apply its own derates to
 the block's arcs and time hold at the block's outputs with margin.
 
 5 Resets and bring-up
@@ -247,7 +251,7 @@ Setup at the first stage can add one edge to either figure. Both clocks
 must run during a reset. The longest chain of reset steps, including the
 handshake clear across both clocks, ends 16.7 ns after the port falls
 (RSJ Design Plan, section 5.3), which the 20 ns minimum covers. Only
-control outputs are defined after a reset. In R09's four-state run on the
+control outputs are defined after a reset. In R10's four-state run on the
 final netlist all 16 control outputs were known after release. The data
 outputs were counted in R08 only, where 1,818 of 1,858 bits stayed unknown
 until their first transfer. With ``scan_mode`` high the reset ports bypass
@@ -288,7 +292,7 @@ The block has one supply pair, VDD and VSS at 0.7 V. The bumps form a
 50 um checkerboard of VDD and VSS, centred on the die with a VDD bump at
 the south-west, so the nearest bumps of one rail are 70.7 um apart. Each
 bump is a 16 um pad on M9, fed at every crossing of an M8 and an M9 strap
-of its rail under the pad (55 VDD and 54 VSS points in R09). The grid has
+of its rail under the pad (55 VDD and 54 VSS points in R09 and R10). The grid has
 M1 and M2 rails, M5 and M7 vertical straps, M6 horizontal straps, and
 2.0 um straps every 6 um of each rail on M8 and M9 (RSJ Design Plan,
 section 7.2). If the NIC top places the bumps otherwise, the drop must be
@@ -300,16 +304,21 @@ analysed again.
 The following table gives the power of the two bench workloads. Sign-off
 and the own analysis both take the macro power from the macro's Liberty
 view together with the specification's 2.0 mW each. The split between
-those two sources was not examined. Sign-off's virus power was not read
-for R09, so the R08 figure is kept.
+those two sources was not examined. Sign-off's run on R10 did not finish,
+so its power figure was not written: the R10 virus figure below is the sum
+of the per-instance power file that its power check wrote
+(``power/instances.tsv``, 106.05 mW with the macros' Liberty power) and
+the specification's 2.0 mW for each of the eight macros.
 
 ===========  ===========  ================================================  ==============================  =====
 Workload     Total (mW)   Parts (mW)                                        Analysis                        Run
 ===========  ===========  ================================================  ==============================  =====
+Virus        122.1        cells 65.69, macros 56.36                         sign-off power (per instance),  R10
+                                                                            bench virus, ``func``, TT
 Virus        122.6        clock 16.5, sequential 27.4, combinational        sign-off power, bench virus     R08
                           22.4, macros 56.3                                 window of 444.4 ns, ``func``,
                                                                             TT, 100% of pins annotated
-Sustained    103.72       cells 47.92, macros 55.79                         own static analysis, method of  R09
+Sustained    103.73       cells 47.94, macros 55.79                         own static analysis, method of  R10
                                                                             run record R08b, bench
                                                                             sustained run, extracted, TT
 ===========  ===========  ================================================  ==============================  =====
@@ -321,19 +330,22 @@ Activity comes from zero-delay simulation, so glitch power is not counted.
 
 The limit is 3% of 0.7 V at 1.25 times the virus power, which is 2.4%
 (16.8 mV) at the virus power itself. The following table gives the static
-drop of each rail in R09. The virus workload was analysed by sign-off's ir
+drop of each rail in R10. The virus workload was analysed by sign-off's ir
 check and the sustained workload by the own analysis, whose method was
 matched to sign-off's in run record R08b.
 
 ======  ===============================  ==========================================
-Rail    Virus (sign-off, R09)            Sustained (own, R09)
+Rail    Virus (sign-off, R10)            Sustained (own, R10)
 ======  ===============================  ==========================================
-VDD     1.91% (13.4 mV)                  1.80% (12.57 mV) at a hold buffer,
-                                         (25.30, 76.95) um
-VSS     1.44% (10.1 mV)                  1.32% (9.24 mV) at the plane 3 scoreboard
+VDD     1.91% (13.37 mV) at a hold       1.80% (12.58 mV) at the same buffer
+        buffer, (25.30, 76.95) um
+VSS     1.44% (10.07 mV) at the plane 3  1.32% (9.25 mV) at the same macro
+        scoreboard
 ======  ===============================  ==========================================
 
-Both rails pass the 2.4% limit in R09.
+Both rails pass the 2.4% limit in R10. The maps are committed with run
+record R10 (``runs/images/r10_ir_virus_signoff.png`` and
+``runs/images/r10_ir_sustained.png``).
 
 7 Test
 ======
@@ -351,8 +363,8 @@ BIST. The following table gives the chains.
 ==============  ======  ============================================  ================  ==============  =====
 Clock           Chains  Ports                                         Length (flops)    Load at 10 ns   Run
 ==============  ======  ============================================  ================  ==============  =====
-``core_clk``    16      ``scan_core_in[i]`` to ``scan_core_out[i]``   1,156             11.56 us        R09
-``fabric_clk``  2       ``scan_fabric_in[i]`` to                      41                0.41 us         R09
+``core_clk``    16      ``scan_core_in[i]`` to ``scan_core_out[i]``   1,156             11.56 us        R10
+``fabric_clk``  2       ``scan_fabric_in[i]`` to                      41                0.41 us         R10
                         ``scan_fabric_out[i]``
 ==============  ======  ============================================  ================  ==============  =====
 
@@ -368,7 +380,7 @@ The tester applies this protocol:
    to unload.
 4. In functional operation hold ``scan_en`` and ``scan_mode`` low.
 
-The R09 final netlist shifted every bit through all 18 chains in the own
+The R10 final netlist shifted every bit through all 18 chains in the own
 zero-delay flush (18,578 registers).
 
 7.2 BIST
@@ -394,6 +406,10 @@ Offset   Name    Bits    Use
 0x00C    BIST    11:8    failing scoreboards of planes 0 to 3
 0x00C    BIST    15:12   failing parent store macros 0 to 3
 =======  ======  ======  =========================================================
+
+On R10's final netlist, sign-off's gate-level run of the bench's BIST test
+read 0x00000002 (done, no fail), and the run with a stuck bit planted in
+parent store word 2 read 0x00004006 (done, fail, parent store macro 2).
 
 Software checks that STATUS reads idle, writes 0x1 to BIST, and polls BIST
 until busy clears and done is set. Fail and the failing-macro bits then
@@ -424,23 +440,31 @@ bits hold until the next accepted start.
 8.2 Open items
 --------------
 
-R09 did not sign off. The following table gives its open items. The ECO
-stage for setup, hold and slew on the routed database is written but has
-not yet run.
+R10 did not sign off. The following table gives its open items.
 
 ==========================  ==================================================
-Item                        R09
+Item                        R10
 ==========================  ==================================================
-Setup at SS                 -3.5 ps, 3 endpoints
-Hold at FF                  -3.8 ps, plane 2 skid register to J0 data
-Slew at SS                  6 pins over 0.32 ns, worst 0.340 ns
-Clock skew, SS ``func``     96.6 ps against 80 ps, skid registers clocked
-                            early on purpose (section 3.2)
+Setup at SS                 -0.8 ps, 2 endpoints from ``hw1_ready``; the
+                            ECO stage kept budgets picked before its clock
+                            swaps (run R11 has the fix, not finished)
 Utilization                 54.2% against 54.0%
-DRC                         not read for R09, 76 of 378 windows and 82,063
-                            markers in 17 rules in R08, which stock blocks
-                            also break, not judged
+Sign-off audits             clocks, sdc, constrained and exceptions did not
+                            report: the run was stopped unfinished
+DRC                         judged on 68 of 338 windows; 242,098 markers in
+                            15 rules that stock blocks also break are not
+                            judged
 ==========================  ==================================================
+
+The following table gives the items of R09 that R10 closed.
+
+==========================  ================================================  ========================
+Item                        R09                                               R10
+==========================  ================================================  ========================
+Hold at FF                  -3.8 ps, plane 2 skid register to J0 data         +0.7 ps
+Slew at SS                  6 pins over 0.32 ns, worst 0.340 ns               pass, worst 0.3166 ns
+Clock skew, SS ``func``     96.6 ps against 80 ps                             72.8 ps
+==========================  ================================================  ========================
 
 The following table gives the items of R08 that R09 closed.
 
@@ -456,4 +480,4 @@ Clock pin slew at TT        75.9 ps against 60 ps, 9 pins                     40
 IR drop, VSS                2.68% against 2.4%                                1.44%
 ==========================  ================================================  ========================
 
-The structure and crossing checks also pass in R09.
+The structure and crossing checks also pass in R09 and R10.

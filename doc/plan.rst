@@ -590,7 +590,13 @@ undo. The ten skid gates, which clock the registers that capture the plane
 and descriptor ports, are fed from the trunk at the centre, one level above
 the other gates, and are left out of the balance. Their registers then
 capture before the mean arrival from which the input budgets count, which
-took the port paths' hold buffers from 4,991 to 2,267 in run R09. A leaf
+took the port paths' hold buffers from 4,991 to 2,267 in run R09. In R09
+lane 1's skid registers, next to the centre feed, captured 59.4 ps before
+the mean at SS, beyond sign-off's 5% of the period for port registers, and
+the spread of arrivals reached 96.6 ps. The ECO stage makes any skid that
+leads the mean by more than 40 ps at SS later by the threshold voltage of
+its gate and first buffer (run R10: skew 72.8 ps at SS, 63.6 ps at TT and
+67.7 ps at FF, insertion 318.1 ps at SS). A leaf
 buffer more than 8 um from the centre of its registers is moved there
 before legalization. In R08 one such leaf, 19 um from its nine registers,
 gave them 75.9 ps of clock slew at TT against the limit of 60 ps.

@@ -37,8 +37,15 @@ R08b   r08b_ir_method.rst              IR method  \-          \-         \-     
 R09    r09_closure_pass.rst            placement  +3.2        0.0        \-         \-           \-        13,593      117dcbe (50.9%)
 R09    r09_closure_pass.rst            CTS        +0.7        0.0        +1.9       \-           \-        14,514      117dcbe (5,776 hold bufs)
 R09    r09_closure_pass.rst            global rt  -8.7        \-         +2.1       0            \-        \-          117dcbe (flow's figures)
+R09    r09_closure_pass.rst            detail rt  \-          \-         \-         0            0 (p7)    \-          117dcbe (2 h 27 min)
+R09    r09_closure_pass.rst            sign-off   -3.5        -7.2       -3.8       0            pass      14,606      117dcbe (audits unfinished)
+R10    r10_eco_stage.rst               ECO        +1.0        0.0        +0.7       \-           0 (p3)    14,616      1ad3f82 (stage's figures)
+R10    r10_eco_stage.rst               sign-off   -0.8        -1.1       +0.7       \-           pass      14,616      1ad3f82 (audits unfinished)
+R11    r10_eco_stage.rst               ECO        \-          \-         \-         \-           \-        \-          f368748 (started, section 8)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.
 ``signoff.csv`` holds the figures of R08's full sign-off run, written by
-``signoff run --record``; later runs are compared with it.
+``signoff run --record``; later runs are compared with it. The R09 and R10
+runs with ``--record`` did not finish (their timing audits were still
+running), so the file was not renewed.

@@ -135,3 +135,162 @@ so no antenna round ran. The figures on the stage's own extraction:
 
 The setup margin of 10 ps shrank to 1.0 ps once the changed nets were
 routed and extracted, and hold's 1 ps to 0.7 ps.
+
+4 Sign-off
+==========
+
+``signoff run signoff/rsj.toml -j 8 --out build/signoff/full --record``
+read the ECO variant's results from 15:50. Every check that reported
+passed, except slack:
+
+.. table::
+
+   ===========  ===============================================  =====================================================
+   Check        R09 (before the ECO stage)                       R10
+   ===========  ===============================================  =====================================================
+   slack        setup -3.5 ps (3 endpoints), hold -3.8 ps        setup -0.8 ps (2 endpoints, -1.1 ps in all), hold
+                                                                 +0.7 ps at FF in both modes
+   electrical   6 slew pins at SS (worst 0.340 ns)               pass: worst slew 0.3166 ns against 0.32 (output3751/A)
+   equiv        pass                                             pass, 6 of 6
+   rtl          pass                                             pass, 6 of 6
+   gatesim      pass, 24 of 24                                   pass, 24 of 24
+   ir           VDD 1.91%, VSS 1.44%                             pass, VDD 1.91% (13.37 mV), VSS 1.44% (10.07 mV)
+   drc, lvs     pass                                             pass (DRC on 68 of 338 windows), LVS 7 of 7
+   rebuilt      (no view listed)                                 pass, 4 of 4: the views of section 6
+   others       pass                                             pass: lock, size, placement, structure, design,
+                                                                 bench, grid, coverage, macros, crossings,
+                                                                 parasitics, corners, power, routing, mutants
+   ===========  ===============================================  =====================================================
+
+The two misses are the ``hw1_ready`` paths into lane 1's ``hw_data[104]``
+and ``hw_data[134]``: the port's budget counts from the register nearest
+the mean clock arrival, which sign-off picked on the ECO's arrivals
+(``gen_plane[3].u_lane.j1_data[210]``, 282.2 ps at SS), while the stage had
+kept the one picked before its swaps. The path runs through a BUFx10 that
+drives 98 loads and a NAND2x1 (124 ps):
+
+.. code-block:: text
+
+   555.0  837.2 v input external delay
+    40.0  880.8 v input830/Y (BUFx2_ASAP7_75t_L)
+    69.2 1076.6 v place15512/Y (BUFx10_ASAP7_75t_L)      fanout 98
+   124.2 1200.8 ^ _093492_/Y (NAND2x1_ASAP7_75t_R)
+    69.2 1270.0 ^ _093493_/Y (OA21x2_ASAP7_75t_R)
+         1276.2 ^ gen_plane[1].u_lane.hw_data[104]$_DFF_P_/D
+                -0.8 slack (VIOLATED)
+
+The run did not finish. Its timing audits (the census of every port's
+paths before and after the constraints, at SS in both modes) had written
+the first census of all 3,330 ports in about 10 minutes, and then 270
+ports of the second in 23 minutes; at that rate the second takes about
+4.6 hours. The checks clocks, sdc, constrained, exceptions, goals and
+record had not reported when the run was stopped at 16:35, to free the
+memory for the next ECO round (section 8). So the run has no verdict, and
+``runs/signoff.csv`` was not renewed. R08's full run had reported every
+audit within its hour; why this run's second census is so much slower was
+not found.
+
+The BIST run on the final netlist (sign-off's gatesim,
+``run.test=bist.ones.log``): the March C- test of all eight macros ends
+done without fail, and the planted stuck bit in parent store word 2 is
+reported as a failure:
+
+.. code-block:: text
+
+   rsj_tb: test bist, seed 1, core_clk period 1.111 ns
+   BIST register after the test: 00000002
+   BENCH PASS
+   (run.test=bist,stuck_macro=u_word_2,stuck_bit=5,stuck_value=1.seed1.log)
+   BIST register after the test: 00004006
+   BIST failure was expected from the planted stuck bit and was reported as such
+   BENCH PASS
+
+5 Own checks
+============
+
+Run by hand beside the sign-off run, with the commands of ``make
+signoff``'s lanes, on the ECO variant's results:
+
+.. table::
+
+   =========================  =========================================================  =======
+   Check                      Result                                                     Verdict
+   =========================  =========================================================  =======
+   check_floorplan.py         utilization 54.2% (cells and taps 14,616 um², macros       FAIL
+                              2,247 um², bar 54.0%); every other rule passes, SLVT
+                              8.0% of 102,121 cells
+   check_clock_tree.tcl       SS func 318.1 / 72.8 ps (R09 96.6), SS shift 318.1 /       PASS
+                              44.7, FF func 235.6 / 67.7, FF shift 231.5 / 36.4, TT
+                              func 258.8 / 63.6 with 40.9 ps clock pin slew, TT shift
+                              257.7 / 37.2; fabric_clk 65.5 / 4.4 at SS
+   scan flush                 18 of 18 chains bit-exact                                  PASS
+   four-state reset run       16 of 16 control outputs known                             PASS
+   sustained IR (own)         103.73 mW, VDD 1.80% (12.58 mV), VSS 1.32% (9.25 mV)        map
+   virus IR map               from sign-off's ir: VDD 1.91%, VSS 1.44%                   map
+   timing models              9,568 arcs a corner at SS, TT and FF, none over 2 ps       PASS
+   =========================  =========================================================  =======
+
+The skew now passes at every corner and mode: the ten skids' earliest
+registers stand within 3.2 ps of one another at SS (245.3 to 248.5 ps in
+the stage's session). Utilization rose by 10 um² of hold buffers.
+
+.. image:: images/r10_ir_virus_signoff.png
+   :alt: R10 virus IR map from sign-off's ir: VDD drop and VSS rise together, + VDD worst point, x VSS worst point
+
+.. image:: images/r10_ir_sustained.png
+   :alt: R10 sustained IR map from the own static analysis
+
+Both maps (``make ir-map-virus`` and ``make ir-sustained``) put the worst
+VDD point at hold buffer ``hold19516`` at (25.30, 76.95) um, west of the
+parent store, and the worst VSS point on plane 3's scoreboard macro.
+
+6 Views
+=======
+
+``make views`` rebuilt the LEF, the Liberty models at SS, TT and FF, the
+netlist, SPEF and mode SDCs from the ECO database (15:38 to 15:49), and
+``make views-update`` copied the LEF and Liberty into ``views/``.
+Sign-off's rebuilt check passed on them (4 of 4), and
+``check_timing_model.tcl`` passed at every corner (9,568 arcs, none over
+2 ps; SS 273 s, FF 307 s).
+
+.. image:: images/r10_layout.png
+   :alt: R10 routed layout, cells coloured by unit
+
+7 Time of a closure round
+=========================
+
+From a routed database to a complete sign-off verdict now takes the ECO
+stage (90 min, of which detailed routing 76), the ORFS final report and
+GDS (about 25 min), the views (11 min) and a sign-off run whose audits
+alone would take about 5 hours at this size. Every other sign-off check
+reported within 40 minutes.
+
+8 Next round (R11)
+==================
+
+Commit f368748 changes the ECO stage: the constraints are read again after
+the skid swaps, so that the port budgets count from the same register as
+sign-off's; hold repair keeps setup above the setup margin; the setup
+margin is 15 ps. R11 runs it on R09's routed database from 16:37 (the ECO
+variant's results are overwritten). Its sign-off run needs the whole
+audit time, so it should start at the beginning of a session.
+
+Utilization stays open at 54.2%. In a session on R09's routed database,
+6,708 cells carried the hold repair's names, and about 2,000 of them had
+more than 30 ps of hold slack through their output at FF; removing those
+that keep every path through them above the margin would return area, but
+it was not tried. Detailed routing's whole-die passes also mean that the
+size of an ECO change matters little for its time.
+
+9 Not checked
+=============
+
+- The sign-off run's audits (clocks, sdc, constrained, exceptions),
+  goals and record did not report; in particular, the clocks check's
+  limit of 5% of the period between port registers and the mean arrival
+  was not read by sign-off. The stage's own figures put every skid within
+  40 ps of the mean at SS.
+- ``make signoff`` did not run end to end: its steps ran by hand (views,
+  then the sign-off run beside the own checks and the timing-model check).
+- The virus bench was not strengthened (record R08b's proposals).
