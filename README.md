@@ -30,15 +30,15 @@ miss (R09 6 slew pins), equiv, rtl, gatesim (24 of 24, the BIST run among
 them), ir (VDD 1.91%, VSS 1.44%), DRC, LVS, rebuilt views and the other
 checks pass. The own checks pass except utilization: clock skew 72.8 ps at
 SS (R09 96.6 ps against 80), scan flush, four-state reset run, timing
-models, both IR maps.
+models; both IR maps were made on the final database.
 
 The setup miss comes from the stage, which kept the port budgets that the
 constraints had picked before its clock swaps. Commit f368748 reads them
 again after the swaps and raises the setup margin; run R11 runs it and was
 started at this landing (not finished, not signed off). The committed
 `flow/scripts/eco.tcl` is R11's, so a clean `make signoff` builds R11, not
-R10. Sign-off's audits need about 5 hours at this size (R10 record,
-section 4).
+R10. At the rate measured in R10, sign-off's audits would need about 5
+hours at this size (R10 record, section 4).
 
 **RTL changes after the freeze.** The RTL was frozen at commit cb19d14.
 Three changes followed, each with its report as the reason (record
@@ -117,9 +117,10 @@ beside the flow through global placement, then `signoff run --early` on
 that database, and `scripts/check_floorplan.py`, which holds the placed
 design to the floorplan and scan targets. `.ci/run` installs what it needs
 and calls it. Run one after the other, the function checks took about 10
-minutes and synthesis, floorplan and global placement about 30 (35 minutes
-in all at the last landing); side by side the target is bounded by the
-flow. The new arrangement has not yet been timed in CI.
+minutes and synthesis, floorplan and global placement about 30; side by
+side the target is bounded by the flow. CI's last run with this
+arrangement took 2,524 s (42 minutes, installation included), so the aim
+of 20 minutes is not met; which part took the rest was not measured.
 
 ## Building
 
