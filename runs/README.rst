@@ -41,7 +41,7 @@ R09    r09_closure_pass.rst            detail rt  \-          \-         \-     
 R09    r09_closure_pass.rst            sign-off   -3.5        -7.2       -3.8       0            pass      14,606      117dcbe (audits unfinished)
 R10    r10_eco_stage.rst               ECO        +1.0        0.0        +0.7       \-           0 (p3)    14,616      1ad3f82 (stage's figures)
 R10    r10_eco_stage.rst               sign-off   -0.8        -1.1       +0.7       \-           pass      14,616      1ad3f82 (audits unfinished)
-R11    r10_eco_stage.rst               ECO        \-          \-         \-         \-           \-        \-          f368748 (started, section 8)
+R11    r10_eco_stage.rst               ECO        +13.8       0.0        +0.1       \-           0 (p3)    \-          f368748 (stage's figures, not signed off)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

@@ -276,6 +276,25 @@ margin is 15 ps. R11 runs it on R09's routed database from 16:37 (the ECO
 variant's results are overwritten). Its sign-off run needs the whole
 audit time, so it should start at the beginning of a session.
 
+R11's stage ended at 18:01 (83.3 min, peak 41.1 GB). It made the same five
+swaps, then read the constraints again, repaired setup to the 15 ps margin
+(27 endpoints, 27 cells resized: 2 up, 25 to a faster threshold voltage),
+slew (3 resized, 2 buffers) and hold (131 endpoints, 133 buffers), and
+routed 273 changed nets clean in 1 h 09 min (848, 248, 248, 0 markers).
+Its figures on its own extraction, with the constraints read after the
+swaps:
+
+.. code-block:: text
+
+   eco swapped  setup SS    -3.5 ps (TNS     -7.2)  hold FF   -4.1 ps  slew pins    6  cap pins   0  instances 107276
+   eco repaired setup SS    15.1 ps (TNS      0.0)  hold FF    1.0 ps  slew pins    0  cap pins   0  instances 107411
+   eco after    setup SS    13.8 ps (TNS      0.0)  hold FF    0.1 ps  slew pins    0  cap pins   0  instances 107411
+   eco after    core_clk at SS: 18504 registers, mean 281.8 ps, earliest 245.3, latest 317.2
+
+The ORFS final report, GDS, views and sign-off of R11 had not run at this
+record. Hold ends 0.1 ps above zero, so the 1 ps hold margin is thin
+against routing.
+
 Utilization stays open at 54.2%. In a session on R09's routed database,
 6,708 cells carried the hold repair's names, and about 2,000 of them had
 more than 30 ps of hold slack through their output at FF; removing those

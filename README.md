@@ -34,8 +34,11 @@ models; both IR maps were made on the final database.
 
 The setup miss comes from the stage, which kept the port budgets that the
 constraints had picked before its clock swaps. Commit f368748 reads them
-again after the swaps and raises the setup margin; run R11 runs it and was
-started at this landing (not finished, not signed off). The committed
+again after the swaps and raises the setup margin. Run R11 ran it on R09's
+routed database: on its own extraction setup +13.8 ps at SS, hold +0.1 ps
+at FF, no slew or capacitance pin over, routed clean (record R10, section
+8). Its final report, views and sign-off had not run at this landing, so
+R11 is not signed off. The committed
 `flow/scripts/eco.tcl` is R11's, so a clean `make signoff` builds R11, not
 R10. At the rate measured in R10, sign-off's audits would need about 5
 hours at this size (R10 record, section 4).
@@ -163,7 +166,7 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- Setup -0.8 ps at SS on 2 endpoints from `hw1_ready` (R10 sign-off): the ECO stage kept the port budgets picked before its clock swaps. Fixed in commit f368748 (constraints read again after the swaps, 15 ps margin); R11 runs it and was not finished at this landing.
+- Setup -0.8 ps at SS on 2 endpoints from `hw1_ready` (R10 sign-off): the ECO stage kept the port budgets picked before its clock swaps. Fixed in commit f368748 (constraints read again after the swaps, 15 ps margin); R11's stage reads +13.8 ps setup and +0.1 ps hold, not yet read by sign-off.
 - Sign-off's timing audits (clocks, sdc, constrained, exceptions) and its goals and record checks have not reported on R09 or R10: the audits' second port census ran at about 5 seconds a port (3,330 ports, about 4.6 hours), so both runs were stopped unfinished. The clocks check's bound on port registers (5% of the period from the mean arrival) is therefore not yet read by sign-off; the ECO stage's own figures put every skid register within 40 ps of the mean at SS.
 - Utilization 54.2% on the routed layout (R10), against `check_floorplan.py`'s bar of 54.0%. The hold buffers (5,776 after the tree, 136 more in the ECO stage) are the main growth from placement (50.9%). Hold buffers with large hold slack (about 2,000 above 30 ps on R09's routed database) were counted but not removed.
 - The ECO stage's detailed routing reads every net's guides and sweeps the whole die in its first two passes, so even a small change costs about 75 minutes and 42 GB at 8 threads.
