@@ -39,6 +39,14 @@ set cap_margin       10
 # pins, 318 ps), under check_clock_tree.tcl's skew limit of 80 ps.
 set skid_lead        40
 
+# Hold buffers whose output has more than hold_recover ps of hold slack at
+# FF are removed where the slack less their delay stays at least hold_keep
+# ps (R11: 6,841 hold buffers, 499 um2; 2,219 had over 20 ps of slack on
+# the extracted layout, and the cells stood at 54.2% of the core against
+# check_floorplan's 54.0%).
+set hold_recover     15
+set hold_keep         5
+
 set route_iterations 10
 set antenna_rounds    3
 
@@ -85,6 +93,9 @@ puts "eco: [llength $swapped] skid clock cells swapped to a slower threshold vol
 # register.)
 source $::env(RSJ_SDC)
 eco_figures swapped
+
+set recovered [eco_recover_hold_buffers $hold_recover $hold_keep]
+eco_figures recovered
 
 log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 
@@ -170,6 +181,7 @@ foreach corner $::env(CORNERS) {
 }
 eco_figures after
 eco_clock_figures after core_clk
+report_design_area
 
 set peak [lindex [exec grep VmHWM /proc/[pid]/status] 1]
 puts [format "eco: done in %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $started) / 60.0}] [expr {$peak / 1048576.0}]]

@@ -273,3 +273,58 @@ proc eco_pin_arrival {pin} {
     if {$path eq "NULL" || $path eq ""} { error "eco: no arrival at [get_full_name $pin]" }
     return [sta::time_sta_ui [$path arrival]]
 }
+
+# --------------------------------------------------------------------------
+# Hold buffers that the routed layout no longer needs
+# --------------------------------------------------------------------------
+
+# Earliest arrival at a pin, in ps, or "" where nothing arrives
+proc eco_min_arrival {pin} {
+    set best ""
+    foreach rf {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $rf min]
+        if {$path eq "NULL" || $path eq ""} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$best eq "" || $time < $best} { set best $time }
+    }
+    return $best
+}
+
+# The hold buffers of the flow (repair_timing names them hold*) were placed
+# against the estimated wires of global routing; on the extracted layout
+# many stand on paths with tens of ps of hold slack to spare. A buffer is
+# removed when the hold slack through its output, less its own delay, stays
+# at least keep_ps, taking the buffers with the most slack first and reading
+# the slack again after each removal, so that a chain loses no more than it
+# can spare. The merged net has no parasitics in this session until it is
+# routed, so the session reads its loads early, which errs towards hold
+# misses; hold repair later in the stage mends what it then reads.
+# Returns the names of the removed buffers.
+proc eco_recover_hold_buffers {candidate_ps keep_ps} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd min
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match hold* $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set slack [get_property [get_pins $name/Y] slack_min]
+        if {$slack > $candidate_ps} { lappend candidates [list $name $slack] }
+    }
+    set removed {}
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        set name [lindex $candidate 0]
+        set cells [get_cells $name]
+        # remove_buffers with an empty argument would remove every buffer
+        if {[llength $cells] != 1} { error "eco: hold buffer $name not found" }
+        set slack [get_property [get_pins $name/Y] slack_min]
+        set output [eco_min_arrival [get_pins $name/Y]]
+        set input  [eco_min_arrival [get_pins $name/A]]
+        if {$output eq "" || $input eq ""} continue
+        if {$slack - ($output - $input) < $keep_ps} continue
+        remove_buffers $cells
+        lappend removed $name
+    }
+    puts [format "eco: %d of %d hold buffers with over %s ps of hold slack removed" \
+        [llength $removed] [llength $candidates] $candidate_ps]
+    return $removed
+}
