@@ -78,7 +78,6 @@ eco_clock_figures before core_clk
 
 remove_fillers
 source $::env(RSJ_SCRIPTS)/route_layers.tcl
-log_cmd global_route -start_incremental
 
 set before [eco_signatures $block]
 
@@ -94,7 +93,15 @@ puts "eco: [llength $swapped] skid clock cells swapped to a slower threshold vol
 source $::env(RSJ_SDC)
 eco_figures swapped
 
-set recovered [eco_recover_hold_buffers $hold_recover $hold_keep]
+# Buffers are removed before the incremental global route starts: with it
+# running, remove_buffers stopped at the third buffer with GRT-0703 (no
+# route segment at the new pins of the merged net). The merged nets lose
+# their wires and are reconnected once the route has started, so that it
+# routes them again, and the repairs below read their global routes.
+set merged [eco_recover_hold_buffers $hold_recover $hold_keep]
+eco_destroy_wires $block $merged
+log_cmd global_route -start_incremental
+eco_touch_nets $merged
 eco_figures recovered
 
 log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose

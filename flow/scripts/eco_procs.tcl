@@ -299,7 +299,7 @@ proc eco_min_arrival {pin} {
 # can spare. The merged net has no parasitics in this session until it is
 # routed, so the session reads its loads early, which errs towards hold
 # misses; hold repair later in the stage mends what it then reads.
-# Returns the names of the removed buffers.
+# Returns the nets that the removals merged.
 proc eco_recover_hold_buffers {candidate_ps keep_ps} {
     set block [ord::get_db_block]
     sta::worst_slack_cmd min
@@ -311,6 +311,7 @@ proc eco_recover_hold_buffers {candidate_ps keep_ps} {
         if {$slack > $candidate_ps} { lappend candidates [list $name $slack] }
     }
     set removed {}
+    set names {}
     foreach candidate [lsort -real -decreasing -index 1 $candidates] {
         set name [lindex $candidate 0]
         set cells [get_cells $name]
@@ -321,10 +322,28 @@ proc eco_recover_hold_buffers {candidate_ps keep_ps} {
         set input  [eco_min_arrival [get_pins $name/A]]
         if {$output eq "" || $input eq ""} continue
         if {$slack - ($output - $input) < $keep_ps} continue
+        set inst [$block findInst $name]
+        foreach term {A Y} { lappend names [[[$inst findITerm $term] getNet] getName] }
         remove_buffers $cells
         lappend removed $name
     }
     puts [format "eco: %d of %d hold buffers with over %s ps of hold slack removed" \
         [llength $removed] [llength $candidates] $candidate_ps]
-    return $removed
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    return $nets
+}
+
+# Reconnects one pin of each net, so that a running incremental global
+# route takes the nets as changed
+proc eco_touch_nets {nets} {
+    foreach net $nets {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm eq ""} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
 }
