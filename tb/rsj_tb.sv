@@ -2138,6 +2138,53 @@ module rsj_tb;
     check_idle_registers();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Register traffic of the virus run
+  // --------------------------------------------------------------------------
+
+  bit register_traffic_on;
+  bit register_traffic_busy;
+  int register_traffic_window;
+
+  // Writes go only to ID, which is read-only, so neither the traffic nor the
+  // bench's register mirror can change. Every address is followed by its
+  // complement in bits 11:2, which for the unmapped aliases reads zero, and
+  // HWDATA alternates in reads as well as writes.
+  task automatic register_traffic();
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit          write;
+    int          response;
+    int          step;
+    bit          in_window;
+
+    register_traffic_busy   = 1;
+    register_traffic_window = 0;
+    step                    = 0;
+    while (register_traffic_on) begin
+      case (step % 4)
+        0:       begin write = 1; address = REG_ID;                    expected = ID_VALUE; end
+        1:       begin write = 0; address = ~REG_ID & 12'hFFC;         expected = 32'h0;    end
+        2:       begin write = 0; address = REG_BEAT_LIMIT;            expected = 32'h7FFF; end
+        default: begin write = 0; address = ~REG_BEAT_LIMIT & 12'hFFC; expected = 32'h0;    end
+      endcase
+      in_window = toggle_on;
+      ahb_transfer(write, address, (step % 2 == 0) ? 32'h5555_5555 : 32'hAAAA_AAAA, 3'd2, value, response);
+      if (response != AHB_OKAY) begin
+        fail($sformatf("virus register traffic to %h: response %0d", address, response));
+      end
+      else if (!write && value != expected) begin
+        fail($sformatf("virus register traffic: %h reads %h, expected %h", address, value, expected));
+      end
+      if (in_window && toggle_on) begin
+        register_traffic_window++;
+      end
+      step++;
+    end
+    register_traffic_busy = 0;
+  endtask
+
   // Reads alternate between two complementary host and remote ranges, with
   // the polarity reversed after every four reads, so that each plane model
   // receives complementary tags in turn and can interleave them.
@@ -2172,6 +2219,11 @@ module rsj_tb;
       queue_descriptor(pack_descriptor({12'h0, host}, 32'd128, {12'h0, remote}, polarity ? 17'h1_5555 : 17'h0_AAAA,
                                        context_value, polarity ? 17'h1_FFFF : 17'h0_0000), -1);
     end
+
+    register_traffic_on = 1;
+    fork
+      register_traffic();
+    join_none
     while (desc_accepted < 400) begin
       @(posedge core_clk);
     end
@@ -2181,6 +2233,7 @@ module rsj_tb;
     wait_core(400);
     toggle_on = 0;
     end_ns    = $realtime;
+    register_traffic_on = 0;
     print_rates(beats, issues, completions);
     $display("FIGURE virus_start_ns %0.3f", start_ns);
     $display("FIGURE virus_end_ns %0.3f", end_ns);
@@ -2195,6 +2248,8 @@ module rsj_tb;
       fail($sformatf("host address bits 51:5 missed their toggle in %0d of %0d port-cycles of the virus window",
                      toggle_cycle_misses, toggle_transitions));
     end
+    wait (!register_traffic_busy);
+    $display("register traffic: %0d AHB transfers within the window", register_traffic_window);
     wait_drained(3000);
     print_latency();
     check_idle_registers();

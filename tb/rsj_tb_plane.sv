@@ -120,18 +120,26 @@ module rsj_tb_plane
     end
   endfunction
 
-  // Gray order of the first tag, reversed order of the second, so that each
-  // pair of neighbouring host writes has complementary bits 51:5.
+  // The first tag takes the even cycles in Gray order and the second the odd
+  // cycles from the third on, so its last beat shares the next pair's first
+  // odd cycle. The two tags then retire three and five cycles apart rather
+  // than on adjacent cycles. The second tag's order makes bits 6:5 change
+  // against both neighbours, and bits 51:7 are complementary throughout.
   function automatic void accept_request(input logic [95:0] request);
     int beats;
     int gray [4];
+    int second [4];
     longint start;
 
-    beats   = (int'(request[63:52]) + 1 + 31) / 32;
-    gray[0] = 0;
-    gray[1] = 1;
-    gray[2] = 3;
-    gray[3] = 2;
+    beats     = (int'(request[63:52]) + 1 + 31) / 32;
+    gray[0]   = 0;
+    gray[1]   = 1;
+    gray[2]   = 3;
+    gray[3]   = 2;
+    second[0] = 2;
+    second[1] = 0;
+    second[2] = 1;
+    second[3] = 3;
 
     if (order_mode != ORDER_PAIRS || beats != 4) begin
       for (int b = 0; b < beats; b++) begin
@@ -156,7 +164,7 @@ module rsj_tb_plane
       start = now + 1;
     end
     for (int b = 0; b < 4; b++) begin
-      add_beat(request, 3 - gray[b], start + longint'(2 * b + 1));
+      add_beat(request, second[b], start + longint'(2 * b + 3));
       set_due(pair_tag, pair_generation, gray[b], start + longint'(2 * b));
     end
     pair_open = 0;
