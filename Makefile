@@ -77,7 +77,7 @@ define rsj_lane
 endef
 
 .PHONY: signoff
-signoff: eco
+signoff: eco-hold
 	@mkdir -p build/signoff
 	@$(call rsj_lane,views,$(RSJ_SIGNOFF_VIEWS)); \
 	$(call rsj_lane,run,$(RSJ_SIGNOFF_RUN)) & \

@@ -182,8 +182,10 @@ drives 98 loads and a NAND2x1 (124 ps):
 The run did not finish. Its timing audits (the census of every port's
 paths before and after the constraints, at SS in both modes) had written
 the first census of all 3,330 ports in about 10 minutes, and then 270
-ports of the second in 23 minutes; at that rate the second takes about
-4.6 hours. The checks clocks, sdc, constrained, exceptions, goals and
+ports of the second in 23 minutes. (The audit's output file is written
+in blocks, so these counts show only how much had been flushed; the
+estimate of 4.6 hours for the second census that was drawn from them has
+no sound basis.) The checks clocks, sdc, constrained, exceptions, goals and
 record had not reported when the run was stopped at 16:35, to free the
 memory for the next ECO round (section 8). So the run has no verdict, and
 ``runs/signoff.csv`` was not renewed. R08's full run had reported every
@@ -262,8 +264,8 @@ Sign-off's rebuilt check passed on them (4 of 4), and
 
 From a routed database to a complete sign-off verdict now takes the ECO
 stage (90 min, of which detailed routing 76), the ORFS final report and
-GDS (about 25 min), the views (11 min) and a sign-off run whose audits
-alone would take about 5 hours at this size. Every other sign-off check
+GDS (about 25 min), the views (11 min) and a sign-off run whose audits had
+not ended after 45 minutes (section 4). Every other sign-off check
 reported within 40 minutes.
 
 8 Next round (R11)
@@ -291,9 +293,19 @@ swaps:
    eco after    setup SS    13.8 ps (TNS      0.0)  hold FF    0.1 ps  slew pins    0  cap pins   0  instances 107411
    eco after    core_clk at SS: 18504 registers, mean 281.8 ps, earliest 245.3, latest 317.2
 
-The ORFS final report, GDS, views and sign-off of R11 had not run at this
-record. Hold ends 0.1 ps above zero, so the 1 ps hold margin is thin
-against routing.
+The ORFS final report and GDS of R11 were completed in the next session
+(18:33 to 18:47; the first attempt ended with the session). Its records
+(``make do-eco``, ``finish_records.tcl`` with the final extraction read at
+each corner and the sign-off mode constraints) read:
+
+.. code-block:: text
+
+   eco    SS func  setup WNS    13.8 ps  TNS        0.0 ps
+   eco    FF func  hold  WNS     0.7 ps  TNS        0.0 ps
+   eco    cells 107403, cell area 14616 um2
+
+R11's views and sign-off were not run, because the next round (R12, record
+``r12_hold_recovery.rst``) changed the stage again to recover area.
 
 Utilization stays open at 54.2%. In a session on R09's routed database,
 6,708 cells carried the hold repair's names, and about 2,000 of them had

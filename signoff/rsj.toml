@@ -4,12 +4,12 @@
 
 include  = ["signoff/rsj.limits.toml", "signoff/rsj_bumps.toml", "signoff/rsj_faults.toml"]
 design   = "design.json"
-patience = 3
+patience = 6
 
 [files]
 synth = "build/flow/results/asap7/rsj/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/rsj/eco/6_final.odb"
-gds   = "build/flow/results/asap7/rsj/eco/6_final.gds"
+odb   = "build/flow/results/asap7/rsj/eco_hold/6_final.odb"
+gds   = "build/flow/results/asap7/rsj/eco_hold/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes

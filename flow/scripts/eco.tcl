@@ -5,11 +5,13 @@
 # Runs through the ORFS 'run' target of the ECO variant, from the
 # repository root. RSJ_ECO_SOURCE is the results folder of the routed
 # variant. The result is this variant's 6_1_fill.odb and .sdc, from which
-# the ORFS final report and GDS steps are run.
+# the ORFS final report and GDS steps are run. RSJ_ECO_PASS is "first" on
+# the routed variant and "hold" on the first pass's result.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(RSJ_SCRIPTS)/eco_procs.tcl
 
 set source_dir  $::env(RSJ_ECO_SOURCE)
+set pass        [expr {[info exists ::env(RSJ_ECO_PASS)] ? $::env(RSJ_ECO_PASS) : "first"}]
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 set started     [clock seconds]
@@ -81,7 +83,14 @@ source $::env(RSJ_SCRIPTS)/route_layers.tcl
 
 set before [eco_signatures $block]
 
-set swapped [eco_skid_delay core_clk $skid_lead]
+# The second pass repairs what the first pass's merged nets read on their
+# extraction, and changes neither the skid clocks nor the hold buffers
+# otherwise (R12: the session read hold +1.0 ps on the global routes of the
+# merged nets, the extraction -24.8 ps on 43 parent store data pins).
+set swapped {}
+if {$pass eq "first"} {
+    set swapped [eco_skid_delay core_clk $skid_lead]
+}
 puts "eco: [llength $swapped] skid clock cells swapped to a slower threshold voltage"
 
 # The port budgets count from the register nearest the mean clock arrival,
@@ -98,7 +107,10 @@ eco_figures swapped
 # route segment at the new pins of the merged net). The merged nets lose
 # their wires and are reconnected once the route has started, so that it
 # routes them again, and the repairs below read their global routes.
-set merged [eco_recover_hold_buffers $hold_recover $hold_keep]
+set merged {}
+if {$pass eq "first"} {
+    set merged [eco_recover_hold_buffers $hold_recover $hold_keep]
+}
 eco_destroy_wires $block $merged
 log_cmd global_route -start_incremental
 eco_touch_nets $merged
