@@ -2,7 +2,7 @@
 # picture.mk: layout picture of the routed rsj
 # ==========================================================================
 
-RSJ_PICTURE_ODB ?= $(RSJ_RESULTS)/6_final.odb
+RSJ_PICTURE_ODB ?= $(RSJ_ECO_RESULTS)/6_final.odb
 RSJ_PICTURE     ?= build/picture/rsj_layout.png
 
 .PHONY: layout-picture
