@@ -22,11 +22,11 @@ given in RSJ Interface Description. The block is one flat ASAP7 partition
 with ``PARENT_SLOTS`` set to 96 and eight ``fakeregfile_128x64`` macros
 (four scoreboards and a four-macro parent store).
 
-Every measured figure in this guide names the run that produced it. R10
-is the ECO stage run on R09's routed database, and its figures were read on
-the stage's result, which the views come from. Where R10 has no figure,
-the one of R09 or R08 is kept and named as such. The following
-table gives the physical data.
+Every measured figure in this guide names the run that produced it. R12
+is the ECO stage run in two passes on R09's routed database. Its figures
+were read on the result of the second pass (variant ``eco_hold``), which
+the views come from. Where R12 has no figure, the one of R10, R09 or R08
+is kept and named as such. The following table gives the physical data.
 
 =========================  ================================================  ===================
 Item                       Value                                             Source or run
@@ -37,8 +37,9 @@ Core                       249.48 x 124.74 um (54.05% planned)               sam
 Signal layers              M1 to M7                                          same, section 4.3
 Supply layers              M1, M2, M5 to M9 (M8 and M9 power only)           same, section 7.2
 Macros                     8 x ``fakeregfile_128x64``, 8.36 x 33.6 um each   same, section 4.1
-Cells, cell area           107,414 cells, 14,616 um² with taps               R10
-Utilization                54.2% of the core above, against a bar of 54.0%   R10
+Cells, cell area           105,999 cells, 14,513 um² with taps               R12
+Hold buffers               5,437 in the final netlist                        R12
+Utilization                53.9% of the core above, against a bar of 54.0%   R12
 =========================  ================================================  ===================
 
 1.2 Views
@@ -67,7 +68,7 @@ The register file macros and the M8 and M9 straps leave no channel for
 the NIC top's routing over the block. The kit's extraction rules hold one
 corner, so one SPEF serves SS, TT and FF, and sign-off read the same wire
 capacitance at the slow and fast corners (122.3 pF in R08, not read for
-R09 or R10).
+R09, R10 or R12).
 
 Both SDC files read the block's common constraints and the helper of the
 ``signoff`` command that gives the mean clock arrival of section 2.1, so
@@ -168,33 +169,33 @@ The following table gives the tree for the NIC top's clock balancing, in
 ``func`` mode. Insertion is the latest rising-edge arrival from the clock
 pin at any register or macro clock pin, and skew the spread of those
 arrivals, read with the SDC's driver and derates on the routed and
-extracted database. The port-register columns give sign-off's mean arrival
-at the port registers, which is the reference of every budget, and the
-largest distance of a port register from that mean. Insertion must stay
-below 350 ps and skew below 80 ps.
+extracted database. Insertion must stay below 350 ps and skew below 80 ps.
 
 ==============  ======  ===========  ========  =====
 Clock           Corner  Insertion    Skew      Run
                         (ps)         (ps)
 ==============  ======  ===========  ========  =====
-``core_clk``    SS      318.1        72.8      R10
-``core_clk``    TT      258.8        63.6      R10
-``core_clk``    FF      235.6        67.7      R10
-``fabric_clk``  SS      65.5         4.4       R10
-``fabric_clk``  TT      49.6         4.1       R10
-``fabric_clk``  FF      41.4         4.0       R10
+``core_clk``    SS      317.9        72.7      R12
+``core_clk``    TT      258.6        63.4      R12
+``core_clk``    FF      235.4        67.5      R12
+``fabric_clk``  SS      65.1         4.2       R12
+``fabric_clk``  TT      49.2         3.9       R12
+``fabric_clk``  FF      41.2         3.9       R12
 ==============  ======  ===========  ========  =====
 
 The skid registers that capture the plane and descriptor ports are
-clocked early on purpose, which sets the minimum of the spread. In R10 the
-ECO stage made the earliest of them later by threshold voltage, so that
-every skid register leads the mean arrival by at most 40 ps at SS (245.3
-to 248.5 ps against a mean of 281.8 ps in the stage's session). In
-``shift`` mode the ``core_clk`` skew is 44.7 and 36.4 ps at SS and FF. The
-worst clock pin slew at TT is 40.9 ps on ``core_clk`` and 14.0 ps on
-``fabric_clk`` (R10). The port-register mean arrival of R08 was 258.4,
-209.8 and 186.4 ps at SS, TT and FF; sign-off's clocks check, which reads
-it, did not report for R09 or R10.
+clocked early on purpose, which sets the minimum of the spread. The ECO
+stage makes the earliest of them later by threshold voltage, so that every
+skid register leads the mean arrival by at most 40 ps at SS. On the
+extraction of R12's second pass the earliest register stood at 245.3 ps
+against a mean of 281.7 ps. In ``shift`` mode the ``core_clk`` skew is
+44.8 and 36.4 ps at SS and FF. The worst clock pin slew at TT is 40.9 ps
+on ``core_clk`` and 13.7 ps on ``fabric_clk`` (R12).
+
+The reference of every budget is sign-off's mean arrival at the port
+registers, which was 258.4, 209.8 and 186.4 ps at SS, TT and FF in R08.
+Sign-off's clocks check, which reads it, did not report for R09 or R10,
+and its result for R12 is given in run record R12, section 4.
 
 4 Timing model
 ==============
@@ -209,19 +210,20 @@ the corners.
 ======  ==============================  =================  ====================
 Corner  Kit libraries                   Operating point    Arcs
 ======  ==============================  =================  ====================
-SS      ASAP7 NLDM, LVT, RVT and SLVT   0.63 V, 100 C      9,568 (R10)
-TT      ASAP7 NLDM, LVT, RVT and SLVT   0.70 V, 25 C       9,568 (R10)
-FF      ASAP7 NLDM, LVT, RVT and SLVT   0.77 V, 0 C        9,568 (R10)
+SS      ASAP7 NLDM, LVT, RVT and SLVT   0.63 V, 100 C      9,568 (R12)
+TT      ASAP7 NLDM, LVT, RVT and SLVT   0.70 V, 25 C       9,568 (R12)
+FF      ASAP7 NLDM, LVT, RVT and SLVT   0.77 V, 0 C        9,568 (R12)
 ======  ==============================  =================  ====================
 
-Setup is signed off at SS and hold at FF. The model carries the open
-timing items of section 8. In R10 each corner holds 9,568 port arcs, which
+Setup is signed off at SS and hold at FF. The model carries the timing
+limits of section 8.1. In R12 each corner holds 9,568 port arcs, which
 ``check_timing_model.tcl`` compares with flat timing of the routed block
-under the same port conditions. The model leaves out the SDC's derates, so
-flat setup lies up to 33.9 ps and hold up to 26.2 ps above the model at
-SS, and it keeps only the late clock to output, which lies up to 359.4 ps
-above the early one at SS (R10). A top must therefore apply its own derates to
-the block's arcs and time hold at the block's outputs with margin.
+under the same port conditions, and none differs by more than 2 ps. The
+model leaves out the SDC's derates, so flat setup lies up to 33.9 ps and
+hold up to 23.2 ps above the model at SS. It keeps a single clock to
+output delay, and the early clock to output lies up to 359.1 ps below it
+at SS (R12). A top must therefore apply its own derates to the block's
+arcs and time hold at the block's outputs with margin.
 
 5 Resets and bring-up
 =====================
@@ -251,7 +253,7 @@ Setup at the first stage can add one edge to either figure. Both clocks
 must run during a reset. The longest chain of reset steps, including the
 handshake clear across both clocks, ends 16.7 ns after the port falls
 (RSJ Design Plan, section 5.3), which the 20 ns minimum covers. Only
-control outputs are defined after a reset. In R10's four-state run on the
+control outputs are defined after a reset. In R12's four-state run on the
 final netlist all 16 control outputs were known after release. The data
 outputs were counted in R08 only, where 1,818 of 1,858 bits stayed unknown
 until their first transfer. With ``scan_mode`` high the reset ports bypass
@@ -304,48 +306,64 @@ analysed again.
 The following table gives the power of the two bench workloads. Sign-off
 and the own analysis both take the macro power from the macro's Liberty
 view together with the specification's 2.0 mW each. The split between
-those two sources was not examined. Sign-off's run on R10 did not finish,
-so its power figure was not written: the R10 virus figure below is the sum
-of the per-instance power file that its power check wrote
-(``power/instances.tsv``, 106.05 mW with the macros' Liberty power) and
-the specification's 2.0 mW for each of the eight macros.
+those two sources was not examined. Sign-off's power check passed on R12
+and gave 0.122 W for the virus window. The R12 sign-off row below adds the
+specification's 2.0 mW for each of the eight macros to the sum of the
+per-instance power file that the check wrote.
 
 ===========  ===========  ================================================  ==============================  =====
 Workload     Total (mW)   Parts (mW)                                        Analysis                        Run
 ===========  ===========  ================================================  ==============================  =====
-Virus        122.1        cells 65.69, macros 56.36                         sign-off power (per instance),  R10
-                                                                            bench virus, ``func``, TT
+Virus        121.79       per-instance sum 105.79 with the macros'          sign-off power (per instance),  R12
+                          Liberty power, 16.0 for the eight macros          bench virus, ``func``, TT
+Virus        121.22       by unit (``scripts/power_units.py``)              own static analysis, method of  R12
+                                                                            run record R08b, bench virus
+                                                                            run, extracted, TT
 Virus        122.6        clock 16.5, sequential 27.4, combinational        sign-off power, bench virus     R08
                           22.4, macros 56.3                                 window of 444.4 ns, ``func``,
                                                                             TT, 100% of pins annotated
-Sustained    103.73       cells 47.94, macros 55.79                         own static analysis, method of  R10
+Sustained    103.38       cells 47.58, macros 55.79                         own static analysis, method of  R12
                                                                             run record R08b, bench
                                                                             sustained run, extracted, TT
 ===========  ===========  ================================================  ==============================  =====
 
 Activity comes from zero-delay simulation, so glitch power is not counted.
+Since R12 the virus window also carries AHB register traffic, and the
+second tag of each plane pair follows two cycles after the first. The R08
+row predates both.
+
+Read with one method (the own analysis by unit, R12), the virus run draws
+more than the sustained run in every lane, tag table and scoreboard, in
+the intake, splitter, walker, counter file and completion unit, and in the
+registers, the AHB bridge and BIST. It draws the same in the clock tree
+(16.912 mW, with the same clock-gate duty), the parent store (27.916 mW,
+the macros' Liberty power), the reset synchronizers and the
+``plane_down`` synchronizers. The top-level glue draws less (4.58 against
+4.73 uW).
 
 6.3 IR drop
 -----------
 
 The limit is 3% of 0.7 V at 1.25 times the virus power, which is 2.4%
 (16.8 mV) at the virus power itself. The following table gives the static
-drop of each rail in R10. The virus workload was analysed by sign-off's ir
+drop of each rail in R12. The virus workload was analysed by sign-off's ir
 check and the sustained workload by the own analysis, whose method was
 matched to sign-off's in run record R08b.
 
 ======  ===============================  ==========================================
-Rail    Virus (sign-off, R10)            Sustained (own, R10)
+Rail    Virus (sign-off, R12)            Sustained (own, R12)
 ======  ===============================  ==========================================
-VDD     1.91% (13.37 mV) at a hold       1.80% (12.58 mV) at the same buffer
-        buffer, (25.30, 76.95) um
-VSS     1.44% (10.07 mV) at the plane 3  1.32% (9.25 mV) at the same macro
-        scoreboard
+VDD     1.90% (13.31 mV), worst point    1.79% (12.53 mV) at hold buffer
+        in the parent store's pin        ``hold19516``, (25.30, 76.95) um
+        channel
+VSS     1.43% (10.03 mV), worst point    1.32% (9.22 mV) at the plane 3
+        on the plane 3 scoreboard        scoreboard macro, (206.52, 108.67) um
 ======  ===============================  ==========================================
 
-Both rails pass the 2.4% limit in R10. The maps are committed with run
-record R10 (``runs/images/r10_ir_virus_signoff.png`` and
-``runs/images/r10_ir_sustained.png``).
+Both rails pass the 2.4% limit in R12. The own analysis of the virus run
+read VDD 1.89% and VSS 1.41% at 121.22 mW (R12). The maps are given with
+run record R12 (``runs/images/r12_ir_virus_signoff.png`` and
+``runs/images/r12_ir_sustained.png``).
 
 7 Test
 ======
@@ -363,8 +381,8 @@ BIST. The following table gives the chains.
 ==============  ======  ============================================  ================  ==============  =====
 Clock           Chains  Ports                                         Length (flops)    Load at 10 ns   Run
 ==============  ======  ============================================  ================  ==============  =====
-``core_clk``    16      ``scan_core_in[i]`` to ``scan_core_out[i]``   1,156             11.56 us        R10
-``fabric_clk``  2       ``scan_fabric_in[i]`` to                      41                0.41 us         R10
+``core_clk``    16      ``scan_core_in[i]`` to ``scan_core_out[i]``   1,156             11.56 us        R12
+``fabric_clk``  2       ``scan_fabric_in[i]`` to                      41                0.41 us         R12
                         ``scan_fabric_out[i]``
 ==============  ======  ============================================  ================  ==============  =====
 
@@ -380,7 +398,7 @@ The tester applies this protocol:
    to unload.
 4. In functional operation hold ``scan_en`` and ``scan_mode`` low.
 
-The R10 final netlist shifted every bit through all 18 chains in the own
+The R12 final netlist shifted every bit through all 18 chains in the own
 zero-delay flush (18,578 registers).
 
 7.2 BIST
@@ -407,7 +425,7 @@ Offset   Name    Bits    Use
 0x00C    BIST    15:12   failing parent store macros 0 to 3
 =======  ======  ======  =========================================================
 
-On R10's final netlist, sign-off's gate-level run of the bench's BIST test
+On R12's final netlist, sign-off's gate-level run of the bench's BIST test
 read 0x00000002 (done, no fail), and the run with a stuck bit planted in
 parent store word 2 read 0x00004006 (done, fail, parent store macro 2).
 
@@ -436,25 +454,40 @@ bits hold until the next accepted start.
   constant in each, so capture cycles and the ``scan_en`` transition are
   not timed. The own scan flush covers shift only, not capture or the reset
   bypass.
+- Hold at FF passes by only +0.1 ps in both modes (R12). Port conditions
+  or clock arrivals other than those of sections 2.2 and 3 must be timed
+  again for hold.
+- The timing model leaves out the SDC's derates and holds a single clock
+  to output delay (section 4).
+- The virus run draws no more power than the sustained run in the clock
+  tree, the parent store, the synchronizers and the top-level glue
+  (section 6.2), so in those units it is not a worst case.
 
 8.2 Open items
 --------------
 
-R10 did not sign off. The following table gives its open items.
+The following table gives the items that R12 leaves open. Sign-off's
+verdict on R12 rests on the checks of its first row.
 
-==========================  ==================================================
-Item                        R10
-==========================  ==================================================
-Setup at SS                 -0.8 ps, 2 endpoints from ``hw1_ready``; the
-                            ECO stage kept budgets picked before its clock
-                            swaps (run R11 has the fix, not finished)
-Utilization                 54.2% against 54.0%
-Sign-off audits             clocks, sdc, constrained and exceptions did not
-                            report: the run was stopped unfinished
-DRC                         judged on 68 of 338 windows; 242,098 markers in
-                            15 rules that stock blocks also break are not
-                            judged
-==========================  ==================================================
+==========================  ==================================================  =====
+Item                        State                                               Run
+==========================  ==================================================  =====
+Sign-off checks             drc, mutants, clocks, sdc, constrained,             R12
+                            exceptions, goals, faults and record, whose
+                            results are given in run record R12, section 4
+DRC coverage                judged on 68 of 338 windows, and 242,098 markers    R10
+                            in 15 rules that stock blocks also break were
+                            not judged
+==========================  ==================================================  =====
+
+The following table gives the items of R10 that R12 closed.
+
+==========================  ================================================  ========================
+Item                        R10                                               R12
+==========================  ================================================  ========================
+Setup at SS                 -0.8 ps, 2 endpoints from ``hw1_ready``           +15.5 ps
+Utilization                 54.2% against 54.0%                               53.9%
+==========================  ================================================  ========================
 
 The following table gives the items of R09 that R10 closed.
 
@@ -480,4 +513,4 @@ Clock pin slew at TT        75.9 ps against 60 ps, 9 pins                     40
 IR drop, VSS                2.68% against 2.4%                                1.44%
 ==========================  ================================================  ========================
 
-The structure and crossing checks also pass in R09 and R10.
+The structure and crossing checks also pass in R09, R10 and R12.

@@ -273,7 +273,10 @@ rows, 31,120 um², 54.05% at R08's routed area) in a die of 253.80 x
 126.90 um, both 2:1 with the long edges north and south. The regions of
 section 4.2 shrink with the core by 3%, and the macros keep their places
 relative to the north edge and the west column. R09 reads 50.9% after
-placement on this core.
+placement on this core. On the final layout of run R12 the cells and taps
+take 14,513 um² (105,999 cells, 5,437 hold buffers in the final netlist),
+which with the macros reads 53.9% of the core against the 54.0% bar of
+``check_floorplan.py``.
 
 4.2 Regions
 -----------
@@ -331,7 +334,10 @@ power twice and the macros at 2.0 mW, so they are not comparable with
 sign-off's. With the store centred, sign-off read VDD 1.91% and VSS 1.44%
 on R09's routed layout, and the matched method on R09's placement put the
 worst VDD point at two intake clock gates at a row end west of the store
-(run record R09, section 9).
+(run record R09, section 9). On R12's final layout sign-off read VDD
+1.90% and VSS 1.43%, and the own sustained analysis put the worst VDD
+point at a hold buffer in the store's pin channel and the worst VSS point
+on plane 3's scoreboard macro.
 
 The move cost 9 ps of setup slack at placement (+12.4 to +3.3 ps, SS,
 ideal clocks, 8 and 4 threads) and 0.3% of wire length. The column's logic is about 1,700 flops and 6,000
@@ -595,8 +601,8 @@ lane 1's skid registers, next to the centre feed, captured 59.4 ps before
 the mean at SS, beyond sign-off's 5% of the period for port registers, and
 the spread of arrivals reached 96.6 ps. The ECO stage makes any skid that
 leads the mean by more than 40 ps at SS later by the threshold voltage of
-its gate and first buffer (run R10: skew 72.8 ps at SS, 63.6 ps at TT and
-67.7 ps at FF, insertion 318.1 ps at SS). A leaf
+its gate and first buffer (run R12: skew 72.7 ps at SS, 63.4 ps at TT and
+67.5 ps at FF, insertion 317.9 ps at SS). A leaf
 buffer more than 8 um from the centre of its registers is moved there
 before legalization. In R08 one such leaf, 19 um from its nine registers,
 gave them 75.9 ps of clock slew at TT against the limit of 60 ps.
@@ -670,7 +676,8 @@ M7 therefore carry part of the spread from the bumps, at widths from their
 width tables. The own virus estimate on the R07 clock-tree database read
 VSS 3.16% with M6 at 0.288 um and M7 every 10.8 um, and 2.67% with the
 straps of this table. The deck's check of the grid comes from signoff's
-drc on the first full run that builds it.
+drc on the first full run that builds it. Sign-off's grid check passed on
+run R12 (7 of 7).
 
 7.3 Drop budget
 ---------------
@@ -782,7 +789,14 @@ after every four reads, since round robin would otherwise send A to planes
 0 and 2 and its complement to 1 and 3. Each plane model interleaves the
 beats of two tags whose addresses are complements. The run fails unless
 every host address bit 51:5 toggles each cycle in its window, and it
-prints the same rate figures as the sustained run.
+prints the same rate figures as the sustained run. The second tag of each
+pair runs two cycles behind the first, so that the lanes' retires are
+spread as in the sustained run. Throughout the window the AHB master
+issues back-to-back transfers (a write of the read-only ID register and
+reads of BEAT_LIMIT_0 and of the unmapped addresses complementary to both,
+with alternating write data), so that the bridge and the register file
+toggle too. Each response must be OKAY and each read must return its
+register's value or zero.
 
 9 Verification
 ==============

@@ -42,10 +42,13 @@ R09    r09_closure_pass.rst            sign-off   -3.5        -7.2       -3.8   
 R10    r10_eco_stage.rst               ECO        +1.0        0.0        +0.7       \-           0 (p3)    14,616      1ad3f82 (stage's figures)
 R10    r10_eco_stage.rst               sign-off   -0.8        -1.1       +0.7       \-           pass      14,616      1ad3f82 (audits unfinished)
 R11    r10_eco_stage.rst               ECO        +13.8       0.0        +0.1       \-           0 (p3)    \-          f368748 (stage's figures, not signed off)
+R11    r10_eco_stage.rst               ECO        +13.8       0.0        +0.7       \-           0 (p3)    14,616      f368748 (final report's records)
+R12    r12_hold_recovery.rst           ECO 1      +14.5       0.0        -24.8      \-           0 (p4)    14,508      0c1ea1a (records; 1,508 hold bufs removed)
+R12    r12_hold_recovery.rst           ECO 2      +15.5       0.0        +0.1       \-           0 (p3)    14,513      cd2f6ce (records)
+R12    r12_hold_recovery.rst           sign-off   +15.5       0.0        +0.1       \-           pass      14,513      6c81157 (SIGNOFF PASS)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.
-``signoff.csv`` holds the figures of R08's full sign-off run, written by
-``signoff run --record``; later runs are compared with it. The R09 and R10
-runs with ``--record`` did not finish (their timing audits were still
-running), so the file was not renewed.
+``signoff.csv`` holds the figures of R12's sign-off run, written by
+``signoff run --record``; later runs are compared with it. Its cell area
+(14,374 um2) is sign-off's, without taps.

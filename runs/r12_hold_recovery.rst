@@ -132,12 +132,93 @@ A clean ``make eco-hold`` runs the whole report.
 4 Sign-off
 ==========
 
-SIGNOFF_RESULT
+Sign-off read the second pass's database with ``signoff run
+signoff/rsj.toml -j 8 --record`` from 22:09 to 23:01 (commit 6c81157's
+tree, with ``signoff/pending`` empty and ``patience = 6``). It ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 5 s
+   PASS  electrical   13 of 13 items passed, 592 s
+   PASS  slack        36 of 36 items passed, 600 s
+   PASS  power        4 of 4 items passed, 856 s
+   PASS  rtl          6 of 6 items passed, 1060 s
+   PASS  ir           2 of 2 items passed, 1182 s
+   PASS  gatesim      24 of 24 items passed, 1406 s
+   PASS  drc          3 of 3 items passed, 1695 s
+   PASS  exceptions   3 of 3 items passed, 3054 s
+   PASS  clocks       16 of 16 items passed, 3056 s
+   PASS  constrained  19 of 19 items passed, 3056 s
+   PASS  sdc          23 of 23 items passed, 3066 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       25 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rsj: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The worst slacks (``timing/*/*/sta.tsv``) are setup +15.5 ps at SS and
+hold +0.1 ps (0.000128 ns) at FF in ``func``, and hold +0.1 ps at FF in
+``shift``. Sign-off's ir read VDD 1.90% (13.31 mV) and VSS 1.43%
+(10.03 mV) at the virus power of 121.8 mW, the worst points at hold buffer
+``hold19516`` and on plane 3's scoreboard macro. The BIST run on the final
+netlist (``gatesim/final/run.test=bist.ones.log``) reads ``BIST register
+after the test: 00000002`` and ``BENCH PASS``; the run with the planted
+stuck bit reads ``00004006``, reported as expected. The mutants check
+named 7 survivors (4 of 30 and 3 of 20 in control), the same count as
+before.
+
+The timing audits, which had not ended on R09 and R10, took about 41
+minutes (22:20 to 23:01, when the clocks, constrained and sdc checks
+reported). The estimate
+of 4.6 hours in record R10 was wrong, as its section 4 now says.
+
+.. image:: images/r12_ir_virus_signoff.png
+   :alt: R12 virus IR map from sign-off's ir
+
+The release run (``--release``) started at 23:07 in
+``build/signoff/release``. RELEASE_RESULT
 
 5 Own checks
 ============
 
-OWN_RESULT
+Every own check of ``make signoff`` passed on the second pass's database,
+run beside the sign-off run:
+
+.. code-block:: text
+
+   PASS  utilization            53.9% (cells and taps 14513 um2, macros 2247 um2), at most 54.0%
+   PASS  threshold/slvt         8.1% of 100714 cells are SLVT, at most 28.0%
+   check_floorplan: PASS (0 rules failed) on build/flow/results/asap7/rsj/eco_hold/6_final.odb
+   slow     func   core_clk       18520    317.9     72.7        -  pass
+   typical  func   core_clk       18520    258.6     63.4     40.9  pass
+   fast     func   core_clk       18520    235.4     67.5        -  pass
+   check_clock_tree: PASS
+   PASS: 18 of 18 chains flushed bit-exactly
+   PASS: 16 of 16 control outputs known by the deadline
+   SS       9568      0     0.000  hw2_ready/setup/fall                     pass (224 s)
+   TT       9568      0    -0.000  hw3_ready/setup/rise                     pass (233 s)
+   FF       9568      0     0.000  ahb_hready/setup/fall                    pass (228 s)
+   check_timing_model: PASS
+
+The sustained IR map (``make ir-sustained``) reads VDD 1.79% (12.53 mV)
+and VSS 1.32% (9.22 mV) at 103.38 mW, and ``make ir-map-virus`` drew the
+virus map from sign-off's ir output. The views were rebuilt from this
+database before the sign-off run (``make views``, ``make
+views-update``).
+
+.. image:: images/r12_ir_sustained.png
+   :alt: R12 sustained IR map from the own static analysis
+
+The virus run was changed before this round (commit cd64a25): AHB register
+traffic throughout its window and the second tag of each plane pair two
+cycles later. Read by one method (the own analysis of both runs, by unit
+with ``scripts/power_units.py``), the virus run draws 121.22 mW against
+103.38 mW, more in every data-path unit, the registers (0.655 against
+0.595 mW) and the AHB bridge (0.135 against 0.105 mW), the same in the
+clock tree (16.912 mW), the parent store (27.916 mW) and the synchronizers,
+and less in the top-level glue (4.58 against 4.73 uW). The script's
+``--more-than virus sustained`` fails on those 5 of 27 units.
+
+.. image:: images/r12_layout.png
+   :alt: R12 routed layout, cells coloured by unit
 
 6 Figures before and after
 ==========================
@@ -145,9 +226,32 @@ OWN_RESULT
 The following table compares R11 with R12. The stage figures are read on
 each pass's own extraction; the rest are sign-off's or the own checks'.
 
-TABLE
+========================================  ================  ================
+Figure                                    R11               R12
+========================================  ================  ================
+Setup at SS, ``func`` (ps)                +13.8 (records)   +15.5 (sign-off)
+Hold at FF (ps)                           +0.7 (records)    +0.1 (sign-off)
+Cell area with taps (um2)                 14,616            14,513
+Utilization (``check_floorplan.py``)      54.2%, fails      53.9%, passes
+Hold buffers in the final netlist         6,841             5,437
+ECO routing                               1 h 09 min        1 h 07 + 1 h 04
+Sign-off verdict                          not run           SIGNOFF PASS
+Static IR, virus (sign-off, VDD / VSS)    not run           1.90% / 1.43%
+Static IR, sustained (own, VDD / VSS)     not run           1.79% / 1.32%
+========================================  ================  ================
 
 7 Not checked
 =============
 
-NOT_CHECKED
+- ``make signoff`` did not run as one command: its steps ran by hand in
+  its order on the cached build, and the second pass's ORFS final report
+  was cut short after writing its final files (section 3).
+- Why the global-route parasitics of the merged nets read the parent store
+  paths up to 26 ps slower than the extraction was not examined; the
+  second pass exists because of it, and costs another hour of routing.
+- Hold ends at +0.1 ps at FF. A larger hold margin costs buffers against
+  the utilization bar (53.9% against 54.0%).
+- The virus run is not above the sustained run in the clock tree, the
+  parent store, the synchronizers and the top-level glue (section 5).
+- The virus map's worst points were read from the map and the sign-off
+  voltage files, not from a separate report.
