@@ -174,7 +174,7 @@ of 4.6 hours in record R10 was wrong, as its section 4 now says.
    :alt: R12 virus IR map from sign-off's ir
 
 The release run (``--release``) started at 23:07 in
-``build/signoff/release``. RELEASE_RESULT
+``build/signoff/release``; its result is added here when it ends.
 
 5 Own checks
 ============

@@ -26,7 +26,7 @@ modes, and every own check passes on it, utilization at 53.9% among them.
 The sign-off run (`signoff run signoff/rsj.toml -j 8 --record`, on the
 tree of commit 6c81157, 57 minutes) passed 29 checks, with frozen,
 antenna, levels, faults and record not applicable, and renewed
-`runs/signoff.csv`. RELEASE_LINE
+`runs/signoff.csv`. The release run (`--release`) was started on the same tree; its result is given in run record R12, section 4.
 
 **RTL changes after the freeze.** The RTL was frozen at commit cb19d14.
 Three changes followed, each with its report as the reason (record
