@@ -174,7 +174,11 @@ of 4.6 hours in record R10 was wrong, as its section 4 now says.
    :alt: R12 virus IR map from sign-off's ir
 
 The release run (``--release``) started at 23:07 in
-``build/signoff/release``; its result is added here when it ends.
+``build/signoff/release`` and ended at 00:11 with SIGNOFF FAIL on the
+faults check alone (6 of 7): the clean run of the clock-tree fault reads
+R09's clock-tree database, whose skew (90.9 ps at SS) fails
+``check_clock_tree.tcl`` unplanted. Record ``release_1_0.rst`` gives the
+run.
 
 5 Own checks
 ============

@@ -1,0 +1,59 @@
+..
+   ==========================================================================
+   release_1_0.rst: release run of rsj 1.0
+   ==========================================================================
+
+===========================================
+Release 1.0 of rsj: release run (not passed)
+===========================================
+
+1 Release
+=========
+
+Release 1.0 is the layout of run R12 (record ``r12_hold_recovery.rst``):
+the second ECO pass (variant ``eco_hold``) on R09's routed database, with
+the RTL of commit 486bec8, the flow of commit cd2f6ce and the views and
+records of commit 801955f. The views under ``views/`` (LEF abstract,
+Liberty models at SS, TT and FF) were built from it by ``make views``.
+
+2 Release run
+=============
+
+``signoff run signoff/rsj.toml -j 8 --release --out build/signoff/release``
+ran from 23:06 to 00:11 on the same tree as R12's sign-off run, with
+``signoff/pending`` empty. It applies the release bars: nothing may be
+open, the figures are compared with ``runs/signoff.csv`` of R12's run, and
+the seven faults marked for release are planted in a copy of the project,
+each of which must make its own check fail. Every check passed except the planted faults:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 634 s
+   PASS  ir           2 of 2 items passed, 1978 s
+   PASS  drc          3 of 3 items passed, 2013 s
+   PASS  clocks       16 of 16 items passed, 3148 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   ERROR faults       6 of 7 items passed, 715 s
+           error clock_centre_buffer_downsized: the command fails without the fault: check_clock_tree: FAIL
+   SIGNOFF FAIL rsj (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+The fault ``clock_centre_buffer_downsized`` runs ``check_clock_tree.tcl``
+on R09's clock-tree database (``base/4_cts.odb``) with placement
+parasitics, and that database fails the check unplanted: skew 90.9 ps
+against 80 ps at SS in ``func``. It is the tree that the ECO stage's skid
+swaps correct on the routed layout, where the check passes (72.7 ps in
+R12). The fault must therefore be planted on the database that sign-off
+reads, with its extraction. The other six faults failed their checks as
+planted, and passed clean.
+
+Release 1.0 is therefore not given: the block is signed off (R12's
+sign-off run, SIGNOFF PASS), but its release run fails on this fault entry.
+
+3 Not run
+=========
+
+``make signoff`` was not run as one command from a clean checkout: a full
+rebuild takes the flow from synthesis (about 6 hours at 8 threads) and
+both ECO passes (about 2.5 hours). R12's steps ran through make on the
+cached build, in the order that ``make signoff`` gives them.
