@@ -50,6 +50,13 @@ planted, and passed clean.
 Release 1.0 is therefore not given: the block is signed off (R12's
 sign-off run, SIGNOFF PASS), but its release run fails on this fault entry.
 
+The entry now plants the fault in the final database and runs the check
+with its extraction (``signoff/rsj_faults.toml``). Run by hand on a copy of
+R12's database, the planted check reads insertion 405.3 ps and skew
+163.6 ps at SS and fails, naming insertion; unplanted, the same command is
+the own check of section 5 of record R12, which passes. The release run
+has not been repeated with the new entry.
+
 3 Not run
 =========
 

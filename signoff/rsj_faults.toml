@@ -8,6 +8,7 @@
 
 [vars]
 results = "build/flow/results/asap7/rsj/base"
+final   = "build/flow/results/asap7/rsj/eco_hold"
 
 # --------------------------------------------------------------------------
 # Floorplan
@@ -25,14 +26,14 @@ release = true
 # Clock tree
 # --------------------------------------------------------------------------
 
-# The clock-tree database is judged with placement parasitics. R08's routed
-# tree fails this check unplanted (clock slew at TT), so it cannot show the
-# planted fault.
+# The routed database is judged with its extraction. R09's clock-tree
+# database fails this check unplanted (skew 90.9 ps at SS), because the ECO
+# stage corrects the early skid clocks only on the routed layout.
 [[fault]]
 name    = "clock_centre_buffer_downsized"
-needs   = ["$results/4_cts.odb"]
-build   = "openroad -no_splash -exit -threads 2 -python scripts/faults/downsize_clock_buffer.py $results/4_cts.odb $results/4_cts.odb"
-command = "RSJ_ODB=$results/4_cts.odb RSJ_SPEF=placement openroad -no_splash -exit -threads 2 scripts/check_clock_tree.tcl"
+needs   = ["$final/6_final.odb", "$final/6_final.spef"]
+build   = "openroad -no_splash -exit -threads 2 -python scripts/faults/downsize_clock_buffer.py $final/6_final.odb $final/6_final.odb"
+command = "RSJ_ODB=$final/6_final.odb RSJ_SPEF=$final/6_final.spef openroad -no_splash -exit -threads 2 scripts/check_clock_tree.tcl"
 says    = "insertion"
 release = true
 

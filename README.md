@@ -152,7 +152,7 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- Release 1.0 is not given: the release run (`runs/release_1_0.rst`) passed every check but the planted faults, where the clock-tree fault's clean run uses R09's clock-tree database (skew 90.9 ps at SS, which fails `check_clock_tree.tcl` unplanted). The fault must move to the final database with its extraction, and the release run must be repeated.
+- Release 1.0 is not given: the release run (`runs/release_1_0.rst`) passed every check but the planted faults, where the clock-tree fault's clean run uses R09's clock-tree database (skew 90.9 ps at SS, which fails `check_clock_tree.tcl` unplanted). The entry now plants the fault in the final database and checks it with its extraction (planted by hand on R12: insertion 405.3 ps, FAIL); the release run has not been repeated with it.
 - `make signoff` has not run end to end from a clean checkout. R12's steps ran by hand on the cached build: both ECO passes through make, then the views, the sign-off run and the own checks side by side, as `make signoff` orders them. The second ECO pass's ORFS final report was stopped once it had written its final database, netlist and extraction, so its metrics were not written (record R12, section 3).
 - Hold at FF passes by +0.1 ps in both modes (R12 sign-off). The ECO stage repairs hold to a 1 ps margin on its own session, which reads new nets without parasitics.
 - The first ECO pass timed the nets merged by hold-buffer removal on global-route parasitics and read hold +1.0 ps where the extraction read -24.8 ps (43 parent store data pins); the second pass repairs them on the extraction. Why the estimate differed was not examined.
