@@ -466,16 +466,15 @@ bits hold until the next accepted start.
 8.2 Open items
 --------------
 
-The following table gives the items that R12 leaves open. Sign-off's
-verdict on R12 rests on the checks of its first row.
+R12 is signed off: its sign-off run ended SIGNOFF PASS in both modes, and
+the release run of release 1.0 ended SIGNOFF PASS with the planted faults
+and the record comparison (run records R12 and release 1.0). The following
+table gives the items that remain open.
 
 ==========================  ==================================================  =====
 Item                        State                                               Run
 ==========================  ==================================================  =====
-Sign-off checks             drc, mutants, clocks, sdc, constrained,             R12
-                            exceptions, goals, faults and record, whose
-                            results are given in run record R12, section 4
-DRC coverage                judged on 68 of 338 windows, and 242,098 markers    R10
+DRC coverage                judged on 68 of 338 windows, and 241,995 markers    R12
                             in 15 rules that stock blocks also break were
                             not judged
 ==========================  ==================================================  =====

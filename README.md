@@ -26,7 +26,7 @@ modes, and every own check passes on it, utilization at 53.9% among them.
 The sign-off run (`signoff run signoff/rsj.toml -j 8 --record`, on the
 tree of commit 6c81157, 57 minutes) passed 29 checks, with frozen,
 antenna, levels, faults and record not applicable, and renewed
-`runs/signoff.csv`. The release run (`--release`) on the same tree failed only on one planted fault whose clean run uses a stale database (`runs/release_1_0.rst`), so release 1.0 is not given yet.
+`runs/signoff.csv`. Release 1.0 is given (section "Release 1.0" below).
 
 **RTL changes after the freeze.** The RTL was frozen at commit cb19d14.
 Three changes followed, each with its report as the reason (record
@@ -39,6 +39,18 @@ re-encoding (the rtl check could not pair the 61 bridge registers that
 depend on it). The bench, coverage and mutants were rerun on the changed
 RTL. The outline for 54% is frozen from R09 on: core 249.48 x 124.74 um in
 a die of 253.80 x 126.90 um.
+
+## Release 1.0
+
+Release 1.0 is run R12's layout (the `eco_hold` variant), with the views
+committed at 6c81157, on the tree of commit 98a9e00. Its release run
+(`signoff run signoff/rsj.toml -j 8 --release`, 00:18 to 01:37) ended
+SIGNOFF PASS with 31 checks passed, the seven planted faults and the
+comparison with `runs/signoff.csv` among them (record
+`runs/release_1_0.rst`). The first release run had failed only on the
+clock-tree fault, whose clean run read R09's clock-tree database; commit
+98a9e00 moved it to the final database. The figures below are those of
+R12's sign-off run.
 
 ## Targets and measured results
 
@@ -152,7 +164,6 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- Release 1.0 is not given: the release run (`runs/release_1_0.rst`) passed every check but the planted faults, where the clock-tree fault's clean run uses R09's clock-tree database (skew 90.9 ps at SS, which fails `check_clock_tree.tcl` unplanted). The entry now plants the fault in the final database and checks it with its extraction (planted by hand on R12: insertion 405.3 ps, FAIL); the release run has not been repeated with it.
 - `make signoff` has not run end to end from a clean checkout. R12's steps ran by hand on the cached build: both ECO passes through make, then the views, the sign-off run and the own checks side by side, as `make signoff` orders them. The second ECO pass's ORFS final report was stopped once it had written its final database, netlist and extraction, so its metrics were not written (record R12, section 3).
 - Hold at FF passes by +0.1 ps in both modes (R12 sign-off). The ECO stage repairs hold to a 1 ps margin on its own session, which reads new nets without parasitics.
 - The first ECO pass timed the nets merged by hold-buffer removal on global-route parasitics and read hold +1.0 ps where the extraction read -24.8 ps (43 parent store data pins); the second pass repairs them on the extraction. Why the estimate differed was not examined.
