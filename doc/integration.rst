@@ -55,7 +55,7 @@ View            Content                                                      Com
 ==============  ===========================================================  =========
 GDS             final layout with fill                                       no
 LEF             abstract with pins, every layer used blocked over the block  yes
-Liberty         timing model at SS, TT and FF (section 4)                    yes
+Liberty         late and early timing models at SS, TT and FF (section 4)    yes
 Verilog         final netlist with scan chains and clock tree, without       no
                 taps, fillers and decaps
 SPEF            parasitics of the final layout from the kit's extraction     no
@@ -200,30 +200,52 @@ and its result for R12 is given in run record R12, section 4.
 4 Timing model
 ==============
 
-The Liberty model is written by OpenROAD from the final database, one
+The Liberty models are written by OpenROAD from the final database, one
 corner per OpenROAD session, with that corner's kit libraries and SPEF.
-The SDC used for it sets no driving cell on the clock ports, so the clock
+The SDC used for them sets no driving cell on the clock ports, so the clock
 slew at those pins is the one of the NIC top's own tree. The macros have
 only a typical view, which every corner reads. The following table gives
 the corners.
 
 ======  ==============================  =================  ====================
-Corner  Kit libraries                   Operating point    Arcs
+Corner  Kit libraries                   Operating point    Arcs a model
 ======  ==============================  =================  ====================
 SS      ASAP7 NLDM, LVT, RVT and SLVT   0.63 V, 100 C      9,568 (R12)
 TT      ASAP7 NLDM, LVT, RVT and SLVT   0.70 V, 25 C       9,568 (R12)
 FF      ASAP7 NLDM, LVT, RVT and SLVT   0.77 V, 0 C        9,568 (R12)
 ======  ==============================  =================  ====================
 
-Setup is signed off at SS and hold at FF. The model carries the timing
-limits of section 8.1. In R12 each corner holds 9,568 port arcs, which
-``check_timing_model.tcl`` compares with flat timing of the routed block
-under the same port conditions, and none differs by more than 2 ps. The
-model leaves out the SDC's derates, so flat setup lies up to 33.9 ps and
-hold up to 23.2 ps above the model at SS. It keeps a single clock to
-output delay, and the early clock to output lies up to 359.1 ps below it
-at SS (R12). A top must therefore apply its own derates to the block's
-arcs and time hold at the block's outputs with margin.
+Each corner has two models, because OpenROAD's model writer keeps one
+clock-to-output delay an output, the late one. The following table gives
+the files and their use at the NIC top.
+
+=========================  ============================  ==================================
+File                       Clock to output               Read by the top for
+=========================  ============================  ==================================
+``rsj_<corner>.lib``       late arrival                  setup (``read_liberty -max``)
+``rsj_<corner>_early.lib`` early arrival                 hold (``read_liberty -min``)
+=========================  ============================  ==================================
+
+The early model is derived from the late one by
+``flow/scripts/views_early.tcl`` in a session of its own. Each
+clock-to-output table is moved by the gap between the early and the late
+arrival at the bare port, so its load dependence is the late table's. Both
+paths end in the same output driver, which sees only a different input
+transition. The setup and hold arcs of the two models are the same. In
+R12 the early clock to output lies up to 359.1 ps below the late one at
+SS, 265.3 ps at TT and 210.4 ps at FF. A top that read the late model
+alone for hold would be optimistic by that much.
+
+Setup is signed off at SS and hold at FF. The models carry the timing
+limits of section 8.1. ``check_timing_model.tcl`` compares every arc of
+both models, 19,136 a corner in R12, with flat timing of the routed block
+under the same port conditions, the early model's clock-to-output arcs
+with the early arrival. None differs by more than 2 ps. The check reads
+each output at the bare port only, where the early tables are built, so
+the load dependence of the early tables is not compared. The models leave
+out the SDC's derates, so flat setup lies up to 33.9 ps and hold up to
+23.2 ps above them at SS. A top must therefore apply its own derates to
+the block's arcs.
 
 5 Resets and bring-up
 =====================

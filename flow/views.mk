@@ -36,11 +36,11 @@ RSJ_VIEWS_LIBS_FF = $(call rsj_platform_list,BC_NLDM_LIB_FILES) $(RSJ_VIEWS_MACR
 # that rsj.sdc sources, and the names of the cell libraries.
 RSJ_VIEWS_STAMP  = $(RSJ_VIEWS_BUILD)/views.stamp
 RSJ_VIEWS_INPUTS = cat $(RSJ_VIEWS_ODB) $(RSJ_VIEWS_GDS) flow/views.mk flow/scripts/views_layout.tcl \
-	flow/scripts/views_model.tcl flow/scripts/views_sdc.tcl constraints/rsj.sdc constraints/rsj_views.sdc \
+	flow/scripts/views_model.tcl flow/scripts/views_early.tcl flow/scripts/views_sdc.tcl constraints/rsj.sdc constraints/rsj_views.sdc \
 	$(foreach mode,$(RSJ_VIEWS_MODES),constraints/rsj_$(mode).sdc) /opt/signoff/sdc.tcl; \
 	echo "$(RSJ_VIEWS_LIBS_SS) $(RSJ_VIEWS_LIBS_TT) $(RSJ_VIEWS_LIBS_FF)"
 RSJ_VIEWS_PRODUCTS = $(RSJ_VIEWS_BUILD)/rsj.odb $(RSJ_VIEWS_BUILD)/rsj.gds $(RSJ_VIEWS_BUILD)/rsj.v $(RSJ_VIEWS_BUILD)/rsj.spef \
-	$(RSJ_VIEWS_BUILD)/rsj.lef $(foreach corner,$(RSJ_VIEWS_CORNERS),$(RSJ_VIEWS_BUILD)/rsj_$(corner).lib) \
+	$(RSJ_VIEWS_BUILD)/rsj.lef $(foreach corner,$(RSJ_VIEWS_CORNERS),$(RSJ_VIEWS_BUILD)/rsj_$(corner).lib $(RSJ_VIEWS_BUILD)/rsj_$(corner)_early.lib) \
 	$(foreach mode,$(RSJ_VIEWS_MODES),$(RSJ_VIEWS_BUILD)/rsj_$(mode).sdc)
 
 RSJ_VIEWS_SESSION = QT_QPA_PLATFORM=offscreen RSJ_VIEWS_ODB=$(RSJ_VIEWS_ODB) RSJ_VIEWS_SPEF=$(RSJ_VIEWS_BUILD)/rsj.spef \
@@ -68,7 +68,8 @@ views:
 # sign-off's rebuilt check compares them with every new build.
 views-update: views
 	@mkdir -p $(RSJ_VIEWS_DIR)
-	cp $(RSJ_VIEWS_BUILD)/rsj.lef $(foreach corner,$(RSJ_VIEWS_CORNERS),$(RSJ_VIEWS_BUILD)/rsj_$(corner).lib) $(RSJ_VIEWS_DIR)/
+	cp $(RSJ_VIEWS_BUILD)/rsj.lef $(foreach corner,$(RSJ_VIEWS_CORNERS),$(RSJ_VIEWS_BUILD)/rsj_$(corner).lib $(RSJ_VIEWS_BUILD)/rsj_$(corner)_early.lib) \
+		$(RSJ_VIEWS_DIR)/
 
 # --------------------------------------------------------------------------
 # Sessions: layout first, then one a corner and one a mode
@@ -85,9 +86,13 @@ views-layout:
 	RSJ_VIEWS_OUT=$(RSJ_VIEWS_BUILD) RSJ_VIEWS_LEF=$(RSJ_VIEWS_BUILD)/rsj.lef \
 		$(RSJ_VIEWS_SESSION) flow/scripts/views_layout.tcl > $(RSJ_VIEWS_BUILD)/logs/layout.log 2>&1
 
+# The early model is derived from the late one in a session of its own.
 $(RSJ_VIEWS_MODELS): views-model-%: views-layout
 	RSJ_VIEWS_CORNER=$* RSJ_VIEWS_LIBS='$(RSJ_VIEWS_LIBS_$*)' RSJ_VIEWS_LIB=$(RSJ_VIEWS_BUILD)/rsj_$*.lib \
 		$(RSJ_VIEWS_SESSION) flow/scripts/views_model.tcl > $(RSJ_VIEWS_BUILD)/logs/model_$*.log 2>&1
+	RSJ_VIEWS_CORNER=$* RSJ_VIEWS_LIBS='$(RSJ_VIEWS_LIBS_$*)' RSJ_VIEWS_LIB=$(RSJ_VIEWS_BUILD)/rsj_$*.lib \
+		RSJ_VIEWS_EARLY_LIB=$(RSJ_VIEWS_BUILD)/rsj_$*_early.lib \
+		$(RSJ_VIEWS_SESSION) flow/scripts/views_early.tcl > $(RSJ_VIEWS_BUILD)/logs/early_$*.log 2>&1
 
 # The reference registers of the port budgets are picked at the typical corner.
 $(RSJ_VIEWS_SDCS): views-sdc-%: views-layout

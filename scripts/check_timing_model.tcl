@@ -15,7 +15,9 @@
 #
 # Each setup, hold and clock-to-output arc of the model is compared with the
 # same figure from flat timing of the routed block, read with the SDC that
-# the models are written from. write_timing_model leaves the derates out, so
+# the models are written from. The early model rsj_<corner>_early.lib
+# (RSJ_EARLY_MODEL for another file) is compared in the same way, its
+# clock-to-output arcs with the early arrivals. write_timing_model leaves the derates out, so
 # flat timing is read without them too. An arc fails when it differs by more
 # than 2 ps, or when it is missing on either side. The arcs of a fresh model
 # matched to 0.001 ps on R08, and the smallest error met while writing them
@@ -235,7 +237,8 @@ proc table_at {table load} {
 
 set corner $::env(RSJ_CORNER)
 set model_file [expr {[info exists ::env(RSJ_MODEL)] ? $::env(RSJ_MODEL) : "$model_dir/rsj_$corner.lib"}]
-foreach file [list $odb_file $spef_file $model_file] {
+set early_file [expr {[info exists ::env(RSJ_EARLY_MODEL)] ? $::env(RSJ_EARLY_MODEL) : "$model_dir/rsj_${corner}_early.lib"}]
+foreach file [list $odb_file $spef_file $model_file $early_file] {
     if {![file exists $file]} { error "check_timing_model: $file does not exist" }
 }
 if {![info exists ::env(RSJ_LIBS_$corner)] || ![llength $::env(RSJ_LIBS_$corner)]} {
@@ -243,6 +246,7 @@ if {![info exists ::env(RSJ_LIBS_$corner)] || ![llength $::env(RSJ_LIBS_$corner)
 }
 
 lassign [model_arcs $model_file rsj] model_ports model_arcs
+lassign [model_arcs $early_file rsj] early_ports early_model_arcs
 
 suppress_message STA 1010
 suppress_message STA 1212
@@ -349,8 +353,8 @@ set derated_arcs [lindex [input_arcs $clock_ports] 0]
 unset_timing_derate
 lassign [input_arcs $clock_ports] flat_arcs unclocked feedthrough
 
-# Clock to output: the late arrival at each output from its launching edge.
-# The early arrival is kept for a note, since the model holds one delay.
+# Clock to output: the late and the early arrival at each output from its
+# launching edge.
 set early_arcs {}
 set loads {}
 foreach port [all_outputs] {
@@ -393,12 +397,14 @@ set bad 0
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     set direction [sta::port_direction $port]
-    if {![dict exists $model_ports $name]} {
-        puts "arc $name: port missing from the model"
-        incr bad
-    } elseif {[dict get $model_ports $name direction] ne $direction} {
-        puts "arc $name: $direction in the layout, [dict get $model_ports $name direction] in the model"
-        incr bad
+    foreach {label ports} [list late $model_ports early $early_ports] {
+        if {![dict exists $ports $name]} {
+            puts "arc $name: port missing from the $label model"
+            incr bad
+        } elseif {[dict get $ports $name direction] ne $direction} {
+            puts "arc $name: $direction in the layout, [dict get $ports $name direction] in the $label model"
+            incr bad
+        }
     }
 }
 # Arcs are counted from bare ports, as the top sees them. A driving cell, an
@@ -422,7 +428,6 @@ foreach name [dict keys $feedthrough] {
     incr bad
 }
 
-set early_gap 0.0
 set derate_gap {setup 0.0 hold 0.0}
 dict for {key value} $derated_arcs {
     set kind [lindex $key 1]
@@ -430,46 +435,60 @@ dict for {key value} $derated_arcs {
         dict set derate_gap $kind [expr {max([dict get $derate_gap $kind], $value - [dict get $flat_arcs $key])}]
     }
 }
-foreach key [lsort -unique [concat [dict keys $flat_arcs] [dict keys $model_arcs]]] {
-    lassign $key name kind clock edge transition
-    set label "$name $kind $clock $edge $transition"
-    if {![dict exists $model_arcs $key]} {
-        puts "arc $label: missing from the model (flat [format %.3f [dict get $flat_arcs $key]] ps)"
-        incr bad
-        continue
-    }
-    if {![dict exists $flat_arcs $key]} {
-        puts "arc $label: in the model only"
-        incr bad
-        continue
-    }
-    set flat [dict get $flat_arcs $key]
-    set model [dict get $model_arcs $key]
-    if {$kind eq "clock_to_output"} {
-        # The timer indexes the table with the top's load plus the pin's own
-        # capacitance, which the model sets to the block's wire.
-        set load [expr {[dict get $loads $name] * 1e15 + [dict get $model_ports $name capacitance]}]
-        set model [table_at $model $load]
-        if {[dict exists $early_arcs $key]} {
-            set early_gap [expr {max($early_gap, $model - [dict get $early_arcs $key])}]
+
+# The early model holds the same setup and hold arcs as the late one.
+set early_flat_arcs $flat_arcs
+dict for {key value} $flat_arcs {
+    if {[lindex $key 1] eq "clock_to_output"} { dict unset early_flat_arcs $key }
+}
+dict for {key value} $early_arcs {
+    dict set early_flat_arcs $key $value
+}
+
+set early_gap 0.0
+foreach {label arcs flat_side ports} [list late $model_arcs $flat_arcs $model_ports early $early_model_arcs $early_flat_arcs $early_ports] {
+    foreach key [lsort -unique [concat [dict keys $flat_side] [dict keys $arcs]]] {
+        lassign $key name kind clock edge transition
+        set text "$name $kind $clock $edge $transition ($label model)"
+        if {![dict exists $arcs $key]} {
+            puts "arc $text: missing from the model (flat [format %.3f [dict get $flat_side $key]] ps)"
+            incr bad
+            continue
         }
-    }
-    set difference [expr {$model - $flat}]
-    incr compared
-    if {abs($difference) > abs($worst)} {
-        set worst $difference
-        set worst_arc [join [list $name $kind $transition] /]
-    }
-    if {abs($difference) > $tolerance_ps} {
-        incr bad
-        if {$bad <= 20} { puts "arc $label: model [format %.3f $model] ps, flat [format %.3f $flat] ps" }
+        if {![dict exists $flat_side $key]} {
+            puts "arc $text: in the model only"
+            incr bad
+            continue
+        }
+        set flat [dict get $flat_side $key]
+        set model [dict get $arcs $key]
+        if {$kind eq "clock_to_output"} {
+            # The timer indexes the table with the top's load plus the pin's
+            # own capacitance, which the model sets to the block's wire.
+            set load [expr {[dict get $loads $name] * 1e15 + [dict get $ports $name capacitance]}]
+            set model [table_at $model $load]
+            if {$label eq "late" && [dict exists $early_arcs $key]} {
+                set early_gap [expr {max($early_gap, $model - [dict get $early_arcs $key])}]
+            }
+        }
+        set difference [expr {$model - $flat}]
+        incr compared
+        if {abs($difference) > abs($worst)} {
+            set worst $difference
+            set worst_arc [join [list $label $name $kind $transition] /]
+        }
+        if {abs($difference) > $tolerance_ps} {
+            incr bad
+            if {$bad <= 20} { puts "arc $text: model [format %.3f $model] ps, flat [format %.3f $flat] ps" }
+        }
     }
 }
 
-puts "note $corner: [llength [dict keys $model_arcs]] arcs read from $model_file, [llength [dict keys $flat_arcs]] from flat timing"
+puts "note $corner: [llength [dict keys $model_arcs]] arcs read from $model_file, [llength [dict keys $early_model_arcs]] from $early_file, [llength [dict keys $flat_arcs]] from flat timing"
 puts "note $corner: $unclocked path ends without a capture clock (bounds on asynchronous inputs) are not in the model and not compared"
 puts "note $corner: with the SDC's derates, flat setup lies up to [format %.1f [dict get $derate_gap setup]] ps and hold up to [format %.1f [dict get $derate_gap hold]] ps above the model"
-puts "note $corner: early clock to output lies up to [format %.1f $early_gap] ps below the model's single delay"
+puts "note $corner: early clock to output lies up to [format %.1f $early_gap] ps below the late model"
+puts "note $corner: the early tables follow the late ones over the load, and only the bare port's value is compared"
 puts "note $corner: transitions, pin capacitance and clock tree arcs are not compared"
 set verdict [expr {$bad ? "fail" : "pass"}]
 puts "model $corner $compared $bad [format %.3f $worst] $worst_arc $verdict"

@@ -144,3 +144,15 @@ built     = "build/views/rsj_TT.lib"
 [[rebuilt]]
 committed = "views/rsj_FF.lib"
 built     = "build/views/rsj_FF.lib"
+
+[[rebuilt]]
+committed = "views/rsj_SS_early.lib"
+built     = "build/views/rsj_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/rsj_TT_early.lib"
+built     = "build/views/rsj_TT_early.lib"
+
+[[rebuilt]]
+committed = "views/rsj_FF_early.lib"
+built     = "build/views/rsj_FF_early.lib"

@@ -94,3 +94,13 @@ build   = "cp views/rsj_SS.lib views/rsj_FF.lib"
 command = "make --no-print-directory check-timing-model RSJ_VIEWS_CHECK_CORNERS=FF"
 says    = "check_timing_model: FAIL"
 release = true
+
+# The early model is replaced by the late one, as write_timing_model alone
+# would give it.
+[[fault]]
+name    = "early_model_with_late_arcs"
+needs   = ["build/views/rsj.odb", "build/views/rsj.spef", "views/rsj_FF.lib", "views/rsj_FF_early.lib"]
+build   = "cp views/rsj_FF.lib views/rsj_FF_early.lib"
+command = "make --no-print-directory check-timing-model RSJ_VIEWS_CHECK_CORNERS=FF"
+says    = "(early model): model"
+release = true
