@@ -383,9 +383,11 @@ VSS     1.43% (10.03 mV), worst point    1.32% (9.22 mV) at the plane 3
 ======  ===============================  ==========================================
 
 Both rails pass the 2.4% limit in R12. The own analysis of the virus run
-read VDD 1.89% and VSS 1.41% at 121.22 mW (R12). The maps are given with
-run record R12 (``runs/images/r12_ir_virus_signoff.png`` and
-``runs/images/r12_ir_sustained.png``).
+read VDD 1.89% and VSS 1.41% at 121.22 mW (R12). Run record R12 gives
+one map for each rail and workload, with its power, the bumps of its rail,
+its worst point and a scale in mV and in percent of 0.7 V
+(``runs/images/r12_ir_virus_vdd.png``, ``r12_ir_virus_vss.png``,
+``r12_ir_sustained_vdd.png`` and ``r12_ir_sustained_vss.png``).
 
 7 Test
 ======

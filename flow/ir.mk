@@ -8,6 +8,7 @@ RSJ_ODB         ?= build/flow/results/asap7/rsj/eco_hold/6_final.odb
 RSJ_SPEF        ?= $(RSJ_ODB:.odb=.spef)
 RSJ_VCD         ?= $(RSJ_IRMAP)/sustained/sim/sustained.vcd
 RSJ_BUMPS       ?= signoff/rsj_bumps.toml
+RSJ_RUN         ?= R12
 
 RSJ_SIM       = $(RSJ_IRMAP)/sustained/sim
 RSJ_VIRUS_SIM = $(RSJ_IRMAP)/virus-sim
@@ -16,19 +17,29 @@ RSJ_DESIGN      = $(or $(PYTHON_EXE),python3) -c 'import json; d = json.load(ope
 RSJ_BENCH_FILES = $(shell $(call RSJ_DESIGN," ".join(d["files"] + d["bench"]["files"])))
 RSJ_CORE_PERIOD = $(shell $(call RSJ_DESIGN,d["clocks"][0]["period_ns"]))
 
-.PHONY: ir-map-virus ir-sustained ir-virus ir-grid-study
+RSJ_MAP = openroad -no_splash -exit -threads 2 -python flow/scripts/ir_map.py
+
+.PHONY: ir-map-virus ir-map-sustained ir-sustained ir-virus ir-grid-study
 
 # --------------------------------------------------------------------------
-# Virus map from the sign-off run
+# Maps
 # --------------------------------------------------------------------------
 
+# RSJ_RUN names the run in the map titles and moves on with each new run.
 ir-map-virus:
-	@mkdir -p $(RSJ_IRMAP)/virus
-	openroad -no_splash -exit -threads 4 -python flow/scripts/ir_map.py \
-		--voltages $(RSJ_SIGNOFF_OUT)/ir --odb $(RSJ_ODB) \
-		--out $(RSJ_IRMAP)/virus/ir_drop.png --summary $(RSJ_IRMAP)/virus/summary.txt \
-		--label "virus workload, sign-off ir of $(RSJ_SIGNOFF_OUT)" \
-		--note "1.0 times the virus power that sign-off measured"
+	$(RSJ_MAP) --voltages $(RSJ_SIGNOFF_OUT)/ir --odb $(RSJ_ODB) --bumps $(RSJ_BUMPS) \
+		--power-from $(RSJ_SIGNOFF_OUT)/report.json \
+		--out '$(RSJ_IRMAP)/virus/ir_{rail}.png' --summary $(RSJ_IRMAP)/virus/summary.txt \
+		--label "$(RSJ_RUN) sign-off run" --workload virus \
+		--note "1.0 times the virus power that sign-off measured, voltages of $(RSJ_SIGNOFF_OUT)/ir"
+
+# Redraws the sustained maps from what the last ir-sustained run left, without
+# running the analysis again.
+ir-map-sustained:
+	$(RSJ_MAP) --voltages $(RSJ_IRMAP)/sustained/ir --odb $(RSJ_ODB) --bumps $(RSJ_BUMPS) \
+		--power-from $(RSJ_IRMAP)/sustained/instances.tsv --note-file $(RSJ_IRMAP)/sustained/note.txt \
+		--out '$(RSJ_IRMAP)/sustained/ir_{rail}.png' --summary $(RSJ_IRMAP)/sustained/summary.txt \
+		--label "$(RSJ_RUN) own analysis on $(notdir $(RSJ_ODB))" --workload sustained
 
 # --------------------------------------------------------------------------
 # Bench runs on the RTL
@@ -85,8 +96,11 @@ $(RSJ_VIRUS_SIM)/run.log $(RSJ_VIRUS_SIM)/virus.vcd &: $(RSJ_SIM)/obj/Vrsj_tb
 # Sustained map
 # --------------------------------------------------------------------------
 
+# The plotting library is checked first, so that a missing one fails before
+# the long analysis and not after it.
 ir-sustained: $(RSJ_SIM)/run.log $(RSJ_SIM)/sustained.vcd
-	RSJ_ROOT=$(CURDIR) RSJ_ODB=$(RSJ_ODB) RSJ_SPEF=$(RSJ_SPEF) RSJ_VCD=$(RSJ_VCD) \
+	$(RSJ_MAP) --check
+	RSJ_ROOT=$(CURDIR) RSJ_RUN=$(RSJ_RUN) RSJ_ODB=$(RSJ_ODB) RSJ_SPEF=$(RSJ_SPEF) RSJ_VCD=$(RSJ_VCD) \
 		RSJ_SIM_LOG=$(RSJ_SIM)/run.log RSJ_SOURCES=$(RSJ_BUMPS) \
 		RSJ_OUT=$(RSJ_IRMAP)/sustained openroad -no_splash -exit -threads 4 \
 		-log $(RSJ_IRMAP)/sustained/ir_sustained.log flow/scripts/ir_sustained.tcl
@@ -99,7 +113,8 @@ ir-sustained: $(RSJ_SIM)/run.log $(RSJ_SIM)/sustained.vcd
 # comparison with sign-off's power and ir on the same database and bumps.
 ir-virus: $(RSJ_VIRUS_SIM)/run.log $(RSJ_VIRUS_SIM)/virus.vcd
 	@mkdir -p $(RSJ_IRMAP)/virus-own
-	RSJ_ROOT=$(CURDIR) RSJ_ODB=$(RSJ_ODB) RSJ_SPEF=$(RSJ_SPEF) RSJ_VCD=$(RSJ_VIRUS_SIM)/virus.vcd \
+	$(RSJ_MAP) --check
+	RSJ_ROOT=$(CURDIR) RSJ_RUN=$(RSJ_RUN) RSJ_ODB=$(RSJ_ODB) RSJ_SPEF=$(RSJ_SPEF) RSJ_VCD=$(RSJ_VIRUS_SIM)/virus.vcd \
 		RSJ_SIM_LOG=$(RSJ_VIRUS_SIM)/run.log RSJ_SOURCES=$(RSJ_BUMPS) RSJ_WORKLOAD=virus \
 		RSJ_OUT=$(RSJ_IRMAP)/virus-own openroad -no_splash -exit -threads 4 \
 		-log $(RSJ_IRMAP)/virus-own/ir_sustained.log flow/scripts/ir_sustained.tcl
@@ -126,6 +141,7 @@ RSJ_STUDY_RUN = RSJ_ROOT=$(CURDIR) RSJ_SCRIPTS=$(CURDIR)/flow/scripts RSJ_ODB=$(
 	openroad -no_splash -exit -threads 2
 
 ir-grid-study: $(RSJ_VIRUS_SIM)/run.log $(RSJ_STUDY)/bumps_25um.toml
+	$(RSJ_MAP) --check
 	set -e; pids=""; \
 	for case in flow_bumps bumps_25um; do \
 		case $$case in \

@@ -1,22 +1,14 @@
 # ==========================================================================
-# ir_map.py: picture and summary of the static IR drop
+# ir_map.py: static IR drop maps and summary
 # ==========================================================================
-"""Draws VDD drop plus VSS rise over the die as a PNG, with the macros outlined.
-
-Run as: python3 flow/scripts/ir_map.py FOLDER, where FOLDER holds outline.txt
-and the two voltage files of ir_estimate.tcl. Writes FOLDER/ir_drop.png.
-
-Or, for the voltage files of the sign-off ir check or of ir_sustained.tcl:
-
-    openroad -python -exit flow/scripts/ir_map.py --voltages DIR --odb DATABASE \\
-        --out PNG --summary TEXT --label "WHICH RUN" [--note "MORE"]
-
-which reads every DIR/NET.voltage.csv, takes the die and macros from the
-database, marks the worst point of each rail, and writes a summary.
-"""
+"""ir_estimate.tcl draws its estimate with python3 ir_map.py FOLDER, which
+needs no matplotlib. The sign-off and sustained maps, one PNG a rail, are drawn
+under openroad -python and need matplotlib in the tools' Python."""
 
 import argparse
 import csv
+import json
+import math
 import struct
 import sys
 import zlib
@@ -26,35 +18,12 @@ SCALE     = 3          # pixels per um
 SUPPLY    = 0.7
 LIMIT_PCT = 2.4
 COLUMNS   = ("X location", "Y location", "Voltage")
+TILE      = 1.0        # um
+INSTALL   = "/usr/bin/python3 -m pip install --break-system-packages matplotlib"
 
 
 class MapError(Exception):
     pass
-
-
-def colour(share):
-    """Blue for no drop, through green and yellow, to red at the top of the scale."""
-    stops = [(0.0, (40, 40, 160)), (0.33, (40, 170, 90)), (0.66, (230, 210, 40)), (1.0, (210, 40, 30))]
-    share = min(max(share, 0.0), 1.0)
-    for (low, first), (high, second) in zip(stops, stops[1:]):
-        if share <= high:
-            part = (share - low) / (high - low)
-            return tuple(round(a + (b - a) * part) for a, b in zip(first, second))
-    return stops[-1][1]
-
-
-def write_png(path, width, height, pixels, text=None):
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    rows = b"".join(b"\x00" + bytes(value for pixel in pixels[row] for value in pixel) for row in range(height))
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        for key, value in (text or {}).items():
-            out.write(chunk(b"tEXt", key.encode("latin-1") + b"\x00" + value.encode("latin-1", "replace")))
-        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        out.write(chunk(b"IEND", b""))
 
 
 # --------------------------------------------------------------------------
@@ -125,11 +94,93 @@ def database_outline(path):
     return microns(block.getDieArea()), macros
 
 
+def read_bumps(path, net):
+    """Bump points (x, y, layer) of one net from the power.sources table that sign-off reads."""
+    import tomllib
+
+    if not Path(path).is_file():
+        raise MapError(f"{path}: no such bump file")
+    try:
+        sources = tomllib.loads(Path(path).read_text())["power"]["sources"]
+    except (tomllib.TOMLDecodeError, KeyError, TypeError) as error:
+        raise MapError(f"{path}: no power.sources table ({error})") from None
+    if net not in sources:
+        raise MapError(f"{path}: power.sources has no {net} rail, only {sorted(sources)}")
+    points = []
+    for entry in sources[net]:
+        if (not isinstance(entry, list) or len(entry) != 3 or not isinstance(entry[0], str)
+                or not all(isinstance(value, (int, float)) for value in entry[1:])):
+            raise MapError(f"{path}: {net} source {entry} is not [layer, x, y]")
+        points.append((float(entry[1]), float(entry[2]), entry[0]))
+    if not points:
+        raise MapError(f"{path}: no {net} bumps")
+    return points
+
+
+def read_power(path):
+    """Power in mW: figure power_mw of a sign-off report.json, or the sum of
+    column grid_w of the instances.tsv that ir_sustained.tcl hangs on the grid."""
+    path = Path(path)
+    if not path.is_file():
+        raise MapError(f"{path}: no such power file")
+    if path.suffix == ".json":
+        try:
+            power = json.loads(path.read_text())["figures"]["power_mw"]
+        except (json.JSONDecodeError, KeyError, TypeError) as error:
+            raise MapError(f"{path}: no figure power_mw ({error})") from None
+        if not isinstance(power, (int, float)) or not math.isfinite(power) or power <= 0:
+            raise MapError(f"{path}: power_mw is {power!r}")
+        return float(power)
+    watts = 0.0
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if "grid_w" not in header:
+            raise MapError(f"{path}: header {header} has no grid_w column")
+        column = header.index("grid_w")
+        for number, line in enumerate(stream, start=2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                value = float(fields[column])
+            except (IndexError, ValueError):
+                value = math.nan
+            if not math.isfinite(value) or value < 0:
+                raise MapError(f"{path}:{number}: cannot read grid_w of {fields}")
+            watts += value
+    if watts <= 0:
+        raise MapError(f"{path}: no power in column grid_w")
+    return 1e3 * watts
+
+
 # --------------------------------------------------------------------------
-# Picture
+# Estimate picture
 # --------------------------------------------------------------------------
 
-def draw(path, die, macros, voltages, spread, worst_points, text):
+def colour(share):
+    """Blue for no drop, through green and yellow, to red at the top of the scale."""
+    stops = [(0.0, (40, 40, 160)), (0.33, (40, 170, 90)), (0.66, (230, 210, 40)), (1.0, (210, 40, 30))]
+    share = min(max(share, 0.0), 1.0)
+    for (low, first), (high, second) in zip(stops, stops[1:]):
+        if share <= high:
+            part = (share - low) / (high - low)
+            return tuple(round(a + (b - a) * part) for a, b in zip(first, second))
+    return stops[-1][1]
+
+
+def write_png(path, width, height, pixels, text=None):
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    rows = b"".join(b"\x00" + bytes(value for pixel in pixels[row] for value in pixel) for row in range(height))
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        for key, value in (text or {}).items():
+            out.write(chunk(b"tEXt", key.encode("latin-1") + b"\x00" + value.encode("latin-1", "replace")))
+        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        out.write(chunk(b"IEND", b""))
+
+
+def draw(path, die, macros, voltages, spread, text):
     """Each pixel shows the mean VDD drop plus the mean VSS rise of the points
     within spread um along its row, so sparse tap points still fill the rows."""
     width = round((die[2] - die[0]) * SCALE)
@@ -179,21 +230,100 @@ def draw(path, die, macros, voltages, spread, worst_points, text):
             put(c0, r, (0, 0, 0))
             put(c1, r, (0, 0, 0))
 
-    # Worst points: a plus for a supply, a cross for a ground, white on black
-    for net, (x, y) in worst_points.items():
-        column, row = pixel(x, y)
-        arms = [(step, 0) for step in range(-7, 8)] + [(0, step) for step in range(-7, 8)]
-        if is_ground(net):
-            arms = [(step, step) for step in range(-6, 7)] + [(step, -step) for step in range(-6, 7)]
-        for dx, dy in arms:
-            for ex in (-1, 0, 1):
-                for ey in (-1, 0, 1):
-                    put(column + dx + ex, row + dy + ey, (0, 0, 0))
-        for dx, dy in arms:
-            put(column + dx, row + dy, (255, 255, 255))
-
     write_png(path, width, height, pixels, text)
     return top
+
+
+# --------------------------------------------------------------------------
+# Rail maps
+# --------------------------------------------------------------------------
+
+def plotting():
+    try:
+        import matplotlib
+    except ImportError:
+        raise MapError(f"matplotlib is missing from the Python that runs this script (Python "
+                       f"{sys.version.split()[0]}, {sys.prefix}); the maps need it, install it with: "
+                       f"{INSTALL}") from None
+    matplotlib.use("Agg")
+    import matplotlib.pyplot as pyplot
+
+    return matplotlib, pyplot
+
+
+def draw_rail(path, net, rows, die, macros, bumps, heading):
+    """The colour of a tile is the worst drop of the supply pins inside it."""
+    import numpy
+
+    matplotlib, pyplot = plotting()
+    kind = "rise" if is_ground(net) else "drop"
+    limit_mv = 10 * LIMIT_PCT * SUPPLY
+    instance, worst_x, worst_y, worst = max(rows, key=lambda row: row[3])
+    top_mv = max(limit_mv, 1e3 * worst)
+
+    columns = int(numpy.ceil((die[2] - die[0]) / TILE))
+    lines = int(numpy.ceil((die[3] - die[1]) / TILE))
+    xs = numpy.array([row[1] for row in rows])
+    ys = numpy.array([row[2] for row in rows])
+    drops = 1e3 * numpy.array([row[3] for row in rows])
+    column = numpy.clip(((xs - die[0]) / TILE).astype(int), 0, columns - 1)
+    line = numpy.clip(((ys - die[1]) / TILE).astype(int), 0, lines - 1)
+    tiles = numpy.full((lines, columns), -numpy.inf)
+    numpy.maximum.at(tiles, (line, column), drops)
+    tiles = numpy.ma.masked_invalid(tiles)
+
+    figure, axes = pyplot.subplots(figsize=(13, 7.4), dpi=140)
+    palette = matplotlib.colormaps["turbo"].with_extremes(bad="#e6e6e6")
+    image = axes.imshow(tiles, origin="lower", extent=(die[0], die[0] + columns * TILE, die[1], die[1] + lines * TILE),
+                        cmap=palette, vmin=0.0, vmax=top_mv, interpolation="nearest")
+    axes.set_xlim(die[0] - 2, die[2] + 2)
+    axes.set_ylim(die[1] - 2, die[3] + 2)
+    axes.set_aspect("equal")
+    axes.set_xlabel("x (um)")
+    axes.set_ylabel("y (um)")
+
+    # Outlines
+    axes.add_patch(matplotlib.patches.Rectangle(die[:2], die[2] - die[0], die[3] - die[1],
+                                                fill=False, edgecolor="black", linewidth=1.6))
+    for x0, y0, x1, y1 in macros:
+        axes.add_patch(matplotlib.patches.Rectangle((x0, y0), x1 - x0, y1 - y0, fill=False, edgecolor="black",
+                                                    linewidth=1.2, hatch="//"))
+
+    # Bumps and worst point
+    bump_x, bump_y, layers = zip(*bumps)
+    axes.scatter(bump_x, bump_y, s=22, marker="o", facecolor="white", edgecolor="black", linewidth=0.9, zorder=3,
+                 label=f"{net} bump points ({len(bumps)}, on {' and '.join(sorted(set(layers)))})")
+    axes.scatter([worst_x], [worst_y], s=260, marker="X", facecolor="white", edgecolor="black", linewidth=1.4,
+                 zorder=4, label=f"worst {net} {kind}")
+    toward_x = 1 if worst_x < (die[0] + die[2]) / 2 else -1
+    toward_y = 1 if worst_y < (die[1] + die[3]) / 2 else -1
+    name = instance.replace("\\", "") or "no instance named"
+    axes.annotate(f"worst {1e3 * worst:.2f} mV ({100 * worst / SUPPLY:.2f}%)\n{name}",
+                  xy=(worst_x, worst_y), xytext=(worst_x + toward_x * 22, worst_y + toward_y * 18),
+                  fontsize=10, ha="left" if toward_x > 0 else "right", va="center", zorder=5,
+                  bbox={"boxstyle": "round", "facecolor": "white", "edgecolor": "black"},
+                  arrowprops={"arrowstyle": "->", "color": "black", "linewidth": 1.2})
+    axes.plot([], [], color="black", linewidth=1.2, label="die and macro outlines (macros hatched)")
+    axes.legend(loc="upper center", bbox_to_anchor=(0.5, -0.1), ncol=3, fontsize=9, frameon=False)
+
+    # Scale in mV and in percent of the supply
+    scale = figure.colorbar(image, ax=axes, fraction=0.035, pad=0.07)
+    scale.set_label(f"{net} {kind}, worst pin of each {TILE:g} um tile (mV)")
+    percent = scale.ax.secondary_yaxis("left", functions=(lambda mv: mv / (10 * SUPPLY), lambda pct: pct * 10 * SUPPLY))
+    percent.set_ylabel(f"% of {SUPPLY} V")
+    if top_mv > limit_mv:
+        scale.ax.axhline(limit_mv, color="black", linewidth=2)
+        reach = f"the worst point, over the limit of {LIMIT_PCT}% (black line)"
+    else:
+        reach = f"the limit of {LIMIT_PCT}% of {SUPPLY} V"
+
+    rail = f"{net} rail, {'ground rise' if is_ground(net) else 'supply drop'}"
+    title = f"{heading}\n{rail}, scale up to {reach}"
+    axes.set_title(title, fontsize=12)
+    figure.savefig(path, bbox_inches="tight",
+                   metadata={"Title": title.replace("\n", ", "), "Software": "flow/scripts/ir_map.py with matplotlib"})
+    pyplot.close(figure)
+    return instance, worst_x, worst_y, worst
 
 
 # --------------------------------------------------------------------------
@@ -204,56 +334,72 @@ def estimate_map(folder):
     folder = Path(folder)
     die, macros = read_outline(folder / "outline.txt")
     voltages = {net: read_voltages(folder / f"{net}.voltage.csv", net) for net in ("VDD", "VSS")}
-    top = draw(folder / "ir_drop.png", die, macros, voltages, 12.5, {}, {"Title": "estimated-load IR drop"})
+    top = draw(folder / "ir_drop.png", die, macros, voltages, 12.5, {"Title": "estimated-load IR drop"})
     print(f"ir_map: {folder / 'ir_drop.png'}, red is {1e3 * top:.2f} mV ({100 * top / SUPPLY:.2f}% of {SUPPLY} V) "
           "of VDD drop and VSS rise together")
 
 
-def run_map(arguments):
-    out = Path(arguments.out)
-    for stale in (out, Path(arguments.summary)):
-        stale.unlink(missing_ok=True)
+def map_path(pattern, net):
+    """PATTERN with {rail} replaced by the net, or the net added to its stem."""
+    if "{rail}" in pattern:
+        return Path(pattern.replace("{rail}", net))
+    path = Path(pattern)
+    return path.with_name(f"{path.stem}_{net}{path.suffix}")
 
+
+def run_map(arguments):
     folder = Path(arguments.voltages)
     files = sorted(folder.glob("*.voltage.csv"))
     nets = [path.name[: -len(".voltage.csv")] for path in files]
+    for stale in [Path(arguments.summary)] + [map_path(arguments.out, net) for net in nets]:
+        stale.unlink(missing_ok=True)
     if not any(is_ground(net) for net in nets) or all(is_ground(net) for net in nets):
         raise MapError(f"{folder}: needs the voltage files of a supply and a ground net, found {nets or 'none'}")
-    voltages = {net: read_voltages(path, net) for net, path in zip(nets, files)}
 
+    plotting()
+    voltages = {net: read_voltages(path, net) for net, path in zip(nets, files)}
+    bumps = {net: read_bumps(arguments.bumps, net) for net in nets}
     if arguments.outline:
         die, macros = read_outline(arguments.outline)
     else:
         die, macros = database_outline(arguments.odb)
     if not macros:
         raise MapError("no macro in the outline")
+    power = f"{read_power(arguments.power_from):.2f} mW" if arguments.power_from else "power not given"
+    note = arguments.note
+    if arguments.note_file:
+        if not Path(arguments.note_file).is_file():
+            raise MapError(f"{arguments.note_file}: no such note file")
+        note = Path(arguments.note_file).read_text().strip()
 
-    worst_points = {}
-    parts, places = [], []
+    heading = arguments.label + (f", {arguments.workload} workload" if arguments.workload else "") + f", {power}"
+    parts, places, maps = [], [], []
+    out_dir = map_path(arguments.out, nets[0]).parent
+    out_dir.mkdir(parents=True, exist_ok=True)
     for net, rows in voltages.items():
-        instance, x, y, drop = max(rows, key=lambda row: row[3])
-        worst_points[net] = (x, y)
         kind = "rise" if is_ground(net) else "drop"
+        path = map_path(arguments.out, net)
+        instance, x, y, drop = draw_rail(path, net, rows, die, macros, bumps[net], heading)
         parts.append(f"{net} {kind} {1e3 * drop:.2f} mV ({100 * drop / SUPPLY:.2f}% of {SUPPLY} V) "
                      f"at ({x:.2f}, {y:.2f}) um")
         places.append(f"{net} worst point: {instance or 'no instance named'}")
-    limit = f"limit {LIMIT_PCT}% at the virus power (3% at 1.25 times)"
-    lines = [f"{arguments.label}: worst " + ", ".join(parts) + ", " + limit]
-    if arguments.note:
-        lines.append(arguments.note)
-    lines += places
-    summary = "\n".join(lines)
+        maps.append(f"map {path}: {net} {kind} with {len(bumps[net])} bump points of {arguments.bumps}")
 
-    out.parent.mkdir(parents=True, exist_ok=True)
-    top = draw(out, die, macros, voltages, arguments.spread, worst_points,
-               {"Title": arguments.label, "Description": summary})
-    summary += (f"\nmap {out}: red is {1e3 * top:.2f} mV of VDD drop and VSS rise together, "
-                "+ marks the VDD worst point and x the VSS worst point")
+    limit = f"limit {LIMIT_PCT}% at the virus power (3% at 1.25 times)"
+    lines = [f"{heading}: worst " + ", ".join(parts) + ", " + limit]
+    if note:
+        lines.append(note)
+    lines += places + maps
+    summary = "\n".join(lines)
     Path(arguments.summary).write_text(summary + "\n")
     print(summary)
 
 
 def main():
+    if len(sys.argv) == 2 and sys.argv[1] == "--check":
+        matplotlib, _ = plotting()
+        print(f"ir_map: matplotlib {matplotlib.__version__} in Python {sys.version.split()[0]}")
+        return
     if len(sys.argv) == 2 and not sys.argv[1].startswith("-"):
         estimate_map(sys.argv[1])
         return
@@ -262,11 +408,15 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--odb", help="database of the die and macros")
     source.add_argument("--outline", help="outline.txt of ir_estimate.tcl")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", required=True, help="PNG name a rail, {rail} standing for the net")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--label", required=True, help="which run made the voltages")
-    parser.add_argument("--note", default="")
-    parser.add_argument("--spread", type=float, default=1.5, help="um along a row that one point colours")
+    parser.add_argument("--workload", default="")
+    parser.add_argument("--power-from", help="report.json of sign-off or instances.tsv of ir_sustained.tcl")
+    parser.add_argument("--bumps", default="signoff/rsj_bumps.toml", help="TOML with the power.sources table")
+    notes = parser.add_mutually_exclusive_group()
+    notes.add_argument("--note", default="")
+    notes.add_argument("--note-file")
     run_map(parser.parse_args())
 
 

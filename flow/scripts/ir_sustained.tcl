@@ -9,7 +9,7 @@ set sim_log      $::env(RSJ_SIM_LOG)
 set sources_file $::env(RSJ_SOURCES)
 set out_dir      $::env(RSJ_OUT)
 set root         $::env(RSJ_ROOT)
-file delete -force $out_dir/ir $out_dir/summary.txt $out_dir/ir_drop.png $out_dir/instances.tsv
+file delete -force $out_dir/ir $out_dir/summary.txt $out_dir/note.txt $out_dir/instances.tsv {*}[glob -nocomplain $out_dir/ir_*.png]
 file mkdir $out_dir
 
 set macro_mw     2.0
@@ -281,6 +281,13 @@ annotated from the dump and the rest propagated, %s, %s, TT; macros %.2f mW, the
 if {$loose > 0} {
     append note ". $loose cells with open supply pins in the database were connected for this run"
 }
+set stream [open $out_dir/note.txt w]
+puts $stream $note
+close $stream
+
+# make ir-map-sustained redraws from note.txt, instances.tsv and ir/ alone.
+set run [expr {[info exists ::env(RSJ_RUN)] ? "$::env(RSJ_RUN) own analysis" : "own analysis"}]
 exec openroad -no_splash -exit -python $root/flow/scripts/ir_map.py --voltages $out_dir/ir --odb $odb_file \
-    --out $out_dir/ir_drop.png --summary $out_dir/summary.txt \
-    --label "$workload workload, own run on [file tail $odb_file]" --note $note >@ stdout 2>@ stderr
+    --bumps $sources_file --power-from $out_dir/instances.tsv --note-file $out_dir/note.txt \
+    --out $out_dir/ir_{rail}.png --summary $out_dir/summary.txt \
+    --label "$run on [file tail $odb_file]" --workload $workload >@ stdout 2>@ stderr
