@@ -131,8 +131,13 @@ module rsj_tb;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
 
+  logic         scan_mode_drive;
   logic [15:0]  scan_core_out;
   logic [1:0]   scan_fabric_out;
+
+  initial begin
+    scan_mode_drive = 1'b0;
+  end
 
   // One slave on the bus, so the bus ready is the slave's own.
   assign ahb_hready = ahb_hreadyout;
@@ -208,7 +213,7 @@ module rsj_tb;
     .ahb_hrdata      (ahb_hrdata),
     .ahb_hresp       (ahb_hresp),
     .scan_en         (1'b0),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode_drive),
     .scan_core_in    (16'h0000),
     .scan_core_out   (scan_core_out),
     .scan_fabric_in  (2'b00),
@@ -345,11 +350,14 @@ module rsj_tb;
     end
   end
 
-  // Ready modes: 0 always high, 1 random, 2 random with long low periods
+  // Ready modes: 0 always high, 1 random, 2 random with long low periods,
+  // 3 held low, 4 high until one transfer and then held low
   function automatic bit next_ready(input int mode, inout int stall_left);
     case (mode)
       0: return 1'b1;
       1: return chance(55);
+      3: return 1'b0;
+      4: return 1'b1;
       default: begin
         if (stall_left > 0) begin
           stall_left--;
@@ -367,6 +375,9 @@ module rsj_tb;
   always @(posedge core_clk) begin
     for (int n = 0; n < 4; n++) begin
       hw_ready[n] <= next_ready(hw_ready_mode[n], hw_stall_left[n]);
+    end
+    if (cpl_ready_mode == 4 && cpl_valid && cpl_ready) begin
+      cpl_ready_mode = 3;
     end
     cpl_ready <= next_ready(cpl_ready_mode, cpl_stall_left);
   end
@@ -2641,10 +2652,39 @@ module rsj_tb;
     // the largest read
     queue_read(262144, 1);
     wait_drained(6000);
+
+    // a 64-sub read in every slot at once
+    every_slot_full_count();
     check_idle_registers();
 
     // every tag of every plane lost at once
     all_tags_lost();
+  endtask
+
+  // No slot is released while cpl_ready is held low, so 96 accepted reads
+  // hold 96 different slots, and every slot is loaded with a count of 64.
+  task automatic every_slot_full_count();
+    int first_read;
+    int cycles;
+
+    set_planes(30, 0, 0, 0);
+    cpl_ready_mode = 3;
+    first_read     = reads.size();
+    for (int i = 0; i < 96; i++) begin
+      queue_read(258049, 0);
+    end
+    cycles = 0;
+    while (reads.size() < first_read + 96 && cycles < 250000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (reads.size() < first_read + 96) begin
+      fail($sformatf("%0d of 96 reads of 64 sub-requests accepted while no completion was taken",
+                     reads.size() - first_read));
+    end
+    cpl_ready_mode = 0;
+    wait_drained(20000);
+    set_planes(30, 1, 0, 0);
   endtask
 
   // Small reads take the low slots, so that eight 64-sub reads land in the
@@ -2753,6 +2793,54 @@ module rsj_tb;
       fail($sformatf("issue rate %0.3f is not limited by the slots at a 200-cycle round trip", issues));
     end
     wait_drained(6000);
+    check_idle_registers();
+
+    // one slot freed while every slot is held
+    one_slot_freed();
+  endtask
+
+  // Every slot holds a finished read whose completion waits. A single
+  // completion is taken, the port stays quiet for some cycles, and then a
+  // descriptor must get the free slot within the 4 cycles of the slot check.
+  task automatic one_slot_freed();
+    int first_read;
+    int first_completions;
+    int cycles;
+
+    set_planes(20, 0, 0, 0);
+    cpl_ready_mode = 3;
+    first_read     = reads.size();
+    for (int i = 0; i < slots_known; i++) begin
+      queue_read(32, 0);
+    end
+    cycles = 0;
+    while (reads.size() < first_read + slots_known && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    wait_core(200);
+    if (reads.size() != first_read + slots_known) begin
+      fail($sformatf("%0d of %0d reads accepted while completions were held", reads.size() - first_read, slots_known));
+    end
+
+    first_completions = cpl_accepted;
+    cpl_ready_mode    = 4;
+    wait_core(20);
+    if (cpl_accepted != first_completions + 1) begin
+      fail($sformatf("%0d completions taken where one was allowed", cpl_accepted - first_completions));
+    end
+    queue_read(32, 0);
+    cycles = 0;
+    while (reads.size() < first_read + slots_known + 1 && cycles < 40) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (reads.size() < first_read + slots_known + 1) begin
+      fail("descriptor not accepted after one completion freed a slot");
+    end
+
+    cpl_ready_mode = 0;
+    wait_drained(4000);
     check_idle_registers();
   endtask
 
@@ -3039,6 +3127,29 @@ module rsj_tb;
     reg_expect(REG_DESC_COUNT, 32'h0, 32'hFFFF_FFFF, "DESC_COUNT after a clearing write");
     reg_expect(REG_REISSUE, 32'h0, 32'hFFFF_FFFF, "REISSUE_COUNT after a clearing write");
     check_idle_registers();
+
+    // register writes at a slower fabric clock
+    slow_fabric_writes();
+  endtask
+
+  // At 4 ns the core takes a write's data before the next fabric edge after
+  // the request, so the data must be held from the first data-phase cycle.
+  // Each write follows a read, which left HWDATA at 0.
+  task automatic slow_fabric_writes();
+    logic [31:0] value;
+
+    fabric_period = 4.0;
+    repeat (4) @(posedge fabric_clk);
+    for (int n = 0; n < 4; n++) begin
+      reg_read(REG_READ_LIMIT + 12'(4 * n), value);
+      reg_write(REG_READ_LIMIT + 12'(4 * n), 32'(9 + 23 * n));
+      reg_expect(REG_READ_LIMIT + 12'(4 * n), 32'(9 + 23 * n), 32'hFFFF_FFFF, $sformatf("READ_LIMIT_%0d at 4 ns", n));
+      reg_write(REG_BEAT_LIMIT + 12'(4 * n), 32'(16'h2A5 + 16'(n)));
+      reg_expect(REG_BEAT_LIMIT + 12'(4 * n), 32'(16'h2A5 + 16'(n)), 32'hFFFF_FFFF, $sformatf("BEAT_LIMIT_%0d at 4 ns", n));
+    end
+    fabric_period = 2.0;
+    repeat (4) @(posedge fabric_clk);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the fabric clock returns to 2 ns");
   endtask
 
   // --------------------------------------------------------------------------
@@ -3218,6 +3329,55 @@ module rsj_tb;
     cpl_ready_mode = 0;
     wait_drained(8000);
     check_idle_registers();
+
+    // fabric reset with scan_mode high
+    scan_mode_fabric_reset();
+  endtask
+
+  // With scan_mode high the reset ports bypass their synchronizers. Released
+  // ports leave the block running, and fabric_rst_n clears the register port
+  // at once rather than at the third edge. The reset falls while a read
+  // waits for the core, so ahb_hreadyout must rise at the first edge. The
+  // port is left alone in the three edges after the release, where the
+  // monitor still expects the reset values of a synchronized reset.
+  task automatic scan_mode_fabric_reset();
+    logic [31:0] value;
+    int          response;
+
+    scan_mode_drive = 1'b1;
+    repeat (4) @(posedge fabric_clk);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID with scan_mode high");
+
+    fork
+      ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, value, response);
+      begin
+        for (int i = 0; i < 8 && ahb_hreadyout; i++) begin
+          @(posedge fabric_clk);
+          #(fabric_period / 4.0);
+        end
+        if (ahb_hreadyout) begin
+          fail("scan mode: register read without a wait state");
+        end
+        fabric_rst_n = 1'b0;
+        @(posedge fabric_clk);
+        #(0.1);
+        if (!ahb_hreadyout || ahb_hresp || ahb_hrdata != 32'h0) begin
+          fail($sformatf("scan mode: hreadyout %b hresp %b hrdata %h at the first edge of a fabric reset",
+                         ahb_hreadyout, ahb_hresp, ahb_hrdata));
+        end
+      end
+    join
+    #(20.0);
+    clear_of_edge(last_fabric_edge_ns, fabric_period);
+    fabric_rst_n = 1'b1;
+    repeat (4) @(posedge fabric_clk);
+    access_after_reset(1'b0, 1'b1);
+    reg_write(REG_READ_LIMIT, 32'd77);
+    reg_expect(REG_READ_LIMIT, 32'd77, 32'hFFFF_FFFF, "READ_LIMIT_0 written with scan_mode high");
+
+    scan_mode_drive = 1'b0;
+    repeat (4) @(posedge fabric_clk);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after scan_mode falls");
   endtask
 
   // ==========================================================================
@@ -3257,6 +3417,9 @@ module rsj_tb;
     seed        = 1;
     watchdog_ns = 200000.0;
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "errors") begin
+      watchdog_ns = 400000.0;
+    end
     void'($value$plusargs("seed=%d", seed));
     random_state = 64'h2545_F491_4F6C_DD1D ^ (longint'(seed) * 64'h9E37_79B9_7F4A_7C15);
     if (random_state == 0) begin
