@@ -7,6 +7,9 @@
 RSJ Runs
 ========
 
+1 Run table
+===========
+
 Every run that decided something has a record in this folder. The
 following table lists them. WNS and TNS are setup at SS in ``func``, hold
 at FF, and the area is the cell area without macros. A dash marks a figure
@@ -52,3 +55,83 @@ The placement areas include taps and the buffers added by repair.
 ``signoff.csv`` holds the figures of R12's sign-off run, written by
 ``signoff run --record``; later runs are compared with it. Its cell area
 (14,374 um2) is sign-off's, without taps.
+
+The routing time in R09's detailed-route row was taken while other runs
+shared the machine (section 2).
+
+2 Stage times
+=============
+
+The machine has 15 cores, and most stages of R09 and R12 ran beside other
+work, so their wall times can overstate what a stage needs alone. The
+following table gives each stage's span, wall time, peak memory and what
+else ran on the machine meanwhile. Spans and wall times come from the ORFS
+step logs of the ``base``, ``eco`` and ``eco_hold`` variants
+(``build/flow/logs/asap7/rsj/``), whose last line gives the elapsed time
+and whose modification time marks the end, and from ``build/eco_r12.log``,
+``build/eco_r12b.log`` and the logs under ``build/signoff``. What ran
+beside a stage was read the same way from the other logs of the build
+cache (``build/*.log``, ``build/signoff``, ``build/ir_study2``,
+``build/ir_method``, ``build/eco_dev``, ``build/faults_dev`` and the like),
+so a run that wrote nothing there is not seen. Peak memory is the step
+log's maximum resident size in MB of 1,024 KB, as OpenROAD prints it. For
+the ECO passes it is the router's peak line, which the passes print as
+40.3 GB.
+
+===  ======================  ==============  ===============  =========  ================================================
+Run  Stage                   Span            Wall time        Peak (MB)  Beside it
+===  ======================  ==============  ===============  =========  ================================================
+R09  Synthesis               05:34 to 05:45  10 min 10 s      887        sign-off's function checks (to 05:43) and a
+                                                                         mutants run (from 05:43), a bench run, own IR
+                                                                         method sessions, hold analysis, view and
+                                                                         fault-check trials
+R09  Floorplan               06:02 to 06:06  4 min 00 s       1,248      the ECO stage's test on R08 (4 threads), a
+                                                                         router trial on a cropped database, own IR
+                                                                         method sessions, fault-check trials
+R09  Placement               06:06 to 06:38  32 min 20 s      2,071      the ECO test on R08 (to 06:36, 17 GB at its
+                                                                         stop), a clock-tree trial on R08's placement
+                                                                         (06:06 to 06:30), the router trial (to 06:26),
+                                                                         own IR method sessions, the faults-only sign-off
+                                                                         run on R08 (from 06:33)
+R09  Clock tree              06:39 to 06:52  12 min 46 s      2,545      the faults-only sign-off run on R08 (to 06:54),
+                                                                         the ECO tail test on R08 and its final report
+                                                                         (06:37 to 06:59), own IR method sessions,
+                                                                         timing-model trials
+R09  Global route            06:58 to 07:33  34 min 03 s      3,665      the own IR study on R09's placement (2-thread
+                                                                         sessions from 07:03), hold analysis (07:11 to
+                                                                         07:23), view and timing-model trials on R08 (to
+                                                                         07:19), clock-tree records and equiv (to 07:03)
+R09  Detailed route          07:34 to 10:04  2 h 30 min 19 s  38,635     the IR study's sessions until its memory
+                                                                         watchdog stopped them at 08:45, sign-off's early
+                                                                         check (07:39 to 07:48); none after 08:45
+R09  (its routing)           07:35 to 10:02  2 h 26 min 38 s  38,635     as above
+R09  Fill, report, GDS       10:04 to 10:29  24 min 30 s      4,675      four IR study cases (2 threads, 10:04 to 10:30)
+R09  Sign-off                from 10:31      not ended        \-         own checks on the routed database (10:31 to
+                                                                         11:41), the IR study's last two cases (to 10:47)
+R12  ECO pass 1              19:07 to 20:28  81.0 min         41,315     none
+R12  (its routing)           19:18 to 20:24  1 h 06 min 48 s  41,315     none
+R12  Report and GDS, pass 1  20:28 to 20:44  15 min 09 s      4,643      a hold-path session (20:29 to 20:32), ECO pass 2
+                                                                         from 20:34
+R12  ECO pass 2              20:34 to 21:51  76.5 min         41,222     pass 1's report, GDS and records (to 20:44),
+                                                                         bench runs for the IR maps (20:45), Python runs
+                                                                         (20:48 to 20:55)
+R12  (its routing)           20:43 to 21:47  1 h 03 min 30 s  41,222     the runs above from 20:43 to 20:55
+R12  Report and GDS, pass 2  21:51 to 21:59  about 8 min      \-         none; the report was stopped once its final
+                                                                         files were written
+R12  Views                   22:00 to 22:07  6 min 37 s       \-         own sustained and virus IR maps (4 threads each,
+                                                                         to 22:09), the layout picture (22:01)
+R12  Sign-off                22:10 to 23:01  51 min 24 s      \-         own checks (to 22:29), timing-model check (to
+                                                                         22:20), a power-by-unit table and IR picture
+                                                                         (22:10 to 22:13), virus IR map (to 22:38)
+R12  (its timing audits)     22:20 to 23:01  41 min 04 s      \-         scan flush and four-state run (to 22:29), the
+                                                                         rest of sign-off, virus IR map
+R12  Release run             23:06 to 00:11  64 min 44 s      \-         none
+R12  Second release run      00:18 to 01:37  78 min 42 s      \-         hand check of the planted fault (to 00:26)
+===  ======================  ==============  ===============  =========  ================================================
+
+"None" means that no other run appears in the build logs for that span.
+R09's floorplan ran twice (the first from 05:45 to 05:51); the row gives
+the run whose database the later stages read. R09's sign-off run had not
+ended when its record was written at 11:47, and when it stopped was not
+recorded. A run of the flow from synthesis through both ECO passes alone
+on the machine (run R13) is to follow, to give each stage's own time.

@@ -20,7 +20,11 @@ ideal clocks, placement parasitics).
 
 ``make place NUM_CORES=8`` on commit cb19d14 (RTL of 4c98c16 with the
 default of 96 slots, flow scripts as committed there). It took 47 minutes
-from synthesis to the placement report.
+from synthesis to the placement report (06:44 to 07:31). Six clock-tree
+trials in scratch variants (up to two at a time), bench and mutant runs,
+and sign-off's function checks and early check ran beside it
+(``build/flow/place_run2.log``, the scratch variants' CTS logs,
+``build/signoff/ci-func`` and ``ci-early``).
 
 3 Results
 =========

@@ -23,7 +23,12 @@ H-tree to four quadrant taps, ``clock_tree_synthesis -clk_nets`` below the
 taps on M5 with SLVT ``BUFx12f``, gates fed one level above the taps, and
 the macro clock pins hung on the register tree after CTS. At 09:20 the run
 was still in the incremental global route after hold repair, so detailed
-routing, the GDS and the routed figures are not in this record.
+routing, the GDS and the routed figures are not in this record. Three
+clock-tree trials in scratch variants (07:32 to 08:05), the clock-tree
+records and check (to 07:52 and 08:02) and the placement records (to
+08:20) ran beside it. The setup repair at global route (3,095 s, ending at
+08:55 in ``build/flow/logs/cts_route_base.log``) had only the end of the
+last trial and the placement records beside it.
 
 3 Results
 =========

@@ -95,9 +95,13 @@ no instance of the netlist shares a name with a net.
 
 Global routing ran on the R06 tree with the repair of commit 6b1b42f (no
 last-gasp phase, 5 ps hold margin). Repair took 512 s, against 3,095 s in
-R05, and antenna repair found nothing to do. The setup figure is the
-flow's own, with both corners loaded, and its worst endpoints are scan
-enable pins, which sign-off times in ``shift`` at 10 ns. The routing gate
+R05, and antenna repair found nothing to do. Global routing (15:04 to
+15:39, ``build/flow_r06.log``) ran beside own IR estimate runs, a
+clock-tree check and records on this tree (15:15) and the sustained IR map
+(to 15:36), and R05's repair had a clock-tree trial and records beside it
+(record R05). The setup figure is the flow's own, with both corners
+loaded, and its worst endpoints are scan enable pins, which sign-off times
+in ``shift`` at 10 ns. The routing gate
 found no functional endpoint under -25 ps.
 
 .. code-block:: text
@@ -153,7 +157,8 @@ the straps are still to be checked.
 
 Detailed routing started at 15:39 from the saved global route (8 threads)
 and stopped after 19 minutes, at 20% of the first iteration, with a peak
-of 29.4 GB:
+of 29.4 GB. The global-route records (15:44) and the four-state reset run
+on the clock-tree netlist (to 15:58) ran beside it:
 
 .. code-block:: text
 

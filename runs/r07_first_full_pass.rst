@@ -71,7 +71,10 @@ functional endpoint was -22.5 ps, inside the gate of -25 ps that
 ``route_gate.tcl`` sets for detailed routing. R06 ended at -7.2 ps; the
 macros moved by 6 to 30 nm and the rows cut around them changed, so
 placement differs, and the cause of the larger negative count was not
-analysed before detailed routing.
+analysed before detailed routing. Both repair times were taken with other
+runs on the machine: R07's global route (about 18:02 to 18:49,
+``build/flow_r07.log``) had ``make ir-grid-study`` of section 3 beside it
+from about 18:33 to 18:45, and R06's had the runs named in record R06.
 
 The placed layout (``report_place.tcl``; macros in green, the soft
 blockages of the pin channels hatched, ports at the edges):
@@ -142,7 +145,11 @@ nearest VSS bump, or the bump reading settled.
 ==================
 
 Detailed routing started at 18:50 from the global route (8 threads, peak
-36.7 GB). Violations after each pass:
+36.7 GB). During pass 0 the clock-tree check of section 2, the gate-level
+checks of section 5 (to 19:20) and sign-off's partial run at 4 jobs (19:25
+to 19:34) ran beside it, and during pass 1 sign-off's early check (19:58
+to 20:03). The later passes had no other run beside them in the build
+logs. Violations after each pass:
 
 =====  ===========  ==============
 Pass   Violations   Elapsed (min)
@@ -201,7 +208,8 @@ record yet.
 5 Sign-off runs on R07's intermediate databases
 ===============================================
 
-Two partial runs, each in its own folder:
+Two partial runs, each in its own folder at 4 jobs, beside R07's detailed
+routing:
 
 .. code-block:: text
 
@@ -226,4 +234,5 @@ on routed wires, sign-off's power and IR on the final netlist, or the routed
 layout picture exist for R07. The IR figures of section 3 are the project's
 own estimates with wires estimated from placement. The cause of the larger
 setup repair at global route (1,253 s, -22.5 ps functional, against 512 s
-and no functional miss in R06) was not analysed.
+and no functional miss in R06, both taken beside other runs as section 2
+says) was not analysed.

@@ -107,6 +107,11 @@ is the likely cause of the 1,683 further hold buffers; where they stand
 was not analysed. With a third less capacity on M2, its usage rose by 7
 points only, and M4 and M5 rose from about 20% to 24%.
 
+Global routing, with its 1,341 s of repair, ran from 23:33 to 00:25
+(``build/r08/logs/5_1_grt.log``) beside the variant's IR cases of section 4
+(two 2-thread sessions one after the other, 23:39 to 00:00) and the
+clock-tree comparison of section 2 (23:34 to 23:50).
+
 4 Parent store position (IR, placed databases)
 ==============================================
 
@@ -157,7 +162,9 @@ sign-off IR is expected to read about R07's 3.2% of VSS rise.
 ==================
 
 Detailed routing started at 00:38 (8 threads, peak 37.1 GB) and ended
-clean after pass 6, 2 h 21 min later. Violations after each pass:
+clean after pass 6, 2 h 21 min later. The only other run in the build logs
+during it was a 4-job Verilator build of the bench for the IR maps at
+01:41 (``build/final/sim_prebuild.log``). Violations after each pass:
 
 =====  ===========  ==============  ==================
 Pass   Violations   Elapsed (min)   R07 (min)
@@ -244,7 +251,10 @@ record         N/A      figures written to runs/signoff.csv
 =============  =======  ==================================================================
 
 The run ended at 04:21, after an hour (the timing audits of the two
-modes took most of it), with this verdict:
+modes took most of it). Beside it ran the own checks of section 7 (03:21 to
+03:57), two runs of the structure check (03:27 and 04:11), equiv on four
+earlier databases (03:41 to 03:48) and the scan-reorder test below (04:16
+to 04:24). Its verdict:
 
 .. code-block:: text
 
@@ -297,7 +307,8 @@ Fix (committed after the run): only repeaters whose output drives nothing
 but the path to the port move with the tail; a shared one keeps its input.
 The committed and the fixed script were each run alone on the placed
 database (``3_place.odb``), and equiv was run on each result (``--only
-equiv``, own ``--out``):
+equiv``, own ``--out``). The two equiv runs ran side by side from 04:20,
+beside the last minute of the full run:
 
 ==================  ===================================================
 Script              equiv on the reordered placed database

@@ -222,6 +222,12 @@ inputs at the functional period, so a delay there breaks its setup.
    worst slack max -8.68
    worst slack min 2.06
 
+Global routing ran from 06:58 to 07:33 beside the own IR study on R09's
+placed database (2-thread sessions from 07:03, section 9), hold analysis
+sessions (07:11 to 07:23), view and timing-model trials on R08's database
+(to 07:19), the clock-tree records and equiv check (to 07:03) and the end
+of the ECO stage's test on R08 (to 06:59).
+
 Sign-off's early check passed on the global-route database (lock, taps,
 exceptions, constrained, sdc: 79,424 timed endpoints, 8 exceptions).
 
@@ -229,8 +235,13 @@ exceptions, constrained, sdc: 79,424 timed endpoints, 8 exceptions).
 ================
 
 The first pass left 30,261 markers in 43 minutes (R08 30,580 in 43
-minutes), so the padding of one site changed little. The following table
-gives them by rule on M2 and M3.
+minutes), so the padding of one site changed little. R09's first pass
+(07:37 to 08:20) ran beside the IR study's 2-thread sessions and sign-off's
+early check on the global route (07:39 to 07:48), and its second (08:20 to
+09:10) beside the IR study's sessions until 08:45, when their memory
+watchdog stopped them at 7 GB free (``build/ir_study2/watchdog.log``).
+R08's first two passes had only a 4-job Verilator build at 01:41 beside
+them. The following table gives the markers by rule on M2 and M3.
 
 .. table::
 
@@ -271,9 +282,12 @@ density map showed, and not from the macro or port channels.
 
 Detailed routing ended clean after eight passes (30,261, 3,194, 1,997, 49,
 8, 7, 7, 0), in 2 h 27 min at 8 threads with a peak of 38.6 GB, and with
-no antenna violation (R08: six passes, 2 h 21 min). The routed wire is
-734,676 um. So the 3% smaller core at 54% kept the routing time of R08 but
-did not shorten it, and the cause named above is not removed by padding.
+no antenna violation (R08: six passes, 2 h 21 min). R09's router ran from
+07:35 to 10:02 (``build/flow/logs/asap7/rsj/base/5_2_route.log``) with
+other runs beside it until 08:45 and none after in the build logs, and
+R08's had only the Verilator build beside it. The routed wire is 734,676
+um. So the 3% smaller core at 54% kept the routing time of R08 but did not
+shorten it, and the cause named above is not removed by padding.
 
 7 Sign-off
 ==========

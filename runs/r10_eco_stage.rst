@@ -51,7 +51,9 @@ where that wire is long.
 Detailed routing reads the guides of all 104,294 nets and runs its first
 pass over the whole die: 30% after 13 minutes, at 38.8 GB. The attempt was
 stopped there, since its result would still fail sign-off's clocks check
-on plane 1's skid registers.
+on plane 1's skid registers. Short timing sessions on R09's database
+(12:43 to 12:57, ``build/ana_skew``) ran beside it, and the skid test of
+section 2.3 started at 13:00 (``build/eco_dev/skidtest.log``).
 
 2.2 A delay cell ahead of plane 1's skid gates
 ----------------------------------------------
@@ -124,8 +126,10 @@ in each of its first two passes:
 
 Detailed routing took 1 h 16 min at 8 threads and a peak of 41.8 GB; the
 whole stage 90.5 min (peak 40.8 GB reported by the script's own session,
-whose peak the router's figure includes). No antenna violation was found,
-so no antenna round ran. The figures on the stage's own extraction:
+whose peak the router's figure includes). The stage ran from about 13:44 to
+15:14 with no other run beside it in the build logs
+(``build/eco_r09.log``). No antenna violation was found, so no antenna
+round ran. The figures on the stage's own extraction:
 
 .. code-block:: text
 
@@ -140,8 +144,9 @@ routed and extracted, and hold's 1 ps to 0.7 ps.
 ==========
 
 ``signoff run signoff/rsj.toml -j 8 --out build/signoff/full --record``
-read the ECO variant's results from 15:50. Every check that reported
-passed, except slack:
+read the ECO variant's results from 15:50, beside the own checks of
+section 5 and the timing-model check. Every check that reported passed,
+except slack:
 
 .. table::
 
@@ -188,9 +193,11 @@ estimate of 4.6 hours for the second census that was drawn from them has
 no sound basis.) The checks clocks, sdc, constrained, exceptions, goals and
 record had not reported when the run was stopped at 16:35, to free the
 memory for the next ECO round (section 8). So the run has no verdict, and
-``runs/signoff.csv`` was not renewed. R08's full run had reported every
-audit within its hour; why this run's second census is so much slower was
-not found.
+``runs/signoff.csv`` was not renewed. R08's full run, beside its own
+checks and equiv runs, had reported every audit within its hour; why
+this run's second census is so much slower was not found. The own checks'
+logs of this round were overwritten by R12's, so how long they ran beside
+the audits is not known.
 
 The BIST run on the final netlist (sign-off's gatesim,
 ``run.test=bist.ones.log``): the March C- test of all eight macros ends
@@ -250,11 +257,12 @@ parent store, and the worst VSS point on plane 3's scoreboard macro.
 =======
 
 ``make views`` rebuilt the LEF, the Liberty models at SS, TT and FF, the
-netlist, SPEF and mode SDCs from the ECO database (15:38 to 15:49), and
+netlist, SPEF and mode SDCs from the ECO database (15:38 to 15:49, beside
+a short timing session on the same database from 15:43 to 15:45), and
 ``make views-update`` copied the LEF and Liberty into ``views/``.
 Sign-off's rebuilt check passed on them (4 of 4), and
 ``check_timing_model.tcl`` passed at every corner (9,568 arcs, none over
-2 ps; SS 273 s, FF 307 s).
+2 ps; SS 273 s, FF 307 s, beside the sign-off run and the own checks).
 
 .. image:: images/r10_layout.png
    :alt: R10 routed layout, cells coloured by unit
@@ -266,7 +274,10 @@ From a routed database to a complete sign-off verdict now takes the ECO
 stage (90 min, of which detailed routing 76), the ORFS final report and
 GDS (about 25 min), the views (11 min) and a sign-off run whose audits had
 not ended after 45 minutes (section 4). Every other sign-off check
-reported within 40 minutes.
+reported within 40 minutes. The stage, its report and GDS had no other run
+beside them in the build logs, the views had a short timing session beside
+them, and the sign-off run shared the machine with the own checks and the
+timing-model check.
 
 8 Next round (R11)
 ==================
@@ -278,7 +289,10 @@ margin is 15 ps. R11 runs it on R09's routed database from 16:37 (the ECO
 variant's results are overwritten). Its sign-off run needs the whole
 audit time, so it should start at the beginning of a session.
 
-R11's stage ended at 18:01 (83.3 min, peak 41.1 GB). It made the same five
+R11's stage ended at 18:01 (83.3 min, peak 41.1 GB). Only R10's layout
+picture and virus IR map (to 16:39) ran beside it, before its routing
+started, and its detailed routing (16:47 to 17:56) had no other run beside
+it in the build logs (``/var/cache/rsj/r11/logs``). It made the same five
 swaps, then read the constraints again, repaired setup to the 15 ps margin
 (27 endpoints, 27 cells resized: 2 up, 25 to a faster threshold voltage),
 slew (3 resized, 2 buffers) and hold (131 endpoints, 133 buffers), and
@@ -294,7 +308,9 @@ swaps:
    eco after    core_clk at SS: 18504 registers, mean 281.8 ps, earliest 245.3, latest 317.2
 
 The ORFS final report and GDS of R11 were completed in the next session
-(18:33 to 18:47; the first attempt ended with the session). Its records
+(18:33 to 18:47, beside the hold-buffer analysis of record R12 on R11's
+layout, 18:37 to 18:51; the first attempt ended with the session). Its
+records
 (``make do-eco``, ``finish_records.tcl`` with the final extraction read at
 each corner and the sign-off mode constraints) read:
 

@@ -23,6 +23,10 @@ the buffer's own delay stays at least 5 ps. The buffers with the most slack
 go first, and the slack is read again after each removal, so that a chain
 loses no more than it can spare. Setup, slew and hold repair then run as in
 R11. The stage ran on R09's routed database at 8 threads, from 18:52.
+Beside that first attempt (section 2.1) ran the bench builds and runs of
+the virus-run rework (18:53 to 19:05, ``build/virus_helper``) and an
+OpenROAD session that tried the removal on R09's database (18:59 to 19:07,
+``build/eco_dev/live13``).
 
 2 First pass
 ============
@@ -48,7 +52,8 @@ removed 1,408 buffers this way without an error.
 2.2 Result
 ----------
 
-The stage ended at 20:25 (81.0 min, peak 40.3 GB). Its lines:
+The stage ended at 20:25 (81.0 min, peak 40.3 GB), with no other run
+beside it in the build logs (``build/eco_r12.log``). Its lines:
 
 .. code-block:: text
 
@@ -64,7 +69,8 @@ The stage ended at 20:25 (81.0 min, peak 40.3 GB). Its lines:
 
 Detailed routing took 1 h 07 min (2,833, 329, 260, 1 and 0 markers after
 each pass), about as long as R11's with 273 changed nets, because its first
-two passes sweep the whole die either way.
+two passes sweep the whole die either way. Neither route had another run
+beside it in the build logs.
 
 The cells fell to 14,508 um2 (53.8% of the core), and setup held. Hold,
 however, read +1.0 ps in the session and -24.8 ps on the extraction, with
@@ -107,7 +113,11 @@ and the own checks read.
 
 The pass ran from 20:34 to 21:51 (76.5 min, peak 40.3 GB). Detailed
 routing took 1 h 04 min (341, 170, 170 and 0 markers), 0 antenna
-violations. On its own extraction:
+violations. Until 20:44 the first pass's ORFS final report, GDS and records
+sessions ran beside the pass, then the bench runs for the IR maps (20:45)
+and Python runs for ``scripts/power_units.py`` (20:48 to 20:55); its
+detailed routing (20:43 to 21:47) had only these short runs beside it,
+all ended by 20:55 (``build/eco_r12b.log``). On its own extraction:
 
 .. code-block:: text
 
@@ -134,7 +144,9 @@ A clean ``make eco-hold`` runs the whole report.
 
 Sign-off read the second pass's database with ``signoff run
 signoff/rsj.toml -j 8 --record`` from 22:09 to 23:01 (commit 6c81157's
-tree, with ``signoff/pending`` empty and ``patience = 6``). It ended:
+tree, with ``signoff/pending`` empty and ``patience = 6``), beside the own
+checks and the timing-model check of section 5 (to 22:29) and the drawing
+of the virus map (22:38). It ended:
 
 .. code-block:: text
 
@@ -167,18 +179,31 @@ before.
 
 The timing audits, which had not ended on R09 and R10, took about 41
 minutes (22:20 to 23:01, when the clocks, constrained and sdc checks
-reported). The estimate
+reported), beside the scan flush and four-state runs (to 22:29), the rest
+of the sign-off run's checks and the virus map. The estimate
 of 4.6 hours in record R10 was wrong, as its section 4 now says.
 
-.. image:: images/r12_ir_virus_signoff.png
-   :alt: R12 virus IR map from sign-off's ir
+Each IR map shows one rail at one workload. Its title names the run, the
+workload, the rail and the power, its scale reads in mV and in percent of
+0.7 V up to the 2.4% limit, and it marks that rail's bump points, the die,
+the eight macros and the worst point with its value. The four maps were
+drawn again from the existing voltage files (``make ir-map-virus`` and
+``make ir-map-sustained``), without running either analysis again.
+
+.. image:: images/r12_ir_virus_vdd.png
+   :alt: R12 sign-off run, virus workload, VDD drop map
+
+.. image:: images/r12_ir_virus_vss.png
+   :alt: R12 sign-off run, virus workload, VSS rise map
 
 The release run (``--release``) started at 23:07 in
-``build/signoff/release`` and ended at 00:11 with SIGNOFF FAIL on the
+``build/signoff/release``, with no other run beside it in the build logs,
+and ended at 00:11 with SIGNOFF FAIL on the
 faults check alone (6 of 7): the clean run of the clock-tree fault reads
 R09's clock-tree database, whose skew (90.9 ps at SS) fails
 ``check_clock_tree.tcl`` unplanted. Commit 98a9e00 plants that fault in
-the final database, and the repeated release run (00:18 to 01:37) ended
+the final database, and the repeated release run (00:18 to 01:37, beside
+only the hand check of the planted fault until 00:26) ended
 SIGNOFF PASS with 31 checks passed, faults 7 of 7 and record 27 of 27.
 Record ``release_1_0.rst`` gives both runs.
 
@@ -186,7 +211,10 @@ Record ``release_1_0.rst`` gives both runs.
 ============
 
 Every own check of ``make signoff`` passed on the second pass's database,
-run beside the sign-off run:
+run beside the sign-off run in two lanes from 22:08: ``check_floorplan.py``,
+``check_clock_tree.tcl``, the scan flush and the four-state run one after
+another (to 22:29), and the timing-model check at three corners (to
+22:20):
 
 .. code-block:: text
 
@@ -204,14 +232,17 @@ run beside the sign-off run:
    FF       9568      0     0.000  ahb_hready/setup/fall                    pass (228 s)
    check_timing_model: PASS
 
-The sustained IR map (``make ir-sustained``) reads VDD 1.79% (12.53 mV)
+The sustained IR maps (``make ir-sustained``) read VDD 1.79% (12.53 mV)
 and VSS 1.32% (9.22 mV) at 103.38 mW, and ``make ir-map-virus`` drew the
-virus map from sign-off's ir output. The views were rebuilt from this
+virus maps from sign-off's ir output. The views were rebuilt from this
 database before the sign-off run (``make views``, ``make
 views-update``).
 
-.. image:: images/r12_ir_sustained.png
-   :alt: R12 sustained IR map from the own static analysis
+.. image:: images/r12_ir_sustained_vdd.png
+   :alt: R12 own analysis, sustained workload, VDD drop map
+
+.. image:: images/r12_ir_sustained_vss.png
+   :alt: R12 own analysis, sustained workload, VSS rise map
 
 The virus run was changed before this round (commit cd64a25): AHB register
 traffic throughout its window and the second tag of each plane pair two
@@ -245,6 +276,10 @@ Sign-off verdict                          not run           SIGNOFF PASS
 Static IR, virus (sign-off, VDD / VSS)    not run           1.90% / 1.43%
 Static IR, sustained (own, VDD / VSS)     not run           1.79% / 1.32%
 ========================================  ================  ================
+
+Of the ECO routing times, R11's and R12's first had no other run beside
+them in the build logs, and R12's second had only the short runs of
+section 3 beside it, in its first 12 minutes.
 
 7 Not checked
 =============

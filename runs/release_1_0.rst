@@ -21,10 +21,11 @@ Liberty models at SS, TT and FF) were built from it by ``make views``.
 
 ``signoff run signoff/rsj.toml -j 8 --release --out build/signoff/release``
 ran from 23:06 to 00:11 on the same tree as R12's sign-off run, with
-``signoff/pending`` empty. It applies the release bars: nothing may be
-open, the figures are compared with ``runs/signoff.csv`` of R12's run, and
-the seven faults marked for release are planted in a copy of the project,
-each of which must make its own check fail. Every check passed except the planted faults:
+``signoff/pending`` empty and no other run beside it in the build logs. It
+applies the release bars: nothing may be open, the figures are compared
+with ``runs/signoff.csv`` of R12's run, and the seven faults marked for
+release are planted in a copy of the project, each of which must make its
+own check fail. Every check passed except the planted faults:
 
 .. code-block:: text
 
@@ -54,12 +55,15 @@ The entry now plants the fault in the final database and runs the check
 with its extraction (``signoff/rsj_faults.toml``). Run by hand on a copy of
 R12's database, the planted check reads insertion 405.3 ps and skew
 163.6 ps at SS and fails, naming insertion; unplanted, the same command is
-the own check of section 5 of record R12, which passes. 
+the own check of section 5 of record R12, which passes.
+
 3 Second release run
 ====================
 
 The release run was repeated with the new entry, on the tree of commit
-98a9e00 (``--out build/signoff/release2``, from 00:18 to 01:37). Its verdict:
+98a9e00 (``--out build/signoff/release2``, from 00:18 to 01:37), with only
+the hand check of the planted fault of section 2 beside it until 00:26
+(``build/r12/fault/check.log``). Its verdict:
 
 .. code-block:: text
 
@@ -80,5 +84,8 @@ commit 98a9e00.
 
 ``make signoff`` was not run as one command from a clean checkout: a full
 rebuild takes the flow from synthesis (about 6 hours at 8 threads) and
-both ECO passes (about 2.5 hours). R12's steps ran through make on the
-cached build, in the order that ``make signoff`` gives them.
+both ECO passes (about 2.5 hours). These are estimates, and what ran
+beside the runs they rest on was not recorded with them; R09's and R12's
+stage times, with what ran beside each, are in section 2 of the run
+table. R12's steps ran through make on the cached build, in the order that
+``make signoff`` gives them.

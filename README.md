@@ -24,9 +24,10 @@ merged nets showed on their extraction (77 buffers). Sign-off's run on the
 second pass reads setup +15.5 ps at SS and hold +0.1 ps at FF in both
 modes, and every own check passes on it, utilization at 53.9% among them.
 The sign-off run (`signoff run signoff/rsj.toml -j 8 --record`, on the
-tree of commit 6c81157, 57 minutes) passed 29 checks, with frozen,
-antenna, levels, faults and record not applicable, and renewed
-`runs/signoff.csv`. Release 1.0 is given (section "Release 1.0" below).
+tree of commit 6c81157, 22:10 to 23:01, beside the own checks and the
+timing-model check for its first 20 minutes and the virus IR map) passed
+29 checks, with frozen, antenna, levels, faults and record not applicable,
+and renewed `runs/signoff.csv`. Release 1.0 is given (section "Release 1.0" below).
 
 **RTL changes after the freeze.** The RTL was frozen at commit cb19d14.
 Three changes followed, each with its report as the reason (record
@@ -44,7 +45,8 @@ a die of 253.80 x 126.90 um.
 
 Release 1.0 is run R12's layout (the `eco_hold` variant), with the views
 committed at 6c81157, on the tree of commit 98a9e00. Its release run
-(`signoff run signoff/rsj.toml -j 8 --release`, 00:18 to 01:37) ended
+(`signoff run signoff/rsj.toml -j 8 --release`, 00:18 to 01:37, beside
+only the hand check of the planted fault until 00:26) ended
 SIGNOFF PASS with 31 checks passed, the seven planted faults and the
 comparison with `runs/signoff.csv` among them (record
 `runs/release_1_0.rst`). The first release run had failed only on the
@@ -68,8 +70,8 @@ cd2f6ce on R09's routed database, and the sign-off run of commit
 | Beat to host write port | within 6 cycles | 4 cycles, every beat | bench, all 16 runs | cd64a25 |
 | Setup at SS, `func`, placed | 0 at sign-off | +3.2 ps, TNS 0 (ideal clocks) | R09 | 117dcbe |
 | Global route | no overflow | 0 overflow, 32.0% usage, 916,579 um | R09 | 117dcbe |
-| Detailed routing | no violations | 0 after 8 passes (2 h 27 min at 8 threads), 0 antenna violations | R09 | 117dcbe |
-| ECO routing, both passes | no violations | 0 markers, 0 antenna violations; 1 h 07 min and 1 h 04 min at 8 threads, 40.3 GB | R12 | cd2f6ce |
+| Detailed routing | no violations | 0 after 8 passes (2 h 27 min at 8 threads, beside the own IR study on R09's placement and sign-off's early check for its first 70 minutes), 0 antenna violations | R09 | 117dcbe |
+| ECO routing, both passes | no violations | 0 markers, 0 antenna violations; 1 h 07 min with no other run beside it in the build logs and 1 h 04 min with short runs beside its first 12 minutes, at 8 threads, 40.3 GB | R12 | cd2f6ce |
 | Setup at SS, `func`, routed (sign-off slack) | 0 ps | +15.5 ps (R10 -0.8, R09 -3.5, R08 -38.3) | R12 | cd2f6ce |
 | Hold at FF, routed (sign-off slack) | 0 ps | +0.1 ps in both modes (R10 +0.7, R09 -3.8) | R12 | cd2f6ce |
 | Slew and capacitance (sign-off electrical) | Liberty and SDC limits | pass, 13 of 13 | R12 | cd2f6ce |
@@ -80,8 +82,8 @@ cd2f6ce on R09's routed database, and the sign-off run of commit
 | Final netlist against the RTL (sign-off rtl) | proved equal | pass, 6 of 6 | R12 | cd2f6ce |
 | Gate-level bench, BIST run among them (sign-off gatesim) | every run passes | pass, 24 of 24 on the synthesized and final netlists; BIST register 0x2 (done, no fail), planted stuck bit 0x4006 | R12 | cd2f6ce |
 | DRC and LVS (sign-off) | clean | DRC pass (3 of 3, on 68 of 338 windows), routing 6 of 6; LVS pass (7 of 7) | R12 | cd2f6ce |
-| Static IR drop at virus power (sign-off ir) | 2.4% | VDD 1.90% (13.31 mV), VSS 1.43% (10.03 mV) at 122 mW; map `runs/images/r12_ir_virus_signoff.png` | R12 | cd2f6ce |
-| Static IR drop, sustained workload (own, method matched to sign-off's) | map only | VDD 1.79%, VSS 1.32% at 103.38 mW (TT, extracted); map `runs/images/r12_ir_sustained.png` | R12 | cd2f6ce |
+| Static IR drop at virus power (sign-off ir) | 2.4% | VDD 1.90% (13.31 mV), VSS 1.43% (10.03 mV) at 122 mW; maps `runs/images/r12_ir_virus_vdd.png` and `r12_ir_virus_vss.png` | R12 | cd2f6ce |
+| Static IR drop, sustained workload (own, method matched to sign-off's) | map only | VDD 1.79%, VSS 1.32% at 103.38 mW (TT, extracted); maps `runs/images/r12_ir_sustained_vdd.png` and `r12_ir_sustained_vss.png` | R12 | cd2f6ce |
 | Own IR method against sign-off | agree | 122.33 against 122.57 mW, VDD 2.33 / 2.34%, VSS 2.67 / 2.68% on R08's routed database | R08b | 85bd686 |
 | Virus above sustained, by unit (own, `scripts/power_units.py`) | every unit | 121.22 against 103.38 mW; higher in every data-path unit, the registers and the AHB bridge; equal in the clock tree, parent store and synchronizers, lower in top-level glue (4.6 against 4.7 uW); open | R12 | cd64a25 |
 | Utilization (`check_floorplan.py`) | 54% | 53.9% routed (cells and taps 14,513 um2, macros 2,247 um2), bar 54.0% | R12 | cd2f6ce |
@@ -89,21 +91,23 @@ cd2f6ce on R09's routed database, and the sign-off run of commit
 | SLVT share of instances | at most 28% | 8.1% of 100,714 routed | R12 | cd2f6ce |
 | Placed cells | about 48,000 (limit 96,000) | 93,249 placed at 96 slots (taps aside, R09); 105,999 routed (R12) | R09, R12 | 117dcbe, cd2f6ce |
 | Synthesized cells | | 91,792 at 96 slots | R09 | 486bec8 |
-| RTL line / branch coverage | 90% / 90% | 98.7% / 97.8% | `signoff --only coverage` | 486bec8 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (sign-off mutants, 2 of 2) | R12 sign-off | 6c81157 |
+| RTL line / branch coverage | 90% / 90% | 99.0% / 98.4% (780 of 788 lines, 311 of 316 branches) | `signoff --only lock,design,bench,coverage,mutants` | d496369 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors (7, 28, 107) change only what the specification leaves free (`tb/README.rst`, section 6) | `signoff --only lock,design,bench,coverage,mutants` | d496369 |
 | Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) | `make model` | e8371ad |
 | Scan | 16 + 2 balanced chains | 16 of 1,156 flops, 2 of 41 (`check_floorplan.py`) | R12 | cd2f6ce |
 | Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the final netlist | R12, `make check-scan-flush` | cd2f6ce |
 | Control outputs known after reset (own, Icarus) | every one | 16 of 16 on the final netlist | R12, `make check-xprop` | cd2f6ce |
-| Timing models against flat timing (own) | within 2 ps | 9,568 arcs at each of SS, TT and FF, 0 over; sign-off's rebuilt check passes on the committed views (4 of 4) | R12, `make check-timing-model` | cd2f6ce |
+| Timing models against flat timing (own) | within 2 ps | late and early model, 19,136 arcs at each of SS, TT and FF, 0 over; early clock to output up to 359.1 ps below the late one at SS; sign-off's rebuilt check passes on the committed views (7 of 7) | R12, `make check-timing-model` | aa26d9f |
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts as signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator
-5, Icarus Verilog, KLayout, Python 3 with pytest, and rumur (Debian package)
-for the protocol models.
+5, Icarus Verilog, KLayout, Python 3 with pytest, matplotlib in the Python
+that `openroad -python` runs (`/usr/bin/python3 -m pip install
+--break-system-packages matplotlib`) for the IR maps, and rumur (Debian
+package) for the protocol models.
 
 ## Test command
 
@@ -113,14 +117,50 @@ make ci
 
 It runs the reference model's tests, then
 `signoff run signoff/rsj.toml --only lock,design,bench,coverage,mutants`
-beside the flow through global placement, then `signoff run --early` on
-that database, and `scripts/check_floorplan.py`, which holds the placed
-design to the floorplan and scan targets. `.ci/run` installs what it needs
-and calls it. Run one after the other, the function checks took about 10
-minutes and synthesis, floorplan and global placement about 30; side by
-side the target is bounded by the flow. CI's last run with this
-arrangement took 1,555 s (26 minutes, installation included), so the aim
-of 20 minutes is not met; which part took the rest was not measured.
+beside the flow through pin placement (`3_2_place_iop`). On a copy of that
+database, `scripts/ci_stitch.tcl` makes the netlist edits of global
+placement (buffer removal and port buffers) and stitches the scan chains
+with the flow's own hook, without placing again. `signoff run --early` and
+`scripts/check_floorplan.py` then read the copy. `.ci/run` installs what it
+needs and calls it. Each part prints a line `ci-time PART SECONDS`, and a
+table of them ends the log.
+
+The copy's cells stand where placement without ports left them, and it
+lacks the buffers and sizes that timing-driven placement adds. On R09's
+databases the copy and the flow's `3_3_place_gp.odb` gave the same result
+in every early check and every rule of `check_floorplan.py`, with equal
+figures except those below. Utilization and the SLVT share are judged
+again on the final layout by `make signoff`.
+
+| Figure | Flow's `3_3_place_gp.odb` | CI's copy |
+|---|---|---|
+| Utilization (at most 54%) | 50.9% | 49.5% |
+| SLVT share (at most 28%) | 6.3% of 92,655 cells | 6.7% of 88,312 cells |
+| Cells on a row, judged by the tap rule | 92,296 of 93,171 | 87,524 of 88,828 |
+
+The wall times of CI's parts are compared in the next table. The former
+figures come from R09's flow logs and from earlier CI logs. The present
+ones are one run of `.ci/run` in a fresh clone with an empty build folder,
+while other runs held the load average between 4 and 12. The function
+checks run beside synthesis, floorplan and pin placement, so they add
+nothing to the total.
+
+| Part | With global placement (s) | Present (s) |
+|---|---|---|
+| Packages (apt, pip) | not measured | 12 |
+| Model tests | not measured | 4 |
+| Function checks | 516 | 433 |
+| Synthesis | 610 | 486 |
+| Floorplan | 240 | 318 |
+| Placement without ports, pin placement | 122 | 98 |
+| Global placement | 979 | not run |
+| `ci_stitch.tcl` | not run | 39 |
+| Early check | about 250 | 190 |
+| `check_floorplan.py` | not measured | 5 |
+| Total | 1,555 | 1,153 |
+
+The aim of 20 minutes is met in this run by 47 s. Synthesis, which uses
+one thread, is now the largest part.
 
 ## Building
 
@@ -140,7 +180,7 @@ of 20 minutes is not met; which part took the rest was not measured.
 | `scripts/power_units.py NETLIST LABEL=FILE ...` | power by unit and class from per-instance power files (`instances.tsv` of sign-off's power or of the own IR runs); `--more-than A B` fails where run A does not draw more than run B in a unit |
 | `make signoff` | both ECO passes, then the views, then three lanes side by side: the full sign-off run (`build/signoff/full`, its log `build/signoff/full.log`) and the virus IR map from its ir output; the timing-model check; the other own checks on the final layout: `check_floorplan.py` (utilization, SLVT share, chains), `check_clock_tree.tcl` (insertion, skew, clock slew at every corner and mode), the scan flush and four-state reset simulations (`scripts/gate/README.rst`), the sustained IR map. It fails unless every step passes and sign-off says SIGNOFF PASS; `build/signoff/make_signoff.log` lists the steps |
 | `make check-scan-flush`, `make check-xprop` | the gate-level checks alone, on `RSJ_NETLIST` (default the final netlist) |
-| `make model` | the Murphi models (outside CI, about 10 minutes) |
+| `make model` | the Murphi models (outside CI, about 10 minutes; the run in the build cache took 8 minutes beside a placement run, grid trials and a bench run) |
 | `make model-test`, `make vectors` | reference-model tests, directed vectors for the bench |
 
 `build/` is a link to a cache folder on the development machine and is not
@@ -164,15 +204,15 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- `make signoff` has not run end to end from a clean checkout. R12's steps ran by hand on the cached build: both ECO passes through make, then the views, the sign-off run and the own checks side by side, as `make signoff` orders them. The second ECO pass's ORFS final report was stopped once it had written its final database, netlist and extraction, so its metrics were not written (record R12, section 3).
+- `make signoff` has not run end to end from a clean checkout in a run of the project's own. R12's steps ran by hand on the cached build: both ECO passes through make, then the views, the sign-off run and the own checks side by side, as `make signoff` orders them. A clean `make release` from a fresh clone, alone on the machine, is planned as run R13. The second ECO pass's ORFS final report was stopped once it had written its final database, netlist and extraction, so its metrics were not written (record R12, section 3).
 - Hold at FF passes by +0.1 ps in both modes (R12 sign-off). The ECO stage repairs hold to a 1 ps margin on its own session, which reads new nets without parasitics.
 - The first ECO pass timed the nets merged by hold-buffer removal on global-route parasitics and read hold +1.0 ps where the extraction read -24.8 ps (43 parent store data pins); the second pass repairs them on the extraction. Why the estimate differed was not examined.
 - The virus run does not draw more than the sustained run in every unit: equal in the clock tree (same clock-gate duty), the parent store (macro Liberty power) and the synchronizers, and 0.15 uW less in the top-level glue (`scripts/power_units.py --more-than virus sustained` fails on 5 of 27 units, R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
-- CI took 26 minutes against the aim of 20.
-- Detailed routing takes 2 h 27 min for the full route (R09) and about 65 minutes for each ECO pass however small the change, since its first two passes sweep the whole die; each ECO pass peaks at 40 GB.
+- CI: one timed run took 1,153 s under load, 47 s inside the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
+- Detailed routing takes 2 h 27 min for the full route (R09) and about 65 minutes for each ECO pass however small the change, since its first two passes sweep the whole die; each ECO pass peaks at 40 GB. R09's route had other runs beside it for its first 70 minutes and R12's second ECO route for its first 12; a run alone on the machine is still to be timed (`runs/README.rst`, section 2).
 - DRC is judged by sign-off on 68 of 338 windows; 241,995 markers in 15 rule families that stock blocks also break are not judged (R12).
-- Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 33.9 ps and hold up to 23.2 ps above the model at SS) and keeps only the late clock-to-output. The integration guide states the margins a top must add.
-- Mutants: 26 of 30 caught, exactly the bar; the survivors are explained in `tb/README.rst`.
+- Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 33.9 ps and hold up to 23.2 ps above the model at SS). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
+- Mutants: 28 of 30 and 19 of 20 caught. Survivors 7, 28 and 107 are answered by argument, not by a check (`tb/README.rst`, section 6). The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
 - The block is about twice the planned cell count (see `runs/r01_trial_synthesis.rst`).
 - M8 and M9 carry 33% metal per rail, not the plan's 40% (`doc/design_review.rst`, row D1).
 - Gate-level own checks are zero-delay: the scan flush covers shifting only, not capture, and the four-state run covers an idle start only (`scripts/gate/README.rst`).
