@@ -8,7 +8,7 @@ RSJ_VIEWS_ODB   ?= $(shell sed -n 's/^odb *= *"\(.*\)"/\1/p' signoff/rsj.toml)
 RSJ_VIEWS_GDS   ?= $(basename $(RSJ_VIEWS_ODB)).gds
 RSJ_VIEWS_BUILD ?= build/views
 RSJ_VIEWS_DIR   ?= views
-RSJ_VIEWS_JOBS  ?= 2
+RSJ_VIEWS_JOBS  ?= 5
 
 RSJ_VIEWS_CORNERS = SS TT FF
 RSJ_VIEWS_MODES   = func shift

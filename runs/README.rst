@@ -49,6 +49,7 @@ R11    r10_eco_stage.rst               ECO        +13.8       0.0        +0.7   
 R12    r12_hold_recovery.rst           ECO 1      +14.5       0.0        -24.8      \-           0 (p4)    14,508      0c1ea1a (records; 1,508 hold bufs removed)
 R12    r12_hold_recovery.rst           ECO 2      +15.5       0.0        +0.1       \-           0 (p3)    14,513      cd2f6ce (records)
 R12    r12_hold_recovery.rst           sign-off   +15.5       0.0        +0.1       \-           pass      14,513      6c81157 (SIGNOFF PASS)
+R12    release_1_1.rst                 release    +15.5       0.0        +0.1       \-           pass      14,513      69738bb (make release, cached)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

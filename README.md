@@ -54,6 +54,21 @@ clock-tree fault, whose clean run read R09's clock-tree database; commit
 98a9e00 moved it to the final database. The figures below are those of
 R12's sign-off run.
 
+## Release 1.1
+
+Release 1.1 is release 1.0's layout with its hand-off views and records
+corrected: early timing models beside the late ones, one labelled IR map a
+rail and workload, a bench that answers every surviving mutant, CI timed by
+part, and stage times that say what ran beside them (record
+`runs/release_1_1.rst`). `make release` runs `make signoff` with the
+sign-off run held to the release bars. On the cached build of R12 it
+passed every step on the tree of commit 69738bb, 09:19 to 10:38 with no
+other run on the machine: SIGNOFF PASS with 31 checks passed, eight planted
+faults and the comparison with `runs/signoff.csv` among them. Release 1.1
+is not yet given: it needs the same target from a fresh clone of the
+release commit, in an empty build folder and alone on the machine (run
+R13), which has not been made.
+
 ## Targets and measured results
 
 Each figure names the run and the commit that produced it. Run records are
