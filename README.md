@@ -155,27 +155,29 @@ again on the final layout by `make signoff`.
 
 The wall times of CI's parts are compared in the next table. The former
 figures come from R09's flow logs and from earlier CI logs. The present
-ones are one run of `.ci/run` in a fresh clone with an empty build folder,
-while other runs held the load average between 4 and 12. The function
-checks run beside synthesis, floorplan and pin placement, so they add
-nothing to the total.
+ones are two runs of `.ci/run` in a fresh clone with an empty build folder:
+one on the tree of commit afb2cea while other runs held the load average
+between 4 and 12, and one on the tree of commit 8cdc27b (with the bench of
+d496369) alone on the machine and with an empty HOME. The function checks
+run beside synthesis, floorplan and pin placement, so they add nothing to
+the total.
 
-| Part | With global placement (s) | Present (s) |
-|---|---|---|
-| Packages (apt, pip) | not measured | 12 |
-| Model tests | not measured | 4 |
-| Function checks | 516 | 433 |
-| Synthesis | 610 | 486 |
-| Floorplan | 240 | 318 |
-| Placement without ports, pin placement | 122 | 98 |
-| Global placement | 979 | not run |
-| `ci_stitch.tcl` | not run | 39 |
-| Early check | about 250 | 190 |
-| `check_floorplan.py` | not measured | 5 |
-| Total | 1,555 | 1,153 |
+| Part | With global placement (s) | afb2cea, under load (s) | 8cdc27b, alone (s) |
+|---|---|---|---|
+| Packages (apt, pip) | not measured | 12 | 7 |
+| Model tests | not measured | 4 | 3 |
+| Function checks | 516 | 433 | 345 |
+| Synthesis | 610 | 486 | 361 |
+| Floorplan | 240 | 318 | 228 |
+| Placement without ports, pin placement | 122 | 98 | 85 |
+| Global placement | 979 | not run | not run |
+| `ci_stitch.tcl` | not run | 39 | 36 |
+| Early check | about 250 | 190 | 161 |
+| `check_floorplan.py` | not measured | 5 | 5 |
+| Total | 1,555 | 1,153 | 886 |
 
-The aim of 20 minutes is met in this run by 47 s. Synthesis, which uses
-one thread, is now the largest part.
+Synthesis, which uses one thread, is now the largest part. Alone on the
+machine CI took 14 min 46 s against the aim of 20 minutes.
 
 ## Building
 
@@ -223,7 +225,7 @@ committed; a clean checkout rebuilds everything from committed files.
 - Hold at FF passes by +0.1 ps in both modes (R12 sign-off). The ECO stage repairs hold to a 1 ps margin on its own session, which reads new nets without parasitics.
 - The first ECO pass timed the nets merged by hold-buffer removal on global-route parasitics and read hold +1.0 ps where the extraction read -24.8 ps (43 parent store data pins); the second pass repairs them on the extraction. Why the estimate differed was not examined.
 - The virus run does not draw more than the sustained run in every unit: equal in the clock tree (same clock-gate duty), the parent store (macro Liberty power) and the synchronizers, and 0.15 uW less in the top-level glue (`scripts/power_units.py --more-than virus sustained` fails on 5 of 27 units, R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
-- CI: one timed run took 1,153 s under load, 47 s inside the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
+- CI: 886 s alone on the machine and 1,153 s under load, against the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
 - Detailed routing takes 2 h 27 min for the full route (R09) and about 65 minutes for each ECO pass however small the change, since its first two passes sweep the whole die; each ECO pass peaks at 40 GB. R09's route had other runs beside it for its first 70 minutes and R12's second ECO route for its first 12; a run alone on the machine is still to be timed (`runs/README.rst`, section 2).
 - DRC is judged by sign-off on 68 of 338 windows; 241,995 markers in 15 rule families that stock blocks also break are not judged (R12).
 - Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 33.9 ps and hold up to 23.2 ps above the model at SS). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
