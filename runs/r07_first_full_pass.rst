@@ -23,7 +23,7 @@ R07 runs the whole flow again from the floorplan, at PARENT_SLOTS = 96 and
   halo in which the grid has no M2 to M5 vias. In R06 they sat 2.5 um out,
   at the end of a rail fed from one side, and read 9 mV of drop below M9.
 
-The aim is the issue's first full pass: a routed database and GDS, and one
+The aim is the first full pass: a routed database and GDS, and one
 full sign-off run in both modes with every miss listed.
 
 2 Clock tree and global route

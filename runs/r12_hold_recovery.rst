@@ -24,9 +24,8 @@ go first, and the slack is read again after each removal, so that a chain
 loses no more than it can spare. Setup, slew and hold repair then run as in
 R11. The stage ran on R09's routed database at 8 threads, from 18:52.
 Beside that first attempt (section 2.1) ran the bench builds and runs of
-the virus-run rework (18:53 to 19:05, ``build/virus_helper``) and an
-OpenROAD session that tried the removal on R09's database (18:59 to 19:07,
-``build/eco_dev/live13``).
+the virus-run rework (18:53 to 19:05) and an OpenROAD session that tried
+the removal on R09's database (18:59 to 19:07, ``build/eco_dev/live13``).
 
 2 First pass
 ============

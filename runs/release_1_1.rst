@@ -88,5 +88,5 @@ release commit, in an empty build folder and alone on the machine, ends
 with every step passing (run R13). That run had not been made when this
 record was written. The CI run of commit 8cdc27b, from a fresh clone with
 an empty build folder, rebuilt the synthesized netlist (``1_2_yosys.v``)
-and the floorplan database byte for byte equal to R09's, as far as a clean
-run was taken on this tree.
+and the floorplan database byte for byte equal to R09's. No clean run
+went further than pin placement on this tree.
