@@ -222,7 +222,7 @@ committed; a clean checkout rebuilds everything from committed files.
 ## Open items
 
 - `make signoff` has not run end to end from a clean checkout in a run of the project's own. R12's steps ran by hand on the cached build: both ECO passes through make, then the views, the sign-off run and the own checks side by side, as `make signoff` orders them. A clean `make release` from a fresh clone, alone on the machine, is planned as run R13. The second ECO pass's ORFS final report was stopped once it had written its final database, netlist and extraction, so its metrics were not written (record R12, section 3).
-- Hold at FF passes by +0.1 ps in both modes (R12 sign-off). The ECO stage repairs hold to a 1 ps margin on its own session, which reads new nets without parasitics.
+- Hold at FF passes by +0.1 ps in both modes (R12 sign-off). The ECO stage repairs hold to a 1 ps margin on its own session, which reads new nets without parasitics. A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin leaves no room for it.
 - The first ECO pass timed the nets merged by hold-buffer removal on global-route parasitics and read hold +1.0 ps where the extraction read -24.8 ps (43 parent store data pins); the second pass repairs them on the extraction. Why the estimate differed was not examined.
 - The virus run does not draw more than the sustained run in every unit: equal in the clock tree (same clock-gate duty), the parent store (macro Liberty power) and the synchronizers, and 0.15 uW less in the top-level glue (`scripts/power_units.py --more-than virus sustained` fails on 5 of 27 units, R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
 - CI: 886 s alone on the machine and 1,153 s under load, against the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
