@@ -50,6 +50,9 @@ R12    r12_hold_recovery.rst           ECO 1      +14.5       0.0        -24.8  
 R12    r12_hold_recovery.rst           ECO 2      +15.5       0.0        +0.1       \-           0 (p3)    14,513      cd2f6ce (records)
 R12    r12_hold_recovery.rst           sign-off   +15.5       0.0        +0.1       \-           pass      14,513      6c81157 (SIGNOFF PASS)
 R12    release_1_1.rst                 release    +15.5       0.0        +0.1       \-           pass      14,513      69738bb (make release, cached)
+R13    r13_clean_release.rst           global rt  \-          \-         \-         0            \-        \-          66ce523 (R09's results)
+R13    r13_clean_release.rst           detail rt  \-          \-         \-         0            0 (p7)    \-          66ce523 (2 h 01 min alone)
+R13    r13_clean_release.rst           ECO 1      +14.5       0.0        -24.8      \-           0 (p4)    14,508      66ce523 (R12's pass 1 lines)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.
@@ -135,4 +138,5 @@ R09's floorplan ran twice (the first from 05:45 to 05:51); the row gives
 the run whose database the later stages read. R09's sign-off run had not
 ended when its record was written at 11:47, and when it stopped was not
 recorded. A run of the flow from synthesis through both ECO passes alone
-on the machine (run R13) is to follow, to give each stage's own time.
+on the machine is R13: its stages from synthesis through the first ECO
+pass, alone on the machine, are in its record (section 2).

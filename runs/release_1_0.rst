@@ -84,8 +84,11 @@ commit 98a9e00.
 
 ``make signoff`` was not run as one command from a clean checkout: a full
 rebuild takes the flow from synthesis (about 6 hours at 8 threads) and
-both ECO passes (about 2.5 hours). These are estimates, and what ran
-beside the runs they rest on was not recorded with them; R09's and R12's
+both ECO passes (about 2.5 hours). These were estimates, and what ran
+beside the runs they rest on was not recorded with them. Run R13 later
+measured the flow alone on the machine: 3 h 36 min from synthesis to the
+first GDS, and 1 h 46 min for the first ECO pass with its report and GDS
+(record R13, section 2). R09's and R12's
 stage times, with what ran beside each, are in section 2 of the run
 table. R12's steps ran through make on the cached build, in the order that
 ``make signoff`` gives them.

@@ -85,8 +85,9 @@ the release commit.
 
 Release 1.1 is given once ``make release`` from a fresh clone of the
 release commit, in an empty build folder and alone on the machine, ends
-with every step passing (run R13). That run had not been made when this
-record was written. The CI run of commit 8cdc27b, from a fresh clone with
-an empty build folder, rebuilt the synthesized netlist (``1_2_yosys.v``)
-and the floorplan database byte for byte equal to R09's. No clean run
-went further than pin placement on this tree.
+with every step passing (run R13). R13 started on commit 66ce523 at 11:35
+on 2026-12-26 (record R13). By 16:58 it had rebuilt
+R09's flow results and R12's first ECO pass byte for byte (time stamps
+aside), in 5 h 23 min. Its second ECO pass, views and release run had not
+ended when this record was written, and at that pace the release run ends
+after the machine session's eight-hour limit.

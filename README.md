@@ -66,8 +66,15 @@ passed every step on the tree of commit 69738bb, 09:19 to 10:38 with no
 other run on the machine: SIGNOFF PASS with 31 checks passed, eight planted
 faults and the comparison with `runs/signoff.csv` among them. Release 1.1
 is not yet given: it needs the same target from a fresh clone of the
-release commit, in an empty build folder and alone on the machine (run
-R13), which has not been made.
+release commit, in an empty build folder and alone on the machine. That
+run, R13 (record R13), started on commit 66ce523
+at 11:35 on 2026-12-26. By 16:58 it had rebuilt R09's results byte for
+byte from synthesis to the routed and final databases, and R12's first
+ECO pass to its final database, netlist and GDS (time stamps aside), in
+3 h 36 min and 1 h 46 min. Its second ECO pass, views and release run had
+not ended when the record was written; at this pace the release run ends
+after the machine session's eight-hour limit. The build folder is kept
+for `make release` to finish on R13's results.
 
 ## Targets and measured results
 
@@ -221,12 +228,12 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- `make signoff` has not run end to end from a clean checkout in a run of the project's own. R12's steps ran by hand on the cached build: both ECO passes through make, then the views, the sign-off run and the own checks side by side, as `make signoff` orders them. A clean `make release` from a fresh clone, alone on the machine, is planned as run R13. The second ECO pass's ORFS final report was stopped once it had written its final database, netlist and extraction, so its metrics were not written (record R12, section 3).
+- `make signoff` has not yet run end to end in a run of the project's own. R13, `make release` from a fresh clone of commit 66ce523 alone on the machine, rebuilt the flow through the first ECO pass in 5 h 23 min (record R13); its second ECO pass, views and release run were still running when this was written. The whole target takes longer than one eight-hour machine session at the pace measured there. R12's second ECO pass's ORFS final report was stopped once it had written its final database, netlist and extraction, so its metrics were not written in the cached build (record R12, section 3); R13 writes them again.
 - Hold at FF passes by +0.1 ps in both modes (R12 sign-off). The ECO stage repairs hold to a 1 ps margin on its own session, which reads new nets without parasitics. A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin leaves no room for it.
 - The first ECO pass timed the nets merged by hold-buffer removal on global-route parasitics and read hold +1.0 ps where the extraction read -24.8 ps (43 parent store data pins); the second pass repairs them on the extraction. Why the estimate differed was not examined.
 - The virus run does not draw more than the sustained run in every unit: equal in the clock tree (same clock-gate duty), the parent store (macro Liberty power) and the synchronizers, and 0.15 uW less in the top-level glue (`scripts/power_units.py --more-than virus sustained` fails on 5 of 27 units, R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
 - CI: 886 s alone on the machine and 1,153 s under load, against the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
-- Detailed routing takes 2 h 27 min for the full route (R09) and about 65 minutes for each ECO pass however small the change, since its first two passes sweep the whole die; each ECO pass peaks at 40 GB. R09's route had other runs beside it for its first 70 minutes and R12's second ECO route for its first 12; a run alone on the machine is still to be timed (`runs/README.rst`, section 2).
+- Detailed routing takes 2 h 01 min for the full route and 1 h 13 min for the first ECO pass's route, alone on the machine (R13), however small the change, since the router's first two passes sweep the whole die; each ECO pass peaks at 40 GB. R13's stages ran slower than R12's first ECO pass alone (88.3 against 81.0 minutes); the cause was not examined (record R13, section 2).
 - DRC is judged by sign-off on 68 of 338 windows; 241,995 markers in 15 rule families that stock blocks also break are not judged (R12).
 - Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 33.9 ps and hold up to 23.2 ps above the model at SS). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
 - Mutants: 28 of 30 and 19 of 20 caught. Survivors 7, 28 and 107 are answered by argument, not by a check (`tb/README.rst`, section 6). The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
