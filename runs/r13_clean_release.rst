@@ -25,7 +25,7 @@ the views, and runs the sign-off command with ``--release`` beside the own
 checks (README, section "Building"). Beside it ran only text editing of
 the records and short reads of its logs and results (``cmp``, ``grep``).
 
-This record was written at 17:05, while the run went on with the second
+This record was written at 17:03, while the run went on with the second
 ECO pass. By then the flow had passed synthesis, the full route and the
 first ECO pass with its report and GDS. The second ECO pass, the views and
 the release run had not ended, and are not recorded here. At this
