@@ -25,12 +25,16 @@ the views, and runs the sign-off command with ``--release`` beside the own
 checks (README, section "Building"). Beside it ran only text editing of
 the records and short reads of its logs and results (``cmp``, ``grep``).
 
-This record was written at 17:03, while the run went on with the second
-ECO pass. By then the flow had passed synthesis, the full route and the
-first ECO pass with its report and GDS. The second ECO pass, the views and
-the release run had not ended, and are not recorded here. At this
-machine's pace they end after the eight-hour limit of the machine's
-session, which stops every run (section 4).
+The whole target needs more than the eight hours that one session on the
+machine allows, at the pace measured here (section 2), and a session's end
+stops every run. R13 therefore runs in two parts. The first part passed
+synthesis, the full route and the first ECO pass with its report and GDS,
+and was stopped at 17:03, two minutes into the second ECO pass, whose
+stamp had not been written. The second part is ``make release`` in the
+same clone with its build folder kept, at the start of the next session:
+every stage whose stamp matches the hash of its inputs is skipped, so it
+runs the second ECO pass, the views and the release run. This record
+gives the first part; the second is to follow.
 
 2 Stage times
 =============
@@ -99,13 +103,10 @@ record comparison of the 15,515,476 GDS records).
 4 Release run
 =============
 
-Not reached when this record was written. ``make release`` runs the
-second ECO pass, the views and then the release run (``signoff run
-signoff/rsj.toml -j 8 --release``) beside the own checks. On the times of
-section 2 the flow ends at about 18:40 and the release run, which took
-73.0 minutes on the cached build (record of Release 1.1, section 2),
-would end after that limit, at 19:34. Release 1.1 is therefore
-not given by this record. The build folder is kept, so that ``make
-release`` in the same clone finds every flow stage up to date by the hash
-of its inputs and runs the views and the release run alone on R13's
-results.
+Not reached in the first part. ``make release`` runs the second ECO
+pass, the views and then the release run (``signoff run signoff/rsj.toml
+-j 8 --release``) beside the own checks. On the times of section 2 the
+second ECO pass with its report and GDS takes about 1 h 45 min and the
+views about 6 minutes, and the release run took 73.0 minutes on the cached
+build (record of Release 1.1, section 2): about 3 hours in all, which the
+second part gives. Release 1.1 is not given by this record.

@@ -88,6 +88,7 @@ release commit, in an empty build folder and alone on the machine, ends
 with every step passing (run R13). R13 started on commit 66ce523 at 11:35
 on 2026-12-26 (record R13). By 16:58 it had rebuilt
 R09's flow results and R12's first ECO pass byte for byte (time stamps
-aside), in 5 h 23 min. Its second ECO pass, views and release run had not
-ended when this record was written, and at that pace the release run ends
-after the machine session's eight-hour limit.
+aside), in 5 h 23 min, and was stopped there, since the whole target
+takes longer than one eight-hour session on the machine. Its second part,
+``make release`` on the kept build folder, runs the second ECO pass, the
+views and the release run.

@@ -71,10 +71,11 @@ run, R13 (record R13), started on commit 66ce523
 at 11:35 on 2026-12-26. By 16:58 it had rebuilt R09's results byte for
 byte from synthesis to the routed and final databases, and R12's first
 ECO pass to its final database, netlist and GDS (time stamps aside), in
-3 h 36 min and 1 h 46 min. Its second ECO pass, views and release run had
-not ended when the record was written; at this pace the release run ends
-after the machine session's eight-hour limit. The build folder is kept
-for `make release` to finish on R13's results.
+3 h 36 min and 1 h 46 min. The whole target takes longer than one
+eight-hour session on the machine, so R13 was stopped at 17:03 at the
+start of the second ECO pass. Its second part, `make release` in the same
+clone with the build folder kept, runs the second ECO pass, the views and
+the release run.
 
 ## Targets and measured results
 
@@ -228,7 +229,7 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- `make signoff` has not yet run end to end in a run of the project's own. R13, `make release` from a fresh clone of commit 66ce523 alone on the machine, rebuilt the flow through the first ECO pass in 5 h 23 min (record R13); its second ECO pass, views and release run were still running when this was written. The whole target takes longer than one eight-hour machine session at the pace measured there. R12's second ECO pass's ORFS final report was stopped once it had written its final database, netlist and extraction, so its metrics were not written in the cached build (record R12, section 3); R13 writes them again.
+- `make signoff` has not yet run end to end in a run of the project's own. R13, `make release` from a fresh clone of commit 66ce523 alone on the machine, rebuilt the flow through the first ECO pass in 5 h 23 min (record R13) and was stopped there, since the whole target takes longer than one eight-hour machine session at the pace measured; its second part (second ECO pass, views, release run) is still to run. R12's second ECO pass's ORFS final report was stopped once it had written its final database, netlist and extraction, so its metrics were not written in the cached build (record R12, section 3); R13 writes them again.
 - Hold at FF passes by +0.1 ps in both modes (R12 sign-off). The ECO stage repairs hold to a 1 ps margin on its own session, which reads new nets without parasitics. A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin leaves no room for it.
 - The first ECO pass timed the nets merged by hold-buffer removal on global-route parasitics and read hold +1.0 ps where the extraction read -24.8 ps (43 parent store data pins); the second pass repairs them on the extraction. Why the estimate differed was not examined.
 - The virus run does not draw more than the sustained run in every unit: equal in the clock tree (same clock-gate duty), the parent store (macro Liberty power) and the synchronizers, and 0.15 uW less in the top-level glue (`scripts/power_units.py --more-than virus sustained` fails on 5 of 27 units, R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
