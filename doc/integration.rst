@@ -26,7 +26,11 @@ Every measured figure in this guide names the run that produced it. R12
 is the ECO stage run in two passes on R09's routed database. Its figures
 were read on the result of the second pass (variant ``eco_hold``), which
 the views come from. Where R12 has no figure, the one of R10, R09 or R08
-is kept and named as such. The following table gives the physical data.
+is kept and named as such. Release 1.1's clean run R13, from a fresh
+clone of commit 66ce523, rebuilt R12's layout and the committed views byte
+for byte (time stamps aside) and read the same sign-off figures (run
+record R13), so R12's figures are those of the released layout. The
+following table gives the physical data.
 
 =========================  ================================================  ===================
 Item                       Value                                             Source or run
@@ -219,12 +223,12 @@ Each corner has two models, because OpenROAD's model writer keeps one
 clock-to-output delay an output, the late one. The following table gives
 the files and their use at the NIC top.
 
-=========================  ============================  ==================================
-File                       Clock to output               Read by the top for
-=========================  ============================  ==================================
-``rsj_<corner>.lib``       late arrival                  setup (``read_liberty -max``)
-``rsj_<corner>_early.lib`` early arrival                 hold (``read_liberty -min``)
-=========================  ============================  ==================================
+==========================  ============================  ==================================
+File                        Clock to output               Read by the top for
+==========================  ============================  ==================================
+``rsj_<corner>.lib``        late arrival                  setup (``read_liberty -max``)
+``rsj_<corner>_early.lib``  early arrival                 hold (``read_liberty -min``)
+==========================  ============================  ==================================
 
 The early model is derived from the late one by
 ``flow/scripts/views_early.tcl`` in a session of its own. Each

@@ -100,17 +100,17 @@ contiguous from bit 0.
 A descriptor describes one RDMA read. The fields are given in the following
 table.
 
-==========  =============  =================================================
-Bits        Field          Use
-==========  =============  =================================================
-63:0        host_address   first host byte to be written
-95:64       length         read length in bytes, 1 to 262,144
-159:96      remote_address first remote byte to be read
-176:160     queue_pair     queue-pair index, passed to every sub-request
-191:177     reserved       stored, otherwise ignored
-253:192     context        returned in the completion
-255:254     reserved       stored, otherwise ignored
-==========  =============  =================================================
+==========  ==============  =================================================
+Bits        Field           Use
+==========  ==============  =================================================
+63:0        host_address    first host byte to be written
+95:64       length          read length in bytes, 1 to 262,144
+159:96      remote_address  first remote byte to be read
+176:160     queue_pair      queue-pair index, passed to every sub-request
+191:177     reserved        stored, otherwise ignored
+253:192     context         returned in the completion
+255:254     reserved        stored, otherwise ignored
+==========  ==============  =================================================
 
 A descriptor is checked when it is accepted. Its status has two bits:
 
@@ -132,15 +132,15 @@ min(4096, L - 4096k) bytes long. Its beats are numbered from 0, and beat b
 covers offsets 32b to 32b+31 of the sub-request, so the sub-request has
 ceil(bytes / 32) beats. The plane request carries the fields below.
 
-==========  =============  =================================================
-Bits        Field          Value
-==========  =============  =================================================
-51:0        remote_address remote_address + 4096k
-63:52       byte_count     sub-request length in bytes, minus one
-70:64       tag            tag of the plane, 0 to 127
-78:71       generation     current generation of the plane
-95:79       queue_pair     queue_pair of the descriptor
-==========  =============  =================================================
+==========  ==============  =================================================
+Bits        Field           Value
+==========  ==============  =================================================
+51:0        remote_address  remote_address + 4096k
+63:52       byte_count      sub-request length in bytes, minus one
+70:64       tag             tag of the plane, 0 to 127
+78:71       generation      current generation of the plane
+95:79       queue_pair      queue_pair of the descriptor
+==========  ==============  =================================================
 
 The sub-requests of one read are issued in order of k, and reads are issued
 in the order of their descriptors. The plane is chosen per sub-request
@@ -385,26 +385,26 @@ writes and respond OKAY. Registers not named writable ignore writes.
 The following table gives every register. Reset values are those after a
 core reset.
 
-=======  ==================  ======  =========  ===========================================================
-Offset   Name                Access  Reset      Fields
-=======  ==================  ======  =========  ===========================================================
-0x000    ID                  RO      0x52534A01 block identifier
-0x004    CONTROL             RW      0x0        [3:0] plane enable; bit N cleared by hardware at a fence
-0x008    STATUS              RO      \-         [3:0] fenced, [7:4] plane_down synchronized, [11:8] reissue
-                                                pending, [12] walker busy, [13] idle
-0x00C    BIST                RW      0x0        write: [0] start. read: [0] busy, [1] done, [2] fail,
-                                                [3] refused, [15:8] failing macros
-0x010+4N READ_LIMIT_N        RW      0x20       [7:0] outstanding sub-requests allowed, 0 to 128
-0x020+4N BEAT_LIMIT_N        RW      0x1000     [14:0] outstanding beats allowed
-0x030+4N GENERATION_N        RO      0x0        [7:0] current generation
-0x040+4N OUTSTANDING_N       RO      0x0        [7:0] outstanding reads, [30:16] outstanding beats
-0x050    DESC_COUNT          RW0C    0x0        descriptors accepted
-0x054    CPL_COUNT           RW0C    0x0        completions accepted
-0x058    ERROR_COUNT         RW0C    0x0        completions with a status bit set
-0x05C    REISSUE_COUNT       RW0C    0x0        sub-requests reissued by the walker
-0x060+4N WRITE_COUNT_N       RW0C    0x0        beats accepted on ``hwN``
-0x070+4N DROP_COUNT_N        RW0C    0x0        beats dropped on plane N (section 4.1)
-=======  ==================  ======  =========  ===========================================================
+========  ==================  ======  ==========  ===========================================================
+Offset    Name                Access  Reset       Fields
+========  ==================  ======  ==========  ===========================================================
+0x000     ID                  RO      0x52534A01  block identifier
+0x004     CONTROL             RW      0x0         [3:0] plane enable; bit N cleared by hardware at a fence
+0x008     STATUS              RO      \-          [3:0] fenced, [7:4] plane_down synchronized, [11:8] reissue
+                                                  pending, [12] walker busy, [13] idle
+0x00C     BIST                RW      0x0         write: [0] start. read: [0] busy, [1] done, [2] fail,
+                                                  [3] refused, [15:8] failing macros
+0x010+4N  READ_LIMIT_N        RW      0x20        [7:0] outstanding sub-requests allowed, 0 to 128
+0x020+4N  BEAT_LIMIT_N        RW      0x1000      [14:0] outstanding beats allowed
+0x030+4N  GENERATION_N        RO      0x0         [7:0] current generation
+0x040+4N  OUTSTANDING_N       RO      0x0         [7:0] outstanding reads, [30:16] outstanding beats
+0x050     DESC_COUNT          RW0C    0x0         descriptors accepted
+0x054     CPL_COUNT           RW0C    0x0         completions accepted
+0x058     ERROR_COUNT         RW0C    0x0         completions with a status bit set
+0x05C     REISSUE_COUNT       RW0C    0x0         sub-requests reissued by the walker
+0x060+4N  WRITE_COUNT_N       RW0C    0x0         beats accepted on ``hwN``
+0x070+4N  DROP_COUNT_N        RW0C    0x0         beats dropped on plane N (section 4.1)
+========  ==================  ======  ==========  ===========================================================
 
 RW0C counters are 32 bits, wrap at 2^32, and are cleared by a write of any
 value. Failing-macro bits 0 to 3 are the scoreboards of planes 0 to 3, bits

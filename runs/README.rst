@@ -53,11 +53,14 @@ R12    release_1_1.rst                 release    +15.5       0.0        +0.1   
 R13    r13_clean_release.rst           global rt  \-          \-         \-         0            \-        \-          66ce523 (R09's results)
 R13    r13_clean_release.rst           detail rt  \-          \-         \-         0            0 (p7)    \-          66ce523 (2 h 01 min alone)
 R13    r13_clean_release.rst           ECO 1      +14.5       0.0        -24.8      \-           0 (p4)    14,508      66ce523 (R12's pass 1 lines)
+R13    r13_clean_release.rst           ECO 2      +15.5       0.0        +0.1       \-           0 (p3)    14,513      66ce523 (R12's pass 2 lines)
+R13    r13_clean_release.rst           release    +15.5       0.0        +0.1       \-           pass      14,513      66ce523 (SIGNOFF PASS, clean)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.
 ``signoff.csv`` holds the figures of R12's sign-off run, written by
-``signoff run --record``; later runs are compared with it. Its cell area
+``signoff run --record``; later runs are compared with it, R13's
+release run among them (27 of 27 figures within their bounds). Its cell area
 (14,374 um2) is sign-off's, without taps.
 
 The routing time in R09's detailed-route row was taken while other runs
@@ -137,6 +140,6 @@ R12  Second release run      00:18 to 01:37  78 min 42 s      \-         hand ch
 R09's floorplan ran twice (the first from 05:45 to 05:51); the row gives
 the run whose database the later stages read. R09's sign-off run had not
 ended when its record was written at 11:47, and when it stopped was not
-recorded. A run of the flow from synthesis through both ECO passes alone
-on the machine is R13: its stages from synthesis through the first ECO
-pass, alone on the machine, are in its record (section 2).
+recorded. A run of the flow from synthesis through both ECO passes, the views
+and the release run, alone on the machine, is R13: its stage times are in
+its record (section 2).

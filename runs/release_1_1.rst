@@ -85,10 +85,22 @@ the release commit.
 
 Release 1.1 is given once ``make release`` from a fresh clone of the
 release commit, in an empty build folder and alone on the machine, ends
-with every step passing (run R13). R13 started on commit 66ce523 at 11:35
-on 2026-12-26 (record R13). By 16:58 it had rebuilt
-R09's flow results and R12's first ECO pass byte for byte (time stamps
-aside), in 5 h 23 min, and was stopped there, since the whole target
-takes longer than one eight-hour session on the machine. Its second part,
-``make release`` on the kept build folder, runs the second ECO pass, the
-views and the release run.
+with every step passing. Run R13 (record R13) is that run, on commit
+66ce523. The whole target takes longer than one eight-hour session on the
+machine, so it ran in two parts on 2026-12-26 with the build folder kept:
+synthesis through the first ECO pass with its report and GDS from 11:35
+to 17:03 (stopped two minutes into the second ECO pass), then the second
+ECO pass, the views and the three lanes of ``make signoff`` from 17:24 to
+20:27, 8 h 31 min in all. It rebuilt R09's flow results, both of R12's ECO
+passes and the seven committed views byte for byte (time stamps of the
+extraction and GDS aside), and every step passed. Its release run ended
+as follows, with all 25 figures equal to those of section 2.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 12 s
+   PASS  faults       8 of 8 items passed, 1378 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS rsj: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.1 is given: commit 66ce523, run R13, tag ``release-1.1``.

@@ -10,9 +10,9 @@ under a new generation. The block is one flat ASAP7 partition clocked by
 500 MHz and eight `fakeregfile_128x64` macros (four scoreboards and a
 four-macro parent store).
 
-![Routed rsj, run R12: macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r12_layout.png)
+![Routed rsj, run R13 of release 1.1 (the layout of R12, rebuilt): macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r13_layout.png)
 
-**Status: signed off.** Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes.
+**Status: signed off, release 1.1.** Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes. The release run of release 1.1 (run R13, commit 66ce523) rebuilt the block from a fresh clone and ended SIGNOFF PASS with the same figures.
 
 Run R12 (record `runs/r12_hold_recovery.rst`) is the ECO stage in two
 passes on R09's routed database (record `runs/r09_closure_pass.rst`: RTL
@@ -27,7 +27,8 @@ The sign-off run (`signoff run signoff/rsj.toml -j 8 --record`, on the
 tree of commit 6c81157, 22:10 to 23:01, beside the own checks and the
 timing-model check for its first 20 minutes and the virus IR map) passed
 29 checks, with frozen, antenna, levels, faults and record not applicable,
-and renewed `runs/signoff.csv`. Release 1.0 is given (section "Release 1.0" below).
+and renewed `runs/signoff.csv`. Release 1.0 is given (section "Release
+1.0" below), and release 1.1 (section "Release 1.1").
 
 **RTL changes after the freeze.** The RTL was frozen at commit cb19d14.
 Three changes followed, each with its report as the reason (record
@@ -56,26 +57,26 @@ R12's sign-off run.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0's layout with its hand-off views and records
-corrected: early timing models beside the late ones, one labelled IR map a
-rail and workload, a bench that answers every surviving mutant, CI timed by
-part, and stage times that say what ran beside them (record
-`runs/release_1_1.rst`). `make release` runs `make signoff` with the
-sign-off run held to the release bars. On the cached build of R12 it
-passed every step on the tree of commit 69738bb, 09:19 to 10:38 with no
-other run on the machine: SIGNOFF PASS with 31 checks passed, eight planted
-faults and the comparison with `runs/signoff.csv` among them. Release 1.1
-is not yet given: it needs the same target from a fresh clone of the
-release commit, in an empty build folder and alone on the machine. That
-run, R13 (record R13), started on commit 66ce523
-at 11:35 on 2026-12-26. By 16:58 it had rebuilt R09's results byte for
-byte from synthesis to the routed and final databases, and R12's first
-ECO pass to its final database, netlist and GDS (time stamps aside), in
-3 h 36 min and 1 h 46 min. The whole target takes longer than one
-eight-hour session on the machine, so R13 was stopped at 17:03 at the
-start of the second ECO pass. Its second part, `make release` in the same
-clone with the build folder kept, runs the second ECO pass, the views and
-the release run.
+Release 1.1 is given on commit 66ce523 with run R13 (record
+`runs/r13_clean_release.rst`). It is release 1.0's layout with its
+hand-off views and records corrected: early timing models beside the late
+ones, one labelled IR map a rail and workload, a bench that answers every
+surviving mutant, CI timed by part, and stage times that say what ran
+beside them (record `runs/release_1_1.rst`). `make release` runs
+`make signoff` with the sign-off run held to the release bars.
+
+R13 is `make release` from a fresh clone of commit 66ce523, in an empty
+build folder, at the pinned 8 threads, with no other run on the machine.
+The whole target takes longer than one eight-hour session on the machine,
+so it ran in two parts on 2026-12-26 with the build folder kept between
+them: synthesis through the first ECO pass from 11:35 to 17:03, then the
+second ECO pass, the views and the three lanes of `make signoff` from
+17:24 to 20:27 (8 h 31 min in all). It rebuilt R09's flow results and
+both of R12's ECO passes byte for byte (time stamps aside), and views
+equal to the committed ones. Every step passed, and the release run ended
+SIGNOFF PASS with 31 checks passed, eight planted faults and the
+comparison with `runs/signoff.csv` (27 of 27) among them, with figures
+equal to R12's.
 
 ## Targets and measured results
 
@@ -94,7 +95,7 @@ cd2f6ce on R09's routed database, and the sign-off run of commit
 | Setup at SS, `func`, placed | 0 at sign-off | +3.2 ps, TNS 0 (ideal clocks) | R09 | 117dcbe |
 | Global route | no overflow | 0 overflow, 32.0% usage, 916,579 um | R09 | 117dcbe |
 | Detailed routing | no violations | 0 after 8 passes (2 h 27 min at 8 threads, beside the own IR study on R09's placement and sign-off's early check for its first 70 minutes), 0 antenna violations | R09 | 117dcbe |
-| ECO routing, both passes | no violations | 0 markers, 0 antenna violations; 1 h 07 min with no other run beside it in the build logs and 1 h 04 min with short runs beside its first 12 minutes, at 8 threads, 40.3 GB | R12 | cd2f6ce |
+| ECO routing, both passes | no violations | 0 markers, 0 antenna violations; 1 h 07 min with no other run beside it in the build logs and 1 h 04 min with short runs beside its first 12 minutes, at 8 threads, 40.3 GB (R12); the same markers in 1 h 13 min and 1 h 05 min alone on the machine (R13) | R12, R13 | cd2f6ce, 66ce523 |
 | Setup at SS, `func`, routed (sign-off slack) | 0 ps | +15.5 ps (R10 -0.8, R09 -3.5, R08 -38.3) | R12 | cd2f6ce |
 | Hold at FF, routed (sign-off slack) | 0 ps | +0.1 ps in both modes (R10 +0.7, R09 -3.8) | R12 | cd2f6ce |
 | Slew and capacitance (sign-off electrical) | Liberty and SDC limits | pass, 13 of 13 | R12 | cd2f6ce |
@@ -105,8 +106,8 @@ cd2f6ce on R09's routed database, and the sign-off run of commit
 | Final netlist against the RTL (sign-off rtl) | proved equal | pass, 6 of 6 | R12 | cd2f6ce |
 | Gate-level bench, BIST run among them (sign-off gatesim) | every run passes | pass, 24 of 24 on the synthesized and final netlists; BIST register 0x2 (done, no fail), planted stuck bit 0x4006 | R12 | cd2f6ce |
 | DRC and LVS (sign-off) | clean | DRC pass (3 of 3, on 68 of 338 windows), routing 6 of 6; LVS pass (7 of 7) | R12 | cd2f6ce |
-| Static IR drop at virus power (sign-off ir) | 2.4% | VDD 1.90% (13.31 mV), VSS 1.43% (10.03 mV) at 122 mW; maps `runs/images/r12_ir_virus_vdd.png` and `r12_ir_virus_vss.png` | R12 | cd2f6ce |
-| Static IR drop, sustained workload (own, method matched to sign-off's) | map only | VDD 1.79%, VSS 1.32% at 103.38 mW (TT, extracted); maps `runs/images/r12_ir_sustained_vdd.png` and `r12_ir_sustained_vss.png` | R12 | cd2f6ce |
+| Static IR drop at virus power (sign-off ir) | 2.4% | VDD 1.90% (13.31 mV), VSS 1.43% (10.03 mV) at 121.79 mW (R12, and R13 alike); maps of R13 `runs/images/r13_ir_virus_vdd.png` and `r13_ir_virus_vss.png` | R12, R13 | cd2f6ce, 66ce523 |
+| Static IR drop, sustained workload (own, method matched to sign-off's) | map only | VDD 1.79%, VSS 1.32% at 103.38 mW (TT, extracted; R12, and R13 alike); maps of R13 `runs/images/r13_ir_sustained_vdd.png` and `r13_ir_sustained_vss.png` | R12, R13 | cd2f6ce, 66ce523 |
 | Own IR method against sign-off | agree | 122.33 against 122.57 mW, VDD 2.33 / 2.34%, VSS 2.67 / 2.68% on R08's routed database | R08b | 85bd686 |
 | Virus above sustained, by unit (own, `scripts/power_units.py`) | every unit | 121.22 against 103.38 mW; higher in every data-path unit, the registers and the AHB bridge; equal in the clock tree, parent store and synchronizers, lower in top-level glue (4.6 against 4.7 uW); open | R12 | cd64a25 |
 | Utilization (`check_floorplan.py`) | 54% | 53.9% routed (cells and taps 14,513 um2, macros 2,247 um2), bar 54.0% | R12 | cd2f6ce |
@@ -229,12 +230,12 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- `make signoff` has not yet run end to end in a run of the project's own. R13, `make release` from a fresh clone of commit 66ce523 alone on the machine, rebuilt the flow through the first ECO pass in 5 h 23 min (record R13) and was stopped there, since the whole target takes longer than one eight-hour machine session at the pace measured; its second part (second ECO pass, views, release run) is still to run. R12's second ECO pass's ORFS final report was stopped once it had written its final database, netlist and extraction, so its metrics were not written in the cached build (record R12, section 3); R13 writes them again.
+- The whole clean `make release` takes 8 h 31 min at 8 threads alone on the machine (R13), longer than one eight-hour machine session, so a clean build needs two sessions with the build folder kept between them; every stage is stamped by the hash of its inputs, so the second `make release` goes on where the first stopped.
 - Hold at FF passes by +0.1 ps in both modes (R12 sign-off). The ECO stage repairs hold to a 1 ps margin on its own session, which reads new nets without parasitics. A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin leaves no room for it.
 - The first ECO pass timed the nets merged by hold-buffer removal on global-route parasitics and read hold +1.0 ps where the extraction read -24.8 ps (43 parent store data pins); the second pass repairs them on the extraction. Why the estimate differed was not examined.
 - The virus run does not draw more than the sustained run in every unit: equal in the clock tree (same clock-gate duty), the parent store (macro Liberty power) and the synchronizers, and 0.15 uW less in the top-level glue (`scripts/power_units.py --more-than virus sustained` fails on 5 of 27 units, R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
 - CI: 886 s alone on the machine and 1,153 s under load, against the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
-- Detailed routing takes 2 h 01 min for the full route and 1 h 13 min for the first ECO pass's route, alone on the machine (R13), however small the change, since the router's first two passes sweep the whole die; each ECO pass peaks at 40 GB. R13's stages ran slower than R12's first ECO pass alone (88.3 against 81.0 minutes); the cause was not examined (record R13, section 2).
+- Detailed routing takes 2 h 01 min for the full route and 1 h 13 min and 1 h 05 min for the routes of the two ECO passes, alone on the machine (R13), however small the change, since the router's first two passes sweep the whole die; each ECO pass peaks at 40 GB. R13's ECO passes ran up to 9% slower than R12's (88.3 and 80.6 against 81.0 and 76.5 minutes); the cause was not examined (record R13, section 2).
 - DRC is judged by sign-off on 68 of 338 windows; 241,995 markers in 15 rule families that stock blocks also break are not judged (R12).
 - Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 33.9 ps and hold up to 23.2 ps above the model at SS). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
 - Mutants: 28 of 30 and 19 of 20 caught. Survivors 7, 28 and 107 are answered by argument, not by a check (`tb/README.rst`, section 6). The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
