@@ -15,7 +15,7 @@ R07 runs the whole flow again from the floorplan, at PARENT_SLOTS = 96 and
 
 - Macros on the M4 tracks (commit c12a35f). R06's detailed routing stopped
   on 15 macro pins that lay 6 to 18 nm off their tracks (DRT-0255; record
-  r06_clock_tree_balanced.rst, section 7). The floorplan script now places
+  R06, section 7). The floorplan script now places
   the macros with OpenROAD's ``place_macro``, which lifts them to
   y = 95.856 and 60.240 um; ``check_floorplan.py`` rule ``macros/pin-tracks``
   reads 0 pins off track on the new floorplan and 1,680 on R06's.

@@ -320,8 +320,7 @@ each corner and the sign-off mode constraints) read:
    eco    FF func  hold  WNS     0.7 ps  TNS        0.0 ps
    eco    cells 107403, cell area 14616 um2
 
-R11's views and sign-off were not run, because the next round (R12, record
-``r12_hold_recovery.rst``) changed the stage again to recover area.
+R11's views and sign-off were not run, because the next round (R12, record R12) changed the stage again to recover area.
 
 Utilization stays open at 54.2%. In a session on R09's routed database,
 6,708 cells carried the hold repair's names, and about 2,000 of them had

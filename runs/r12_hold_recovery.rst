@@ -204,7 +204,7 @@ R09's clock-tree database, whose skew (90.9 ps at SS) fails
 the final database, and the repeated release run (00:18 to 01:37, beside
 only the hand check of the planted fault until 00:26) ended
 SIGNOFF PASS with 31 checks passed, faults 7 of 7 and record 27 of 27.
-Record ``release_1_0.rst`` gives both runs.
+The record of Release 1.0 gives both runs.
 
 5 Own checks
 ============

@@ -10,7 +10,7 @@ Release 1.0 of rsj
 1 Release
 =========
 
-Release 1.0 is the layout of run R12 (record ``r12_hold_recovery.rst``):
+Release 1.0 is the layout of run R12 (record R12):
 the second ECO pass (variant ``eco_hold``) on R09's routed database, with
 the RTL of commit 486bec8, the flow of commit cd2f6ce and the views and
 records of commit 801955f. The views under ``views/`` (LEF abstract,

@@ -14,8 +14,8 @@ four-macro parent store).
 
 **Status: signed off, release 1.1.** Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes. The release run of release 1.1 (run R13, commit 66ce523) rebuilt the block from a fresh clone and ended SIGNOFF PASS with the same figures.
 
-Run R12 (record `runs/r12_hold_recovery.rst`) is the ECO stage in two
-passes on R09's routed database (record `runs/r09_closure_pass.rst`: RTL
+Run R12 (run record R12) is the ECO stage in two
+passes on R09's routed database (run record R09: RTL
 fixes and the 54% outline, synthesis to a clean route). The first pass
 makes early skid clocks later by threshold voltage, removes 1,508 hold
 buffers that the extracted layout no longer needs, and repairs setup, slew
@@ -31,8 +31,8 @@ and renewed `runs/signoff.csv`. Release 1.0 is given (section "Release
 1.0" below), and release 1.1 (section "Release 1.1").
 
 **RTL changes after the freeze.** The RTL was frozen at commit cb19d14.
-Three changes followed, each with its report as the reason (record
-`runs/r09_closure_pass.rst`, section 2): the walker registers its offer
+Three changes followed, each with its report as the reason (run record
+R09, section 2): the walker registers its offer
 plane one-hot, one register per tag table (R08's worst setup path ran from
 `plane_q` through a fanout of 94); strobe 0 of a beat is a constant without
 a register (sign-off's rtl check read the reset-less register as a
@@ -50,19 +50,19 @@ committed at 6c81157, on the tree of commit 98a9e00. Its release run
 only the hand check of the planted fault until 00:26) ended
 SIGNOFF PASS with 31 checks passed, the seven planted faults and the
 comparison with `runs/signoff.csv` among them (record
-`runs/release_1_0.rst`). The first release run had failed only on the
+Release 1.0 of rsj). The first release run had failed only on the
 clock-tree fault, whose clean run read R09's clock-tree database; commit
 98a9e00 moved it to the final database. The figures below are those of
 R12's sign-off run.
 
 ## Release 1.1
 
-Release 1.1 is given on commit 66ce523 with run R13 (record
-`runs/r13_clean_release.rst`). It is release 1.0's layout with its
+Release 1.1 is given on commit 66ce523 with run R13 (run record
+R13). It is release 1.0's layout with its
 hand-off views and records corrected: early timing models beside the late
 ones, one labelled IR map a rail and workload, a bench that answers every
 surviving mutant, CI timed by part, and stage times that say what ran
-beside them (record `runs/release_1_1.rst`). `make release` runs
+beside them (record Release 1.1 of rsj). `make release` runs
 `make signoff` with the sign-off run held to the release bars.
 
 R13 is `make release` from a fresh clone of commit 66ce523, in an empty
@@ -116,7 +116,7 @@ cd2f6ce on R09's routed database, and the sign-off run of commit
 | Placed cells | about 48,000 (limit 96,000) | 93,249 placed at 96 slots (taps aside, R09); 105,999 routed (R12) | R09, R12 | 117dcbe, cd2f6ce |
 | Synthesized cells | | 91,792 at 96 slots | R09 | 486bec8 |
 | RTL line / branch coverage | 90% / 90% | 99.0% / 98.4% (780 of 788 lines, 311 of 316 branches) | `signoff --only lock,design,bench,coverage,mutants` | d496369 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors (7, 28, 107) change only what the specification leaves free (`tb/README.rst`, section 6) | `signoff --only lock,design,bench,coverage,mutants` | d496369 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors (7, 28, 107) change only what the specification leaves free (RSJ Top-Level Testbench, section 6) | `signoff --only lock,design,bench,coverage,mutants` | d496369 |
 | Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) | `make model` | e8371ad |
 | Scan | 16 + 2 balanced chains | 16 of 1,156 flops, 2 of 41 (`check_floorplan.py`) | R12 | cd2f6ce |
 | Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the final netlist | R12, `make check-scan-flush` | cd2f6ce |
@@ -204,7 +204,7 @@ machine CI took 14 min 46 s against the aim of 20 minutes.
 | `make layout-picture RSJ_RUN=Rnn` | a small picture of the routed block, cells coloured by unit (`build/picture/`) |
 | `make ir-virus` | the own IR map of the bench's virus run on the final database, for comparison with sign-off's ir |
 | `scripts/power_units.py NETLIST LABEL=FILE ...` | power by unit and class from per-instance power files (`instances.tsv` of sign-off's power or of the own IR runs); `--more-than A B` fails where run A does not draw more than run B in a unit |
-| `make signoff` | both ECO passes, then the views, then three lanes side by side: the full sign-off run (`build/signoff/full`, its log `build/signoff/full.log`) and the virus IR map from its ir output; the timing-model check; the other own checks on the final layout: `check_floorplan.py` (utilization, SLVT share, chains), `check_clock_tree.tcl` (insertion, skew, clock slew at every corner and mode), the scan flush and four-state reset simulations (`scripts/gate/README.rst`), the sustained IR map. It fails unless every step passes and sign-off says SIGNOFF PASS; `build/signoff/make_signoff.log` lists the steps |
+| `make signoff` | both ECO passes, then the views, then three lanes side by side: the full sign-off run (`build/signoff/full`, its log `build/signoff/full.log`) and the virus IR map from its ir output; the timing-model check; the other own checks on the final layout: `check_floorplan.py` (utilization, SLVT share, chains), `check_clock_tree.tcl` (insertion, skew, clock slew at every corner and mode), the scan flush and four-state reset simulations (RSJ Gate-Level Checks), the sustained IR map. It fails unless every step passes and sign-off says SIGNOFF PASS; `build/signoff/make_signoff.log` lists the steps |
 | `make check-scan-flush`, `make check-xprop` | the gate-level checks alone, on `RSJ_NETLIST` (default the final netlist) |
 | `make model` | the Murphi models (outside CI, about 10 minutes; the run in the build cache took 8 minutes beside a placement run, grid trials and a bench run) |
 | `make model-test`, `make vectors` | reference-model tests, directed vectors for the bench |
@@ -238,8 +238,8 @@ committed; a clean checkout rebuilds everything from committed files.
 - Detailed routing takes 2 h 01 min for the full route and 1 h 13 min and 1 h 05 min for the routes of the two ECO passes, alone on the machine (R13), however small the change, since the router's first two passes sweep the whole die; each ECO pass peaks at 40 GB. R13's ECO passes ran up to 9% slower than R12's (88.3 and 80.6 against 81.0 and 76.5 minutes); the cause was not examined (record R13, section 2).
 - DRC is judged by sign-off on 68 of 338 windows; 241,995 markers in 15 rule families that stock blocks also break are not judged (R12).
 - Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 33.9 ps and hold up to 23.2 ps above the model at SS). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
-- Mutants: 28 of 30 and 19 of 20 caught. Survivors 7, 28 and 107 are answered by argument, not by a check (`tb/README.rst`, section 6). The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
-- The block is about twice the planned cell count (see `runs/r01_trial_synthesis.rst`).
-- M8 and M9 carry 33% metal per rail, not the plan's 40% (`doc/design_review.rst`, row D1).
-- Gate-level own checks are zero-delay: the scan flush covers shifting only, not capture, and the four-state run covers an idle start only (`scripts/gate/README.rst`).
+- Mutants: 28 of 30 and 19 of 20 caught. Survivors 7, 28 and 107 are answered by argument, not by a check (RSJ Top-Level Testbench, section 6). The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
+- The block is about twice the planned cell count (run record R01).
+- M8 and M9 carry 33% metal per rail, not the plan's 40% (RSJ Design Review, row D1).
+- Gate-level own checks are zero-delay: the scan flush covers shifting only, not capture, and the four-state run covers an idle start only (RSJ Gate-Level Checks).
 - The bump reading (each rail at 50 um or a 50 um checkerboard) follows the stricter reading; R12 meets 2.4% under it.
