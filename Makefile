@@ -84,7 +84,7 @@ endef
 release:
 	@$(MAKE) --no-print-directory signoff RSJ_SIGNOFF_FLAGS=--release
 
-signoff: eco-hold
+signoff: eco
 	@mkdir -p build/signoff
 	@$(call rsj_lane,views,$(RSJ_SIGNOFF_VIEWS)); \
 	$(call rsj_lane,run,$(RSJ_SIGNOFF_RUN)) & \

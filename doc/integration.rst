@@ -485,8 +485,12 @@ bits hold until the next accepted start.
 - Hold at FF passes by only +0.1 ps in both modes (R12). Port conditions
   or clock arrivals other than those of sections 2.2 and 3 must be timed
   again for hold.
-- The timing model leaves out the SDC's derates and holds a single clock
-  to output delay (section 4).
+- The timing models leave out the SDC's derates (section 4). Each
+  corner's clock-to-output delays come as two models, the late one for
+  setup and the early one for hold; the early tables are the late tables
+  moved by the gap at the bare port, so their load dependence is the late
+  one's and was compared with flat timing at the bare port only
+  (section 4).
 - The virus run draws no more power than the sustained run in the clock
   tree, the parent store, the synchronizers and the top-level glue
   (section 6.2), so in those units it is not a worst case.

@@ -1,41 +1,52 @@
 # ==========================================================================
-# eco.mk: timing and slew repair on the routed layout of rsj
+# eco.mk: power, area and timing repair on the routed layout of rsj
 # ==========================================================================
 
-# The first pass takes the routed variant's 6_final.odb and .spef, and its
-# own 6_1_fill.odb goes through the ORFS final report and GDS steps, which
-# write the 6_final files. The second pass repairs hold on the first pass's
-# extraction in the same way, and its 6_final files are the ones that
-# sign-off reads.
+# One pass takes the routed variant's 5_route.odb, extracts it, repairs,
+# routes the changed nets and writes the 6_final files that sign-off, the
+# views and the own checks read; the ORFS GDS step then streams them out.
+# The routed variant's own final report is not needed for it.
 RSJ_ECO_VARIANT = $(if $(filter base,$(RSJ_VARIANT)),eco,$(RSJ_VARIANT)_eco)
-RSJ_ECO_FIRST   = $(RSJ_BUILD)/results/asap7/rsj/$(RSJ_ECO_VARIANT)
+RSJ_ECO_RESULTS = $(RSJ_BUILD)/results/asap7/rsj/$(RSJ_ECO_VARIANT)
 RSJ_ECO_SOURCE ?= $(RSJ_RESULTS)
 
-RSJ_HOLD_VARIANT = $(RSJ_ECO_VARIANT)_hold
-RSJ_ECO_RESULTS  = $(RSJ_BUILD)/results/asap7/rsj/$(RSJ_HOLD_VARIANT)
-
-RSJ_ECO_INPUTS = cat $(RSJ_STAMPS)/finish flow/scripts/eco.tcl flow/scripts/eco_procs.tcl; \
+RSJ_ECO_INPUTS = cat $(RSJ_STAMPS)/route flow/scripts/eco.tcl flow/scripts/eco_procs.tcl \
+	flow/scripts/route_layers.tcl flow/scripts/layer_rc.tcl; \
 	echo $(RSJ_ECO_SOURCE)
-RSJ_HOLD_INPUTS = cat $(RSJ_STAMPS)/eco flow/scripts/eco.tcl flow/scripts/eco_procs.tcl
 
 rsj_eco_steps = FLOW_VARIANT=$(1) run \
 	RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	RSJ_ECO_SOURCE=$(abspath $(2)) RSJ_ECO_PASS=$(3) && \
-	$(RSJ_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+	RSJ_ECO_SOURCE=$(abspath $(2)) $(3) && \
+	$(RSJ_ORFS) FLOW_VARIANT=$(1) do-gds
 
-.PHONY: eco do-eco eco-hold do-eco-hold
+.PHONY: eco do-eco eco-dry
 
-eco: finish
+eco: route
 	@$(MAKE) --no-print-directory do-eco
 
-eco-hold: eco
-	@$(MAKE) --no-print-directory do-eco-hold
-
-# Each pass alone, on whatever routed database RSJ_ECO_SOURCE names
+# The pass alone, on whatever routed database RSJ_ECO_SOURCE names
 do-eco:
-	$(call rsj_stage,eco,$(RSJ_ECO_INPUTS),$(call rsj_eco_steps,$(RSJ_ECO_VARIANT),$(RSJ_ECO_SOURCE),first),$(RSJ_ECO_FIRST)/6_final.gds)
-	$(call rsj_records,eco,$(RSJ_ECO_FIRST)/6_final.odb,RSJ_SPEF=$(RSJ_ECO_FIRST)/6_final.spef)
+	$(call rsj_stage,eco,$(RSJ_ECO_INPUTS),$(call rsj_eco_steps,$(RSJ_ECO_VARIANT),$(RSJ_ECO_SOURCE)),$(RSJ_ECO_RESULTS)/6_final.gds)
+	$(call rsj_records,eco,$(RSJ_ECO_RESULTS)/6_final.odb,RSJ_SPEF=$(RSJ_ECO_RESULTS)/6_final.spef)
 
-do-eco-hold:
-	$(call rsj_stage,eco-hold,$(RSJ_HOLD_INPUTS),$(call rsj_eco_steps,$(RSJ_HOLD_VARIANT),$(RSJ_ECO_FIRST),hold),$(RSJ_ECO_RESULTS)/6_final.gds)
-	$(call rsj_records,eco-hold,$(RSJ_ECO_RESULTS)/6_final.odb,RSJ_SPEF=$(RSJ_ECO_RESULTS)/6_final.spef)
+# The pass up to its repairs, without legalization or routing, in the
+# variant RSJ_DRY_VARIANT: judges a change of the pass in about 20
+# minutes. Its database is 6_eco_dry.odb; it has no stamp and runs on
+# every call. RSJ_ECO_RECOVER sets the power recovery's share of paths.
+RSJ_DRY_VARIANT ?= eco_dry
+eco-dry:
+	$(RSJ_ORFS) FLOW_VARIANT=$(RSJ_DRY_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		RSJ_ECO_SOURCE=$(abspath $(RSJ_ECO_SOURCE)) RSJ_ECO_DRY=1
+
+# Hold buffers of the final layout by cause (scripts/hold_causes.py), in
+# build/hold_causes; RSJ_HOLD_ODB and RSJ_HOLD_SPEF name another layout.
+RSJ_HOLD_ODB  ?= $(RSJ_ECO_RESULTS)/6_final.odb
+RSJ_HOLD_SPEF ?= $(RSJ_HOLD_ODB:.odb=.spef)
+RSJ_HOLD_OUT  ?= build/hold_causes
+
+.PHONY: hold-causes
+hold-causes:
+	RSJ_ODB=$(RSJ_HOLD_ODB) RSJ_SPEF=$(RSJ_HOLD_SPEF) RSJ_OUT=$(RSJ_HOLD_OUT) \
+		openroad -no_splash -exit -threads 4 -log $(RSJ_HOLD_OUT).log scripts/hold_causes.tcl
+	$(or $(PYTHON_EXE),python3) scripts/hold_causes.py $(RSJ_HOLD_OUT) --tsv $(RSJ_HOLD_OUT)/hold_causes.tsv \
+		| tee $(RSJ_HOLD_OUT)/hold_causes.txt

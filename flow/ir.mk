@@ -4,7 +4,7 @@
 
 RSJ_IRMAP        = build/irmap
 RSJ_SIGNOFF_OUT ?= build/signoff/full
-RSJ_ODB         ?= build/flow/results/asap7/rsj/eco_hold/6_final.odb
+RSJ_ODB         ?= build/flow/results/asap7/rsj/eco/6_final.odb
 RSJ_SPEF        ?= $(RSJ_ODB:.odb=.spef)
 RSJ_VCD         ?= $(RSJ_IRMAP)/sustained/sim/sustained.vcd
 RSJ_BUMPS       ?= signoff/rsj_bumps.toml

@@ -2,7 +2,7 @@
 # gate.mk: gate-level scan flush and X propagation checks
 # ==========================================================================
 
-RSJ_NETLIST ?= build/flow/results/asap7/rsj/eco_hold/6_final.v
+RSJ_NETLIST ?= build/flow/results/asap7/rsj/eco/6_final.v
 RSJ_GATE     = build/gate
 RSJ_GATE_PY  = $(or $(PYTHON),python3)
 

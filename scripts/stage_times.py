@@ -28,13 +28,9 @@ STAGES = [
     ("clock tree",    "base", ["4_1_cts"]),
     ("global route",  "base", ["5_1_grt"]),
     ("detailed route", "base", ["5_2_route"]),
-    ("fill",          "base", ["5_3_fillcell", "6_1_fill"]),
-    ("final report",  "base", ["6_report"]),
-    ("GDS",           "base", ["6_1_merge"]),
-    ("ECO pass 1",    "eco", ["6_0_eco"]),
-    ("ECO pass 1 report and GDS", "eco", ["6_report", "6_1_merge"]),
-    ("ECO pass 2",    "eco_hold", ["6_0_eco"]),
-    ("ECO pass 2 report and GDS", "eco_hold", ["6_report", "6_1_merge"]),
+    ("fill",          "base", ["5_3_fillcell"]),
+    ("ECO pass",      "eco", ["6_0_eco"]),
+    ("ECO GDS",       "eco", ["6_1_merge"]),
 ]
 LANES = ["views", "run", "model", "own"]
 

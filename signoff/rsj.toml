@@ -8,8 +8,31 @@ patience = 6
 
 [files]
 synth = "build/flow/results/asap7/rsj/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/rsj/eco_hold/6_final.odb"
-gds   = "build/flow/results/asap7/rsj/eco_hold/6_final.gds"
+odb   = "build/flow/results/asap7/rsj/eco/6_final.odb"
+gds   = "build/flow/results/asap7/rsj/eco/6_final.gds"
+
+# --------------------------------------------------------------------------
+# Goals of the recovery pass (release 1.2)
+# --------------------------------------------------------------------------
+
+# 3% below release 1.1's sign-off figures (R12: 121.793 mW at the virus
+# window, 14,374.4 um2 of cells), hold at FF with at least 1 ps in both
+# modes, and setup at SS met. The locked limits hold besides.
+[[goal]]
+figure = "power_mw"
+max    = 118.1
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 13943
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.001
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0
 
 # --------------------------------------------------------------------------
 # Modes

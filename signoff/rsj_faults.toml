@@ -8,7 +8,7 @@
 
 [vars]
 results = "build/flow/results/asap7/rsj/base"
-final   = "build/flow/results/asap7/rsj/eco_hold"
+final   = "build/flow/results/asap7/rsj/eco"
 
 # --------------------------------------------------------------------------
 # Floorplan

@@ -1,17 +1,20 @@
 # ==========================================================================
-# eco.tcl: timing and slew repair on the routed block
+# eco.tcl: power, area and timing repair on the routed block
 # ==========================================================================
 
 # Runs through the ORFS 'run' target of the ECO variant, from the
-# repository root. RSJ_ECO_SOURCE is the results folder of the routed
-# variant. The result is this variant's 6_1_fill.odb and .sdc, from which
-# the ORFS final report and GDS steps are run. RSJ_ECO_PASS is "first" on
-# the routed variant and "hold" on the first pass's result.
+# repository root, in one pass with one detailed route. RSJ_ECO_SOURCE is
+# the results folder of the routed variant, whose 5_route.odb (filled) the
+# pass reads and extracts. The result is this variant's 6_1_fill.odb and
+# .sdc, from which the ORFS final report and GDS steps are run. With
+# RSJ_ECO_DRY set, the pass stops before legalization and writes its
+# database as 6_eco_dry.odb, so that an idea is judged without a detailed
+# route.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(RSJ_SCRIPTS)/eco_procs.tcl
 
 set source_dir  $::env(RSJ_ECO_SOURCE)
-set pass        [expr {[info exists ::env(RSJ_ECO_PASS)] ? $::env(RSJ_ECO_PASS) : "first"}]
+set dry         [expr {[info exists ::env(RSJ_ECO_DRY)] && $::env(RSJ_ECO_DRY) ne ""}]
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 set started     [clock seconds]
@@ -20,17 +23,14 @@ set started     [clock seconds]
 # Settings
 # --------------------------------------------------------------------------
 
-# Margins in ps and percent of the Liberty limits. The repair reads the
-# extracted parasitics of the routed nets and none on the nets that it
-# changes, so a little is kept back. Hold gets 1 ps: the flow and sign-off
-# read R09's hold alike (-3.8 ps), and every ps costs buffers against the
-# utilization target (on R09, a 5 ps margin took 795 hold buffers where
-# about 100 brought the slack to zero). A new net has no parasitics, so the
-# session reads a hold buffer's path without the part of the wire that the
-# buffer takes over; sign-off reads the routed wires. Setup gets 15 ps: in
-# R10 a 10 ps margin ended at +1.0 ps once the changed nets were routed.
+# Margins in ps and percent of the Liberty limits. Setup gets 15 ps: in R10
+# a 10 ps margin ended at +1.0 ps once the changed nets were routed. Hold
+# gets 4 ps, against the goal of +1 ps at sign-off: the nets that the pass
+# changes are timed on wires estimated from placement until they are
+# routed, and such an estimate arrived up to 2.2 ps later than the
+# extraction on R12's merged nets (record R14, section 2.3).
 set setup_margin     15
-set hold_margin       1
+set hold_margin       4
 set slew_margin      10
 set cap_margin       10
 
@@ -41,13 +41,15 @@ set cap_margin       10
 # pins, 318 ps), under check_clock_tree.tcl's skew limit of 80 ps.
 set skid_lead        40
 
-# Hold buffers whose output has more than hold_recover ps of hold slack at
-# FF are removed where the slack less their delay stays at least hold_keep
-# ps (R11: 6,841 hold buffers, 499 um2; 2,219 had over 20 ps of slack on
-# the extracted layout, and the cells stood at 54.2% of the core against
-# check_floorplan's 54.0%).
-set hold_recover     15
-set hold_keep         5
+# A logic cell is swapped to its smaller twin where the setup slack through
+# its output stays above this many ps at SS in the functional mode.
+set downsize_slack   60
+
+# Delay cells for hold repair. The platform bars every *xp* cell, the HB
+# delay cells among them; their RVT ones give 15 to 52 ps at FF in 0.058 to
+# 0.102 um2, against about 15 ps in 0.073 um2 for BUFx2 (record R14,
+# section 3).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 set route_iterations 10
 set antenna_rounds    3
@@ -57,25 +59,36 @@ set antenna_rounds    3
 # --------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $source_dir/6_final.odb
+read_db $source_dir/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Sign-off extracts the layout once with the platform's rules and reads
-# that SPEF at every corner, as the flow's final report does.
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $source_dir/6_final.spef
+# The routed layout is extracted with the platform's rules, as sign-off
+# and the flow's final report extract it, and the SPEF is read at every
+# corner.
+set source_spef $::env(OBJECTS_DIR)/6_eco_source.spef
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $source_spef
+proc eco_read_spef {spef} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
 }
+eco_read_spef $source_spef
 
 set ::clock_tree_built 1
 source $::env(RSJ_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+foreach cell $hold_cells {
+    unset_dont_use $cell
+}
 
 eco_figures before
 eco_clock_figures before core_clk
 
 # --------------------------------------------------------------------------
-# Repair
+# Threshold voltages
 # --------------------------------------------------------------------------
 
 remove_fillers
@@ -83,15 +96,25 @@ source $::env(RSJ_SCRIPTS)/route_layers.tcl
 
 set before [eco_signatures $block]
 
-# The second pass repairs what the first pass's merged nets read on their
-# extraction, and changes neither the skid clocks nor the hold buffers
-# otherwise (R12: the session read hold +1.0 ps on the global routes of the
-# merged nets, the extraction -24.8 ps on 43 parent store data pins).
-set swapped {}
-if {$pass eq "first"} {
-    set swapped [eco_skid_delay core_clk $skid_lead]
-}
+# A threshold voltage swap keeps the cell's footprint and pins, so the
+# extraction stays valid and nothing is rerouted. The leaf clock buffers
+# go from SLVT to LVT first (R13: insertion 326 ps and skew 76 ps at SS
+# with LVT leaves, against 350 and 80 in check_clock_tree.tcl), then the
+# skid clocks are made later where they lead the mean, then registers with
+# setup slack go from LVT to RVT.
+set leaves [eco_clock_leaf_vt SL L]
+puts "eco: [llength $leaves] leaf clock buffers swapped from SLVT to LVT"
+
+set swapped [eco_skid_delay core_clk $skid_lead]
 puts "eco: [llength $swapped] skid clock cells swapped to a slower threshold voltage"
+
+set registers [eco_register_vt $setup_margin]
+puts "eco: [llength $registers] registers swapped from LVT to RVT"
+
+# Smaller logic cells where setup has room. A footprint change, so the
+# nets of each swapped cell are rerouted.
+set downsized [eco_downsize $downsize_slack]
+puts "eco: [llength $downsized] logic cells swapped to a smaller drive strength"
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints pick when they are read. The swaps move the mean,
@@ -101,16 +124,39 @@ puts "eco: [llength $swapped] skid clock cells swapped to a slower threshold vol
 # register.)
 source $::env(RSJ_SDC)
 eco_figures swapped
+eco_clock_figures swapped core_clk
 
+# --------------------------------------------------------------------------
+# Parasitics of the nets that the pass changes
+# --------------------------------------------------------------------------
+
+# Until R13 the resizer had no estimate source in this session, so every
+# net that it changed kept what the SPEF gave it: a merged net the old
+# network of one of its halves, without the loads of the other (1,503
+# partially annotated drivers after the removals), and a new net nothing.
+# On R09 the session read the parent store paths up to 58 ps later than
+# the extraction of the routed result, and hold missed by 24.8 ps there
+# (R12). With placement as the source, the resizer estimates every net
+# that it changes from then on; the SPEF, read again, keeps the others.
+log_cmd estimate_parasitics -placement
+eco_read_spef $source_spef
+report_parasitic_annotation
+
+# --------------------------------------------------------------------------
+# Hold buffers, design rules, power, setup and hold
+# --------------------------------------------------------------------------
+
+# Every hold buffer of the flow is removed, and hold is repaired again below
+# with the delay cells, on the registers' new threshold voltages and the
+# estimated merged nets. (R14a trials: 2,309 delay cells then did the work
+# of 4,104 BUFx2 that a removal by slack kept; record R14, section 3.)
 # Buffers are removed before the incremental global route starts: with it
 # running, remove_buffers stopped at the third buffer with GRT-0703 (no
 # route segment at the new pins of the merged net). The merged nets lose
 # their wires and are reconnected once the route has started, so that it
-# routes them again, and the repairs below read their global routes.
-set merged {}
-if {$pass eq "first"} {
-    set merged [eco_recover_hold_buffers $hold_recover $hold_keep]
-}
+# routes them again.
+set merged [eco_remove_hold_buffers]
+report_parasitic_annotation
 eco_destroy_wires $block $merged
 log_cmd global_route -start_incremental
 eco_touch_nets $merged
@@ -118,29 +164,44 @@ eco_figures recovered
 
 log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 
-# Setup is repaired in the functional mode, which sign-off judges. The flow
-# constraints leave scan_en free, which puts the scan enable tree on the
-# functional period.
+# Setup is repaired in the functional mode, which sign-off judges. The
+# flow constraints leave scan_en free, which puts the scan enable tree on
+# the functional period.
 set scan_controls [get_ports {scan_en scan_mode}]
 set_case_analysis 0 $scan_controls
+# (repair_timing -recover_power 100 stopped with a segmentation fault in
+# RecoverPower::recoverPower on this design, so power is recovered by the
+# swaps above.)
 log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -verbose
 unset_case_analysis $scan_controls
 
 # Hold is repaired with scan free, so shift paths are covered too. It is
 # given the setup margin as well, so that its buffers keep setup above it.
 log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+report_check_types -max_slew -max_capacitance -violators
 eco_figures repaired
+report_design_area
+
+if {$dry} {
+    write_db $results_dir/6_eco_dry.odb
+    puts [format "eco: dry pass done in %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+    exit
+}
 
 # --------------------------------------------------------------------------
 # Legalisation
 # --------------------------------------------------------------------------
 
-# Only new and resized cells may move.
+# Only new cells and cells that grew may move: a threshold voltage swap
+# keeps the width, and a smaller twin fits where its cell stood.
+set db [ord::get_db]
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    set old [$db findMaster [lindex [dict get $before $name] 0]]
+    if {[[$inst getMaster] getWidth] > [$old getWidth]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
@@ -183,21 +244,28 @@ global_connect
 # Results
 # --------------------------------------------------------------------------
 
-write_db $results_dir/6_1_fill.odb
-file copy -force $source_dir/6_final.sdc $results_dir/6_1_fill.sdc
-file copy -force $source_dir/6_final.sdc $results_dir/6_final.sdc
+# The files of the ORFS final report, written here as it writes them, so
+# that only its GDS step follows: the database with the M8 and M9
+# resistance that the final report's hook sets, the DEF without routing
+# obstructions, the netlist without physical-only cells, and the
+# extraction. The ORFS final report's other products (its own IR drop
+# analysis with a generic bump pattern, metrics and pictures) are read by
+# nothing in this project.
+source $::env(RSJ_SCRIPTS)/layer_rc.tcl
+write_db $results_dir/6_final.odb
+file copy -force $source_dir/5_route.sdc $results_dir/6_final.sdc
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $results_dir/6_final.def
+write_verilog $results_dir/6_final.v -remove_cells [find_physical_only_masters]
 
 # --------------------------------------------------------------------------
 # Figures on the extracted result
 # --------------------------------------------------------------------------
 
-set spef $::env(OBJECTS_DIR)/6_eco.spef
-define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
+write_spef $results_dir/6_final.spef
+eco_read_spef $results_dir/6_final.spef
 eco_figures after
 eco_clock_figures after core_clk
 report_design_area

@@ -268,67 +268,30 @@ proc eco_skid_delay {clock lead_ps} {
     return [dict keys $swapped]
 }
 
-proc eco_pin_arrival {pin} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL" || $path eq ""} { error "eco: no arrival at [get_full_name $pin]" }
-    return [sta::time_sta_ui [$path arrival]]
-}
-
 # --------------------------------------------------------------------------
-# Hold buffers that the routed layout no longer needs
+# Hold buffers
 # --------------------------------------------------------------------------
 
-# Earliest arrival at a pin, in ps, or "" where nothing arrives
-proc eco_min_arrival {pin} {
-    set best ""
-    foreach rf {rise fall} {
-        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $rf min]
-        if {$path eq "NULL" || $path eq ""} continue
-        set time [sta::time_sta_ui [$path arrival]]
-        if {$best eq "" || $time < $best} { set best $time }
-    }
-    return $best
-}
-
-# The hold buffers of the flow (repair_timing names them hold*) were placed
-# against the estimated wires of global routing; on the extracted layout
-# many stand on paths with tens of ps of hold slack to spare. A buffer is
-# removed when the hold slack through its output, less its own delay, stays
-# at least keep_ps, taking the buffers with the most slack first and reading
-# the slack again after each removal, so that a chain loses no more than it
-# can spare. The merged net has no parasitics in this session until it is
-# routed, so the session reads its loads early, which errs towards hold
-# misses; hold repair later in the stage mends what it then reads.
-# Returns the nets that the removals merged.
-proc eco_recover_hold_buffers {candidate_ps keep_ps} {
+# Removes every hold buffer of the flow (repair_timing names them hold*,
+# BUF cells) and returns the nets that the removals merged. The resizer's
+# estimate source must be set first, so that the merged nets are estimated.
+proc eco_remove_hold_buffers {} {
     set block [ord::get_db_block]
-    sta::worst_slack_cmd min
-    set candidates {}
+    set names {}
+    set buffers {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match hold* $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        set slack [get_property [get_pins $name/Y] slack_min]
-        if {$slack > $candidate_ps} { lappend candidates [list $name $slack] }
+        foreach term {A Y} { lappend names [[[$inst findITerm $term] getNet] getName] }
+        lappend buffers $name
     }
-    set removed {}
-    set names {}
-    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
-        set name [lindex $candidate 0]
+    foreach name $buffers {
         set cells [get_cells $name]
         # remove_buffers with an empty argument would remove every buffer
         if {[llength $cells] != 1} { error "eco: hold buffer $name not found" }
-        set slack [get_property [get_pins $name/Y] slack_min]
-        set output [eco_min_arrival [get_pins $name/Y]]
-        set input  [eco_min_arrival [get_pins $name/A]]
-        if {$output eq "" || $input eq ""} continue
-        if {$slack - ($output - $input) < $keep_ps} continue
-        set inst [$block findInst $name]
-        foreach term {A Y} { lappend names [[[$inst findITerm $term] getNet] getName] }
         remove_buffers $cells
-        lappend removed $name
     }
-    puts [format "eco: %d of %d hold buffers with over %s ps of hold slack removed" \
-        [llength $removed] [llength $candidates] $candidate_ps]
+    puts "eco: [llength $buffers] hold buffers removed"
     set nets {}
     foreach name [lsort -unique $names] {
         set net [$block findNet $name]
@@ -346,4 +309,167 @@ proc eco_touch_nets {nets} {
         $iterm disconnect
         $iterm connect $net
     }
+}
+
+# The kit's Liberty limit on every pin's slew (320 ps) less the slew
+# margin of the pass (10%), in ps
+set ::eco_slew_limit_ps 288.0
+
+# --------------------------------------------------------------------------
+# Threshold voltage of leaf clock buffers and registers
+# --------------------------------------------------------------------------
+
+# Leaf clock buffers: buffers of a clock net that drive register or macro
+# clock pins. Their internal power is most of the clock tree's (R13: 11.7
+# of 16.9 mW in the SLVT leaves, own virus activity), and an LVT leaf
+# draws about a fifth less. A swap keeps the footprint and the pins, so
+# the extraction stays valid and no wire is rerouted. Returns the swapped
+# instances.
+proc eco_clock_leaf_vt {from to} {
+    set swapped {}
+    foreach inst [get_cells -filter "ref_name =~ BUF*_ASAP7_75t_$from"] {
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        set sinks 0
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set ref [get_property [$load instance] ref_name]
+            set pin [get_property $load lib_pin_name]
+            if {([string match SDF* $ref] && $pin eq "CLK") || ([string match fakeregfile* $ref] && [string match *clk* $pin])} {
+                incr sinks
+            }
+        }
+        if {!$sinks} continue
+        set old [get_property $inst ref_name]
+        set new [regsub "_$from\$" $old "_$to"]
+        replace_cell $inst $new
+        lappend swapped [get_full_name $inst]
+    }
+    return $swapped
+}
+
+# Registers from LVT to RVT where setup allows it. At SS an RVT SDFHx1 is
+# 21 ps slower from clock to output and needs 11 ps more setup than the LVT
+# one, and at FF 7 ps slower from clock to output, which adds that much hold
+# slack to every path that it launches; it draws about a twentieth less
+# (R13: 1.1 mW of 26.6 for all registers, own virus activity). A register is
+# swapped where the setup slack in the functional mode at its outputs and at
+# its data input both exceed the sum of the two penalties and the margin, so
+# that a path keeps the margin even where both its registers are swapped.
+# Registers on no timed path keep LVT. Returns the swapped instances.
+proc eco_register_vt {margin_ps} {
+    set penalty_ps 32.0
+    set scan_controls [get_ports {scan_en scan_mode}]
+    set_case_analysis 0 $scan_controls
+    sta::worst_slack_cmd max
+    set candidates {}
+    foreach inst [get_cells -filter "ref_name == SDFHx1_ASAP7_75t_L"] {
+        set name [get_full_name $inst]
+        set worst ""
+        foreach pin_name {QN D} {
+            set pin [get_pins -quiet $name/$pin_name]
+            if {$pin eq ""} continue
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack eq "INF" || $slack > 1e6} continue
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+        if {$worst eq "" || $worst < $penalty_ps + $margin_ps} continue
+        lappend candidates $inst
+    }
+    foreach inst $candidates {
+        replace_cell $inst SDFHx1_ASAP7_75t_R
+    }
+    unset_case_analysis $scan_controls
+
+    # An RVT register drives its output net more weakly. The resizer may not
+    # resize scan registers (DONT_USE_CELLS bars SDF*), so where a pin of
+    # that net comes within the slew margin of the limit, the register goes
+    # back to LVT. (A first trial left 6 pins over the 320 ps limit at SS.)
+    set kept {}
+    set reverted 0
+    foreach inst $candidates {
+        if {[eco_net_slew [get_pins -of_objects $inst -filter "lib_pin_name == QN"]] > $::eco_slew_limit_ps} {
+            replace_cell $inst SDFHx1_ASAP7_75t_L
+            incr reverted
+        } else {
+            lappend kept $inst
+        }
+    }
+    puts "eco: $reverted registers kept in LVT for the slew of their output net"
+    return [lmap inst $kept {get_full_name $inst}]
+}
+
+# The worst slew at a driver pin and at every pin of its net, in ps
+proc eco_net_slew {driver} {
+    set worst [get_property $driver slew_max]
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# --------------------------------------------------------------------------
+# Smaller logic cells on paths with setup slack
+# --------------------------------------------------------------------------
+
+# The platform bars every *xp* cell, the small drive strengths of the
+# NAND, NOR, AOI, OAI and XOR families among them. A cell of the families
+# below is swapped to its smaller twin (same function, pins and Vt) where
+# the setup slack in the functional mode through its output exceeds
+# margin_ps; the repairs that follow mend slew and setup where the weaker
+# drive costs more than that. Returns the swapped instances.
+proc eco_downsize {margin_ps} {
+    set original {}
+    set smaller {
+        NAND2x1 NAND2xp5  NOR2x1 NOR2xp33   AOI21x1 AOI21xp5  OAI21x1 OAI21xp5
+        NAND3x1 NAND3xp33 NOR3x1 NOR3xp33   AOI22x1 AOI22xp5  OAI22x1 OAI22xp5
+        AOI211x1 AOI211xp5 XNOR2x2 XNOR2xp5 XOR2x2 XOR2xp5
+    }
+    foreach vt {R L SL} {
+        foreach {from to} $smaller { unset_dont_use ${to}_ASAP7_75t_$vt }
+    }
+    set scan_controls [get_ports {scan_en scan_mode}]
+    set_case_analysis 0 $scan_controls
+    sta::worst_slack_cmd max
+    set candidates {}
+    foreach inst [get_cells -filter "ref_name =~ *x*_ASAP7_75t_*"] {
+        set ref [get_property $inst ref_name]
+        if {![regexp {^(\w+?)_ASAP7_75t_(R|L|SL)$} $ref -> family vt]} continue
+        if {![dict exists $smaller $family]} continue
+        set worst ""
+        foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack eq "INF" || $slack > 1e6} continue
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+        if {$worst eq "" || $worst < $margin_ps} continue
+        lappend candidates [list $inst "[dict get $smaller $family]_ASAP7_75t_$vt"]
+    }
+    foreach candidate $candidates {
+        lassign $candidate inst smaller
+        dict set original [get_full_name $inst] [get_property $inst ref_name]
+        replace_cell $inst $smaller
+    }
+    # A swap goes back where the output's slack fell under the margin or a
+    # pin of its net came within the slew margin of the limit, for a few
+    # rounds, since one swap back moves its neighbours.
+    set kept $candidates
+    for {set round 1} {$round <= 3} {incr round} {
+        set next {}
+        set reverted 0
+        foreach candidate $kept {
+            set inst [lindex $candidate 0]
+            set output [get_pins -of_objects $inst -filter "direction == output"]
+            set slack [get_property $output slack_max]
+            if {($slack ne "INF" && $slack < $margin_ps) || [eco_net_slew $output] > $::eco_slew_limit_ps} {
+                replace_cell $inst [dict get $original [get_full_name $inst]]
+                incr reverted
+            } else {
+                lappend next $candidate
+            }
+        }
+        set kept $next
+        puts "eco: downsizing round $round: $reverted swaps undone, [llength $kept] kept"
+        if {!$reverted} break
+    }
+    unset_case_analysis $scan_controls
+    return [lmap candidate $kept {get_full_name [lindex $candidate 0]}]
 }

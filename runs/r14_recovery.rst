@@ -1,0 +1,181 @@
+..
+   ==========================================================================
+   r14_recovery.rst: runs R14a and R14, area and power recovery in one pass
+   ==========================================================================
+
+===============================================
+R14: Area and Power Recovery in One ECO Pass
+===============================================
+
+1 Purpose
+=========
+
+Release 1.1 (run R12, rebuilt clean as R13) is signed off with 121.79 mW
+at the virus window, 14,374.4 um2 of cells, +15.5 ps of setup at SS and
++0.1 ps of hold at FF, after two ECO passes with a detailed route each.
+This record covers the recovery pass of release 1.2: what the released
+layout was measured to hold (section 2), the trials of the new pass
+without routing (section 3), the pass with its detailed route on R09's
+routed database (run R14a, section 4) and its sign-off (section 5). The
+RTL is unchanged. The targets are the goals that ``signoff/rsj.toml``
+adds to the locked limits: power at most 118.1 mW, cell area at most
+13,943 um2, hold at least +1 ps and setup at least 0 ps, one ECO pass with
+a detailed route, and a clean ``make release`` within six hours (run R14,
+not yet run).
+
+2 Measurements on the released layout
+=====================================
+
+Everything in this section was read on R13's final database
+(``eco_hold/6_final.odb`` and its extraction), which equals R12's byte for
+byte (record R13, section 3).
+
+2.1 Power by class and by cell
+------------------------------
+
+``scripts/power_units.py`` on the per-instance power of R13's release run
+(sign-off's ``power/instances.tsv``, virus window) and of R13's own
+sustained run:
+
+=======  ==============  ==================
+Class    Virus (mW)      Sustained (mW)
+=======  ==============  ==================
+clock    16.910          16.912
+flop     27.320          21.034
+macro    56.357          55.794
+logic    21.206          9.636
+total    121.793         103.377
+=======  ==============  ==================
+
+The macros' figure holds 2.0 mW a macro from the specification on top of
+their Liberty power (40.36 mW), whose internal power tables are flat, so
+nothing in the layout moves it. The largest cell groups of the virus
+window, summed from the same file:
+
+=======================  =========  ==========  =================================
+Cell                     Instances  Power (mW)  Role
+=======================  =========  ==========  =================================
+SDFHx1_ASAP7_75t_L       18,578     27.32       every register (24.71 internal)
+BUFx12f_ASAP7_75t_SL     1,398      16.18       clock tree (11.73 in 995 leaves)
+BUFx2_ASAP7_75t_L        5,890      6.08        port and repair buffers
+OA21x2_ASAP7_75t_R       4,320      2.86        logic
+BUFx2_ASAP7_75t_R        5,437      2.83        hold buffers
+INVx1_ASAP7_75t_R        11,905     2.73        logic
+=======================  =========  ==========  =================================
+
+Leakage is 0.22 mW of the standard cells at TT (0.15 in SLVT), so a
+threshold voltage swap saves power only through the cells' internal
+energy, which the RVT and LVT tables give lower than the SLVT and LVT
+ones. The following what-if sessions (``replace_cell`` on the final
+database with its extraction, the own virus activity of ``make ir-virus``
+at TT, ``report_power``) measured the levers that need no routing, since
+a threshold voltage swap keeps the footprint:
+
+==========================================  ==============  ============
+Change                                      Own virus (mW)  Difference
+==========================================  ==============  ============
+as released                                 105.0           \-
+every register from LVT to RVT              103.9           -1.1
+and every clock buffer from SLVT to LVT     101.8           -2.1
+the 1,202 SLVT buffers of clock and data    103.0           -2.0
+nets that drive register pins, to LVT
+==========================================  ==============  ============
+
+(The own figure leaves out the specification's 16 mW for the macros.)
+At SS an RVT SDFHx1 is 21 ps slower from clock to output than the LVT one
+and needs 11 ps more setup; at FF it is 7 ps slower from clock to output,
+which adds that much hold slack to every path that it launches. Its clock
+pin loads 3% less. With the leaf clock buffers (those that drive register
+or macro clock pins, 1,155) in LVT, ``check_clock_tree.tcl`` on the
+released extraction read 326.4 ps of insertion and 75.9 ps of skew at SS
+in the functional mode (317.1 and 72.8 as released; limits 350 and 80),
+and every corner and mode passed.
+
+2.2 Hold buffers by cause
+-------------------------
+
+``make hold-causes`` (``scripts/hold_causes.tcl`` and ``.py``, new) reads
+the worst hold path at FF through each hold buffer, with the flow
+constraints (scan free, as the flow's hold repair reads them), and puts
+the buffer in the first class that fits (the script's header defines
+them). On the released layout, 16.8 minutes:
+
+=======  =======  ========  =========  ==========  ===========  =====
+Class    Buffers  Area      Endpoints  Skew (ps)   Deficit      Spare
+                  (um2)                            (ps)
+=======  =======  ========  =========  ==========  ===========  =====
+port     2,046    149.2     1,274      \-          15.0         598
+macro    976      71.2      294        69.0        40.8         190
+scan     976      71.2      700        40.0        12.6         298
+skid     871      63.5      679        45.1        2.6          384
+skew     568      41.4      512        42.5        3.8          249
+short    0        0.0       0          \-          \-           0
+total    5,437    396.4     3,459                               1,719
+=======  =======  ========  =========  ==========  ===========  =====
+
+Skew is the mean of the capture clock's arrival less the launch clock's;
+the deficit is the mean delay of the hold buffers on the path less its
+slack, what the path would lack without them; spare counts the buffers
+whose path has more slack than the buffer's own delay. No path needs its
+buffers for a reason other than the five named: every register-to-register
+path that is neither a scan link nor touches a skid register or a macro
+is short only by the skew between its leaves. The port paths are set by
+the specification (every input and output budget has a minimum of 0 ns
+from the mean clock arrival), the macro paths by the register file's hold
+time of 50 ps at its data pins, both of which no layout change removes;
+the scan, skid and skew classes shrink with a later launch, such as an
+RVT register's.
+
+2.3 The gap on the merged nets
+------------------------------
+
+R12's first pass read hold +1.0 ps in its session and -24.8 ps on the
+extraction of its result; the record of R12 (section 2.2) took the
+session's parasitics of the merged nets for global-route estimates. They
+were not. The first pass was run again on R09's routed database up to its
+repairs, with the arrivals at every load of the merged nets written out
+(2,063 pins), and the same pins were read on R12's first-pass extraction
+(R13's ``eco/6_final``):
+
+.. code-block:: text
+
+   eco: 1508 of 3886 hold buffers with over 15 ps of hold slack removed
+   Found 1054 unannotated drivers.
+   Found 1503 partially unannotated drivers.
+   repair_design -slew_margin 10 -cap_margin 10 -verbose
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   ...
+   eco repaired setup SS    15.1 ps (TNS      0.0)  hold FF    1.0 ps ...
+   Found 1054 unannotated drivers.
+   Found 1808 partially unannotated drivers.
+
+The session never had an estimate source: ``estimate_parasitics`` was
+not called, the kit has no wire load model, and the resizer kept the SPEF
+on every net that it changed. A merged net therefore carried the SPEF
+network of one of its halves, without the loads that the removal moved
+onto it (1,503 partially annotated drivers, 1,808 after the repairs), and
+a new net carried nothing (the 1,054 unannotated drivers are the same
+before and after and are nets without wires). Arrivals at the merged
+nets' loads, session less extraction, in ps:
+
+==================================  ======  =====  =====  ======  =====  =====  =====
+Parasitics of the changed nets      min     1%     5%     median  95%    99%    max
+==================================  ======  =====  =====  ======  =====  =====  =====
+R12's session (stale SPEF)          -34.9   -11.6  -3.8   -1.4    7.8    30.8   57.6
+estimated from placement            -29.6   -10.4  -1.0   0.0     0.3    1.0    2.2
+==================================  ======  =====  =====  ======  =====  =====  =====
+
+The second row was read on the same extracted database, with the SPEF of
+every net but the 1,733 changed ones that the extraction and the netlist
+name alike, whose parasitics came from ``estimate_parasitics -placement
+-spef_file`` (platform wire RC). In R12's session 219 loads arrived more
+than 3 ps later than on the extraction, up to 57.6 ps on the parent store
+paths; with placement estimates none did, and the latest was 2.2 ps
+later. Of the 100 merged-net loads that fail hold on the extraction
+(-24.8 ps worst), the session read every one passing (+1.5 to +52.3 ps)
+and the placement estimate every one failing (-25.7 to -1.2 ps).
+
+The new pass therefore makes placement the resizer's estimate source
+before it changes anything (``estimate_parasitics -placement``, then the
+SPEF read again, so that untouched nets keep the extraction), and keeps a
+hold margin of 3 ps, above the 2.2 ps by which an estimate arrived late.
