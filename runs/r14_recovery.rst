@@ -133,9 +133,11 @@ R12's first pass read hold +1.0 ps in its session and -24.8 ps on the
 extraction of its result; the record of R12 (section 2.2) took the
 session's parasitics of the merged nets for global-route estimates. They
 were not. The first pass was run again on R09's routed database up to its
-repairs, with the arrivals at every load of the merged nets written out
-(2,063 pins), and the same pins were read on R12's first-pass extraction
-(R13's ``eco/6_final``):
+repairs, with the arrivals at every load of the merged nets written out,
+and the same pins were read on R12's first-pass extraction (R13's
+``eco/6_final``); 2,063 pins were timed in every session (the 268 merged
+nets named as bus bits, such as ``desc_data[101]``, were not found by
+name in the session and are left out):
 
 .. code-block:: text
 
@@ -175,7 +177,71 @@ later. Of the 100 merged-net loads that fail hold on the extraction
 (-24.8 ps worst), the session read every one passing (+1.5 to +52.3 ps)
 and the placement estimate every one failing (-25.7 to -1.2 ps).
 
+The scripts of this section and of section 2.1 are in ``scripts/study``
+(a patch of release 1.1's ``eco.tcl`` that writes the session's pins,
+the arrival, estimate and hybrid-SPEF scripts, the comparison, the power
+what-if and the leaf swap), each with the variables it reads; they ran
+once, on the databases named above, and are not part of the flow.
+``merged_nets_compare.py`` prints the table above from the three pin
+files.
+
 The new pass therefore makes placement the resizer's estimate source
 before it changes anything (``estimate_parasitics -placement``, then the
 SPEF read again, so that untouched nets keep the extraction), and keeps a
 hold margin of 3 ps, above the 2.2 ps by which an estimate arrived late.
+
+3 Trials without routing
+========================
+
+``make eco-dry`` runs the pass on R09's routed database (``base``
+variant) up to its repairs and writes the database without legalizing or
+routing it, in 14 to 20 minutes. Seven trials on 2026-12-26, at 7 or 5
+threads with up to three side by side (their results do not depend on
+the thread count, which was not checked), judged the changes one at a
+time. Each
+began with the leaf clock buffers in LVT, the skid swaps of R12 and the
+registers in RVT where the setup slack at their output and data pins
+exceeded 47 ps (the 21 ps and 11 ps penalties and the 15 ps margin):
+17,344 of 18,578 registers. The figures are the pass's own (setup at SS,
+hold at FF on SPEF and placement estimates), and cell area and power come
+from one session a database (``estimate_parasitics -placement`` on every
+net, the own virus activity at TT, ``report_power``), which read the
+released layout as 14,374.4 um2 and 104.2 mW.
+
+=====  =============================================  =======  =====  =====  =========  =========  ======
+Trial  Change                                         Setup    Hold   Slew   Instances  Cells      Power
+                                                      (ps)     (ps)   pins              (um2)      (mW)
+=====  =============================================  =======  =====  =====  =========  =========  ======
+A      hold buffers removed by slack (5 ps kept),     +15.3    +3.0   6      104,682    14,278.1   100.8
+       BUFx2 for hold repair
+B      A with ``repair_timing -recover_power 100``    \-       \-     \-     \-         \-         \-
+C      A with the HB delay cells for hold repair      +15.3    +3.0   6      104,675    \-         \-
+D      every hold buffer removed, HB cells            +14.2    +3.0   6      102,887    \-         \-
+E      C with smaller logic cells (60 ps), unguarded  +15.0    +3.0   6      104,929    \-         \-
+F1     D, registers whose output net would come       +14.2    +3.0   0      102,887    14,214.6   99.7
+       within 10% of the slew limit kept in LVT
+F2     F1 with smaller logic cells, guarded           +16.8    +3.1   0      102,863    13,775.4   99.0
+=====  =============================================  =======  =====  =====  =========  =========  ======
+
+- A removed 2,668 of 6,708 hold buffers and hold repair added 64. The 6
+  slew pins that remained (up to 360 ps against 320 at SS) sat on the
+  output nets of registers that had gone to RVT, which the resizer may not
+  resize (``DONT_USE_CELLS`` bars SDF*); F1's guard sends 2 registers back
+  to LVT and leaves none.
+- B stopped with a segmentation fault in ``RecoverPower::recoverPower``;
+  power recovery by the resizer was not tried again.
+- C took 57 hold cells where A took 64 buffers. D removed all 6,708 and
+  hold repair inserted 2,309 cells for 3,179 endpoints: 1,795 instances
+  fewer than A. D's session stopped at its last line because
+  ``eco.tcl`` was edited while it ran (OpenROAD reads its script as it
+  goes), so it wrote no database; F1 repeats it.
+- E swapped 14,168 cells whose output slack exceeded 60 ps and read setup
+  at -152.7 ps with 537 slew pins after the swaps; its repairs mended
+  them, but F2's guard (undo a swap where the output's slack falls under
+  60 ps or its net comes within 10% of the slew limit, three rounds: 576,
+  20 and 0 undone) starts the repairs from -8.6 ps and no new slew pin.
+  F2 keeps 13,572 smaller cells, and its 2,290 hold cells are all
+  HB4xp67 (the delay cell of the most delay, 45 to 52 ps at FF).
+
+F2 is the pass run in R14a (section 4), with 4 ps of hold margin where
+the trials kept 3.

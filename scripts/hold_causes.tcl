@@ -6,7 +6,7 @@
 #   RSJ_ODB=... RSJ_SPEF=... RSJ_OUT=... openroad -no_splash -exit hold_causes.tcl
 # The fast corner's Liberty and the flow constraints (scan free, as the
 # flow's hold repair reads them) are loaded with the extracted parasitics.
-# For every hold buffer (an instance named hold* of a BUF cell) the worst
+# For every hold buffer (an instance named hold* of a BUF or HB cell) the worst
 # hold path through its output is written to RSJ_OUT/hold_paths.json, as
 # report_checks -format json gives it, one report a buffer in the order of
 # RSJ_OUT/hold_buffers.txt (name, cell, area in um2). scripts/hold_causes.py
@@ -33,7 +33,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffers {}
 foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match hold* [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
     lappend buffers $inst
     if {$limit > 0 && [llength $buffers] >= $limit} break
 }

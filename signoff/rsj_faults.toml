@@ -43,17 +43,17 @@ release = true
 
 [[fault]]
 name    = "scan_inputs_swapped"
-needs   = ["$results/6_final.v"]
-build   = "python3 scripts/faults/swap_scan_inputs.py $results/6_final.v $results/6_final.v"
-command = "make --no-print-directory check-scan-flush RSJ_NETLIST=$results/6_final.v"
+needs   = ["$final/6_final.v"]
+build   = "python3 scripts/faults/swap_scan_inputs.py $final/6_final.v $final/6_final.v"
+command = "make --no-print-directory check-scan-flush RSJ_NETLIST=$final/6_final.v"
 says    = "FAIL: scan_core_out[0] traces back to scan_core_in[1], not scan_core_in[0]"
 release = true
 
 [[fault]]
 name    = "intake_ready_without_reset"
-needs   = ["$results/6_final.v"]
-build   = "python3 scripts/faults/hold_control_register.py $results/6_final.v $results/6_final.v u_intake.ready_q"
-command = "make --no-print-directory check-xprop RSJ_NETLIST=$results/6_final.v"
+needs   = ["$final/6_final.v"]
+build   = "python3 scripts/faults/hold_control_register.py $final/6_final.v $final/6_final.v u_intake.ready_q"
+command = "make --no-print-directory check-xprop RSJ_NETLIST=$final/6_final.v"
 says    = "FAIL: 15 of 16 control outputs known by the deadline"
 release = true
 
@@ -66,18 +66,18 @@ release = true
 # a full sign-off run empties its own folder before the faults are planted.
 [[fault]]
 name    = "ir_voltages_truncated"
-needs   = ["$results/6_final.odb", "build/irmap/sustained/ir/VDD.voltage.csv", "build/irmap/sustained/ir/VSS.voltage.csv"]
+needs   = ["$final/6_final.odb", "build/irmap/sustained/ir/VDD.voltage.csv", "build/irmap/sustained/ir/VSS.voltage.csv"]
 build   = "sed -i '$ s/,[^,]*$//' build/irmap/sustained/ir/VSS.voltage.csv"
-command = "openroad -no_splash -exit -threads 2 -python flow/scripts/ir_map.py --voltages build/irmap/sustained/ir --odb $results/6_final.odb --out build/faults/ir_map/ir_drop.png --summary build/faults/ir_map/summary.txt --label 'sustained voltages'"
+command = "openroad -no_splash -exit -threads 2 -python flow/scripts/ir_map.py --voltages build/irmap/sustained/ir --odb $final/6_final.odb --out build/faults/ir_map/ir_drop.png --summary build/faults/ir_map/summary.txt --label 'sustained voltages'"
 says    = "5 fields where the header has 6"
 release = true
 
 [[fault]]
 name    = "ir_activity_from_failed_bench"
-needs   = ["$results/6_final.odb", "$results/6_final.spef", "build/irmap/sustained/sim/run.log",
+needs   = ["$final/6_final.odb", "$final/6_final.spef", "build/irmap/sustained/sim/run.log",
            "build/irmap/sustained/sim/sustained.vcd"]
 build   = "sed -i 's/^BENCH PASS$/BENCH FAIL/' build/irmap/sustained/sim/run.log"
-command = "RSJ_ROOT=. RSJ_ODB=$results/6_final.odb RSJ_SPEF=$results/6_final.spef RSJ_VCD=build/irmap/sustained/sim/sustained.vcd RSJ_SIM_LOG=build/irmap/sustained/sim/run.log RSJ_SOURCES=signoff/rsj_bumps.toml RSJ_OUT=build/faults/ir_sustained openroad -no_splash -exit -threads 2 flow/scripts/ir_sustained.tcl"
+command = "RSJ_ROOT=. RSJ_ODB=$final/6_final.odb RSJ_SPEF=$final/6_final.spef RSJ_VCD=build/irmap/sustained/sim/sustained.vcd RSJ_SIM_LOG=build/irmap/sustained/sim/run.log RSJ_SOURCES=signoff/rsj_bumps.toml RSJ_OUT=build/faults/ir_sustained openroad -no_splash -exit -threads 2 flow/scripts/ir_sustained.tcl"
 says    = "does not end in BENCH PASS"
 release = true
 

@@ -197,14 +197,16 @@ machine CI took 14 min 46 s against the aim of 20 minutes.
 | `make ir-estimate` | estimated-load IR drop on the floorplan grid |
 | `make ir-grid-study` | own static IR at the virus bench run's power on the clock-tree database, with the flow's bumps and with bumps of each rail at 50 um (`RSJ_STUDY_PDN` may name a candidate grid script); outside `make signoff` |
 | `make check-floorplan` | floorplan, SLVT and scan check on the placed database |
-| `make cts`, `make global-route`, `make route`, `make finish` | clock tree, routing, fill and GDS, with each stage's slack and area in `build/flow/reports/` |
-| `make eco`, `make eco-hold` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`) in two passes. The first (`eco` variant) makes skid clock cells later by threshold voltage where the skid registers lead the mean clock arrival by over 40 ps at SS, removes hold buffers with over 15 ps of hold slack where 5 ps remain, then runs repair_design, setup repair in `func`, hold repair, legalization of changed cells, incremental global and detailed routing, antenna check, fill, the ORFS final report and GDS. The second (`eco_hold` variant, which sign-off reads) repeats the repairs on the first pass's extraction |
+| `make cts`, `make global-route`, `make route` | clock tree, global and detailed routing and fill, with each stage's slack and area in `build/flow/reports/`; `make finish` adds the routed variant's own ORFS final report and GDS, which nothing after it reads (the ECO pass reads `5_route.odb`) |
+| `make eco` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`, variant `eco`, which sign-off reads), one pass with one detailed route: it reads the routed `5_route.odb` and extracts it, swaps the leaf clock buffers from SLVT to LVT, makes skid clock cells later by threshold voltage where the skid registers lead the mean clock arrival by over 40 ps at SS, swaps registers from LVT to RVT where setup allows (and back where their output net would come within 10% of the slew limit), swaps logic cells to their smaller twins where the output keeps 60 ps of setup slack, removes every hold buffer, then runs repair_design, setup repair in `func` and hold repair with the HB delay cells to a 4 ps margin, with the resizer estimating every net that it changes from placement; then legalization of new and grown cells, incremental global and detailed routing, antenna check, fill, and the final database, DEF, netlist and extraction; the ORFS GDS step follows |
+| `make eco-dry` | the same pass without legalization or routing, in `RSJ_DRY_VARIANT` (default `eco_dry`), about 20 minutes: judges a change of the pass |
+| `make hold-causes` | hold buffers of the final layout by cause (`scripts/hold_causes.tcl` and `.py`), in `build/hold_causes` |
 | `make views` | hand-off views from the database that sign-off reads, under `build/views/`: GDS, LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF, mode SDCs; `make views-update` copies the LEF and Liberty into `views/` |
 | `make check-timing-model` | the committed Liberty models against flat timing of the routed block, every port arc within 2 ps |
 | `make layout-picture RSJ_RUN=Rnn` | a small picture of the routed block, cells coloured by unit (`build/picture/`) |
 | `make ir-virus` | the own IR map of the bench's virus run on the final database, for comparison with sign-off's ir |
 | `scripts/power_units.py NETLIST LABEL=FILE ...` | power by unit and class from per-instance power files (`instances.tsv` of sign-off's power or of the own IR runs); `--more-than A B` fails where run A does not draw more than run B in a unit |
-| `make signoff` | both ECO passes, then the views, then three lanes side by side: the full sign-off run (`build/signoff/full`, its log `build/signoff/full.log`) and the virus IR map from its ir output; the timing-model check; the other own checks on the final layout: `check_floorplan.py` (utilization, SLVT share, chains), `check_clock_tree.tcl` (insertion, skew, clock slew at every corner and mode), the scan flush and four-state reset simulations (RSJ Gate-Level Checks), the sustained IR map. It fails unless every step passes and sign-off says SIGNOFF PASS; `build/signoff/make_signoff.log` lists the steps |
+| `make signoff` | the ECO pass, then the views, then three lanes side by side: the full sign-off run (`build/signoff/full`, its log `build/signoff/full.log`) and the virus IR map from its ir output; the timing-model check; the other own checks on the final layout: `check_floorplan.py` (utilization, SLVT share, chains), `check_clock_tree.tcl` (insertion, skew, clock slew at every corner and mode), the scan flush and four-state reset simulations (RSJ Gate-Level Checks), the sustained IR map. It fails unless every step passes and sign-off says SIGNOFF PASS; `build/signoff/make_signoff.log` lists the steps |
 | `make check-scan-flush`, `make check-xprop` | the gate-level checks alone, on `RSJ_NETLIST` (default the final netlist) |
 | `make model` | the Murphi models (outside CI, about 10 minutes; the run in the build cache took 8 minutes beside a placement run, grid trials and a bench run) |
 | `make model-test`, `make vectors` | reference-model tests, directed vectors for the bench |
@@ -221,7 +223,7 @@ committed; a clean checkout rebuilds everything from committed files.
 | `model/` | Python reference model, directed-vector generator, Murphi models |
 | `constraints/` | SDC of the `func` and `shift` modes and of the flow |
 | `flow/` | ORFS configuration and hook scripts |
-| `scripts/` | own checks; `scripts/faults/` plants the faults that show each one failing (`signoff/rsj_faults.toml`) |
+| `scripts/` | own checks; `scripts/faults/` plants the faults that show each one failing (`signoff/rsj_faults.toml`); `scripts/study/` holds the one-off study scripts of run record R14, not part of the flow |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `doc/` | interface specification, design plan, review table, integration guide |
 | `runs/` | run table and records |
