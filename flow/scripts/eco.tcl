@@ -45,11 +45,11 @@ set skid_lead        40
 # its output stays above this many ps at SS in the functional mode.
 set downsize_slack   60
 
-# Delay cells for hold repair. The platform bars every *xp* cell, the HB
-# delay cells among them; their RVT ones give 15 to 52 ps at FF in 0.058 to
-# 0.102 um2, against about 15 ps in 0.073 um2 for BUFx2 (record R14,
-# section 3).
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# A hold buffer is removed where the hold slack through its output, less
+# its own delay, stays at least hold_keep ps at FF (R13: 1,719 of 5,437
+# hold buffers had more slack than their own delay on the extracted
+# layout, before the registers' threshold voltage moved).
+set hold_keep        [expr {$hold_margin + 2}]
 
 set route_iterations 10
 set antenna_rounds    3
@@ -80,9 +80,6 @@ eco_read_spef $source_spef
 set ::clock_tree_built 1
 source $::env(RSJ_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
-foreach cell $hold_cells {
-    unset_dont_use $cell
-}
 
 eco_figures before
 eco_clock_figures before core_clk
@@ -146,16 +143,16 @@ report_parasitic_annotation
 # Hold buffers, design rules, power, setup and hold
 # --------------------------------------------------------------------------
 
-# Every hold buffer of the flow is removed, and hold is repaired again below
-# with the delay cells, on the registers' new threshold voltages and the
-# estimated merged nets. (R14a trials: 2,309 delay cells then did the work
-# of 4,104 BUFx2 that a removal by slack kept; record R14, section 3.)
-# Buffers are removed before the incremental global route starts: with it
-# running, remove_buffers stopped at the third buffer with GRT-0703 (no
-# route segment at the new pins of the merged net). The merged nets lose
-# their wires and are reconnected once the route has started, so that it
-# routes them again.
-set merged [eco_remove_hold_buffers]
+# Hold buffers are removed before the incremental global route starts:
+# with it running, remove_buffers stopped at the third buffer with
+# GRT-0703 (no route segment at the new pins of the merged net). The
+# merged nets lose their wires and are reconnected once the route has
+# started, so that it routes them again. (The platform's HB delay cells,
+# tried in place of BUFx2 for the hold repair after removing every hold
+# buffer, left 706,903 violations in the first half of the detailed
+# route's first pass, most on the nets of the new cells, and that attempt
+# was stopped; record R14, section 4.)
+set merged [eco_recover_hold_buffers $hold_keep]
 report_parasitic_annotation
 eco_destroy_wires $block $merged
 log_cmd global_route -start_incremental
@@ -205,6 +202,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+# One free site each side of a cell, as the flow's legalization keeps
+# (CELL_PAD_IN_SITES_DETAIL_PLACEMENT).
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 log_cmd detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

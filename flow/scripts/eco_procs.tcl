@@ -272,26 +272,58 @@ proc eco_skid_delay {clock lead_ps} {
 # Hold buffers
 # --------------------------------------------------------------------------
 
-# Removes every hold buffer of the flow (repair_timing names them hold*,
-# BUF cells) and returns the nets that the removals merged. The resizer's
-# estimate source must be set first, so that the merged nets are estimated.
-proc eco_remove_hold_buffers {} {
+# Earliest arrival at a pin, in ps, or "" where nothing arrives
+proc eco_min_arrival {pin} {
+    set best ""
+    foreach rf {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $rf min]
+        if {$path eq "NULL" || $path eq ""} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$best eq "" || $time < $best} { set best $time }
+    }
+    return $best
+}
+
+# The hold buffers of the flow (repair_timing names them hold*) were placed
+# against the estimated wires of the tree stage; on the extracted layout
+# many stand on paths with slack to spare, and more once the registers
+# that launch them are slower from clock to output. A buffer is removed
+# when the hold slack through its output, less its own delay, stays at
+# least keep_ps, taking the buffers with the most slack first and reading
+# the slack again after each removal, so that a chain loses no more than
+# it can spare. The resizer's estimate source must be set first, so that
+# the merged nets are estimated. Returns the nets that the removals merged.
+proc eco_recover_hold_buffers {keep_ps} {
     set block [ord::get_db_block]
-    set names {}
-    set buffers {}
+    sta::worst_slack_cmd min
+    set candidates {}
+    set total 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match hold* $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        foreach term {A Y} { lappend names [[[$inst findITerm $term] getNet] getName] }
-        lappend buffers $name
+        incr total
+        set slack [get_property [get_pins $name/Y] slack_min]
+        if {$slack > $keep_ps} { lappend candidates [list $name $slack] }
     }
-    foreach name $buffers {
+    set removed {}
+    set names {}
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        set name [lindex $candidate 0]
         set cells [get_cells $name]
         # remove_buffers with an empty argument would remove every buffer
         if {[llength $cells] != 1} { error "eco: hold buffer $name not found" }
+        set slack [get_property [get_pins $name/Y] slack_min]
+        set output [eco_min_arrival [get_pins $name/Y]]
+        set input  [eco_min_arrival [get_pins $name/A]]
+        if {$output eq "" || $input eq ""} continue
+        if {$slack - ($output - $input) < $keep_ps} continue
+        set inst [$block findInst $name]
+        foreach term {A Y} { lappend names [[[$inst findITerm $term] getNet] getName] }
         remove_buffers $cells
+        lappend removed $name
     }
-    puts "eco: [llength $buffers] hold buffers removed"
+    puts [format "eco: %d of %d hold buffers removed (%d with over %s ps of hold slack)" \
+        [llength $removed] $total [llength $candidates] $keep_ps]
     set nets {}
     foreach name [lsort -unique $names] {
         set net [$block findNet $name]
@@ -330,7 +362,7 @@ proc eco_clock_leaf_vt {from to} {
     foreach inst [get_cells -filter "ref_name =~ BUF*_ASAP7_75t_$from"] {
         set output [get_pins -of_objects $inst -filter "direction == output"]
         set sinks 0
-        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
             set ref [get_property [$load instance] ref_name]
             set pin [get_property $load lib_pin_name]
             if {([string match SDF* $ref] && $pin eq "CLK") || ([string match fakeregfile* $ref] && [string match *clk* $pin])} {
