@@ -245,3 +245,41 @@ F2     F1 with smaller logic cells, guarded           +16.8    +3.1   0      102
 
 F2 is the pass run in R14a (section 4), with 4 ps of hold margin where
 the trials kept 3.
+
+4 The pass with its detailed route (R14a)
+=========================================
+
+R14a is ``make eco`` in a worktree of the commit under test, with the
+build cache of R09 and R12 (every stage up to the detailed route skipped
+as unchanged), at 8 threads, alone on the machine.
+
+4.1 First attempt: HB delay cells
+---------------------------------
+
+The first attempt (commit 502f635, trial F2 with 4 ps of hold margin)
+started at 22:38 on 2026-12-26. Its lines up to the route:
+
+.. code-block:: text
+
+   eco: 1155 leaf clock buffers swapped from SLVT to LVT
+   eco: 5 skid clock cells swapped to a slower threshold voltage
+   eco: 2 registers kept in LVT for the slew of their output net
+   eco: 17342 registers swapped from LVT to RVT
+   eco: 13572 logic cells swapped to a smaller drive strength
+   eco swapped setup SS    -8.6 ps (TNS    -33.0)  hold FF   -0.3 ps  slew pins    6 ...
+   eco: 6708 hold buffers removed
+   eco recovered setup SS    -8.6 ps (TNS    -33.0)  hold FF  -51.2 ps  slew pins    6 ...
+   eco repaired setup SS    16.8 ps (TNS      0.0)  hold FF    4.0 ps  slew pins    0 ...
+   eco: 36663 nets changed, 28344 wires destroyed
+
+Hold repair inserted 2,401 HB4xp67 cells for 3,290 endpoints. The
+detailed route's first pass then read 0 violations at 20% of the die and
+706,903 from 30% to 50% (24 minutes in, 39 GB), against 5,551 at 30% in
+R09's full route. Of the router's 5,161 "marker bloat" warnings, 5,093
+named nets that the repairs had created (``net*``, the new cells' nets)
+and 254 nets of the synthesized netlist. The attempt was stopped at 23:25,
+since a pass that starts from several hundred thousand markers does not
+end within the session; the cells or the placement behind the markers
+were not examined further. The legalization of that attempt kept no free
+site beside the new cells, where the flow's own legalization keeps one on
+each side.

@@ -41,9 +41,12 @@ set cap_margin       10
 # pins, 318 ps), under check_clock_tree.tcl's skew limit of 80 ps.
 set skid_lead        40
 
-# A logic cell is swapped to its smaller twin where the setup slack through
-# its output stays above this many ps at SS in the functional mode.
-set downsize_slack   60
+# A logic cell may be swapped to its smaller twin where the setup slack
+# through its output stays above this many ps at SS in the functional
+# mode; empty leaves the swaps out. Both R14a attempts with the swaps (60
+# ps) read over 700,000 violations in the detailed route's first pass and
+# were stopped (record R14, section 4), so they are left out.
+set downsize_slack   ""
 
 # A hold buffer is removed where the hold slack through its output, less
 # its own delay, stays at least hold_keep ps at FF (R13: 1,719 of 5,437
@@ -62,6 +65,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $source_dir/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+
+# The routed database leaves the supply pins of the cells that the tree and
+# repair stages added unconnected (184,209 instances in R09's: the fill and
+# decap cells, the 6,708 hold buffers, 5,891 port and repair buffers among
+# them); the flow's final report connects them, and so does this pass
+# before it changes anything, so that it starts from what R12's pass
+# started from.
+global_connect
 
 # The routed layout is extracted with the platform's rules, as sign-off
 # and the flow's final report extract it, and the SPEF is read at every
@@ -110,8 +121,10 @@ puts "eco: [llength $registers] registers swapped from LVT to RVT"
 
 # Smaller logic cells where setup has room. A footprint change, so the
 # nets of each swapped cell are rerouted.
-set downsized [eco_downsize $downsize_slack]
-puts "eco: [llength $downsized] logic cells swapped to a smaller drive strength"
+if {$downsize_slack ne ""} {
+    set downsized [eco_downsize $downsize_slack]
+    puts "eco: [llength $downsized] logic cells swapped to a smaller drive strength"
+}
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints pick when they are read. The swaps move the mean,
@@ -220,6 +233,9 @@ set destroyed [eco_destroy_wires $block $changed]
 puts [format "eco: %d nets changed, %d wires destroyed" [llength $changed] $destroyed]
 
 log_cmd global_route -end_incremental
+
+# The new cells' supply pins are connected before the route, not after it.
+global_connect
 
 eco_detailed_route $block $route_iterations
 
