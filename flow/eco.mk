@@ -10,11 +10,14 @@ RSJ_ECO_VARIANT = $(if $(filter base,$(RSJ_VARIANT)),eco,$(RSJ_VARIANT)_eco)
 RSJ_ECO_RESULTS = $(RSJ_BUILD)/results/asap7/rsj/$(RSJ_ECO_VARIANT)
 RSJ_ECO_SOURCE ?= $(RSJ_RESULTS)
 
-RSJ_ECO_INPUTS = cat $(RSJ_STAMPS)/route flow/scripts/eco.tcl flow/scripts/eco_procs.tcl \
+RSJ_ECO_INPUTS = cat $(RSJ_STAMPS)/route flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_procs.tcl \
 	flow/scripts/route_layers.tcl flow/scripts/layer_rc.tcl; \
 	echo $(RSJ_ECO_SOURCE)
 
 rsj_eco_steps = FLOW_VARIANT=$(1) run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
+	RSJ_ECO_SOURCE=$(abspath $(2)) && \
+	$(RSJ_ORFS) FLOW_VARIANT=$(1) run \
 	RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	RSJ_ECO_SOURCE=$(abspath $(2)) $(3) && \
 	$(RSJ_ORFS) FLOW_VARIANT=$(1) do-gds
@@ -35,6 +38,8 @@ do-eco:
 # every call. RSJ_ECO_RECOVER sets the power recovery's share of paths.
 RSJ_DRY_VARIANT ?= eco_dry
 eco-dry:
+	$(RSJ_ORFS) FLOW_VARIANT=$(RSJ_DRY_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
+		RSJ_ECO_SOURCE=$(abspath $(RSJ_ECO_SOURCE))
 	$(RSJ_ORFS) FLOW_VARIANT=$(RSJ_DRY_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		RSJ_ECO_SOURCE=$(abspath $(RSJ_ECO_SOURCE)) RSJ_ECO_DRY=1
 

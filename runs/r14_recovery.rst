@@ -253,8 +253,8 @@ R14a is ``make eco`` in a worktree of the commit under test, with the
 build cache of R09 and R12 (every stage up to the detailed route skipped
 as unchanged), at 8 threads, alone on the machine.
 
-4.1 First attempt: HB delay cells
----------------------------------
+4.1 First and second attempts: smaller cells
+--------------------------------------------
 
 The first attempt (commit 502f635, trial F2 with 4 ps of hold margin)
 started at 22:38 on 2026-12-26. Its lines up to the route:
@@ -283,3 +283,56 @@ end within the session; the cells or the placement behind the markers
 were not examined further. The legalization of that attempt kept no free
 site beside the new cells, where the flow's own legalization keeps one on
 each side.
+
+The second attempt (commit 840d765, started at 23:27) kept the smaller
+cells and the registers' swaps, but removed hold buffers by slack again
+(6 ps kept: 2,500 of 6,708 removed), repaired hold with BUFx2 (87 added)
+and kept a free site on each side at legalization:
+
+.. code-block:: text
+
+   eco: 2500 of 6708 hold buffers removed (6600 with over 6 ps of hold slack)
+   eco recovered setup SS    -8.6 ps (TNS    -33.0)  hold FF  -27.1 ps  slew pins    6 ...
+   eco repaired setup SS    16.8 ps (TNS      0.0)  hold FF    4.0 ps  slew pins    0 ...
+   eco: 31380 nets changed, 28804 wires destroyed
+
+Its first routing pass read 774,030 violations at 30% of the die (13
+minutes in), and it was stopped at 00:07. The router's 2,966 "marker
+bloat" warnings named mostly ``net*`` nets again, the same names as in
+the first attempt (``net18205``, ``net18284``, ``net18486``): nets that
+R09's own tree and repair stages had created, not the pass's new cells.
+So the HB cells were not the cause. What the two attempts share, against
+R12's first pass, which routed with 2,833 markers after its first pass,
+is the swaps to smaller cells (13,572, a footprint change on 28,000 nets)
+and a start from ``5_route.odb`` rather than the final report's database:
+R09's routed database leaves the supply pins of 184,209 instances open,
+fill and decap cells, the 6,708 hold buffers and 5,891 port and repair
+buffers among them, which the final report's ``global_connect`` closes.
+Which of the two, if either, makes the markers was not found. The third
+attempt leaves the smaller cells out and connects the supply pins on
+reading the database and again before the route.
+
+4.2 Third attempt: threshold voltages and hold buffers only
+-----------------------------------------------------------
+
+The third attempt (commit d1833e9, started at 00:08 on 2026-12-27)
+connects the supply pins on reading the database and again before the
+route, and leaves the smaller cells out. Its removal loop took 28 minutes
+where the second attempt's took 9; the cause was not examined (the
+supply nets, now connected to the buffers that are removed, are one
+candidate). Its lines up to the route:
+
+.. code-block:: text
+
+   eco: 1155 leaf clock buffers swapped from SLVT to LVT
+   eco: 5 skid clock cells swapped to a slower threshold voltage
+   eco: 2 registers kept in LVT for the slew of their output net
+   eco: 17342 registers swapped from LVT to RVT
+   eco swapped setup SS   -13.0 ps (TNS   -128.8)  hold FF   -0.3 ps  slew pins    6 ...
+   eco: 2428 of 6708 hold buffers removed (6602 with over 6 ps of hold slack)
+   eco recovered setup SS   -13.0 ps (TNS   -127.6)  hold FF  -24.7 ps  slew pins    6 ...
+   eco repaired setup SS    15.3 ps (TNS      0.0)  hold FF    4.0 ps  slew pins    0 ...
+   eco: 2577 nets changed, 69 wires destroyed
+
+Hold repair added 83 buffers; 104,941 instances remain (R12: 106,007).
+The detailed route started at 01:03.

@@ -5,11 +5,11 @@
 # Runs through the ORFS 'run' target of the ECO variant, from the
 # repository root, in one pass with one detailed route. RSJ_ECO_SOURCE is
 # the results folder of the routed variant, whose 5_route.odb (filled) the
-# pass reads and extracts. The result is this variant's 6_1_fill.odb and
-# .sdc, from which the ORFS final report and GDS steps are run. With
-# RSJ_ECO_DRY set, the pass stops before legalization and writes its
-# database as 6_eco_dry.odb, so that an idea is judged without a detailed
-# route.
+# pass reads with the extraction that eco_extract.tcl wrote before it. The
+# pass writes the variant's final database, DEF, netlist and extraction,
+# and the ORFS GDS step follows. With RSJ_ECO_DRY set, the pass stops
+# before legalization and writes its database as 6_eco_dry.odb, so that an
+# idea is judged without a detailed route.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(RSJ_SCRIPTS)/eco_procs.tcl
 
@@ -66,21 +66,10 @@ read_db $source_dir/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# The routed database leaves the supply pins of the cells that the tree and
-# repair stages added unconnected (184,209 instances in R09's: the fill and
-# decap cells, the 6,708 hold buffers, 5,891 port and repair buffers among
-# them); the flow's final report connects them, and so does this pass
-# before it changes anything, so that it starts from what R12's pass
-# started from.
-global_connect
-
-# The routed layout is extracted with the platform's rules, as sign-off
-# and the flow's final report extract it, and the SPEF is read at every
-# corner.
+# The routed layout's extraction (eco_extract.tcl, with the platform's
+# rules, as sign-off and the flow's final report extract it) is read at
+# every corner.
 set source_spef $::env(OBJECTS_DIR)/6_eco_source.spef
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $source_spef
 proc eco_read_spef {spef} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
@@ -234,7 +223,9 @@ puts [format "eco: %d nets changed, %d wires destroyed" [llength $changed] $dest
 
 log_cmd global_route -end_incremental
 
-# The new cells' supply pins are connected before the route, not after it.
+# The supply pins of the cells that the tree, repair and ECO stages added
+# are connected before the route, as they were in the final report's
+# database that R12's pass read.
 global_connect
 
 eco_detailed_route $block $route_iterations
@@ -279,6 +270,7 @@ write_verilog $results_dir/6_final.v -remove_cells [find_physical_only_masters]
 # Figures on the extracted result
 # --------------------------------------------------------------------------
 
+define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results_dir/6_final.spef
 eco_read_spef $results_dir/6_final.spef

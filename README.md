@@ -78,6 +78,31 @@ SIGNOFF PASS with 31 checks passed, eight planted faults and the
 comparison with `runs/signoff.csv` (27 of 27) among them, with figures
 equal to R12's.
 
+## Release 1.2 (in progress)
+
+Release 1.2 takes area and power out of the released layout in one ECO
+pass with a detailed route, with a hold margin, and should build clean
+within six hours; the RTL and the testbench are unchanged (run record
+R14). Its goals stand in `signoff/rsj.toml` beside the locked limits.
+
+Measured on the released layout (record R14, section 2): power by class
+(clock 16.9, registers 27.3, macros 56.4, logic 21.2 mW at the virus
+window), hold buffers by cause (`make hold-causes`: 2,046 on port paths,
+976 at the register files' 50 ps hold time, 976 on scan links, 871 on skid
+registers, 568 for skew between leaves, none otherwise), and the cause of
+release 1.1's second ECO pass: the pass's session had no estimate source,
+so the nets that hold-buffer removal merged kept a stale half of their
+SPEF network and read up to 58 ps late, where placement estimates arrive
+at most 2.2 ps late. The new pass (`make eco`) estimates every net that
+it changes from placement, and swaps leaf clock buffers to LVT and
+registers to RVT where setup allows, which need no new routing.
+
+RESULTS_R14A
+
+| Figure | Release 1.1 (R12) | Goal | Release 1.2 candidate | Run |
+|---|---|---|---|---|
+GOALS_R14A
+
 ## Targets and measured results
 
 Each figure names the run and the commit that produced it. Run records are
@@ -198,7 +223,7 @@ machine CI took 14 min 46 s against the aim of 20 minutes.
 | `make ir-grid-study` | own static IR at the virus bench run's power on the clock-tree database, with the flow's bumps and with bumps of each rail at 50 um (`RSJ_STUDY_PDN` may name a candidate grid script); outside `make signoff` |
 | `make check-floorplan` | floorplan, SLVT and scan check on the placed database |
 | `make cts`, `make global-route`, `make route` | clock tree, global and detailed routing and fill, with each stage's slack and area in `build/flow/reports/`; `make finish` adds the routed variant's own ORFS final report and GDS, which nothing after it reads (the ECO pass reads `5_route.odb`) |
-| `make eco` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`, variant `eco`, which sign-off reads), one pass with one detailed route: it reads the routed `5_route.odb` and extracts it, swaps the leaf clock buffers from SLVT to LVT, makes skid clock cells later by threshold voltage where the skid registers lead the mean clock arrival by over 40 ps at SS, swaps registers from LVT to RVT where setup allows (and back where their output net would come within 10% of the slew limit), swaps logic cells to their smaller twins where the output keeps 60 ps of setup slack, removes every hold buffer, then runs repair_design, setup repair in `func` and hold repair with the HB delay cells to a 4 ps margin, with the resizer estimating every net that it changes from placement; then legalization of new and grown cells, incremental global and detailed routing, antenna check, fill, and the final database, DEF, netlist and extraction; the ORFS GDS step follows |
+| `make eco` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`, variant `eco`, which sign-off reads), one pass with one detailed route: it reads the routed `5_route.odb`, connects its supply pins and extracts it, swaps the leaf clock buffers from SLVT to LVT, makes skid clock cells later by threshold voltage where the skid registers lead the mean clock arrival by over 40 ps at SS, swaps registers from LVT to RVT where setup allows (and back where their output net would come within 10% of the slew limit), removes hold buffers whose path keeps 6 ps of hold slack without them, then runs repair_design, setup repair in `func` and hold repair to a 4 ps margin, with the resizer estimating every net that it changes from placement; then legalization of new and grown cells with a free site on each side, incremental global and detailed routing, antenna check, fill, and the final database, DEF, netlist and extraction; the ORFS GDS step follows. The swaps to smaller `*xp*` cells (`eco_downsize`) and the HB delay cells are in the script but left out (run record R14, section 4) |
 | `make eco-dry` | the same pass without legalization or routing, in `RSJ_DRY_VARIANT` (default `eco_dry`), about 20 minutes: judges a change of the pass |
 | `make hold-causes` | hold buffers of the final layout by cause (`scripts/hold_causes.tcl` and `.py`), in `build/hold_causes` |
 | `make views` | hand-off views from the database that sign-off reads, under `build/views/`: GDS, LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF, mode SDCs; `make views-update` copies the LEF and Liberty into `views/` |
