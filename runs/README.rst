@@ -55,6 +55,9 @@ R13    r13_clean_release.rst           detail rt  \-          \-         \-     
 R13    r13_clean_release.rst           ECO 1      +14.5       0.0        -24.8      \-           0 (p4)    14,508      66ce523 (R12's pass 1 lines)
 R13    r13_clean_release.rst           ECO 2      +15.5       0.0        +0.1       \-           0 (p3)    14,513      66ce523 (R12's pass 2 lines)
 R13    r13_clean_release.rst           release    +15.5       0.0        +0.1       \-           pass      14,513      66ce523 (SIGNOFF PASS, clean)
+R14a   r14_recovery.rst                ECO        +16.8       0.0        +4.0       \-           stopped   \-          502f635 (pass's session; 706,903 in pass 1)
+R14a   r14_recovery.rst                ECO        +16.8       0.0        +4.0       \-           stopped   \-          840d765 (pass's session; 774,030 in pass 1)
+R14a   r14_recovery.rst                ECO        +15.3       0.0        +4.0       \-           stopped   \-          d1833e9 (pass's session; 1,209,056 in pass 1)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

@@ -308,9 +308,10 @@ and a start from ``5_route.odb`` rather than the final report's database:
 R09's routed database leaves the supply pins of 184,209 instances open,
 fill and decap cells, the 6,708 hold buffers and 5,891 port and repair
 buffers among them, which the final report's ``global_connect`` closes.
-Which of the two, if either, makes the markers was not found. The third
-attempt leaves the smaller cells out and connects the supply pins on
-reading the database and again before the route.
+Which of the two, if either, made the markers was not found then (section
+4.3 found a third cause). The third attempt leaves the smaller cells out
+and connects the supply pins on reading the database and again before the
+route.
 
 4.2 Third attempt: threshold voltages and hold buffers only
 -----------------------------------------------------------
@@ -336,3 +337,27 @@ candidate). Its lines up to the route:
 
 Hold repair added 83 buffers; 104,941 instances remain (R12: 106,007).
 The detailed route started at 01:03.
+
+4.3 Why the first routing passes failed
+---------------------------------------
+
+All three attempts extracted the routed database in the pass's own session
+(``extract_parasitics``, before any change); R12's pass read the SPEF that
+the ORFS final report had written in another session. A session on R09's
+routed database (``scripts/study/rcx_wires.tcl``) summed every net's wire
+before and after the extraction:
+
+.. code-block:: text
+
+   before: 103459 wires, length 10751255, entries 4797212, signature 101223196
+   after: 103459 wires, length 4935725, entries 893927, signature 549922350
+
+OpenRCX rewrites the routed wires of the database that it extracts (its
+"RC segment generation" merges them), so the detailed route of each
+attempt started from wires that no longer matched the routing, and its
+first pass read several hundred thousand violations. The ORFS final report
+writes its database before it extracts, which is why R12's pass started
+from clean wires. The smaller cells and the HB cells, left out of the
+later attempts, were therefore not shown to be at fault. The fourth
+attempt (commit f677ed4) extracts in a session of its own
+(``flow/scripts/eco_extract.tcl``) and reads that SPEF.

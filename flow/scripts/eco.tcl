@@ -43,9 +43,10 @@ set skid_lead        40
 
 # A logic cell may be swapped to its smaller twin where the setup slack
 # through its output stays above this many ps at SS in the functional
-# mode; empty leaves the swaps out. Both R14a attempts with the swaps (60
-# ps) read over 700,000 violations in the detailed route's first pass and
-# were stopped (record R14, section 4), so they are left out.
+# mode; empty leaves the swaps out. They are out of R14a's fourth attempt:
+# the attempts with them (60 ps) failed in the detailed route, for a cause
+# found later, the extraction in this session (record R14, section 4.3),
+# and they have not been routed since.
 set downsize_slack   ""
 
 # A hold buffer is removed where the hold slack through its output, less
@@ -149,11 +150,10 @@ report_parasitic_annotation
 # with it running, remove_buffers stopped at the third buffer with
 # GRT-0703 (no route segment at the new pins of the merged net). The
 # merged nets lose their wires and are reconnected once the route has
-# started, so that it routes them again. (The platform's HB delay cells,
-# tried in place of BUFx2 for the hold repair after removing every hold
-# buffer, left 706,903 violations in the first half of the detailed
-# route's first pass, most on the nets of the new cells, and that attempt
-# was stopped; record R14, section 4.)
+# started, so that it routes them again. (Removing every hold buffer and
+# repairing hold with the platform's HB delay cells, tried in R14a's first
+# attempt, is not routed yet: that attempt failed for the extraction in
+# this session; record R14, section 4.)
 set merged [eco_recover_hold_buffers $hold_keep]
 report_parasitic_annotation
 eco_destroy_wires $block $merged

@@ -5,10 +5,11 @@
 # Runs through the ORFS 'run' target of the ECO variant, in a session of its
 # own: RSJ_ECO_SOURCE/5_route.odb is extracted with the platform's rules
 # into the variant's 6_eco_source.spef, which eco.tcl reads. The ECO
-# session itself does not extract before it routes: all three R14a
-# attempts that extracted in the session before the detailed route read
-# over 700,000 violations in its first pass, where R12's pass, which read
-# the final report's SPEF, read 2,833 (record R14, section 4).
+# session itself must not extract before it routes: OpenRCX rewrites the
+# routed wires of the database that it extracts (on R09's, 4,797,212 wire
+# entries became 893,927), and the three R14a attempts that extracted in
+# their own session read over 700,000 violations in the first pass of their
+# detailed route (record R14, section 4).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RSJ_ECO_SOURCE)/5_route.odb

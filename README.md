@@ -12,7 +12,7 @@ four-macro parent store).
 
 ![Routed rsj, run R13 of release 1.1 (the layout of R12, rebuilt): macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r13_layout.png)
 
-**Status: signed off, release 1.1.** Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes. The release run of release 1.1 (run R13, commit 66ce523) rebuilt the block from a fresh clone and ended SIGNOFF PASS with the same figures.
+**Status: signed off, release 1.1.** Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes. The release run of release 1.1 (run R13, commit 66ce523) rebuilt the block from a fresh clone and ended SIGNOFF PASS with the same figures. Release 1.2 (area and power recovery in one ECO pass) is in progress and not signed off (section "Release 1.2 (in progress)"); the flow on this commit is release 1.2's, and release 1.1 builds from its own commit.
 
 Run R12 (run record R12) is the ECO stage in two
 passes on R09's routed database (run record R09: RTL
@@ -97,14 +97,31 @@ at most 2.2 ps late. The new pass (`make eco`) estimates every net that
 it changes from placement, and swaps leaf clock buffers to LVT and
 registers to RVT where setup allows, which need no new routing.
 
-RESULTS_R14A
+The pass was routed four times in run R14a on R09's routed database
+(record R14, section 4). The first three attempts failed in the first
+pass of their detailed route with over 700,000 violations and were
+stopped: the pass extracted the database in its own session, and OpenRCX
+rewrites the routed wires of the database that it extracts (4,797,212
+wire entries became 893,927), so the router started from wires that no
+longer matched the routing. The pass now extracts in a session of its own
+(`flow/scripts/eco_extract.tcl`). ATTEMPT4_STATUS Release 1.2 is not
+given: no routed result of the new pass has been signed off, and the clean
+build R14 has not run.
 
 | Figure | Release 1.1 (R12) | Goal | Release 1.2 candidate | Run |
 |---|---|---|---|---|
-GOALS_R14A
+| Power at the virus window (`power_mw`) | 121.793 mW | at most 118.1 | not measured on a routed layout; about 118.4 in the trials of the fourth attempt's pass, 116.6 with the smaller cells (own estimate, released layout read as 104.2 where sign-off reads 121.8) | R14a trials A, F2 |
+| Cell area (`cell_area_um2`) | 14,374.4 um2 | at most 13,943 | not measured on a routed layout; about 14,280 in the trials, 13,775 with the smaller cells | R14a trials A, F2 |
+| Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +4.0 ps in the pass's session before routing (SPEF and placement estimates) | R14a, attempt 3 |
+| Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +15.3 ps in the pass's session before routing | R14a, attempt 3 |
+| ECO passes with a detailed route | 2 | 1 | 1 in the flow (`make eco`); not yet routed to its end | commit f677ed4 |
+| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14); the base flow's final report, the second ECO pass and the ORFS report of the ECO pass are gone from it (about 2 h 10 min of R13's 8 h 31 min) | R13 stage times |
+| Sustained power and IR maps (own) | 103.38 mW, VDD 1.79%, VSS 1.32% | reported before and after | not measured after | R13 |
 
 ## Targets and measured results
 
+The table gives release 1.1's layout (R12, rebuilt as R13); release
+1.2's figures stand in its own section until its layout is signed off.
 Each figure names the run and the commit that produced it. Run records are
 in `runs/`. R09 ran the whole flow from synthesis at commit 117dcbe (flow
 inputs) on the RTL of commit 486bec8. R12 ran the two ECO passes of commit
@@ -259,10 +276,13 @@ committed; a clean checkout rebuilds everything from committed files.
 
 - The whole clean `make release` takes 8 h 31 min at 8 threads alone on the machine (R13), longer than one eight-hour machine session, so a clean build needs two sessions with the build folder kept between them; every stage is stamped by the hash of its inputs, so the second `make release` goes on where the first stopped.
 - Hold at FF passes by +0.1 ps in both modes (R12 sign-off). The ECO stage repairs hold to a 1 ps margin on its own session, which reads new nets without parasitics. A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin leaves no room for it.
-- The first ECO pass timed the nets merged by hold-buffer removal on global-route parasitics and read hold +1.0 ps where the extraction read -24.8 ps (43 parent store data pins); the second pass repairs them on the extraction. Why the estimate differed was not examined.
+- Release 1.2 is open: the one-pass ECO has not been routed to its end (four attempts in R14a, the first three lost to the extraction in the pass's session, record R14, section 4), so its power, area, hold and setup are known only from its session before routing and from trials without routing; the goals for power (118.1 mW) and cell area (13,943 um2) stand in `signoff/pending`, and the trials reach them only with the swaps to the platform's barred `*xp*` cells, which are not routed yet. The views, `runs/signoff.csv` and the IR maps are release 1.1's.
+- Release 1.1's first ECO pass read hold +1.0 ps where the extraction read -24.8 ps because its session had no estimate source: the nets merged by hold-buffer removal kept a stale half of their SPEF network (record R14, section 2.3). The new pass estimates every changed net from placement; on R12's merged nets such estimates arrived at most 2.2 ps late.
+- OpenRCX's `extract_parasitics` rewrites the routed wires of the database in the session (record R14, section 4.3): nothing may route after it in the same session. `repair_timing -recover_power` stopped with a segmentation fault on this design (record R14, section 3, trial B).
+- The clean build of release 1.2 (R14) has not run, so the six-hour goal is not measured.
 - The virus run does not draw more than the sustained run in every unit: equal in the clock tree (same clock-gate duty), the parent store (macro Liberty power) and the synchronizers, and 0.15 uW less in the top-level glue (`scripts/power_units.py --more-than virus sustained` fails on 5 of 27 units, R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
 - CI: 886 s alone on the machine and 1,153 s under load, against the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
-- Detailed routing takes 2 h 01 min for the full route and 1 h 13 min and 1 h 05 min for the routes of the two ECO passes, alone on the machine (R13), however small the change, since the router's first two passes sweep the whole die; each ECO pass peaks at 40 GB. R13's ECO passes ran up to 9% slower than R12's (88.3 and 80.6 against 81.0 and 76.5 minutes); the cause was not examined (record R13, section 2).
+- Detailed routing takes 2 h 01 min for the full route and 1 h 13 min and 1 h 05 min for the routes of release 1.1's two ECO passes, alone on the machine (R13), however small the change, since the router's first two passes sweep the whole die; each ECO pass peaks at 40 GB. R13's ECO passes ran up to 9% slower than R12's (88.3 and 80.6 against 81.0 and 76.5 minutes); the cause was not examined (record R13, section 2).
 - DRC is judged by sign-off on 68 of 338 windows; 241,995 markers in 15 rule families that stock blocks also break are not judged (R12).
 - Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 33.9 ps and hold up to 23.2 ps above the model at SS). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
 - Mutants: 28 of 30 and 19 of 20 caught. Survivors 7, 28 and 107 are answered by argument, not by a check (RSJ Top-Level Testbench, section 6). The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
