@@ -361,3 +361,15 @@ from clean wires. The smaller cells and the HB cells, left out of the
 later attempts, were therefore not shown to be at fault. The fourth
 attempt (commit f677ed4) extracts in a session of its own
 (``flow/scripts/eco_extract.tcl``) and reads that SPEF.
+
+4.4 Fourth attempt
+------------------
+
+The fourth attempt (commit f677ed4, started at 01:19) extracted in its own
+session and read that SPEF; it removed the same 2,428 hold buffers as the
+third, in 9 minutes rather than 28, since its session connects the supply
+pins only before the route. Its lines up to the route equal the third
+attempt's (section 4.2), and its detailed route, from 01:44, read 1,447
+violations at 30% of the die in its first pass, a count of the kind that
+R12's passes read, where the three attempts before it read 706,903 to
+1,209,056 at the same point.
