@@ -373,3 +373,74 @@ attempt's (section 4.2), and its detailed route, from 01:44, read 1,447
 violations at 30% of the die in its first pass, a count of the kind that
 R12's passes read, where the three attempts before it read 706,903 to
 1,209,056 at the same point.
+
+5 Sign-off
+==========
+
+No sign-off run has read a layout of the new pass: the fourth attempt's
+route was still running when this record was last written, and a whole
+sign-off run takes about 75 minutes after the pass, its GDS and the views.
+The release 1.2 goals therefore stand in ``signoff/pending`` for power and
+cell area, whose trials reach them only with the smaller cells, and the
+record and rebuilt checks are pending until the release 1.2 layout is
+signed off with ``--record`` and its views are committed.
+
+6 Before and after
+==================
+
+What was measured on the released layout, against what the new pass gave
+before its route. Power and area after are the trials' own estimates
+(section 3), not sign-off's.
+
+==================================  =========================  ==================================
+Figure                              Release 1.1 (R12, R13)     New pass (R14a)
+==================================  =========================  ==================================
+Hold buffers                        5,437 (BUFx2)              4,363 (6,708 less 2,428, plus 83),
+                                                               fourth attempt before routing
+Registers in RVT                    0 of 18,578                17,342
+Leaf clock buffers                  SLVT                       LVT (1,155)
+Instances                           106,007                    104,941, before routing
+Setup at SS                         +15.5 ps (sign-off)        +15.3 ps (session, before routing)
+Hold at FF                          +0.1 ps (sign-off)         +4.0 ps (session, before routing)
+Own virus power, same estimate      104.2 mW                   100.8 mW (trial A), 99.0 (F2)
+Cell area, same estimate            14,374.4 um2               14,278.1 (trial A), 13,775.4 (F2)
+ECO passes with a detailed route    2                          1
+==================================  =========================  ==================================
+
+Hold buffers by cause, power by class, IR drop at both workloads and the
+sustained power of the new layout are to be read on its routed result with
+``make hold-causes``, ``scripts/power_units.py`` and ``make signoff``.
+
+7 Build time
+============
+
+A clean ``make release`` of release 1.1 took 8 h 31 min (R13). The flow of
+this commit leaves out of it: the routed variant's ORFS final report and
+GDS (16.0 min in R13), the second ECO pass with its report and GDS (1 h 37
+min), and the ORFS final report of the ECO pass (about 17 min; the pass
+writes the final files itself and only the GDS step follows), about 2 h 10
+min in all. It adds the extraction session before the pass (about 3
+minutes: 01:19 to 01:22 in the fourth attempt) and a longer start of the
+pass (22 minutes from reading the database to the route, 01:22 to 01:44,
+where R12's first pass took about 11). The clean build R14 has not run, so whether it
+ends within six hours is not measured.
+
+8 Not done
+==========
+
+- No routed result of the new pass has been signed off; release 1.2 is
+  not given, and R14 (the clean build) has not run.
+- The swaps to smaller cells (13,572 in trial F2) and the hold repair with
+  the HB delay cells, which the trials need to reach the power and area
+  goals, have not been routed since the extraction was found to be the
+  cause of the failed routes; the platform bars all ``*xp*`` cells "to ease
+  congestion", which no run here has tested.
+- ``repair_timing -recover_power`` crashed (trial B) and was not tried
+  again.
+- The trials ran up to three side by side at 5 or 7 threads; whether
+  their figures depend on the thread count was not checked.
+- The upstream causes that section 2.2 names (port budgets with a minimum
+  of 0 ns, the register files' 50 ps hold time) were not changed; the
+  tree stage still inserts hold buffers that the pass then removes or
+  keeps.
+- Why a detailed route of this block needs about 40 GB was not examined.
