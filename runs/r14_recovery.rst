@@ -422,7 +422,7 @@ writes the final files itself and only the GDS step follows), about 2 h 10
 min in all. It adds the extraction session before the pass (about 3
 minutes: 01:19 to 01:22 in the fourth attempt) and a longer start of the
 pass (22 minutes from reading the database to the route, 01:22 to 01:44,
-where R12's first pass took about 11). The clean build R14 has not run, so whether it
+where R12's first pass took about 12). The clean build R14 has not run, so whether it
 ends within six hours is not measured.
 
 8 Not done
