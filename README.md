@@ -110,10 +110,10 @@ build R14 has not run.
 
 | Figure | Release 1.1 (R12) | Goal | Release 1.2 candidate | Run |
 |---|---|---|---|---|
-| Power at the virus window (`power_mw`) | 121.793 mW | at most 118.1 | not measured on a routed layout; about 118.4 in the trials of the fourth attempt's pass, 116.6 with the smaller cells (own estimate, released layout read as 104.2 where sign-off reads 121.8) | R14a trials A, F2 |
+| Power at the virus window (`power_mw`) | 121.793 mW | at most 118.1 | not measured on a routed layout; about 118.4 for the fourth attempt's pass and 116.6 with the smaller cells: sign-off's 121.8 less the difference that the own estimate read between the released layout (104.2 mW) and trials A (100.8) and F2 (99.0) | R14a trials A, F2 |
 | Cell area (`cell_area_um2`) | 14,374.4 um2 | at most 13,943 | not measured on a routed layout; about 14,280 in the trials, 13,775 with the smaller cells | R14a trials A, F2 |
-| Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +4.0 ps in the pass's session before routing (SPEF and placement estimates) | R14a, attempt 3 |
-| Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +15.3 ps in the pass's session before routing | R14a, attempt 3 |
+| Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +4.0 ps in the pass's session before routing (SPEF and placement estimates) | R14a, attempts 3 and 4 |
+| Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +15.3 ps in the pass's session before routing | R14a, attempts 3 and 4 |
 | ECO passes with a detailed route | 2 | 1 | 1 in the flow (`make eco`); not yet routed to its end | commit f677ed4 |
 | Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14); the base flow's final report, the second ECO pass and the ORFS report of the ECO pass are gone from it (about 2 h 10 min of R13's 8 h 31 min) | R13 stage times |
 | Sustained power and IR maps (own) | 103.38 mW, VDD 1.79%, VSS 1.32% | reported before and after | not measured after | R13 |
