@@ -181,7 +181,9 @@ The scripts of this section and of section 2.1 are in ``scripts/study``
 (a patch of release 1.1's ``eco.tcl`` that writes the session's pins,
 the arrival, estimate and hybrid-SPEF scripts, the comparison, the power
 what-if and the leaf swap), each with the variables it reads; they ran
-once, on the databases named above, and are not part of the flow.
+once, on the databases named above, and are not part of the flow. Each
+runs alone, so they repeat the library loading and the earliest-arrival
+reader of the flow's scripts (``duplicates`` lists three such pairs).
 ``merged_nets_compare.py`` prints the table above from the three pin
 files.
 
@@ -372,14 +374,18 @@ pins only before the route. Its lines up to the route equal the third
 attempt's (section 4.2), and its detailed route, from 01:44, read 1,447
 violations at 30% of the die in its first pass, a count of the kind that
 R12's passes read, where the three attempts before it read 706,903 to
-1,209,056 at the same point.
+1,209,056 at the same point. The first pass ended at 02:22 with 3,809
+violations after 38 min 30 s, at a peak of 41.5 GB (R12's first pass:
+2,833 after 31 min). The second pass was running when the session's time
+for landing came, and the attempt was stopped at 02:25 with it, so its
+route, extraction and figures after routing were not reached.
 
 5 Sign-off
 ==========
 
-No sign-off run has read a layout of the new pass: the fourth attempt's
-route was still running when this record was last written, and a whole
-sign-off run takes about 75 minutes after the pass, its GDS and the views.
+No sign-off run has read a layout of the new pass: the fourth attempt was
+stopped in its second routing pass (section 4.4), and a whole sign-off run
+takes about 75 minutes after the pass, its GDS and the views.
 The release 1.2 goals therefore stand in ``signoff/pending`` for power and
 cell area, whose trials reach them only with the smaller cells, and the
 record and rebuilt checks are pending until the release 1.2 layout is

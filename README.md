@@ -104,7 +104,7 @@ stopped: the pass extracted the database in its own session, and OpenRCX
 rewrites the routed wires of the database that it extracts (4,797,212
 wire entries became 893,927), so the router started from wires that no
 longer matched the routing. The pass now extracts in a session of its own
-(`flow/scripts/eco_extract.tcl`). The fourth attempt (commit f677ed4) started at 01:19 on 2026-12-27; its route's first pass read 1,447 violations at 30% of the die, as R12's passes did, where the others read 706,903 to 1,209,056. Release 1.2 is not
+(`flow/scripts/eco_extract.tcl`). The fourth attempt (commit f677ed4) started at 01:19 on 2026-12-27; its route's first pass read 1,447 violations at 30% of the die and ended with 3,809 (R12's first pass 2,833), where the others read 706,903 to 1,209,056 at 30%. It was stopped in its second routing pass, when the session's time for landing came, so its routed figures were not reached. Release 1.2 is not
 given: no routed result of the new pass has been signed off, and the clean
 build R14 has not run.
 
