@@ -41,19 +41,25 @@ set cap_margin       10
 # pins, 318 ps), under check_clock_tree.tcl's skew limit of 80 ps.
 set skid_lead        40
 
-# A logic cell may be swapped to its smaller twin where the setup slack
+# A logic cell is swapped to its smaller twin where the setup slack
 # through its output stays above this many ps at SS in the functional
-# mode; empty leaves the swaps out. They are out of R14a's fourth attempt:
-# the attempts with them (60 ps) failed in the detailed route, for a cause
-# found later, the extraction in this session (record R14, section 4.3),
-# and they have not been routed since.
-set downsize_slack   ""
+# mode. (R14a's first attempts with these swaps failed in the detailed
+# route for a cause found later and since removed, the extraction in this
+# session; record R14, section 4.3.)
+set downsize_slack   60
 
-# A hold buffer is removed where the hold slack through its output, less
-# its own delay, stays at least hold_keep ps at FF (R13: 1,719 of 5,437
-# hold buffers had more slack than their own delay on the extracted
-# layout, before the registers' threshold voltage moved).
+# Hold buffers. With hold_cells empty, a flow hold buffer is removed where
+# the hold slack through its output, less its own delay, stays at least
+# hold_keep ps at FF (R13: 1,719 of 5,437 hold buffers had more slack than
+# their own delay on the extracted layout), and hold is repaired with the
+# platform's buffers. With hold_cells set, every flow hold buffer is
+# removed and hold is repaired again with those delay cells, which the
+# platform bars with every *xp* cell: their RVT ones give 15 to 52 ps at
+# FF in 0.058 to 0.102 um2, against about 15 ps in 0.073 um2 for BUFx2
+# (record R14, section 3; in the trials without routing, 2,290 delay cells
+# did the work of the 4,104 buffers that a removal by slack kept).
 set hold_keep        [expr {$hold_margin + 2}]
+set hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 set route_iterations 10
 set antenna_rounds    3
@@ -81,6 +87,9 @@ eco_read_spef $source_spef
 set ::clock_tree_built 1
 source $::env(RSJ_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+foreach cell $hold_cells {
+    unset_dont_use $cell
+}
 
 eco_figures before
 eco_clock_figures before core_clk
@@ -150,11 +159,8 @@ report_parasitic_annotation
 # with it running, remove_buffers stopped at the third buffer with
 # GRT-0703 (no route segment at the new pins of the merged net). The
 # merged nets lose their wires and are reconnected once the route has
-# started, so that it routes them again. (Removing every hold buffer and
-# repairing hold with the platform's HB delay cells, tried in R14a's first
-# attempt, is not routed yet: that attempt failed for the extraction in
-# this session; record R14, section 4.)
-set merged [eco_recover_hold_buffers $hold_keep]
+# started, so that it routes them again.
+set merged [eco_recover_hold_buffers [expr {[llength $hold_cells] ? "" : $hold_keep}]]
 report_parasitic_annotation
 eco_destroy_wires $block $merged
 log_cmd global_route -start_incremental

@@ -292,7 +292,8 @@ proc eco_min_arrival {pin} {
 # least keep_ps, taking the buffers with the most slack first and reading
 # the slack again after each removal, so that a chain loses no more than
 # it can spare. The resizer's estimate source must be set first, so that
-# the merged nets are estimated. Returns the nets that the removals merged.
+# the merged nets are estimated. With keep_ps empty, every hold buffer is
+# removed. Returns the nets that the removals merged.
 proc eco_recover_hold_buffers {keep_ps} {
     set block [ord::get_db_block]
     sta::worst_slack_cmd min
@@ -303,7 +304,7 @@ proc eco_recover_hold_buffers {keep_ps} {
         if {![string match hold* $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
         incr total
         set slack [get_property [get_pins $name/Y] slack_min]
-        if {$slack > $keep_ps} { lappend candidates [list $name $slack] }
+        if {$keep_ps eq "" || $slack > $keep_ps} { lappend candidates [list $name $slack] }
     }
     set removed {}
     set names {}
@@ -312,18 +313,20 @@ proc eco_recover_hold_buffers {keep_ps} {
         set cells [get_cells $name]
         # remove_buffers with an empty argument would remove every buffer
         if {[llength $cells] != 1} { error "eco: hold buffer $name not found" }
-        set slack [get_property [get_pins $name/Y] slack_min]
-        set output [eco_min_arrival [get_pins $name/Y]]
-        set input  [eco_min_arrival [get_pins $name/A]]
-        if {$output eq "" || $input eq ""} continue
-        if {$slack - ($output - $input) < $keep_ps} continue
+        if {$keep_ps ne ""} {
+            set slack [get_property [get_pins $name/Y] slack_min]
+            set output [eco_min_arrival [get_pins $name/Y]]
+            set input  [eco_min_arrival [get_pins $name/A]]
+            if {$output eq "" || $input eq ""} continue
+            if {$slack - ($output - $input) < $keep_ps} continue
+        }
         set inst [$block findInst $name]
         foreach term {A Y} { lappend names [[[$inst findITerm $term] getNet] getName] }
         remove_buffers $cells
         lappend removed $name
     }
-    puts [format "eco: %d of %d hold buffers removed (%d with over %s ps of hold slack)" \
-        [llength $removed] $total [llength $candidates] $keep_ps]
+    puts [format "eco: %d of %d hold buffers removed (%d candidates, keep %s ps)" \
+        [llength $removed] $total [llength $candidates] [expr {$keep_ps eq "" ? "none" : $keep_ps}]]
     set nets {}
     foreach name [lsort -unique $names] {
         set net [$block findNet $name]
