@@ -35,13 +35,16 @@ do-eco:
 # The pass up to its repairs, without legalization or routing, in the
 # variant RSJ_DRY_VARIANT: judges a change of the pass in about 20
 # minutes. Its database is 6_eco_dry.odb; it has no stamp and runs on
-# every call. RSJ_ECO_RECOVER sets the power recovery's share of paths.
+# every call. RSJ_DRY_STOP=legal runs on through the legalization and the
+# incremental global route and writes 6_eco_legal.odb, the database that
+# the detailed route would start from.
 RSJ_DRY_VARIANT ?= eco_dry
+RSJ_DRY_STOP    ?= 1
 eco-dry:
 	$(RSJ_ORFS) FLOW_VARIANT=$(RSJ_DRY_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
 		RSJ_ECO_SOURCE=$(abspath $(RSJ_ECO_SOURCE))
 	$(RSJ_ORFS) FLOW_VARIANT=$(RSJ_DRY_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		RSJ_ECO_SOURCE=$(abspath $(RSJ_ECO_SOURCE)) RSJ_ECO_DRY=1
+		RSJ_ECO_SOURCE=$(abspath $(RSJ_ECO_SOURCE)) RSJ_ECO_DRY=$(RSJ_DRY_STOP)
 
 # Hold buffers of the final layout by cause (scripts/hold_causes.py), in
 # build/hold_causes; RSJ_HOLD_ODB and RSJ_HOLD_SPEF name another layout.

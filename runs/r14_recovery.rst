@@ -380,36 +380,126 @@ violations after 38 min 30 s, at a peak of 41.5 GB (R12's first pass:
 for landing came, and the attempt was stopped at 02:25 with it, so its
 route, extraction and figures after routing were not reached.
 
+4.5 Fifth attempt: smaller cells and HB cells routed
+----------------------------------------------------
+
+With the extraction in its own session, the fifth attempt (commit
+a17e87b, started at 02:45 on 2026-12-27, alone on the machine) routes
+trial F2 again: every flow hold buffer removed and hold repaired with the
+HB delay cells, and the smaller logic cells where setup keeps 60 ps. The
+extraction session took 02:45 to 02:47. The pass's lines up to the route
+equal the first attempt's (section 4.1), as the pass is deterministic:
+
+.. code-block:: text
+
+   eco before setup SS    -3.5 ps (TNS     -7.2)  hold FF   -3.8 ps  slew pins    6 ...
+   eco: 1155 leaf clock buffers swapped from SLVT to LVT
+   eco: 5 skid clock cells swapped to a slower threshold voltage
+   eco: 2 registers kept in LVT for the slew of their output net
+   eco: 17342 registers swapped from LVT to RVT
+   eco: 13572 logic cells swapped to a smaller drive strength
+   eco swapped setup SS    -8.6 ps (TNS    -33.0)  hold FF   -0.3 ps  slew pins    6 ...
+   eco: 6708 of 6708 hold buffers removed (6708 candidates, keep none ps)
+   eco recovered setup SS    -8.6 ps (TNS    -33.0)  hold FF  -51.2 ps  slew pins    6 ...
+   eco repaired setup SS    16.8 ps (TNS      0.0)  hold FF    4.0 ps  slew pins    0 ...
+   Design area 16173 um^2 52% utilization.
+   eco: 36669 nets changed, 28350 wires destroyed
+
+Hold repair inserted 2,401 HB4xp67 cells for 3,290 endpoints; 102,974
+instances remain (R12: 106,007). The design area less the macros (2,247
+um2) is 13,926 um2 with the taps, against 14,514 in R12's second pass,
+whose sign-off read 14,374.4 um2 of cells; if the taps and the route move
+it alike, sign-off would read about 13,786 um2 (goal 13,943).
+
+The detailed route started at about 03:13. Its first pass ended with
+31,611 violations after 43 min 17 s (R09's full route: 30,261 after 38
+min 17 s), and its second with 2,085 after 54 min 16 s (R09: 3,194 after
+43 min 33 s): with the wires of 28,350 nets destroyed, the pass routes
+about as much as a full route does. About five minutes into the third
+pass, the router stopped with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin gen_plane\[3\].u_tag_table.remaining_q\[295\]$_DFFE_PP_/SE does not have access point
+   eco: DRT-1231 on 1 nets (net18548), routing again
+
+on the scan enable net ``net18548``, which the pass had not changed. The
+pass destroys the wires of the nets that the error names and runs the
+detailed route again (at most three times), as sign-off's notes on
+closing advise for this error. The second run started at about 04:59
+with the router's first pass again (its count began at the stopped run's
+2,085 markers; which wires it started from was not examined). That pass
+routed ``net18548`` without the error and ended with 33,702 violations
+after 48 min 52 s.
+Its second pass ended with 4,149 violations after 51 min 36 s, and at 60%
+of its third pass, at 06:50, the router stopped again with DRT-1231, on
+another scan enable pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin gen_plane\[1\].u_lane.j2_host\[4\]$_DFF_P_/SE does not have access point
+
+A third run would have begun from the first pass again and could not end
+before the session's time for landing, so the attempt was stopped at
+06:51, without a routed result.
+
+The pass up to its route was then run again on its own (``make eco-dry
+RSJ_DRY_VARIANT=eco_legal RSJ_DRY_STOP=legal``, 06:52 to 07:20, alone;
+the pass now writes ``6_eco_legal.odb``, the database that its detailed
+route starts from, and stops there on that setting). Its lines equal the
+fifth attempt's. On that database, ``scripts/study/pin_access_probe.tcl``
+ran the router's pin access analysis (``pin_access``) and found a
+preferred access point on every one of the 352,601 instance pins of
+signal nets, the two ``SE`` pins among them; R09's routed database reads
+the same (361,205 pins, none without). Neither register changed but for
+its threshold voltage, which keeps the pin shapes (the LVT and RVT
+``SDFHx1`` differ only in their implant layer), and no cell abuts either
+of them before fill; the one neighbour that the pass changed is a NOR2
+beside ``j2_host[4]``, 0.9 um away, swapped to ``NOR2xp33``. So the pins
+have access points when the route starts, and the error comes from within
+the router's third pass, on nets whose wires the pass kept (both are scan
+enable nets); why was not found. R09's full route, which routed every net
+from nothing, and R12's passes, which changed 1,812 and 156 nets, never
+met it.
+
 5 Sign-off
 ==========
 
 No sign-off run has read a layout of the new pass: the fourth attempt was
-stopped in its second routing pass (section 4.4), and a whole sign-off run
-takes about 75 minutes after the pass, its GDS and the views.
-The release 1.2 goals therefore stand in ``signoff/pending`` for power and
-cell area, whose trials reach them only with the smaller cells, and the
-record and rebuilt checks are pending until the release 1.2 layout is
-signed off with ``--record`` and its views are committed.
+stopped in its second routing pass (section 4.4), and the fifth twice met
+DRT-1231 in its third routing pass and was stopped (section 4.5). The
+release 1.2 goals therefore stand in ``signoff/pending`` for power and
+cell area, and the record and rebuilt checks are pending until the
+release 1.2 layout is signed off with ``--record`` and its views are
+committed. ``signoff/rsj.toml`` now carries the ``[frozen]`` table that
+an ECO on the routed database needs (start: the flow's
+``base/5_route.odb``; logic, pins and outline kept). The only run that
+has judged it read the database that the ``eco`` variant's folder still
+held, R12's first pass of 2026-12-25 (1,508 hold buffers removed, 160
+added, skid cells swapped), since the attempts were stopped before they
+wrote theirs: ``signoff run signoff/rsj.toml --only frozen`` passed 3 of
+3 items in 363 s (SIGNOFF PARTIAL, 07:29 to 07:35 on 2026-12-27).
 
 6 Before and after
 ==================
 
 What was measured on the released layout, against what the new pass gave
-before its route. Power and area after are the trials' own estimates
-(section 3), not sign-off's.
+before its route (fifth attempt, the trials' F2). Power is the trials' own
+estimate (section 3), not sign-off's.
 
 ==================================  =========================  ==================================
-Figure                              Release 1.1 (R12, R13)     New pass (R14a)
+Figure                              Release 1.1 (R12, R13)     New pass (R14a, fifth attempt)
 ==================================  =========================  ==================================
-Hold buffers                        5,437 (BUFx2)              4,363 (6,708 less 2,428, plus 83),
-                                                               fourth attempt before routing
+Hold buffers                        5,437 (BUFx2)              2,401 (HB4xp67), before routing
 Registers in RVT                    0 of 18,578                17,342
 Leaf clock buffers                  SLVT                       LVT (1,155)
-Instances                           106,007                    104,941, before routing
-Setup at SS                         +15.5 ps (sign-off)        +15.3 ps (session, before routing)
+Smaller logic cells                 \-                         13,572
+Instances                           106,007                    102,974, before routing
+Setup at SS                         +15.5 ps (sign-off)        +16.8 ps (session, before routing)
 Hold at FF                          +0.1 ps (sign-off)         +4.0 ps (session, before routing)
-Own virus power, same estimate      104.2 mW                   100.8 mW (trial A), 99.0 (F2)
-Cell area, same estimate            14,374.4 um2               14,278.1 (trial A), 13,775.4 (F2)
+Own virus power, same estimate      104.2 mW                   99.0 mW (trial F2)
+Cells and taps, design area         14,514 um2 (R12's second   13,926 um2, before routing
+less macros                         pass)
 ECO passes with a detailed route    2                          1
 ==================================  =========================  ==================================
 
@@ -421,26 +511,57 @@ sustained power of the new layout are to be read on its routed result with
 ============
 
 A clean ``make release`` of release 1.1 took 8 h 31 min (R13). The flow of
-this commit leaves out of it: the routed variant's ORFS final report and
+this commit leaves out of it the routed variant's ORFS final report and
 GDS (16.0 min in R13), the second ECO pass with its report and GDS (1 h 37
 min), and the ORFS final report of the ECO pass (about 17 min; the pass
 writes the final files itself and only the GDS step follows), about 2 h 10
-min in all. It adds the extraction session before the pass (about 3
-minutes: 01:19 to 01:22 in the fourth attempt) and a longer start of the
-pass (22 minutes from reading the database to the route, 01:22 to 01:44,
-where R12's first pass took about 12). The clean build R14 has not run, so whether it
-ends within six hours is not measured.
+min in all, and adds the extraction session before the pass (2 to 3
+minutes).
+
+The fifth attempt (section 4.5) shows what the pass's own route costs once
+it changes the footprints of 13,572 cells and removes 6,708 hold buffers:
+the wires of 28,350 nets are destroyed, the router's first two passes take
+as long as those of a full route (43 and 54 minutes, against R13's 38 and
+44), and DRT-1231 stopped the route once in its third pass, so that it ran
+again from its first pass. Up to the route the pass took 28 minutes (02:45
+to about 03:13, its extraction session included), its first route 1 h
+44 min to the error, and its second route 1 h 51 min to the second
+error: 4 h 06 min without a routed result. In a clean build the same pass
+would meet the same stops, since the route is repeatable at a fixed
+thread count (not tried for this pass).
+
+The clean build R14 has therefore not been run on this commit. A pass
+that reroutes this much after a full detailed route cannot bring the build
+under six hours: R13's stages up to the routed database (3 h 18 min with
+fill), the views and the release run's lanes (about 80 minutes) leave it
+about 1 h 20 min, less than one of its routes. What can is one detailed
+route. The footprint changes (smaller cells, hold buffers removed and the
+delay cells added) and the threshold voltage swaps would be made after
+global route, on its parasitics, ahead of the flow's one detailed route,
+and after it only changes that keep every footprint (threshold voltages),
+which need no routing, on the extraction. With R13's stage times, the
+front of this pass at global route (about 25 minutes) and a threshold
+voltage pass on the extraction (about 15 minutes), that build would take
+about 5 h 20 min. Its risk is hold: the extraction reads a routed block
+differently from global route's estimates (R09's global route stage
+repaired hold with 5 ps of margin and read +2.1 ps after it; sign-off read
+-3.8 ps on the routed block), and a miss that a threshold voltage cannot
+mend would need a routed pass again.
 
 8 Not done
 ==========
 
 - No routed result of the new pass has been signed off; release 1.2 is
   not given, and R14 (the clean build) has not run.
-- The swaps to smaller cells (13,572 in trial F2) and the hold repair with
-  the HB delay cells, which the trials need to reach the power and area
-  goals, have not been routed since the extraction was found to be the
-  cause of the failed routes; the platform bars all ``*xp*`` cells "to ease
-  congestion", which no run here has tested.
+- The fifth attempt routed the smaller cells and the HB delay cells to
+  4,149 violations after two passes of its second run, but the router
+  stopped twice with DRT-1231 on scan enable pins that the pass had not
+  changed, each time in its third pass. Every pin had a preferred access
+  point when the route started (section 4.5); the cause inside the
+  router was not found, and no remedy has been tried.
+- The clean build cannot meet six hours with a pass that reroutes this
+  much after the flow's full detailed route (section 7); moving the
+  footprint changes ahead of the one detailed route has not been tried.
 - ``repair_timing -recover_power`` crashed (trial B) and was not tried
   again.
 - The trials ran up to three side by side at 5 or 7 threads; whether
@@ -450,3 +571,6 @@ ends within six hours is not measured.
   tree stage still inserts hold buffers that the pass then removes or
   keeps.
 - Why a detailed route of this block needs about 40 GB was not examined.
+  The router's resident size grows from 7.5 GB after pin access to about
+  39 GB in the first 30% of its first pass and then stays; in the fifth
+  attempt's second run it began at 33.7 GB, what the stopped run had left.

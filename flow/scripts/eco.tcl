@@ -9,12 +9,14 @@
 # pass writes the variant's final database, DEF, netlist and extraction,
 # and the ORFS GDS step follows. With RSJ_ECO_DRY set, the pass stops
 # before legalization and writes its database as 6_eco_dry.odb, so that an
-# idea is judged without a detailed route.
+# idea is judged without a detailed route; with RSJ_ECO_DRY=legal it stops
+# after the legalization and the incremental global route instead, once
+# the database that the detailed route starts from is written.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(RSJ_SCRIPTS)/eco_procs.tcl
 
 set source_dir  $::env(RSJ_ECO_SOURCE)
-set dry         [expr {[info exists ::env(RSJ_ECO_DRY)] && $::env(RSJ_ECO_DRY) ne ""}]
+set dry         [expr {[info exists ::env(RSJ_ECO_DRY)] ? $::env(RSJ_ECO_DRY) : ""}]
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 set started     [clock seconds]
@@ -188,7 +190,7 @@ report_check_types -max_slew -max_capacitance -violators
 eco_figures repaired
 report_design_area
 
-if {$dry} {
+if {$dry ne "" && $dry ne "legal"} {
     write_db $results_dir/6_eco_dry.odb
     puts [format "eco: dry pass done in %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
     exit
@@ -233,6 +235,13 @@ log_cmd global_route -end_incremental
 # are connected before the route, as they were in the final report's
 # database that R12's pass read.
 global_connect
+
+# The database that the detailed route starts from
+write_db $results_dir/6_eco_legal.odb
+if {$dry eq "legal"} {
+    puts [format "eco: pass up to the detailed route done in %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+    exit
+}
 
 eco_detailed_route $block $route_iterations
 

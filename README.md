@@ -97,25 +97,48 @@ at most 2.2 ps late. The new pass (`make eco`) estimates every net that
 it changes from placement, and swaps leaf clock buffers to LVT and
 registers to RVT where setup allows, which need no new routing.
 
-The pass was routed four times in run R14a on R09's routed database
+The pass was routed five times in run R14a on R09's routed database
 (record R14, section 4). The first three attempts failed in the first
 pass of their detailed route with over 700,000 violations and were
 stopped: the pass extracted the database in its own session, and OpenRCX
 rewrites the routed wires of the database that it extracts (4,797,212
 wire entries became 893,927), so the router started from wires that no
 longer matched the routing. The pass now extracts in a session of its own
-(`flow/scripts/eco_extract.tcl`). The fourth attempt (commit f677ed4) started at 01:19 on 2026-12-27; its route's first pass read 1,447 violations at 30% of the die and ended with 3,809 (R12's first pass 2,833), where the others read 706,903 to 1,209,056 at 30%. It was stopped in its second routing pass, when the session's time for landing came, so its routed figures were not reached. Release 1.2 is not
-given: no routed result of the new pass has been signed off, and the clean
-build R14 has not run.
+(`flow/scripts/eco_extract.tcl`). The fourth attempt (commit f677ed4,
+without the smaller cells and the HB delay cells) routed normally (3,809
+violations after its first pass) and was stopped in its second pass for
+landing. The fifth (commit a17e87b, 2026-12-27 02:45 to 06:51) routed the
+whole recovery, smaller cells and HB cells included: before its route it
+read setup +16.8 ps and hold +4.0 ps with 102,974 instances and 13,926 um2
+of cells and taps (R12: 14,514). With the wires of 28,350 nets destroyed,
+its route cost as much as a full route (31,611 violations after the first
+pass, 2,085 after the second), and the router stopped twice with DRT-1231
+(a pin without access point) on scan enable pins that the pass had not
+touched, each time in its third pass; each stop restarts the route from
+its first pass, so the attempt was stopped without a routed result.
+Every instance pin had a preferred access point in the database that the
+route started from (the router's own pin access analysis, run on it
+alone); the cause inside the router was not found.
+
+Release 1.2 is not given: no routed result of the new pass has been
+signed off, and the clean build R14 has not run. A pass that reroutes as
+much as a full route cannot bring the clean build under six hours after
+the flow's own detailed route (record R14, section 7): the footprint
+changes would have to be made before the flow's one detailed route, with
+only threshold voltage swaps, which need no routing, after it. That has
+not been tried. `signoff/rsj.toml` now carries the `[frozen]` table of
+an ECO on the routed database (start `base/5_route.odb`; logic, pins and
+outline kept); a run of sign-off's frozen check alone passed it on R12's
+first-pass database, the only ECO result at hand (record R14, section 5).
 
 | Figure | Release 1.1 (R12) | Goal | Release 1.2 candidate | Run |
 |---|---|---|---|---|
 | Power at the virus window (`power_mw`) | 121.793 mW | at most 118.1 | not measured on a routed layout; about 118.4 for the fourth attempt's pass and 116.6 with the smaller cells: sign-off's 121.8 less the difference that the own estimate read between the released layout (104.2 mW) and trials A (100.8) and F2 (99.0) | R14a trials A, F2 |
-| Cell area (`cell_area_um2`) | 14,374.4 um2 | at most 13,943 | not measured on a routed layout; about 14,280 in the trials, 13,775 with the smaller cells | R14a trials A, F2 |
-| Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +4.0 ps in the pass's session before routing (SPEF and placement estimates) | R14a, attempts 3 and 4 |
-| Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +15.3 ps in the pass's session before routing | R14a, attempts 3 and 4 |
-| ECO passes with a detailed route | 2 | 1 | 1 in the flow (`make eco`); not yet routed to its end | commit f677ed4 |
-| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14); the base flow's final report, the second ECO pass and the ORFS report of the ECO pass are gone from it (about 2 h 10 min of R13's 8 h 31 min) | R13 stage times |
+| Cell area (`cell_area_um2`) | 14,374.4 um2 | at most 13,943 | not measured on a routed layout; about 14,280 in trial A; with the smaller cells 13,775 in trial F2, and 13,926 um2 of cells and taps before the fifth attempt's route (R12's second pass 14,514, whose sign-off read 14,374.4) | R14a trials A, F2; fifth attempt |
+| Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +4.0 ps in the pass's session before routing (SPEF and placement estimates) | R14a, attempts 3 to 5 |
+| Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +15.3 ps (attempts 3 and 4), +16.8 ps with the smaller cells (attempt 5), in the pass's session before routing | R14a, attempts 3 to 5 |
+| ECO passes with a detailed route | 2 | 1 | 1 in the flow (`make eco`); not yet routed to its end (attempt 5 stopped twice by DRT-1231) | commits f677ed4, a17e87b |
+| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14). The base flow's final report, the second ECO pass and the ORFS report of the ECO pass are gone from it (about 2 h 10 min of R13's 8 h 31 min), but the pass's own route with the smaller cells costs as much as a full route (attempt 5: 43 and 54 minutes for its first two passes, and a restart after DRT-1231), so this flow would not meet six hours; one detailed route would be needed (record R14, section 7) | R13 stage times, R14a attempt 5 |
 | Sustained power and IR maps (own) | 103.38 mW, VDD 1.79%, VSS 1.32% | reported before and after | not measured after | R13 |
 
 ## Targets and measured results
