@@ -127,7 +127,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # --------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(RSJ_SCRIPTS)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL  = $(RSJ_SCRIPTS)/route_gate.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(RSJ_SCRIPTS)/grt_recover.tcl
+
+# The flow's own repairs at global route are left out: grt_recover.tcl
+# repairs design rules, setup and hold there, after the power and area
+# recovery.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_FINAL_REPORT_TCL  = $(RSJ_SCRIPTS)/finish_corners.tcl
 
 # Detailed routing ends after 20 passes, clean or not, so that a run that

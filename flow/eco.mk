@@ -1,17 +1,19 @@
 # ==========================================================================
-# eco.mk: power, area and timing repair on the routed layout of rsj
+# eco.mk: timing repair by threshold voltage on the routed layout of rsj
 # ==========================================================================
 
-# One pass takes the routed variant's 5_route.odb, extracts it, repairs,
-# routes the changed nets and writes the 6_final files that sign-off, the
-# views and the own checks read; the ORFS GDS step then streams them out.
-# The routed variant's own final report is not needed for it.
+# One pass takes the routed variant's 5_route.odb, extracts it, mends
+# setup and hold by threshold voltage alone (no cell moves, no routing; the
+# footprint changes were made at global route by grt_recover.tcl) and
+# writes the 6_final files that sign-off, the views and the own checks
+# read; the ORFS GDS step then streams them out. The routed variant's own
+# final report is not needed for it.
 RSJ_ECO_VARIANT = $(if $(filter base,$(RSJ_VARIANT)),eco,$(RSJ_VARIANT)_eco)
 RSJ_ECO_RESULTS = $(RSJ_BUILD)/results/asap7/rsj/$(RSJ_ECO_VARIANT)
 RSJ_ECO_SOURCE ?= $(RSJ_RESULTS)
 
 RSJ_ECO_INPUTS = cat $(RSJ_STAMPS)/route flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_procs.tcl \
-	flow/scripts/route_layers.tcl flow/scripts/layer_rc.tcl; \
+	flow/scripts/eco_vt.tcl flow/scripts/layer_rc.tcl; \
 	echo $(RSJ_ECO_SOURCE)
 
 rsj_eco_steps = FLOW_VARIANT=$(1) run \
@@ -32,19 +34,15 @@ do-eco:
 	$(call rsj_stage,eco,$(RSJ_ECO_INPUTS),$(call rsj_eco_steps,$(RSJ_ECO_VARIANT),$(RSJ_ECO_SOURCE)),$(RSJ_ECO_RESULTS)/6_final.gds)
 	$(call rsj_records,eco,$(RSJ_ECO_RESULTS)/6_final.odb,RSJ_SPEF=$(RSJ_ECO_RESULTS)/6_final.spef)
 
-# The pass up to its repairs, without legalization or routing, in the
-# variant RSJ_DRY_VARIANT: judges a change of the pass in about 20
-# minutes. Its database is 6_eco_dry.odb; it has no stamp and runs on
-# every call. RSJ_DRY_STOP=legal runs on through the legalization and the
-# incremental global route and writes 6_eco_legal.odb, the database that
-# the detailed route would start from.
+# The pass up to its repairs, without its results, in the variant
+# RSJ_DRY_VARIANT, on whatever routed database RSJ_ECO_SOURCE names. Its
+# database is 6_eco_dry.odb; it has no stamp and runs on every call.
 RSJ_DRY_VARIANT ?= eco_dry
-RSJ_DRY_STOP    ?= 1
 eco-dry:
 	$(RSJ_ORFS) FLOW_VARIANT=$(RSJ_DRY_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
 		RSJ_ECO_SOURCE=$(abspath $(RSJ_ECO_SOURCE))
 	$(RSJ_ORFS) FLOW_VARIANT=$(RSJ_DRY_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		RSJ_ECO_SOURCE=$(abspath $(RSJ_ECO_SOURCE)) RSJ_ECO_DRY=$(RSJ_DRY_STOP)
+		RSJ_ECO_SOURCE=$(abspath $(RSJ_ECO_SOURCE)) RSJ_ECO_DRY=1
 
 # Hold buffers of the final layout by cause (scripts/hold_causes.py), in
 # build/hold_causes; RSJ_HOLD_ODB and RSJ_HOLD_SPEF name another layout.

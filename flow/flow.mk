@@ -34,7 +34,7 @@ RSJ_SYNTH_INPUTS     = grep -E '^export +($(RSJ_SYNTH_SETTINGS)) ' flow/config.m
 	cat $(RSJ_RTL) design.json
 # Settings of the clock tree, routing and finish stages are left out of the
 # floorplan's inputs, so a change there keeps the placed database.
-RSJ_LATE_SETTINGS = [A-Z_]*CTS[A-Z_]*|[A-Z_]*ROUTE[A-Z_]*|[A-Z_]*FINAL[A-Z_]*|[A-Z_]*FILL[A-Z_]*|[A-Z_]*ANTENNA[A-Z_]*|GDS_[A-Z_]+
+RSJ_LATE_SETTINGS = [A-Z_]*CTS[A-Z_]*|[A-Z_]*ROUTE[A-Z_]*|SKIP_INCREMENTAL_REPAIR|[A-Z_]*FINAL[A-Z_]*|[A-Z_]*FILL[A-Z_]*|[A-Z_]*ANTENNA[A-Z_]*|GDS_[A-Z_]+
 
 RSJ_FLOORPLAN_INPUTS = cat $(RSJ_STAMPS)/synth constraints/rsj.sdc constraints/rsj_flow.sdc \
 	flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl; \
@@ -97,8 +97,9 @@ rsj_settings = grep -E '^export +($(1)) ' flow/config.mk || true
 
 RSJ_CTS_INPUTS    = cat $(RSJ_STAMPS)/place flow/scripts/cts_tree.tcl flow/scripts/scan_reorder.tcl flow/scripts/post_cts.tcl; \
 	$(call rsj_settings,[A-Z_]*CTS[A-Z_]*)
-RSJ_GRT_INPUTS    = cat $(RSJ_STAMPS)/cts flow/scripts/route_layers.tcl flow/scripts/route_gate.tcl; \
-	$(call rsj_settings,GLOBAL_ROUTE[A-Z_]*|[A-Z_]*ANTENNA[A-Z_]*)
+RSJ_GRT_INPUTS    = cat $(RSJ_STAMPS)/cts flow/scripts/route_layers.tcl flow/scripts/grt_recover.tcl \
+	flow/scripts/eco_procs.tcl flow/scripts/route_gate.tcl; \
+	$(call rsj_settings,GLOBAL_ROUTE[A-Z_]*|[A-Z_]*ANTENNA[A-Z_]*|SKIP_INCREMENTAL_REPAIR)
 RSJ_ROUTE_INPUTS  = cat $(RSJ_STAMPS)/global-route; \
 	$(call rsj_settings,DETAILED_ROUTE[A-Z_]*|[A-Z_]*FILL[A-Z_]*)
 RSJ_FINISH_INPUTS = cat $(RSJ_STAMPS)/route flow/scripts/layer_rc.tcl flow/scripts/finish_corners.tcl; \

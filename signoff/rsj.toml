@@ -11,13 +11,14 @@ synth = "build/flow/results/asap7/rsj/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/rsj/eco/6_final.odb"
 gds   = "build/flow/results/asap7/rsj/eco/6_final.gds"
 
-# The recovery pass (make eco) changes the flow's routed database: threshold
-# voltages, drive strengths and hold buffers, with the changed nets routed
-# again. Its logic, pins and outline stay those of the routed database.
+# The ECO pass (make eco) changes the flow's routed database by threshold
+# voltage only: the footprint changes of the recovery are made at global
+# route, before the flow's one detailed route. Its logic, placement, pins
+# and outline stay those of the routed database.
 [frozen]
 start  = "build/flow/results/asap7/rsj/base/5_route.odb"
-keep   = ["logic", "pins", "outline"]
-reason = "release 1.2's recovery pass is an ECO on the routed database of the flow"
+keep   = ["logic", "placement", "pins", "outline"]
+reason = "the ECO pass mends setup and hold on the routed database of the flow by threshold voltage alone"
 
 # --------------------------------------------------------------------------
 # Goals of the recovery pass (release 1.2)

@@ -15,13 +15,15 @@ proc eco_figures {label} {
     set hold  [sta::time_sta_ui [sta::worst_slack_scene fast min]]
     set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd slow max]]
     unset_case_analysis $scan_controls
+    # Hold with scan free: the functional and the shift paths together
+    set hold_all [sta::time_sta_ui [sta::worst_slack_scene fast min]]
 
     set instances 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isFiller]} { incr instances }
     }
-    puts [format "eco %-6s setup SS %7.1f ps (TNS %8.1f)  hold FF %6.1f ps  slew pins %4d  cap pins %3d  instances %d" \
-        $label $setup $setup_tns $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $instances]
+    puts [format "eco %-6s setup SS %7.1f ps (TNS %8.1f)  hold FF %6.1f ps (scan free %6.1f)  slew pins %4d  cap pins %3d  instances %d" \
+        $label $setup $setup_tns $hold $hold_all [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $instances]
 }
 
 # --------------------------------------------------------------------------
@@ -206,8 +208,10 @@ proc eco_clock_figures {label clock} {
 # cell ahead of the gate was tried first: its new nets have no parasitics,
 # so the session lost the feed's wire delay, read the skid clocks 20 ps
 # early, and hold repair added buffers for paths that were not failing.)
-# Returns the swapped instances.
-proc eco_skid_delay {clock lead_ps} {
+# With strict 0, a skid that still leads with every step taken is
+# reported and left so, instead of stopping the pass. Returns the swapped
+# instances.
+proc eco_skid_delay {clock lead_ps {strict 1}} {
     set arrivals [eco_register_arrivals $clock]
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     # Each skid's gate and the buffers that its gated clock drives
@@ -246,7 +250,10 @@ proc eco_skid_delay {clock lead_ps} {
             if {$lead <= $lead_ps} continue
             set step [expr {[dict exists $done $skid] ? [dict get $done $skid] : 0}]
             if {$step >= [llength $steps]} {
-                error [format "eco: %s leads the mean by %.1f ps with every step taken" $skid $lead]
+                set message [format "eco: %s leads the mean by %.1f ps with every step taken" $skid $lead]
+                if {$strict} { error $message }
+                puts $message
+                continue
             }
             lassign [lindex $steps $step] stage vt
             foreach inst [lindex [dict get $stages $skid] $stage] {

@@ -2,8 +2,9 @@
 # route_gate.tcl: setup check between global and detailed routing
 # ==========================================================================
 
-# Runs as POST_GLOBAL_ROUTE_TCL, after the repairs at global route. Global
-# routing has already stopped if any edge overflows. Detailed routing gains
+# Runs at the end of grt_recover.tcl (POST_GLOBAL_ROUTE_TCL), after the
+# repairs at global route. Global routing has already stopped if any edge
+# overflows. Detailed routing gains
 # 20 to 45 ps of setup on this kit, so a design whose functional endpoints
 # are more than 25 ps short here is saved for diagnosis and the run stops.
 set setup_floor_ps -25.0

@@ -262,9 +262,9 @@ machine CI took 14 min 46 s against the aim of 20 minutes.
 | `make ir-estimate` | estimated-load IR drop on the floorplan grid |
 | `make ir-grid-study` | own static IR at the virus bench run's power on the clock-tree database, with the flow's bumps and with bumps of each rail at 50 um (`RSJ_STUDY_PDN` may name a candidate grid script); outside `make signoff` |
 | `make check-floorplan` | floorplan, SLVT and scan check on the placed database |
-| `make cts`, `make global-route`, `make route` | clock tree, global and detailed routing and fill, with each stage's slack and area in `build/flow/reports/`; `make finish` adds the routed variant's own ORFS final report and GDS, which nothing after it reads (the ECO pass reads `5_route.odb`) |
-| `make eco` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`, variant `eco`, which sign-off reads), one pass with one detailed route: it reads the routed `5_route.odb`, connects its supply pins and extracts it, swaps the leaf clock buffers from SLVT to LVT, makes skid clock cells later by threshold voltage where the skid registers lead the mean clock arrival by over 40 ps at SS, swaps registers from LVT to RVT where setup allows (and back where their output net would come within 10% of the slew limit), removes hold buffers whose path keeps 6 ps of hold slack without them, then runs repair_design, setup repair in `func` and hold repair to a 4 ps margin, with the resizer estimating every net that it changes from placement; then legalization of new and grown cells with a free site on each side, incremental global and detailed routing, antenna check, fill, and the final database, DEF, netlist and extraction; the ORFS GDS step follows. The swaps to smaller `*xp*` cells (`eco_downsize`) and the HB delay cells are in the script but left out (run record R14, section 4) |
-| `make eco-dry` | the same pass without legalization or routing, in `RSJ_DRY_VARIANT` (default `eco_dry`), about 20 minutes: judges a change of the pass |
+| `make cts`, `make global-route`, `make route` | clock tree, global and detailed routing and fill, with each stage's slack and area in `build/flow/reports/`. The global-route stage makes the power and area recovery on global-route parasitics (`flow/scripts/grt_recover.tcl`, the flow's own repairs there off): leaf clock buffers from SLVT to LVT, skid clock cells later by threshold voltage where the skid registers lead the mean clock arrival by over 40 ps at SS, registers from LVT to RVT where setup allows (and back where their output net would come within 10% of the slew limit), logic cells to their smaller `*xp*` twin where setup keeps 60 ps, every hold buffer of the tree stage removed; then two rounds of design-rule repair, setup repair in `func` (15 ps margin) and hold repair with the HB delay cells (8 ps margin; the last round may spend the setup margin), each closed by legalization and an incremental global route; `route_gate.tcl` then stops the run if functional setup is under -25 ps. `make finish` adds the routed variant's own ORFS final report and GDS, which nothing after it reads (the ECO pass reads `5_route.odb`) |
+| `make eco` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`, variant `eco`, which sign-off reads), threshold voltages only, with no cell moved or added and nothing rerouted: it extracts the routed `5_route.odb` in a session of its own, makes skid clock cells later where the extraction still reads a lead over 40 ps, mends setup under 3 ps (`func`) with faster cells where hold keeps 3 ps and hold under 2 ps (scan free) with slower cells where setup keeps 5 ps (`flow/scripts/eco_vt.tcl`), fails if any net changed, and writes the final database, DEF, netlist and extraction; the ORFS GDS step follows |
+| `make eco-dry` | the same pass without its results, in `RSJ_DRY_VARIANT` (default `eco_dry`), on the routed database that `RSJ_ECO_SOURCE` names |
 | `make hold-causes` | hold buffers of the final layout by cause (`scripts/hold_causes.tcl` and `.py`), in `build/hold_causes` |
 | `make views` | hand-off views from the database that sign-off reads, under `build/views/`: GDS, LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF, mode SDCs; `make views-update` copies the LEF and Liberty into `views/` |
 | `make check-timing-model` | the committed Liberty models against flat timing of the routed block, every port arc within 2 ps |
