@@ -60,6 +60,7 @@ R14a   r14_recovery.rst                ECO        +16.8       0.0        +4.0   
 R14a   r14_recovery.rst                ECO        +15.3       0.0        +4.0       \-           stopped   \-          d1833e9 (pass's session; 1,209,056 in pass 1)
 R14a   r14_recovery.rst                ECO        +15.3       0.0        +4.0       \-           stopped   \-          f677ed4 (pass's session; 3,809 after pass 1)
 R14a   r14_recovery.rst                ECO        +16.8       0.0        +4.0       \-           stopped   13,926      a17e87b (pass's session; DRT-1231 twice)
+R14b   r14_recovery.rst                global rt  +15.3       0.0        +8.0       0            \-        14,047      799413b (recovery at global route)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

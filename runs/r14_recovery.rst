@@ -16,7 +16,9 @@ at the virus window, 14,374.4 um2 of cells, +15.5 ps of setup at SS and
 This record covers the recovery pass of release 1.2: what the released
 layout was measured to hold (section 2), the trials of the new pass
 without routing (section 3), the pass with its detailed route on R09's
-routed database (run R14a, section 4) and its sign-off (section 5). The
+routed database (run R14a, sections 4.1 to 4.5), the recovery moved to
+the global-route stage ahead of the flow's one detailed route (run R14b,
+section 4.6) and its sign-off (section 5). The
 RTL is unchanged. The targets are the goals that ``signoff/rsj.toml``
 adds to the locked limits: power at most 118.1 mW, cell area at most
 13,943 um2, hold at least +1 ps and setup at least 0 ps, one ECO pass with
@@ -462,30 +464,219 @@ enable nets); why was not found. R09's full route, which routed every net
 from nothing, and R12's passes, which changed 1,812 and 156 nets, never
 met it.
 
+4.6 Sixth attempt: the recovery at global route (R14b)
+------------------------------------------------------
+
+4.6.1 Structure
+~~~~~~~~~~~~~~~
+
+Section 7 found that the clean build can reach six hours only with one
+detailed route, so the recovery was moved ahead of the flow's detailed
+route (commit 799413b) and the flow was rebuilt from its global-route
+stage (the stages up to the clock tree are unchanged and came from the
+build cache; the function of the result is judged against synthesis by
+sign-off's equiv check, as before):
+
+- ``flow/scripts/grt_recover.tcl`` runs as the flow's
+  ``POST_GLOBAL_ROUTE_TCL``, after the flow's global route, with the
+  flow's own repairs at that stage off (``SKIP_INCREMENTAL_REPAIR``). On
+  global-route parasitics it makes every change of the recovery that
+  moves a footprint or adds a cell, and the threshold voltage swaps with
+  them: leaf clock buffers to LVT, skid clocks later, registers to RVT,
+  smaller logic cells where setup keeps 60 ps, every hold buffer of the
+  tree stage removed; then two rounds of design-rule repair, setup repair
+  in the functional mode (15 ps margin) and hold repair with the HB delay
+  cells (8 ps margin), each closed by a legalization and an incremental
+  global route. ``route_gate.tcl`` then judges setup as before.
+- The flow's detailed route, unchanged, lays the result out once.
+- The ECO pass (``make eco``) changes threshold voltages only, on the
+  extraction of the routed block (``flow/scripts/eco_vt.tcl``): skid
+  clocks that the extraction still reads early, setup under 3 ps (cells
+  along the endpoint's worst path made faster where hold keeps 3 ps),
+  then hold under 2 ps (made slower where setup keeps 5 ps). It stops if
+  any net changed, writes the final files and reroutes nothing;
+  ``[frozen]`` in ``signoff/rsj.toml`` now keeps placement as well.
+
+Global-route parasitics read hold about 6 ps better and setup about 5 ps
+worse than the extraction (R09: +2.1 ps and -8.7 ps at global route,
+-3.8 ps and -3.5 ps in sign-off), hence the 8 ps hold margin at this
+stage; what the extraction still reads short is for the ECO pass.
+
+The ECO pass's procedures were tried on R12's first-pass database (R13's
+copy, hold -24.8 ps on register file data pins, setup +14.5 ps) with its
+extraction, at 4 threads, beside the global-route stage: with a setup
+target of 20 ps, 14 endpoints gained (worst +22.0 ps, 65 s); with a hold
+target of 2 ps, 151 endpoints were read short, 152 cells were swapped in
+16 s, and 28 stayed short, the register file data pins among them (worst
+-15.9 ps): a threshold voltage step gives a few ps on a path, not the
+15 ps of a missing delay cell. Two faults of the first version were found
+there: path ends of OpenSTA do not outlive the next timing query (the
+session stopped with a segmentation fault on the second endpoint; the
+endpoints are now kept by name), and ``find_timing_paths -slack_max``
+takes ps, not seconds (``route_gate.tcl`` passes it seconds as well, so
+it lists every failing endpoint rather than those under its floor; its
+verdict, the worst of them against the floor, is the same). The resizer's
+own threshold voltage moves (``repair_timing -setup -sequence vt_swap
+-match_cell_footprint``) stopped with a segmentation fault on the same
+database and are not used.
+
+4.6.2 The global-route stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage ran four times on 2026-12-27 (``make global-route`` at 8
+threads, the clock-tree database from the build cache; the first three
+beside the 4-thread sessions above, the fourth alone on the machine). The first three stopped, and
+each taught one change:
+
+- 08:23: ``eco_skid_delay`` stopped the stage: on global-route parasitics
+  the skid clocks led the mean by 80 to 84 ps before any swap and still by
+  62 to 64 ps with every step taken (R09's extraction read about 60 ps
+  before any swap, section 4). At this stage a skid that still leads is
+  now reported and left, and the ECO pass reads the lead again on the
+  extraction.
+- 08:49: ``remove_buffers`` stopped with EST-0104 (inconsistent parasitics
+  state) with global routing as the estimate source. The hold buffers are
+  now removed with placement as the source; the merged nets are then
+  routed by an incremental global route, and every net is estimated from
+  its global route again.
+- 09:22: ran through the removal and the first round's setup repair, but
+  its hold repair, kept 15 ps above setup, stayed at -14.5 ps on a
+  register file data pin (``u_parent_store.u_word_2.u_macro/wdata_in[21]``,
+  50 ps hold time) after 2,800 iterations. The ECO pass cannot give such
+  a pin the delay it lacks (section 4.6.1), so the run was stopped at 10:34;
+  the last round's hold repair may now spend the setup margin down to 0
+  ps, as the tree stage's repair, which mended these pins before, does
+  (``SETUP_SLACK_MARGIN = 0``).
+
+The fourth run (10:34 to 12:03, 88.6 min, 4.3 GB) went through. Its lines
+(``build/flow/logs/asap7/rsj/base/5_1_grt.log``):
+
+.. code-block:: text
+
+   eco grt    setup SS  -107.2 ps (TNS -81130.1)  hold FF  -17.7 ps ... instances 106211
+   recover: 1155 leaf clock buffers swapped from SLVT to LVT
+   recover: 12 skid clock cells swapped to a slower threshold voltage
+   recover: 13619 registers swapped from LVT to RVT
+   recover: 11941 logic cells swapped to a smaller drive strength
+   eco swapped setup SS   -70.4 ps (TNS -20130.4)  hold FF  -50.4 ps ... instances 106211
+   eco: 5776 of 5776 hold buffers removed (5776 candidates, keep none ps)
+   eco removed setup SS  -101.6 ps (TNS -79081.8)  hold FF  -50.9 ps  slew pins 308 ... instances 100435
+   [INFO RSZ-0038] Inserted 197 buffers in 97 nets.
+   Took 322 seconds: repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_last_gasp -verbose
+   [INFO RSZ-0032] Inserted 1823 hold buffers.
+   Took 2720 seconds: repair_timing -hold -hold_margin 8 -setup_margin 15 -verbose
+   eco round1 setup SS   -12.2 ps (TNS   -185.8)  hold FF    6.0 ps ... instances 103666
+   [INFO RSZ-0032] Inserted 18 hold buffers.
+   Took 74 seconds: repair_timing -hold -hold_margin 8 -setup_margin 0 -verbose
+   eco round2 setup SS    15.3 ps (TNS      0.0)  hold FF    8.0 ps ... instances 103688
+   eco repaired core_clk at SS: 18504 registers, mean 316.0 ps, earliest 279.8, latest 355.7
+   Design area 16294 um^2 52% utilization.
+   recover: done in 74.6 min, peak memory 4.2 GB
+   route_gate: functional setup under -25.0 ps: worst 0.0 ps; scan enable worst -88.8 ps
+
+The figures before the swaps are those of the flow's own global route
+without its repairs (the scan enable tree on the functional period
+included in the TNS; setup repair and the figures are in the functional
+mode). With the merged nets routed, the removal read 308 slew pins and
+setup 30 ps worse than before it: the tree stage's hold buffers also
+shielded long nets. Fewer registers went to RVT (13,619) than on R09's
+extraction (17,342), since global route reads setup 5 ps worse. The
+stage ends with 103,688 instances (R09's global route 106,211, the fifth
+attempt 102,974) and 14,047 um2 of cells and taps (design area less the
+2,247 um2 of the register files; the fifth attempt 13,926 um2, R12
+14,513 um2), about 13,907 um2 by sign-off's count, which leaves taps out
+(R12: 14,513 against 14,374.4). The register clocks read later at the end
+than after the swaps (mean 316.0 against 290.9 ps, earliest 279.8
+against 229.7, latest 355.7 against 335.5); why was not examined (the
+clock nets were estimated again from the incremental global route, and
+legalization may move clock buffers). The skid registers lead the mean
+by 36 ps at the end. The insertion, 355.7 ps at the latest
+register on these parasitics, is over ``check_clock_tree.tcl``'s 350 ps
+bar, which is judged on the extraction (R12: 317.9 ps there).
+
+The hold repair took 45 minutes of the stage's 88.6 (R13's whole stage:
+26.8 min): 1,823 HB cells for 4,003 endpoints, one insertion an
+iteration with a timing update each.
+
+4.6.3 A faster hold repair at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage's hold repair took 45 of its 88.6 minutes, where the tree
+stage's repair on placement estimates inserts 5,776 buffers for 4,336
+endpoints in 139 s (R13). Two trials of the stage ran in a worktree with a
+build folder of its own (the placed and clock-tree databases copied from
+the build cache, 8 threads, beside the detailed route of section 4.6.4):
+
+- The repairs outside the incremental global route, as the flow's own
+  repairs at this stage run (12:34, stopped at 13:17): the hold repair
+  went at the same pace (360 iterations in 3 minutes, against 490 in 5
+  minutes inside it), so the incremental route is not what costs the
+  time; not kept.
+- The first round's hold repair on placement estimates, the last round's
+  on global-route parasitics (13:18, stopped at 14:00 after its first
+  round): the hold repair took 357 s instead of 2,720, but placement
+  estimates read 5,471 endpoints short and it inserted 5,237 HB cells
+  (the global-route run: 4,003 and 1,823), and global-route parasitics
+  then read setup -64.0 ps, hold -12.1 ps and 105,902 instances (the run's
+  first round: -12.2 ps, +6.0 ps, 103,666). Placement estimates do not
+  match the global route on these paths; not kept.
+
+4.6.4 Detailed route
+~~~~~~~~~~~~~~~~~~~~
+
+The flow's detailed route (``make route``, 8 threads) started at 12:05 on
+the stage's database, beside the two trials of section 4.6.3 from 12:34
+(at most about 4 GB), and read the passes below against R13's (the same
+route of R09's database). It was stopped at 14:01 for landing,
+since it could not end before the session's time for landing, so the
+ECO pass and sign-off have not run on this structure.
+
+=====================================  ==================  ==================
+Pass (``DRT-0195``)                    R14b                R13
+=====================================  ==================  ==================
+0: violations at its end, time         29,828, 51.6 min    30,261, 38 min
+1                                      3,350, 51.9 min     3,194, 44 min
+2                                      stopped at 20%      1,997, 25 min
+Resident size                          37.0 GB (peak)      37.3 GB (peak)
+=====================================  ==================  ==================
+
+The first two passes converge as R13's did, with no DRT-1231, but each
+took 18 to 36% longer; the two trials of section 4.6.3 ran beside them
+(about two threads each on average), and whether they or the design cost the time was
+not examined. Pass 2, in which the fifth attempt's route stopped twice,
+was not reached to its end.
+
 5 Sign-off
 ==========
 
-No sign-off run has read a layout of the new pass: the fourth attempt was
-stopped in its second routing pass (section 4.4), and the fifth twice met
-DRT-1231 in its third routing pass and was stopped (section 4.5). The
-release 1.2 goals therefore stand in ``signoff/pending`` for power and
-cell area, and the record and rebuilt checks are pending until the
-release 1.2 layout is signed off with ``--record`` and its views are
-committed. ``signoff/rsj.toml`` now carries the ``[frozen]`` table that
-an ECO on the routed database needs (start: the flow's
-``base/5_route.odb``; logic, pins and outline kept). The only run that
-has judged it read the database that the ``eco`` variant's folder still
-held, R12's first pass of 2026-12-25 (1,508 hold buffers removed, 160
-added, skid cells swapped), since the attempts were stopped before they
-wrote theirs: ``signoff run signoff/rsj.toml --only frozen`` passed 3 of
-3 items in 363 s (SIGNOFF PARTIAL, 07:29 to 07:35 on 2026-12-27).
+No sign-off run has read a layout of the recovery: the fourth attempt was
+stopped in its second routing pass (section 4.4), the fifth twice met
+DRT-1231 in its third routing pass and was stopped (section 4.5), and the
+route of the recovery at global route was stopped for landing (section
+4.6.4). The release 1.2 goals therefore stand in ``signoff/pending`` for
+power and cell area, and the record and rebuilt checks are pending until
+the release 1.2 layout is signed off with ``--record`` and its views are
+committed. ``signoff/rsj.toml``'s ``[frozen]`` table (start: the flow's
+``base/5_route.odb``) now keeps logic, placement, pins and outline, since
+the ECO pass changes threshold voltages only. The only run that has
+judged the table, with logic, pins and outline, read the database that
+the ``eco`` variant's folder still held, R12's first pass of 2026-12-25
+(1,508 hold buffers removed, 160 added, skid cells swapped):
+``signoff run signoff/rsj.toml --only frozen`` passed 3 of 3 items in
+363 s (SIGNOFF PARTIAL, 07:29 to 07:35 on 2026-12-27). The table with
+placement has not been judged.
 
 6 Before and after
 ==================
 
 What was measured on the released layout, against what the new pass gave
 before its route (fifth attempt, the trials' F2). Power is the trials' own
-estimate (section 3), not sign-off's.
+estimate (section 3), not sign-off's. The recovery at global route
+(section 4.6) reads, before its detailed route and on global-route
+parasitics: 103,688 instances, 1,841 hold cells (the resizer's choice among
+the HB cells and buffers), 13,619 registers in RVT,
+1,155 LVT leaves, 11,941 smaller cells, setup +15.3 ps, hold +8.0 ps and
+14,047 um2 of cells and taps.
 
 ==================================  =========================  ==================================
 Figure                              Release 1.1 (R12, R13)     New pass (R14a, fifth attempt)
@@ -548,28 +739,52 @@ repaired hold with 5 ps of margin and read +2.1 ps after it; sign-off read
 -3.8 ps on the routed block), and a miss that a threshold voltage cannot
 mend would need a routed pass again.
 
+That structure is the flow of commit 799413b (section 4.6). Its
+global-route stage took 88.6 minutes (R13's 26.8), 45 of them in the hold
+repair on global-route parasitics. With R13's other stage times (46.7 min
+to the clock tree, 2 h 04 min of detailed route, about 3 minutes of fill,
+views 5.8 and the release lanes about 74 minutes) and an ECO pass of about
+20 minutes (two extractions of 2 minutes, the threshold voltage repair,
+the final files and the GDS; not yet run on this structure), a clean
+``make release`` would take about 6 h 10 min, over the target.
+Neither trial of a faster hold repair (section 4.6.3) kept the area, so
+that estimate stands; the route's first two passes, slower than R13's
+beside the trials (section 4.6.4), would add to it.
+
 8 Not done
 ==========
 
-- No routed result of the new pass has been signed off; release 1.2 is
-  not given, and R14 (the clean build) has not run.
-- The fifth attempt routed the smaller cells and the HB delay cells to
-  4,149 violations after two passes of its second run, but the router
-  stopped twice with DRT-1231 on scan enable pins that the pass had not
-  changed, each time in its third pass. Every pin had a preferred access
-  point when the route started (section 4.5); the cause inside the
-  router was not found, and no remedy has been tried.
-- The clean build cannot meet six hours with a pass that reroutes this
-  much after the flow's full detailed route (section 7); moving the
-  footprint changes ahead of the one detailed route has not been tried.
-- ``repair_timing -recover_power`` crashed (trial B) and was not tried
-  again.
+- No routed result of the recovery has been signed off; release 1.2 is
+  not given, and R14 (the clean build) has not run. The recovery at
+  global route (section 4.6) reached its detailed route, which was
+  stopped for landing; its ECO pass, the threshold voltage repair on the
+  extraction, has run only on R12's first-pass database as a trial
+  (section 4.6.1).
+- The ECO pass's check that no net changed has not yet been seen to fail
+  on a bad input.
+- Whether hold after extraction stays within what threshold voltages can
+  mend (a few ps a path) is not known until the route ends: the register
+  file data pins needed more than that on R12's first-pass database.
+- The fifth attempt's DRT-1231 stops (section 4.5): the cause inside the
+  router was not found, and no remedy was tried; the recovery at global
+  route leaves the router a full route instead of an ECO route.
+- ``route_gate.tcl`` passes its -25 ps floor to ``find_timing_paths`` in
+  seconds where the command takes ps, so it lists every failing endpoint;
+  its verdict is the same (section 4.6.1). Not corrected yet: it is an
+  input of the global-route stage, whose result in the build cache the
+  next route is to start from.
+- The register clocks read 25 ps later at the end of the global-route
+  stage than after its swaps (section 4.6.2); not examined.
+- ``repair_timing -recover_power`` crashed (trial B) and ``repair_timing
+  -sequence vt_swap`` crashed (section 4.6.1); neither was tried again.
 - The trials ran up to three side by side at 5 or 7 threads; whether
   their figures depend on the thread count was not checked.
 - The upstream causes that section 2.2 names (port budgets with a minimum
   of 0 ns, the register files' 50 ps hold time) were not changed; the
-  tree stage still inserts hold buffers that the pass then removes or
-  keeps.
+  tree stage still inserts 5,776 hold buffers, which the global-route
+  stage now removes every one of and repairs again with HB cells. Making
+  the tree stage's own repair use the HB cells, and removing at global
+  route only the cells with slack to spare, was not tried.
 - Why a detailed route of this block needs about 40 GB was not examined.
   The router's resident size grows from 7.5 GB after pin access to about
   39 GB in the first 30% of its first pass and then stays; in the fifth

@@ -12,7 +12,7 @@ four-macro parent store).
 
 ![Routed rsj, run R13 of release 1.1 (the layout of R12, rebuilt): macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r13_layout.png)
 
-**Status: signed off, release 1.1.** Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes. The release run of release 1.1 (run R13, commit 66ce523) rebuilt the block from a fresh clone and ended SIGNOFF PASS with the same figures. Release 1.2 (area and power recovery in one ECO pass) is in progress and not signed off (section "Release 1.2 (in progress)"); the flow on this commit is release 1.2's, and release 1.1 builds from its own commit.
+**Status: signed off, release 1.1.** Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes. The release run of release 1.1 (run R13, commit 66ce523) rebuilt the block from a fresh clone and ended SIGNOFF PASS with the same figures. Release 1.2 (area and power recovery, made at the global-route stage ahead of the one detailed route) is in progress and not signed off (section "Release 1.2 (in progress)"); the flow on this commit is release 1.2's, and release 1.1 builds from its own commit.
 
 Run R12 (run record R12) is the ECO stage in two
 passes on R09's routed database (run record R09: RTL
@@ -80,9 +80,9 @@ equal to R12's.
 
 ## Release 1.2 (in progress)
 
-Release 1.2 takes area and power out of the released layout in one ECO
-pass with a detailed route, with a hold margin, and should build clean
-within six hours; the RTL and the testbench are unchanged (run record
+Release 1.2 takes area and power out of the released layout with a hold
+margin, with at most one ECO pass with a detailed route, and should build
+clean within six hours; the RTL and the testbench are unchanged (run record
 R14). Its goals stand in `signoff/rsj.toml` beside the locked limits.
 
 Measured on the released layout (record R14, section 2): power by class
@@ -93,52 +93,42 @@ registers, 568 for skew between leaves, none otherwise), and the cause of
 release 1.1's second ECO pass: the pass's session had no estimate source,
 so the nets that hold-buffer removal merged kept a stale half of their
 SPEF network and read up to 58 ps late, where placement estimates arrive
-at most 2.2 ps late. The new pass (`make eco`) estimates every net that
-it changes from placement, and swaps leaf clock buffers to LVT and
-registers to RVT where setup allows, which need no new routing.
+at most 2.2 ps late.
 
-The pass was routed five times in run R14a on R09's routed database
-(record R14, section 4). The first three attempts failed in the first
-pass of their detailed route with over 700,000 violations and were
-stopped: the pass extracted the database in its own session, and OpenRCX
-rewrites the routed wires of the database that it extracts (4,797,212
-wire entries became 893,927), so the router started from wires that no
-longer matched the routing. The pass now extracts in a session of its own
-(`flow/scripts/eco_extract.tcl`). The fourth attempt (commit f677ed4,
-without the smaller cells and the HB delay cells) routed normally (3,809
-violations after its first pass) and was stopped in its second pass for
-landing. The fifth (commit a17e87b, 2026-12-27 02:45 to 06:51) routed the
-whole recovery, smaller cells and HB cells included: before its route it
-read setup +16.8 ps and hold +4.0 ps with 102,974 instances and 13,926 um2
-of cells and taps (R12: 14,514). With the wires of 28,350 nets destroyed,
-its route cost as much as a full route (31,611 violations after the first
-pass, 2,085 after the second), and the router stopped twice with DRT-1231
-(a pin without access point) on scan enable pins that the pass had not
-touched, each time in its third pass; each stop restarts the route from
-its first pass, so the attempt was stopped without a routed result.
-Every instance pin had a preferred access point in the database that the
-route started from (the router's own pin access analysis, run on it
-alone); the cause inside the router was not found.
+An ECO pass on R09's routed database with the whole recovery was routed
+five times in run R14a (record R14, sections 4.1 to 4.5) and never ended
+with a routed result: the first three attempts read the wires that
+OpenRCX had rewritten in the session (the pass now extracts in a session
+of its own), the fourth was stopped for landing, and the fifth, with the
+smaller cells and HB delay cells, rerouted as much as a full route and
+stopped twice in its third routing pass with DRT-1231 (a pin without
+access point) on scan enable pins that it had not touched; the cause
+inside the router was not found. A pass that reroutes that much after the
+flow's own detailed route cannot bring the clean build under six hours
+(record R14, section 7).
 
-Release 1.2 is not given: no routed result of the new pass has been
-signed off, and the clean build R14 has not run. A pass that reroutes as
-much as a full route cannot bring the clean build under six hours after
-the flow's own detailed route (record R14, section 7): the footprint
-changes would have to be made before the flow's one detailed route, with
-only threshold voltage swaps, which need no routing, after it. That has
-not been tried. `signoff/rsj.toml` now carries the `[frozen]` table of
-an ECO on the routed database (start `base/5_route.odb`; logic, pins and
-outline kept); a run of sign-off's frozen check alone passed it on R12's
-first-pass database, the only ECO result at hand (record R14, section 5).
+The recovery therefore moved ahead of the flow's one detailed route
+(commit 799413b, run R14b, record R14, section 4.6): the global-route
+stage (`flow/scripts/grt_recover.tcl`) makes every footprint change and
+the threshold voltage swaps on global-route parasitics, and after the
+route the ECO pass (`make eco`) changes threshold voltages only, on the
+extraction, and reroutes nothing. The stage ran through on 2026-12-27
+(10:34 to 12:03, 88.6 min at 8 threads) and ends with setup +15.3 ps and
+hold +8.0 ps on its parasitics, 103,688 instances and 14,047 um2 of cells
+and taps (about 13,907 um2 by sign-off's count). Its detailed route
+started at 12:05 and was stopped for landing (its first two passes read 29,828 and 3,350 violations, R13's 30,261 and 3,194, with no DRT-1231). The ECO pass has
+run only as a trial on R12's first-pass database. Release 1.2 is not
+given: no routed result of the recovery has been signed off, and the
+clean build R14 has not run.
 
 | Figure | Release 1.1 (R12) | Goal | Release 1.2 candidate | Run |
 |---|---|---|---|---|
-| Power at the virus window (`power_mw`) | 121.793 mW | at most 118.1 | not measured on a routed layout; about 118.4 for the fourth attempt's pass and 116.6 with the smaller cells: sign-off's 121.8 less the difference that the own estimate read between the released layout (104.2 mW) and trials A (100.8) and F2 (99.0) | R14a trials A, F2 |
-| Cell area (`cell_area_um2`) | 14,374.4 um2 | at most 13,943 | not measured on a routed layout; about 14,280 in trial A; with the smaller cells 13,775 in trial F2, and 13,926 um2 of cells and taps before the fifth attempt's route (R12's second pass 14,514, whose sign-off read 14,374.4) | R14a trials A, F2; fifth attempt |
-| Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +4.0 ps in the pass's session before routing (SPEF and placement estimates) | R14a, attempts 3 to 5 |
-| Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +15.3 ps (attempts 3 and 4), +16.8 ps with the smaller cells (attempt 5), in the pass's session before routing | R14a, attempts 3 to 5 |
-| ECO passes with a detailed route | 2 | 1 | 1 in the flow (`make eco`); not yet routed to its end (attempt 5 stopped twice by DRT-1231) | commits f677ed4, a17e87b |
-| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14). The base flow's final report, the second ECO pass and the ORFS report of the ECO pass are gone from it (about 2 h 10 min of R13's 8 h 31 min), but the pass's own route with the smaller cells costs as much as a full route (attempt 5: 43 and 54 minutes for its first two passes, and a restart after DRT-1231), so this flow would not meet six hours; one detailed route would be needed (record R14, section 7) | R13 stage times, R14a attempt 5 |
+| Power at the virus window (`power_mw`) | 121.793 mW | at most 118.1 | not measured on a routed layout; about 116.6 mW for the full recovery: sign-off's 121.8 less the difference that the own estimate read between the released layout (104.2 mW) and trial F2 (99.0), whose changes the global-route stage makes | R14a trial F2 |
+| Cell area (`cell_area_um2`) | 14,374.4 um2 | at most 13,943 | not measured on a routed layout; 14,047 um2 of cells and taps at the end of the global-route stage, about 13,907 by sign-off's count (R12: 14,513 with taps, 14,374.4 by sign-off) | R14b global route (799413b) |
+| Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +8.0 ps on global-route parasitics (scan free), which read hold about 6 ps better than the extraction | R14b global route (799413b) |
+| Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +15.3 ps on global-route parasitics (`func`), which read setup about 5 ps worse than the extraction | R14b global route (799413b) |
+| ECO passes with a detailed route | 2 | 1 | 0: the flow's one detailed route, and an ECO pass by threshold voltage that reroutes nothing (not yet run on a routed result of this flow) | commit 799413b |
+| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14). Estimated about 6 h 10 min with the global-route stage's 88.6 minutes and R13's other stage times (two trials of a faster hold repair at that stage did not keep the area; record R14, section 7) | R14b, R13 stage times |
 | Sustained power and IR maps (own) | 103.38 mW, VDD 1.79%, VSS 1.32% | reported before and after | not measured after | R13 |
 
 ## Targets and measured results
