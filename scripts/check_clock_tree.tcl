@@ -7,8 +7,9 @@
 # RSJ_ODB and RSJ_SPEF name the layout (default: the routed base variant).
 # RSJ_SPEF = placement estimates the wires instead, for a tree before routing.
 # Without RSJ_CORNER the script runs itself once for each corner and mode,
-# each in a session of its own, and exits with 1 if any of them fails or
-# does not finish. Arrivals are the late ones, from the clock port to every
+# each in a session of its own, the six side by side with one thread each
+# (about 2 GB each), and exits with 1 if any of them fails or does not
+# finish. Arrivals are the late ones, from the clock port to every
 # register and macro clock pin. Skew is the spread of those arrivals.
 
 set limits {
@@ -39,17 +40,41 @@ set clocks  {core_clk fabric_clk}
 # --------------------------------------------------------------------------
 
 if {![info exists ::env(RSJ_CORNER)]} {
+    # Each session's output is collected as it comes, so that none waits on
+    # a full pipe; closing a session's pipe raises an error if it exited
+    # with a status other than 0.
+    proc collect {key channel} {
+        append ::outputs($key) [read $channel]
+        if {![eof $channel]} return
+        fconfigure $channel -blocking 1
+        set ::statuses($key) [catch {close $channel}]
+        incr ::running -1
+    }
+    set ::running 0
+    foreach corner [dict keys $corners] {
+        foreach mode $modes {
+            set key "$corner $mode"
+            set ::env(RSJ_CORNER) $corner
+            set ::env(RSJ_MODE)   $mode
+            set channel [open |[list [info nameofexecutable] -no_splash -exit -threads 1 [info script] 2>@1] r]
+            fconfigure $channel -blocking 0
+            set ::outputs($key) ""
+            fileevent $channel readable [list collect $key $channel]
+            incr ::running
+        }
+    }
+    unset ::env(RSJ_CORNER) ::env(RSJ_MODE)
+    while {$::running > 0} { vwait ::running }
+
     set failed 0
     puts [format "%-8s %-6s %-11s %8s %8s %8s %8s  %s" corner mode clock pins "ins/ps" "skew/ps" "slew/ps" verdict]
     foreach corner [dict keys $corners] {
         foreach mode $modes {
-            set ::env(RSJ_CORNER) $corner
-            set ::env(RSJ_MODE)   $mode
-            set status [catch {exec [info nameofexecutable] -no_splash -exit -threads 4 [info script] 2>@1} output]
-            set lines [lsearch -all -inline -regexp [split $output \n] {^clock_tree }]
+            set key "$corner $mode"
+            set lines [lsearch -all -inline -regexp [split $::outputs($key) \n] {^clock_tree }]
             if {[llength $lines] != [llength $clocks]} {
                 puts "$corner $mode: the session ended without a result"
-                puts [join [lrange [split $output \n] end-15 end] \n]
+                puts [join [lrange [split $::outputs($key) \n] end-15 end] \n]
                 set failed 1
                 continue
             }
@@ -58,10 +83,9 @@ if {![info exists ::env(RSJ_CORNER)]} {
                 puts [format "%-8s %-6s %-11s %8d %8.1f %8.1f %8s  %s" $corner $mode $clock $pins $insertion $skew $slew $verdict]
                 if {$verdict ne "pass"} { set failed 1 }
             }
-            if {$status} { set failed 1 }
+            if {$::statuses($key)} { set failed 1 }
         }
     }
-    unset ::env(RSJ_CORNER) ::env(RSJ_MODE)
     puts [expr {$failed ? "check_clock_tree: FAIL" : "check_clock_tree: PASS"}]
     exit $failed
 }

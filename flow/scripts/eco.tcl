@@ -10,8 +10,9 @@
 # route (grt_recover.tcl); this pass changes threshold voltages only, which
 # keep every footprint and pin, so nothing is rerouted and the extraction
 # stays valid. It mends what the extraction reads short of the margins
-# below: setup by the resizer's threshold voltage moves alone, then hold
-# by slower threshold voltages on each short endpoint's earliest path
+# below: setup by faster threshold voltages along each short endpoint's
+# worst path, then hold by slower ones along its earliest path, and where
+# that is not enough by the clock buffers at the path's two ends
 # (eco_vt.tcl). It writes the variant's final database, DEF, netlist and
 # extraction, and the ORFS GDS step follows. With RSJ_ECO_DRY set, it
 # stops after the repairs and writes its database as 6_eco_dry.odb.
@@ -92,6 +93,16 @@ unset_case_analysis $scan_controls
 eco_figures setup
 
 lassign [eco_vt_repair min $hold_target $setup_keep] hold_swaps hold_short
+
+# What the data paths cannot mend, a clock buffer at either end of the path may
+# (eco_clock_vt_hold): on R14b's routed layout the step on the data paths
+# swapped no cell for its 11 short endpoints (on the one path that was
+# read, every cell was RVT already), and this step mended all of them
+# (record R14, section 4.6.5).
+if {[llength $hold_short]} {
+    lassign [eco_clock_vt_hold [lmap entry $hold_short {lindex $entry 0}] $hold_target $setup_keep] \
+        clock_swaps hold_short
+}
 eco_figures hold
 
 # Only threshold voltages may have changed: the same instances, places,

@@ -291,17 +291,16 @@ proc eco_min_arrival {pin} {
     return $best
 }
 
-# The hold buffers of the flow (repair_timing names them hold*) were placed
-# against the estimated wires of the tree stage; on the extracted layout
-# many stand on paths with slack to spare, and more once the registers
-# that launch them are slower from clock to output. A buffer is removed
-# when the hold slack through its output, less its own delay, stays at
-# least keep_ps, taking the buffers with the most slack first and reading
-# the slack again after each removal, so that a chain loses no more than
-# it can spare. The resizer's estimate source must be set first, so that
-# the merged nets are estimated. With keep_ps empty, every hold buffer is
-# removed. Returns the nets that the removals merged.
-proc eco_recover_hold_buffers {keep_ps} {
+# The hold buffers of the tree stage (repair_timing names them hold*) were
+# placed against the estimated wires of that stage and before the threshold
+# voltage swaps of the recovery; many then stand on paths with slack to
+# spare. A buffer is spare where the hold slack through its output, less
+# its own delay, keeps at least keep_ps on the parasitics in use. Two spare
+# buffers never touch (one driving the other), since the delay of each
+# counts in the slack read for the other; buffers apart on one path can
+# both be taken, and the hold repair that follows mends what that costs.
+# Returns the names of the spare buffers, those with the most slack first.
+proc eco_spare_hold_buffers {keep_ps} {
     set block [ord::get_db_block]
     sta::worst_slack_cmd min
     set candidates {}
@@ -310,36 +309,70 @@ proc eco_recover_hold_buffers {keep_ps} {
         set name [$inst getName]
         if {![string match hold* $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
         incr total
-        set slack [get_property [get_pins $name/Y] slack_min]
-        if {$keep_ps eq "" || $slack > $keep_ps} { lappend candidates [list $name $slack] }
+        set slack  [get_property [get_pins $name/Y] slack_min]
+        set output [eco_min_arrival [get_pins $name/Y]]
+        set input  [eco_min_arrival [get_pins $name/A]]
+        if {$output eq "" || $input eq ""} continue
+        set left [expr {$slack - ($output - $input)}]
+        if {$left >= $keep_ps} { lappend candidates [list $inst $left] }
     }
-    set removed {}
-    set names {}
+    set spare {}
+    set taken {}
     foreach candidate [lsort -real -decreasing -index 1 $candidates] {
-        set name [lindex $candidate 0]
+        set inst [lindex $candidate 0]
+        set touching 0
+        foreach term {A Y} {
+            foreach iterm [[[$inst findITerm $term] getNet] getITerms] {
+                if {[dict exists $taken [[$iterm getInst] getName]]} { set touching 1 }
+            }
+        }
+        if {$touching} continue
+        dict set taken [$inst getName] 1
+        lappend spare [$inst getName]
+    }
+    puts [format "eco: %d of %d hold buffers spare (%d keep %.1f ps without their delay, %d of them touch a spare one)" \
+        [llength $spare] $total [llength $candidates] $keep_ps [expr {[llength $candidates] - [llength $spare]}]]
+    return $spare
+}
+
+# Removes the named buffers. The resizer's estimate source must be set
+# first, so that the merged nets are estimated. Returns the nets that the
+# removals merged.
+proc eco_remove_hold_buffers {names} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name $names {
         set cells [get_cells $name]
         # remove_buffers with an empty argument would remove every buffer
         if {[llength $cells] != 1} { error "eco: hold buffer $name not found" }
-        if {$keep_ps ne ""} {
-            set slack [get_property [get_pins $name/Y] slack_min]
-            set output [eco_min_arrival [get_pins $name/Y]]
-            set input  [eco_min_arrival [get_pins $name/A]]
-            if {$output eq "" || $input eq ""} continue
-            if {$slack - ($output - $input) < $keep_ps} continue
-        }
         set inst [$block findInst $name]
-        foreach term {A Y} { lappend names [[[$inst findITerm $term] getNet] getName] }
+        foreach term {A Y} { lappend nets [[[$inst findITerm $term] getNet] getName] }
         remove_buffers $cells
-        lappend removed $name
     }
-    puts [format "eco: %d of %d hold buffers removed (%d candidates, keep %s ps)" \
-        [llength $removed] $total [llength $candidates] [expr {$keep_ps eq "" ? "none" : $keep_ps}]]
-    set nets {}
-    foreach name [lsort -unique $names] {
+    puts "eco: [llength $names] hold buffers removed"
+    set merged {}
+    foreach name [lsort -unique $nets] {
         set net [$block findNet $name]
-        if {$net ne "NULL"} { lappend nets $net }
+        if {$net ne "NULL"} { lappend merged $net }
     }
-    return $nets
+    return $merged
+}
+
+# Every remaining hold buffer of the tree stage to the given master, which
+# must be a buffer with the same pins (A and Y). Returns their names.
+proc eco_swap_hold_buffers {master_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "eco: no master $master_name" }
+    set swapped {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match hold* $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        $inst swapMaster $master
+        lappend swapped $name
+    }
+    puts "eco: [llength $swapped] remaining hold buffers swapped to $master_name"
+    return $swapped
 }
 
 # Reconnects one pin of each net, so that a running incremental global

@@ -20,8 +20,9 @@ proc eco_vt_twin {ref direction} {
 }
 
 # Data cells of an endpoint's worst path (check min: hold at FF; max:
-# setup at SS), nearest the endpoint first, as instance and output pin
-# pairs: each cell whose output drives a signal net of at most 16 loads,
+# setup at SS), the launching register first (the path's pins run from the
+# endpoint back, and each cell is put ahead of the ones before it), as
+# instance and output pin pairs: each cell whose output drives a signal net of at most 16 loads,
 # the launching register included. Cells of the clock network and macros
 # are left out.
 proc eco_path_cells {end_pin check} {
@@ -46,7 +47,7 @@ proc eco_path_cells {end_pin check} {
 
 # Each endpoint short of target_ps (check min: hold at FF, the cells made
 # slower; max: setup at SS, the cells made faster) is mended along its
-# worst path, nearest the endpoint first, one step at a time, until it
+# worst path, in the order of eco_path_cells, one step at a time, until it
 # reaches the target. A swap stays only where the endpoint gained and the
 # other check through the cell's output keeps keep_ps (setup for a slower
 # cell, hold for a faster one): a slower cell only lengthens the paths
@@ -99,5 +100,161 @@ proc eco_vt_repair {check target_ps keep_ps} {
     puts [format "eco: %s by threshold voltage: %d cells swapped, %d endpoints still under %s ps" \
         $label [dict size $swapped] [llength $short] $target_ps]
     foreach entry $short { puts [format "eco:   short %s %.2f ps" {*}$entry] }
+    return [list $swapped $short]
+}
+
+# Endpoints that the data path cannot mend (every cell on it already at
+# the slowest threshold voltage, or needed for setup) can be mended by
+# clocking their register or register file earlier: the clock buffer that
+# drives its clock pin, then the buffer above it, one threshold voltage
+# step faster at a time; and then by launching the path later: the clock
+# buffer of its launching register, then the buffer above it, one step
+# slower at a time, under the mirror of the rules below. An earlier clock shortens the hold check of every
+# endpoint that the buffer clocks and lengthens its setup check, and it
+# launches that buffer's registers earlier, which shortens the hold of the
+# paths they start. A swap therefore stays only where the endpoint gained,
+# every data input that the buffer clocks keeps keep_ps of setup (scan
+# enable pins aside, which sign-off times in shift mode at 10 ns), the
+# paths that its registers launch keep the lower of their hold slack
+# before and the target, and the worst hold slack of the block (in the
+# caller's mode) does not fall. Returns the swapped instances with their
+# old cells, and the endpoints left short.
+
+# The buffer that drives a clock pin, or ""
+proc eco_clock_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return "" }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { return "" }
+    set inst [$driver instance]
+    if {![string match BUF* [get_property $inst ref_name]]} { return "" }
+    return $inst
+}
+
+# Data inputs and outputs of the registers and register files that a
+# clock buffer drives, through buffers
+proc eco_clock_sink_pins {buffer} {
+    set inputs {}
+    set outputs {}
+    set stack [list [get_pins -of_objects $buffer -filter "direction == output"]]
+    while {[llength $stack]} {
+        set pin [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+            set inst [$load instance]
+            if {[string match BUF* [get_property $inst ref_name]]} {
+                lappend stack [get_pins -of_objects $inst -filter "direction == output"]
+                continue
+            }
+            foreach data [get_pins -of_objects $inst -filter "direction == input"] {
+                if {[get_property $data is_clock] || [get_property $data lib_pin_name] eq "SE"} continue
+                lappend inputs $data
+            }
+            foreach data [get_pins -of_objects $inst -filter "direction == output"] {
+                lappend outputs $data
+            }
+        }
+    }
+    return [list $inputs $outputs]
+}
+
+# Lowest slack of a property over pins, or INF
+proc eco_lowest {pins property} {
+    set lowest INF
+    foreach pin $pins {
+        set value [get_property $pin $property]
+        if {$value ne "INF" && ($lowest eq "INF" || $value < $lowest)} { set lowest $value }
+    }
+    return $lowest
+}
+
+# One side of eco_clock_vt_hold: the buffer, then the buffer above it,
+# each one step in direction (faster on the capture side, slower on the
+# launch side) at a time while the endpoint is short. The other side of the
+# buffer's registers is the setup of their data inputs and the hold of
+# their outputs' paths on the capture side, and the setup of their outputs'
+# paths and the hold of their data inputs on the launch side. Swaps go
+# into the dict that swapped_var names; returns the endpoint's slack.
+proc eco_clock_vt_side {end_pin buffer direction slack target_ps keep_ps swapped_var} {
+    upvar 1 $swapped_var swapped
+    for {set level 0} {$level < 2 && $buffer ne "" && $slack < $target_ps} {incr level} {
+        lassign [eco_clock_sink_pins $buffer] inputs outputs
+        if {$direction eq "faster"} {
+            set setup_pins $inputs
+            set hold_pins  $outputs
+        } else {
+            set setup_pins $outputs
+            set hold_pins  $inputs
+        }
+        while {$slack < $target_ps} {
+            set old [get_property $buffer ref_name]
+            set new [eco_vt_twin $old $direction]
+            if {$new eq ""} break
+            set worst_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+            set hold_before  [eco_lowest $hold_pins slack_min]
+            replace_cell $buffer $new
+            set gained [get_property $end_pin slack_min]
+            set worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+            set setup  [eco_lowest $setup_pins slack_max]
+            set hold   [eco_lowest $hold_pins slack_min]
+            set hold_floor [expr {$hold_before eq "INF" ? $target_ps : min($hold_before, $target_ps)}]
+            if {$gained <= $slack || $worst < $worst_before - 0.01 || \
+                    ($setup ne "INF" && $setup < $keep_ps) || \
+                    ($hold ne "INF" && $hold < $hold_floor)} {
+                replace_cell $buffer $old
+                break
+            }
+            set name [get_full_name $buffer]
+            if {![dict exists $swapped $name]} { dict set swapped $name $old }
+            set slack $gained
+        }
+        set buffer [eco_clock_driver [get_pins -of_objects $buffer -filter "direction == input"]]
+    }
+    return $slack
+}
+
+proc eco_clock_vt_hold {end_names target_ps keep_ps} {
+    set swapped {}
+    set short {}
+    foreach end_name $end_names {
+        set end_pin [get_pins -quiet $end_name]
+        # An output port has no clock of its own to move
+        if {$end_pin eq ""} { lappend short [list $end_name "(port)"]; continue }
+        set clock_pin [get_pins -quiet -of_objects [$end_pin instance] -filter "is_clock == 1"]
+        set slack [get_property $end_pin slack_min]
+        set first $slack
+        set buffer [eco_clock_driver [lindex $clock_pin 0]]
+        set slack [eco_clock_vt_side $end_pin $buffer faster $slack $target_ps $keep_ps swapped]
+
+        # Then the launching register's clock buffer, one step slower at a
+        # time: a later launch lengthens the hold of the paths that its
+        # registers start, and shortens their setup and the hold of the
+        # paths that they capture. The path's pins run from the endpoint
+        # back; the launching register is the first register output on the
+        # way.
+        if {$slack < $target_ps} {
+            set path_end [lindex [find_timing_paths -to $end_pin -path_delay min] 0]
+            set start_inst ""
+            if {$path_end ne ""} {
+                foreach pin [[$path_end path] pins] {
+                    if {[get_property $pin direction] ne "output"} continue
+                    set inst [$pin instance]
+                    if {$inst eq "NULL" || $inst eq ""} continue
+                    if {[string match SDF* [get_property $inst ref_name]]} { set start_inst $inst; break }
+                }
+            }
+            set buffer ""
+            if {$start_inst ne ""} {
+                set start_clock [get_pins -quiet -of_objects $start_inst -filter "is_clock == 1"]
+                if {$start_clock ne ""} { set buffer [eco_clock_driver [lindex $start_clock 0]] }
+            }
+            set slack [eco_clock_vt_side $end_pin $buffer slower $slack $target_ps $keep_ps swapped]
+        }
+        if {$slack < $target_ps} { lappend short [list $end_name [format %.2f $slack]] }
+        puts [format "eco:   clock for hold %s %.2f to %.2f ps" $end_name $first $slack]
+    }
+    puts [format "eco: hold by clock threshold voltage: %d clock buffers swapped, %d endpoints still under %s ps" \
+        [dict size $swapped] [llength $short] $target_ps]
+    foreach entry $short { puts "eco:   short [lindex $entry 0] [lindex $entry 1] ps" }
     return [list $swapped $short]
 }

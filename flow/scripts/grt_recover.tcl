@@ -14,8 +14,13 @@
 # sections 4 and 7). route_gate.tcl judges the result before the route.
 source $::env(RSJ_SCRIPTS)/eco_procs.tcl
 
-set started [clock seconds]
+set ::recover_started [clock seconds]
 set block [ord::get_db_block]
+
+# Wall time of each step, for the stage's time budget
+proc recover_mark {label} {
+    puts [format "recover: %s done at %.1f min" $label [expr {([clock seconds] - $::recover_started) / 60.0}]]
+}
 
 # --------------------------------------------------------------------------
 # Settings
@@ -42,11 +47,14 @@ set skid_lead        40
 # mode (eco_downsize).
 set downsize_slack   60
 
-# Every hold buffer of the tree stage is removed, and hold is repaired
-# with the delay cells that the platform bars with every *xp* cell: their
-# RVT ones give 15 to 52 ps at FF in 0.058 to 0.102 um2, against about
-# 15 ps in 0.073 um2 for BUFx2 (record R14, section 3).
+# Hold is repaired with the delay cells that the platform bars with every
+# *xp* cell: their RVT ones give 15 to 52 ps at FF in 0.058 to 0.102 um2,
+# against about 15 ps in 0.073 um2 for BUFx2 (record R14, section 3). The
+# tree stage's hold buffers (BUFx2) that global-route parasitics read as
+# spare, with spare_keep ps of hold left without them, are removed; the
+# others become HB1xp67 cells, which give the same delay in less area.
 set hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set spare_keep        8
 
 # Rounds of repair, each closed by a legalization and an incremental
 # global route, after which the parasitics are estimated again from the
@@ -101,26 +109,36 @@ puts "recover: [llength $downsized] logic cells swapped to a smaller drive stren
 source $::env(RSJ_SDC)
 eco_figures swapped
 eco_clock_figures swapped core_clk
+recover_mark swaps
 
 # --------------------------------------------------------------------------
 # Hold buffers, design rules, setup and hold
 # --------------------------------------------------------------------------
 
-# Hold buffers are removed with placement as the resizer's estimate
-# source: with global routing as the source, remove_buffers stopped with
-# EST-0104 (inconsistent parasitics state), and in an ECO session with the
+# The spare hold buffers are picked on global-route parasitics, and
+# removed with placement as the resizer's estimate source: with global
+# routing as the source, remove_buffers stopped with EST-0104
+# (inconsistent parasitics state), and in an ECO session with the
 # incremental global route running, it stopped with GRT-0703 (no route
 # segment at the new pins of the merged net). The merged nets are then
 # reconnected with the incremental global route running, so that it routes
-# them, and every net is estimated from its global route again.
+# them, the remaining hold buffers are swapped, and every net is estimated
+# from its global route again. Removing every hold buffer (run R14b) left
+# 4,003 endpoints for the hold repair below, which took 45 minutes; with
+# spare_keep at 8 ps, 2,922 of the 5,776 went, 2,313 endpoints were short
+# and the repair took 17 minutes, for 21 um2 more cell area (record R14,
+# section 4.6.3, a trial that was not routed).
+set spare [eco_spare_hold_buffers $spare_keep]
 log_cmd estimate_parasitics -placement
-set merged [eco_recover_hold_buffers ""]
+set merged [eco_remove_hold_buffers $spare]
 log_cmd global_route -start_incremental
 eco_touch_nets $merged
+eco_swap_hold_buffers HB1xp67_ASAP7_75t_R
 log_cmd global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_recover_0.rpt
 log_cmd estimate_parasitics -global_routing
 eco_figures removed
+recover_mark "hold buffer removal"
 
 set scan_controls [get_ports {scan_en scan_mode}]
 for {set round 1} {$round <= $repair_rounds} {incr round} {
@@ -134,6 +152,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     set_case_analysis 0 $scan_controls
     log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -verbose
     unset_case_analysis $scan_controls
+    recover_mark "round $round setup repair"
 
     # Hold with scan free, so that shift paths are covered too. The first
     # round keeps the setup margin. The last may spend it down to 0 ps: in
@@ -144,6 +163,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     # such a pin lacks.
     set hold_setup_margin [expr {$round < $repair_rounds ? $setup_margin : 0}]
     log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -verbose
+    recover_mark "round $round hold repair"
     log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 
     log_cmd detailed_placement
@@ -151,6 +171,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         -congestion_report_file $::env(REPORTS_DIR)/congestion_recover_$round.rpt
     log_cmd estimate_parasitics -global_routing
     eco_figures round$round
+    recover_mark "round $round"
 }
 check_placement
 report_check_types -max_slew -max_capacitance -violators
@@ -162,6 +183,6 @@ global_connect
 
 set peak [lindex [exec grep VmHWM /proc/[pid]/status] 1]
 puts [format "recover: done in %.1f min, peak memory %.1f GB" \
-    [expr {([clock seconds] - $started) / 60.0}] [expr {$peak / 1048576.0}]]
+    [expr {([clock seconds] - $::recover_started) / 60.0}] [expr {$peak / 1048576.0}]]
 
 source $::env(RSJ_SCRIPTS)/route_gate.tcl

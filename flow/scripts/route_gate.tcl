@@ -16,10 +16,12 @@ report_worst_slack -min
 
 # The flow constraints leave scan_en free, so scan enable pins (SE) are
 # held to the functional period here. Sign-off times them in shift mode at
-# 10 ns, so they are reported but do not stop the run.
+# 10 ns, so they are reported but do not stop the run. Every endpoint
+# under 0 ps is read (find_timing_paths takes the SDC's unit, ps), and a
+# worst of 0.0 means none.
 set worst_ps 0.0
 set worst_scan_ps 0.0
-set ends [find_timing_paths -path_delay max -slack_max [sta::time_ui_sta $setup_floor_ps] \
+set ends [find_timing_paths -path_delay max -slack_max 0.0 \
     -group_path_count 100000 -endpoint_path_count 1]
 foreach path_end $ends {
     set slack [sta::time_sta_ui [$path_end slack]]
@@ -29,8 +31,8 @@ foreach path_end $ends {
         set worst_ps [expr {min($worst_ps, $slack)}]
     }
 }
-puts [format "route_gate: functional setup under %.1f ps: worst %.1f ps; scan enable worst %.1f ps" \
-    $setup_floor_ps $worst_ps $worst_scan_ps]
+puts [format "route_gate: functional setup worst %.1f ps (floor %.1f ps); scan enable worst %.1f ps" \
+    $worst_ps $setup_floor_ps $worst_scan_ps]
 
 if {$worst_ps < $setup_floor_ps} {
     orfs_write_db $::env(RESULTS_DIR)/5_1_grt-setup.odb
