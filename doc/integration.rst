@@ -22,7 +22,12 @@ given in RSJ Interface Description. The block is one flat ASAP7 partition
 with ``PARENT_SLOTS`` set to 96 and eight ``fakeregfile_128x64`` macros
 (four scoreboards and a four-macro parent store).
 
-Every measured figure in this guide names the run that produced it. R12
+Every measured figure in this guide names the run that produced it. R14b
+is release 1.2's signed-off candidate (run record R14, section 5: the
+recovery at the global-route stage, the flow's one detailed route and a
+threshold voltage ECO pass); the figures that name it were read on its
+final database, which the committed views come from. Figures that name
+R12 are release 1.1's and were not read again on R14b. R12
 is the ECO stage run in two passes on R09's routed database. Its figures
 were read on the result of the second pass (variant ``eco_hold``), which
 the views come from. Where R12 has no figure, the one of R10, R09 or R08
@@ -41,9 +46,10 @@ Core                       249.48 x 124.74 um (54.05% planned)               sam
 Signal layers              M1 to M7                                          same, section 4.3
 Supply layers              M1, M2, M5 to M9 (M8 and M9 power only)           same, section 7.2
 Macros                     8 x ``fakeregfile_128x64``, 8.36 x 33.6 um each   same, section 4.1
-Cells, cell area           105,999 cells, 14,513 um² with taps               R12
-Hold buffers               5,437 in the final netlist                        R12
-Utilization                53.9% of the core above, against a bar of 54.0%   R12
+Cells, cell area           103,688 cells, 14,047 um² with taps (13,907.8     R14b
+                           by sign-off, taps aside)
+Hold buffers               3,024 HB delay cells in the final netlist         R14b
+Utilization                52.4% of the core above, against a bar of 54.0%   R14b
 =========================  ================================================  ===================
 
 1.2 Views
@@ -179,22 +185,22 @@ extracted database. Insertion must stay below 350 ps and skew below 80 ps.
 Clock           Corner  Insertion    Skew      Run
                         (ps)         (ps)
 ==============  ======  ===========  ========  =====
-``core_clk``    SS      317.9        72.7      R12
-``core_clk``    TT      258.6        63.4      R12
-``core_clk``    FF      235.4        67.5      R12
-``fabric_clk``  SS      65.1         4.2       R12
-``fabric_clk``  TT      49.2         3.9       R12
-``fabric_clk``  FF      41.2         3.9       R12
+``core_clk``    SS      326.4        77.3      R14b
+``core_clk``    TT      262.6        61.9      R14b
+``core_clk``    FF      231.5        60.7      R14b
+``fabric_clk``  SS      68.9         3.8       R14b
+``fabric_clk``  TT      51.6         3.4       R14b
+``fabric_clk``  FF      42.4         3.3       R14b
 ==============  ======  ===========  ========  =====
 
 The skid registers that capture the plane and descriptor ports are
 clocked early on purpose, which sets the minimum of the spread. The ECO
 stage makes the earliest of them later by threshold voltage, so that every
 skid register leads the mean arrival by at most 40 ps at SS. On the
-extraction of R12's second pass the earliest register stood at 245.3 ps
-against a mean of 281.7 ps. In ``shift`` mode the ``core_clk`` skew is
-44.8 and 36.4 ps at SS and FF. The worst clock pin slew at TT is 40.9 ps
-on ``core_clk`` and 13.7 ps on ``fabric_clk`` (R12).
+extraction of R14b's final database the earliest register stood at
+249.1 ps against a mean of 286.6 ps. In ``shift`` mode the ``core_clk``
+skew is 54.3 and 41.6 ps at SS and FF. The worst clock pin slew at TT is
+45.7 ps on ``core_clk`` and 14.3 ps on ``fabric_clk`` (R14b).
 
 The reference of every budget is sign-off's mean arrival at the port
 registers, which was 258.4, 209.8 and 186.4 ps at SS, TT and FF in R08.
@@ -236,19 +242,19 @@ clock-to-output table is moved by the gap between the early and the late
 arrival at the bare port, so its load dependence is the late table's. Both
 paths end in the same output driver, which sees only a different input
 transition. The setup and hold arcs of the two models are the same. In
-R12 the early clock to output lies up to 359.1 ps below the late one at
-SS, 265.3 ps at TT and 210.4 ps at FF. A top that read the late model
+R14b the early clock to output lies up to 386.7 ps below the late one at
+SS, 285.1 ps at TT and 227.7 ps at FF. A top that read the late model
 alone for hold would be optimistic by that much.
 
 Setup is signed off at SS and hold at FF. The models carry the timing
 limits of section 8.1. ``check_timing_model.tcl`` compares every arc of
-both models, 19,136 a corner in R12, with flat timing of the routed block
+both models, 9,568 each a corner in R14b, with flat timing of the routed block
 under the same port conditions, the early model's clock-to-output arcs
 with the early arrival. None differs by more than 2 ps. The check reads
 each output at the bare port only, where the early tables are built, so
 the load dependence of the early tables is not compared. The models leave
-out the SDC's derates, so flat setup lies up to 33.9 ps and hold up to
-23.2 ps above them at SS. A top must therefore apply its own derates to
+out the SDC's derates, so flat setup lies up to 36.3 ps and hold up to
+27.8 ps above them at SS (R14b). A top must therefore apply its own derates to
 the block's arcs.
 
 5 Resets and bring-up
@@ -332,14 +338,21 @@ analysed again.
 The following table gives the power of the two bench workloads. Sign-off
 and the own analysis both take the macro power from the macro's Liberty
 view together with the specification's 2.0 mW each. The split between
-those two sources was not examined. Sign-off's power check passed on R12
-and gave 0.122 W for the virus window. The R12 sign-off row below adds the
-specification's 2.0 mW for each of the eight macros to the sum of the
-per-instance power file that the check wrote.
+those two sources was not examined. Sign-off's power check passed on R14b
+and gave 116.69 mW for the virus window (R12: 121.79 mW). The sign-off
+rows below add the specification's 2.0 mW for each of the eight macros to
+the sum of the per-instance power file that the check wrote.
 
 ===========  ===========  ================================================  ==============================  =====
 Workload     Total (mW)   Parts (mW)                                        Analysis                        Run
 ===========  ===========  ================================================  ==============================  =====
+Virus        116.69       per-instance sum 100.69 with the macros'          sign-off power (per instance),  R14b
+                          Liberty power, 16.0 for the eight macros; by      bench virus, ``func``, TT
+                          class clock 14.83, flops 26.39, macros 56.34,
+                          logic 19.12 (``scripts/power_units.py``)
+Sustained    99.57        cells 43.78, macros 55.79                         own static analysis, method of  R14b
+                                                                            run record R08b, bench
+                                                                            sustained run, extracted, TT
 Virus        121.79       per-instance sum 105.79 with the macros'          sign-off power (per instance),  R12
                           Liberty power, 16.0 for the eight macros          bench virus, ``func``, TT
 Virus        121.22       by unit (``scripts/power_units.py``)              own static analysis, method of  R12
@@ -372,9 +385,21 @@ the macros' Liberty power), the reset synchronizers and the
 
 The limit is 3% of 0.7 V at 1.25 times the virus power, which is 2.4%
 (16.8 mV) at the virus power itself. The following table gives the static
-drop of each rail in R12. The virus workload was analysed by sign-off's ir
-check and the sustained workload by the own analysis, whose method was
-matched to sign-off's in run record R08b.
+drop of each rail in R14b and in R12. The virus workload was analysed by
+sign-off's ir check and the sustained workload by the own analysis, whose
+method was matched to sign-off's in run record R08b.
+
+======  ===============================  ==========================================
+Rail    Virus (sign-off, R14b)           Sustained (own, R14b)
+======  ===============================  ==========================================
+VDD     1.70% (11.88 mV) at 116.69 mW,   1.61% (11.28 mV) at 99.57 mW, same
+        worst point (25.16, 76.95) um    point
+        in the parent store's pin
+        channel
+VSS     1.39% (9.76 mV), worst point     1.29% (9.03 mV), same point
+        on the plane 3 scoreboard,
+        (206.52, 108.67) um
+======  ===============================  ==========================================
 
 ======  ===============================  ==========================================
 Rail    Virus (sign-off, R12)            Sustained (own, R12)
@@ -386,7 +411,9 @@ VSS     1.43% (10.03 mV), worst point    1.32% (9.22 mV) at the plane 3
         on the plane 3 scoreboard        scoreboard macro, (206.52, 108.67) um
 ======  ===============================  ==========================================
 
-Both rails pass the 2.4% limit in R12. The own analysis of the virus run
+Both rails pass the 2.4% limit in R14b and in R12. The maps of R14b are
+``runs/images/r14b_ir_virus_vdd.png``, ``r14b_ir_virus_vss.png``,
+``r14b_ir_sustained_vdd.png`` and ``r14b_ir_sustained_vss.png``. The own analysis of the virus run
 read VDD 1.89% and VSS 1.41% at 121.22 mW (R12). Run record R12 gives
 one map for each rail and workload, with its power, the bumps of its rail,
 its worst point and a scale in mV and in percent of 0.7 V
@@ -482,7 +509,7 @@ bits hold until the next accepted start.
   constant in each, so capture cycles and the ``scan_en`` transition are
   not timed. The own scan flush covers shift only, not capture or the reset
   bypass.
-- Hold at FF passes by only +0.1 ps in both modes (R12). Port conditions
+- Hold at FF passes by +2.1 ps in both modes (R14b; R12 +0.1 ps). Port conditions
   or clock arrivals other than those of sections 2.2 and 3 must be timed
   again for hold.
 - The timing models leave out the SDC's derates (section 4). Each

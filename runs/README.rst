@@ -61,6 +61,12 @@ R14a   r14_recovery.rst                ECO        +15.3       0.0        +4.0   
 R14a   r14_recovery.rst                ECO        +15.3       0.0        +4.0       \-           stopped   \-          f677ed4 (pass's session; 3,809 after pass 1)
 R14a   r14_recovery.rst                ECO        +16.8       0.0        +4.0       \-           stopped   13,926      a17e87b (pass's session; DRT-1231 twice)
 R14b   r14_recovery.rst                global rt  +15.3       0.0        +8.0       0            \-        14,047      799413b (recovery at global route)
+R14c   r14_recovery.rst                global rt  +15.0       0.0        +6.8       0            \-        14,074      trial: spare hold buffers, 11 ps
+R14c   r14_recovery.rst                global rt  +15.1       0.0        +6.5       0            \-        14,068      trial: spare hold buffers, 8 ps
+R14b   r14_recovery.rst                detail rt  \-          \-         \-         0            0 (p7)    \-          799413b (2 h 11 min, beside R14c)
+R14b   r14_recovery.rst                ECO 1      +7.1        0.0        -4.6       \-           \-        14,047      3478166 (threshold voltage only)
+R14b   r14_recovery.rst                ECO 2      +7.1        0.0        +2.1       \-           \-        14,047      6b35c23 (clock step, 7 clock buffers)
+R14b   r14_recovery.rst                sign-off   +7.1        0.0        +2.1       \-           pass      14,047      6b35c23 (SIGNOFF PASS, --record)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

@@ -10,9 +10,9 @@ under a new generation. The block is one flat ASAP7 partition clocked by
 500 MHz and eight `fakeregfile_128x64` macros (four scoreboards and a
 four-macro parent store).
 
-![Routed rsj, run R13 of release 1.1 (the layout of R12, rebuilt): macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r13_layout.png)
+![Routed rsj, run R14b, the release 1.2 candidate: macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r14b_layout.png)
 
-**Status: signed off, release 1.1.** Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes. The release run of release 1.1 (run R13, commit 66ce523) rebuilt the block from a fresh clone and ended SIGNOFF PASS with the same figures. Release 1.2 (area and power recovery, made at the global-route stage ahead of the one detailed route) is in progress and not signed off (section "Release 1.2 (in progress)"); the flow on this commit is release 1.2's, and release 1.1 builds from its own commit.
+**Status: signed off, release 1.1; release 1.2's candidate R14b signed off, its clean build not yet run.** Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes. The release run of release 1.1 (run R13, commit 66ce523) rebuilt the block from a fresh clone and ended SIGNOFF PASS with the same figures. Release 1.2 (area and power recovery at the global-route stage, ahead of the one detailed route) has a signed-off candidate layout, run R14b: SIGNOFF PASS with `--record` at 116.69 mW, 13,907.8 um2, setup +7.1 ps and hold +2.1 ps, every own check passing (section "Release 1.2 (in progress)"). Release 1.2 is not given until the clean build R14 has run; the flow on this commit is release 1.2's, and release 1.1 builds from its own commit.
 
 Run R12 (run record R12) is the ECO stage in two
 passes on R09's routed database (run record R09: RTL
@@ -112,30 +112,47 @@ The recovery therefore moved ahead of the flow's one detailed route
 stage (`flow/scripts/grt_recover.tcl`) makes every footprint change and
 the threshold voltage swaps on global-route parasitics, and after the
 route the ECO pass (`make eco`) changes threshold voltages only, on the
-extraction, and reroutes nothing. The stage ran through on 2026-12-27
-(10:34 to 12:03, 88.6 min at 8 threads) and ends with setup +15.3 ps and
-hold +8.0 ps on its parasitics, 103,688 instances and 14,047 um2 of cells
-and taps (about 13,907 um2 by sign-off's count). Its detailed route
-started at 12:05 and was stopped for landing (its first two passes read 29,828 and 3,350 violations, R13's 30,261 and 3,194, with no DRT-1231). The ECO pass has
-run only as a trial on R12's first-pass database. Release 1.2 is not
-given: no routed result of the recovery has been signed off, and the
-clean build R14 has not run.
+extraction, and reroutes nothing. R14b's stage (88.6 min at 8 threads)
+ended at setup +15.3 ps and hold +8.0 ps on its parasitics; its detailed
+route (2 h 11 min) ended with no violation. The extraction read setup
++1.4 ps and hold -4.6 ps (its clock tree 30 ps faster at SS than global
+route's estimate, and the spread of that between registers a few ps of
+skew), and threshold voltages on the data paths mended none of the 11
+short endpoints, so the ECO pass gained a clock step (commit 6b35c23):
+the clock buffer at the endpoint one step faster, or at the launching
+register one step slower, where every register that the buffer clocks
+keeps its setup and hold margins. Seven clock buffers took hold to
++2.1 ps. Sign-off (2026-12-27, 17:46 to 18:45, `make signoff
+RSJ_SIGNOFF_FLAGS=--record`) ended SIGNOFF PASS with 30 checks passed,
+`[frozen]` (logic, placement, pins and outline of the routed database)
+and the eight goals among them, and every own check passed; the views
+and `runs/signoff.csv` were renewed from it.
 
-| Figure | Release 1.1 (R12) | Goal | Release 1.2 candidate | Run |
+Commit 6b35c23 also changes the global-route stage for the clean build:
+it removes only the tree stage's hold buffers that global-route
+parasitics read as spare by 8 ps and turns the rest into HB1xp67 cells,
+which took the stage from 88.6 to about 52 minutes in a trial without
+routing (cell area 13,928.7 um2 there, against R14b's 13,907.8). That
+stage has not been routed, so R14 builds a layout other than R14b's.
+
+| Figure | Release 1.1 (R12) | Goal | Release 1.2 candidate (R14b) | Run |
 |---|---|---|---|---|
-| Power at the virus window (`power_mw`) | 121.793 mW | at most 118.1 | not measured on a routed layout; about 116.6 mW for the full recovery: sign-off's 121.8 less the difference that the own estimate read between the released layout (104.2 mW) and trial F2 (99.0), whose changes the global-route stage makes | R14a trial F2 |
-| Cell area (`cell_area_um2`) | 14,374.4 um2 | at most 13,943 | not measured on a routed layout; 14,047 um2 of cells and taps at the end of the global-route stage, about 13,907 by sign-off's count (R12: 14,513 with taps, 14,374.4 by sign-off) | R14b global route (799413b) |
-| Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +8.0 ps on global-route parasitics (scan free), which read hold about 6 ps better than the extraction | R14b global route (799413b) |
-| Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +15.3 ps on global-route parasitics (`func`), which read setup about 5 ps worse than the extraction | R14b global route (799413b) |
-| ECO passes with a detailed route | 2 | 1 | 0: the flow's one detailed route, and an ECO pass by threshold voltage that reroutes nothing (not yet run on a routed result of this flow) | commit 799413b |
-| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14). Estimated about 6 h 10 min with the global-route stage's 88.6 minutes and R13's other stage times (two trials of a faster hold repair at that stage did not keep the area; record R14, section 7) | R14b, R13 stage times |
-| Sustained power and IR maps (own) | 103.38 mW, VDD 1.79%, VSS 1.32% | reported before and after | not measured after | R13 |
+| Power at the virus window (`power_mw`) | 121.793 mW | at most 118.1 | 116.691 mW (sign-off) | R14b, 6b35c23 |
+| Cell area (`cell_area_um2`) | 14,374.4 um2 | at most 13,943 | 13,907.8 um2 (sign-off) | R14b, 6b35c23 |
+| Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +2.123 ps (sign-off) | R14b, 6b35c23 |
+| Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +7.058 ps (sign-off) | R14b, 6b35c23 |
+| ECO passes with a detailed route | 2 | 1 | 0: the flow's one detailed route, then an ECO pass by threshold voltage that reroutes nothing (sign-off's `[frozen]` passed) | R14b, 6b35c23 |
+| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14). Estimated about 5 h 12 min to 5 h 24 min with commit 6b35c23's global-route stage, and 5 h 48 min to 6 h 00 min with R14b's (record R14, section 7) | R14b stage times |
+| Sustained power and IR maps (own) | 103.38 mW, VDD 1.79%, VSS 1.32% | reported before and after | 99.57 mW, VDD 1.61%, VSS 1.29%; virus (sign-off) VDD 1.70%, VSS 1.39% at 116.69 mW | R14b, 6b35c23 |
+| Hold cells | 5,437 BUFx2 | (none) | 3,024 HB cells (`make hold-causes`: 1,463 on port paths, 381 at the register files, 590 on scan links, 369 on skid registers, 221 for skew) | R14b, 6b35c23 |
 
 ## Targets and measured results
 
-The table gives release 1.1's layout (R12, rebuilt as R13); release
-1.2's figures stand in its own section until its layout is signed off.
-Each figure names the run and the commit that produced it. Run records are
+Rows of the routed layout give release 1.2's signed-off candidate R14b
+(commit 6b35c23, record R14, section 5) where it was measured, with
+release 1.1's figure (R12, rebuilt as R13) beside it; rows that R14b did
+not measure keep the run that did. Each figure names the run and the
+commit that produced it. Run records are
 in `runs/`. R09 ran the whole flow from synthesis at commit 117dcbe (flow
 inputs) on the RTL of commit 486bec8. R12 ran the two ECO passes of commit
 cd2f6ce on R09's routed database, and the sign-off run of commit
@@ -151,32 +168,32 @@ cd2f6ce on R09's routed database, and the sign-off run of commit
 | Global route | no overflow | 0 overflow, 32.0% usage, 916,579 um | R09 | 117dcbe |
 | Detailed routing | no violations | 0 after 8 passes (2 h 27 min at 8 threads, beside the own IR study on R09's placement and sign-off's early check for its first 70 minutes), 0 antenna violations | R09 | 117dcbe |
 | ECO routing, both passes | no violations | 0 markers, 0 antenna violations; 1 h 07 min with no other run beside it in the build logs and 1 h 04 min with short runs beside its first 12 minutes, at 8 threads, 40.3 GB (R12); the same markers in 1 h 13 min and 1 h 05 min alone on the machine (R13) | R12, R13 | cd2f6ce, 66ce523 |
-| Setup at SS, `func`, routed (sign-off slack) | 0 ps | +15.5 ps (R10 -0.8, R09 -3.5, R08 -38.3) | R12 | cd2f6ce |
-| Hold at FF, routed (sign-off slack) | 0 ps | +0.1 ps in both modes (R10 +0.7, R09 -3.8) | R12 | cd2f6ce |
-| Slew and capacitance (sign-off electrical) | Liberty and SDC limits | pass, 13 of 13 | R12 | cd2f6ce |
-| Clock pin slew (own `check_clock_tree.tcl`) | at most 60 ps | 40.9 ps at TT | R12 | cd2f6ce |
-| Clock insertion / skew (own `check_clock_tree.tcl`) | < 350 ps / < 80 ps | pass: SS `func` 317.9 / 72.7 ps, SS `shift` 317.9 / 44.8, FF `func` 235.4 / 67.5, FF `shift` 231.3 / 36.4, TT `func` 258.6 / 63.4 | R12 | cd2f6ce |
-| Hold buffers | (none) | 5,437 in the final netlist (R11 6,841): 1,508 removed and 237 added by the ECO passes | R12 | cd2f6ce |
-| Final netlist against synthesis (sign-off equiv) | proved equal | pass, 6 of 6 | R12 | cd2f6ce |
-| Final netlist against the RTL (sign-off rtl) | proved equal | pass, 6 of 6 | R12 | cd2f6ce |
-| Gate-level bench, BIST run among them (sign-off gatesim) | every run passes | pass, 24 of 24 on the synthesized and final netlists; BIST register 0x2 (done, no fail), planted stuck bit 0x4006 | R12 | cd2f6ce |
-| DRC and LVS (sign-off) | clean | DRC pass (3 of 3, on 68 of 338 windows), routing 6 of 6; LVS pass (7 of 7) | R12 | cd2f6ce |
-| Static IR drop at virus power (sign-off ir) | 2.4% | VDD 1.90% (13.31 mV), VSS 1.43% (10.03 mV) at 121.79 mW (R12, and R13 alike); maps of R13 `runs/images/r13_ir_virus_vdd.png` and `r13_ir_virus_vss.png` | R12, R13 | cd2f6ce, 66ce523 |
-| Static IR drop, sustained workload (own, method matched to sign-off's) | map only | VDD 1.79%, VSS 1.32% at 103.38 mW (TT, extracted; R12, and R13 alike); maps of R13 `runs/images/r13_ir_sustained_vdd.png` and `r13_ir_sustained_vss.png` | R12, R13 | cd2f6ce, 66ce523 |
+| Setup at SS, `func`, routed (sign-off slack) | 0 ps | +7.1 ps (R12 +15.5, R10 -0.8, R09 -3.5, R08 -38.3) | R14b | 6b35c23 |
+| Hold at FF, routed (sign-off slack) | 0 ps | +2.1 ps in both modes (R12 +0.1, R10 +0.7, R09 -3.8) | R14b | 6b35c23 |
+| Slew and capacitance (sign-off electrical) | Liberty and SDC limits | pass, 13 of 13 (R12 alike) | R14b | 6b35c23 |
+| Clock pin slew (own `check_clock_tree.tcl`) | at most 60 ps | 45.7 ps at TT (R12 40.9) | R14b | 6b35c23 |
+| Clock insertion / skew (own `check_clock_tree.tcl`) | < 350 ps / < 80 ps | pass: SS `func` 326.4 / 77.3 ps, SS `shift` 326.4 / 54.3, FF `func` 231.5 / 60.7, FF `shift` 231.5 / 41.6, TT `func` 262.6 / 61.9 (R12: 317.9 / 72.7 at SS `func`) | R14b | 6b35c23 |
+| Hold buffers | (none) | 3,024 HB delay cells in the final netlist (R12 5,437 BUFx2) | R14b | 6b35c23 |
+| Final netlist against synthesis (sign-off equiv) | proved equal | pass, 6 of 6 | R14b | 6b35c23 |
+| Final netlist against the RTL (sign-off rtl) | proved equal | pass, 6 of 6 | R14b | 6b35c23 |
+| Gate-level bench, BIST run among them (sign-off gatesim) | every run passes | pass, 24 of 24 on the synthesized and final netlists (R14b); BIST register 0x2 (done, no fail), planted stuck bit 0x4006 read on R12 | R14b, R12 | 6b35c23, cd2f6ce |
+| DRC and LVS (sign-off) | clean | DRC pass (3 of 3, on 68 of 338 windows), routing 6 of 6; LVS pass (7 of 7) | R14b | 6b35c23 |
+| Static IR drop at virus power (sign-off ir) | 2.4% | VDD 1.70% (11.88 mV), VSS 1.39% (9.76 mV) at 116.69 mW (R12 1.90% and 1.43% at 121.79 mW); maps `runs/images/r14b_ir_virus_vdd.png` and `r14b_ir_virus_vss.png` | R14b | 6b35c23 |
+| Static IR drop, sustained workload (own, method matched to sign-off's) | map only | VDD 1.61%, VSS 1.29% at 99.57 mW (TT, extracted; R12 1.79% and 1.32% at 103.38 mW); maps `runs/images/r14b_ir_sustained_vdd.png` and `r14b_ir_sustained_vss.png` | R14b | 6b35c23 |
 | Own IR method against sign-off | agree | 122.33 against 122.57 mW, VDD 2.33 / 2.34%, VSS 2.67 / 2.68% on R08's routed database | R08b | 85bd686 |
-| Virus above sustained, by unit (own, `scripts/power_units.py`) | every unit | 121.22 against 103.38 mW; higher in every data-path unit, the registers and the AHB bridge; equal in the clock tree, parent store and synchronizers, lower in top-level glue (4.6 against 4.7 uW); open | R12 | cd64a25 |
-| Utilization (`check_floorplan.py`) | 54% | 53.9% routed (cells and taps 14,513 um2, macros 2,247 um2), bar 54.0% | R12 | cd2f6ce |
+| Virus above sustained, by unit (own, `scripts/power_units.py`) | every unit | 116.69 against 99.57 mW (sign-off's per-instance power and the sustained run); higher in every data-path unit; lower by a few uW in the clock tree, the ports, the top level and both reset synchronizers (R12 alike); open | R14b | 6b35c23 |
+| Utilization (`check_floorplan.py`) | 54% | 52.4% routed (cells and taps 14,047 um2, macros 2,247 um2; R12 53.9%), bar 54.0% | R14b | 6b35c23 |
 | Die area (goal) | at most 32,210 um2 | 32,207 um2 (253.80 x 126.90 um) | R09 | 117dcbe |
-| SLVT share of instances | at most 28% | 8.1% of 100,714 routed | R12 | cd2f6ce |
-| Placed cells | about 48,000 (limit 96,000) | 93,249 placed at 96 slots (taps aside, R09); 105,999 routed (R12) | R09, R12 | 117dcbe, cd2f6ce |
+| SLVT share of instances | at most 28% | 7.6% of 98,395 routed (R12 8.1%) | R14b | 6b35c23 |
+| Placed cells | about 48,000 (limit 96,000) | 93,249 placed at 96 slots (taps aside, R09); 103,688 routed (R14b; R12 105,999) | R09, R14b | 117dcbe, 6b35c23 |
 | Synthesized cells | | 91,792 at 96 slots | R09 | 486bec8 |
 | RTL line / branch coverage | 90% / 90% | 99.0% / 98.4% (780 of 788 lines, 311 of 316 branches) | `signoff --only lock,design,bench,coverage,mutants` | d496369 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors (7, 28, 107) change only what the specification leaves free (RSJ Top-Level Testbench, section 6) | `signoff --only lock,design,bench,coverage,mutants` | d496369 |
 | Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) | `make model` | e8371ad |
-| Scan | 16 + 2 balanced chains | 16 of 1,156 flops, 2 of 41 (`check_floorplan.py`) | R12 | cd2f6ce |
-| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the final netlist | R12, `make check-scan-flush` | cd2f6ce |
-| Control outputs known after reset (own, Icarus) | every one | 16 of 16 on the final netlist | R12, `make check-xprop` | cd2f6ce |
-| Timing models against flat timing (own) | within 2 ps | late and early model, 19,136 arcs at each of SS, TT and FF, 0 over; early clock to output up to 359.1 ps below the late one at SS; sign-off's rebuilt check passes on the committed views (7 of 7) | R12, `make check-timing-model` | aa26d9f |
+| Scan | 16 + 2 balanced chains | 16 of 1,156 flops, 2 of 41 (`check_floorplan.py`) | R14b | 6b35c23 |
+| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the final netlist | R14b, `make check-scan-flush` | 6b35c23 |
+| Control outputs known after reset (own, Icarus) | every one | 16 of 16 on the final netlist | R14b, `make check-xprop` | 6b35c23 |
+| Timing models against flat timing (own) | within 2 ps | late and early model, 9,568 arcs each at SS, TT and FF, pass; early clock to output up to 386.7 ps below the late one at SS; sign-off's rebuilt check passes on the committed views (7 of 7) | R14b, `make check-timing-model` | 6b35c23 |
 
 ## Tools
 
@@ -252,8 +269,8 @@ machine CI took 14 min 46 s against the aim of 20 minutes.
 | `make ir-estimate` | estimated-load IR drop on the floorplan grid |
 | `make ir-grid-study` | own static IR at the virus bench run's power on the clock-tree database, with the flow's bumps and with bumps of each rail at 50 um (`RSJ_STUDY_PDN` may name a candidate grid script); outside `make signoff` |
 | `make check-floorplan` | floorplan, SLVT and scan check on the placed database |
-| `make cts`, `make global-route`, `make route` | clock tree, global and detailed routing and fill, with each stage's slack and area in `build/flow/reports/`. The global-route stage makes the power and area recovery on global-route parasitics (`flow/scripts/grt_recover.tcl`, the flow's own repairs there off): leaf clock buffers from SLVT to LVT, skid clock cells later by threshold voltage where the skid registers lead the mean clock arrival by over 40 ps at SS, registers from LVT to RVT where setup allows (and back where their output net would come within 10% of the slew limit), logic cells to their smaller `*xp*` twin where setup keeps 60 ps, every hold buffer of the tree stage removed; then two rounds of design-rule repair, setup repair in `func` (15 ps margin) and hold repair with the HB delay cells (8 ps margin; the last round may spend the setup margin), each closed by legalization and an incremental global route; `route_gate.tcl` then stops the run if functional setup is under -25 ps. `make finish` adds the routed variant's own ORFS final report and GDS, which nothing after it reads (the ECO pass reads `5_route.odb`) |
-| `make eco` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`, variant `eco`, which sign-off reads), threshold voltages only, with no cell moved or added and nothing rerouted: it extracts the routed `5_route.odb` in a session of its own, makes skid clock cells later where the extraction still reads a lead over 40 ps, mends setup under 3 ps (`func`) with faster cells where hold keeps 3 ps and hold under 2 ps (scan free) with slower cells where setup keeps 5 ps (`flow/scripts/eco_vt.tcl`), fails if any net changed, and writes the final database, DEF, netlist and extraction; the ORFS GDS step follows |
+| `make cts`, `make global-route`, `make route` | clock tree, global and detailed routing and fill, with each stage's slack and area in `build/flow/reports/`. The global-route stage makes the power and area recovery on global-route parasitics (`flow/scripts/grt_recover.tcl`, the flow's own repairs there off): leaf clock buffers from SLVT to LVT, skid clock cells later by threshold voltage where the skid registers lead the mean clock arrival by over 40 ps at SS, registers from LVT to RVT where setup allows (and back where their output net would come within 10% of the slew limit), logic cells to their smaller `*xp*` twin where setup keeps 60 ps, the tree stage's hold buffers that global route reads as spare by 8 ps removed and the rest swapped to HB1xp67; then two rounds of design-rule repair, setup repair in `func` (15 ps margin) and hold repair with the HB delay cells (8 ps margin; the last round may spend the setup margin), each closed by legalization and an incremental global route; `route_gate.tcl` then stops the run if functional setup is under -25 ps. `make finish` adds the routed variant's own ORFS final report and GDS, which nothing after it reads (the ECO pass reads `5_route.odb`) |
+| `make eco` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`, variant `eco`, which sign-off reads), threshold voltages only, with no cell moved or added and nothing rerouted: it extracts the routed `5_route.odb` in a session of its own, makes skid clock cells later where the extraction still reads a lead over 40 ps, mends setup under 3 ps (`func`) with faster cells where hold keeps 3 ps and hold under 2 ps (scan free) with slower cells where setup keeps 5 ps, then what is still short of hold by the clock buffers at the path's ends, faster at the capture end and slower at the launch end, where every register that the buffer clocks keeps its margins (`flow/scripts/eco_vt.tcl`), fails if any net changed, and writes the final database, DEF, netlist and extraction; the ORFS GDS step follows |
 | `make eco-dry` | the same pass without its results, in `RSJ_DRY_VARIANT` (default `eco_dry`), on the routed database that `RSJ_ECO_SOURCE` names |
 | `make hold-causes` | hold buffers of the final layout by cause (`scripts/hold_causes.tcl` and `.py`), in `build/hold_causes` |
 | `make views` | hand-off views from the database that sign-off reads, under `build/views/`: GDS, LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF, mode SDCs; `make views-update` copies the LEF and Liberty into `views/` |
@@ -288,18 +305,19 @@ committed; a clean checkout rebuilds everything from committed files.
 ## Open items
 
 - The whole clean `make release` takes 8 h 31 min at 8 threads alone on the machine (R13), longer than one eight-hour machine session, so a clean build needs two sessions with the build folder kept between them; every stage is stamped by the hash of its inputs, so the second `make release` goes on where the first stopped.
-- Hold at FF passes by +0.1 ps in both modes (R12 sign-off). The ECO stage repairs hold to a 1 ps margin on its own session, which reads new nets without parasitics. A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin leaves no room for it.
-- Release 1.2 is open: the one-pass ECO has not been routed to its end (four attempts in R14a, the first three lost to the extraction in the pass's session, record R14, section 4), so its power, area, hold and setup are known only from its session before routing and from trials without routing; the goals for power (118.1 mW) and cell area (13,943 um2) stand in `signoff/pending`, and the trials reach them only with the swaps to the platform's barred `*xp*` cells, which are not routed yet. The views, `runs/signoff.csv` and the IR maps are release 1.1's.
+- Hold at FF passes by +2.1 ps in both modes on release 1.2's candidate R14b (R12: +0.1 ps). A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin may not cover it.
+- Release 1.2 is open: its candidate R14b is signed off (record R14, section 5), but the clean build R14 has not run, and the global-route stage that the flow now runs (hold buffers removed only where spare) has been run only without routing (record R14, section 4.6.3), so R14 will build a layout other than R14b's. The integration guide's figures are release 1.1's except where it names R14b.
+- The global-route parasitics read the clock tree 30 ps later at SS than the extraction (R14b), and the spread of that between registers costs a few ps of skew after the route; the ECO pass's clock step mended the 11 endpoints it left short, and the cause was not examined (record R14, section 4.6.5).
 - Release 1.1's first ECO pass read hold +1.0 ps where the extraction read -24.8 ps because its session had no estimate source: the nets merged by hold-buffer removal kept a stale half of their SPEF network (record R14, section 2.3). The new pass estimates every changed net from placement; on R12's merged nets such estimates arrived at most 2.2 ps late.
 - OpenRCX's `extract_parasitics` rewrites the routed wires of the database in the session (record R14, section 4.3): nothing may route after it in the same session. `repair_timing -recover_power` stopped with a segmentation fault on this design (record R14, section 3, trial B).
-- The clean build of release 1.2 (R14) has not run, so the six-hour goal is not measured.
-- The virus run does not draw more than the sustained run in every unit: equal in the clock tree (same clock-gate duty), the parent store (macro Liberty power) and the synchronizers, and 0.15 uW less in the top-level glue (`scripts/power_units.py --more-than virus sustained` fails on 5 of 27 units, R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
+- The clean build of release 1.2 (R14) has not run, so the six-hour goal is not measured; R14b's stage times put it at about 5 h 12 min to 5 h 24 min with the flow of this commit (record R14, section 7).
+- The virus run does not draw more than the sustained run in every unit: a few uW less in the clock tree (same clock-gate duty), the ports, the top-level glue and both reset synchronizers (`scripts/power_units.py --more-than virus sustained` fails on 5 of 27 units, R14b as R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
 - CI: 886 s alone on the machine and 1,153 s under load, against the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
 - Detailed routing takes 2 h 01 min for the full route and 1 h 13 min and 1 h 05 min for the routes of release 1.1's two ECO passes, alone on the machine (R13), however small the change, since the router's first two passes sweep the whole die; each ECO pass peaks at 40 GB. R13's ECO passes ran up to 9% slower than R12's (88.3 and 80.6 against 81.0 and 76.5 minutes); the cause was not examined (record R13, section 2).
-- DRC is judged by sign-off on 68 of 338 windows; 241,995 markers in 15 rule families that stock blocks also break are not judged (R12).
-- Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 33.9 ps and hold up to 23.2 ps above the model at SS). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
+- DRC is judged by sign-off on 68 of 338 windows; 241,328 markers in 16 rule families that stock blocks also break are not judged (R14b; R12 241,995 in 15).
+- Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 36.3 ps and hold up to 27.8 ps above the model at SS, R14b). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
 - Mutants: 28 of 30 and 19 of 20 caught. Survivors 7, 28 and 107 are answered by argument, not by a check (RSJ Top-Level Testbench, section 6). The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
 - The block is about twice the planned cell count (run record R01).
 - M8 and M9 carry 33% metal per rail, not the plan's 40% (RSJ Design Review, row D1).
 - Gate-level own checks are zero-delay: the scan flush covers shifting only, not capture, and the four-state run covers an idle start only (RSJ Gate-Level Checks).
-- The bump reading (each rail at 50 um or a 50 um checkerboard) follows the stricter reading; R12 meets 2.4% under it.
+- The bump reading (each rail at 50 um or a 50 um checkerboard) follows the stricter reading; R12 and R14b meet 2.4% under it.
