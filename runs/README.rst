@@ -67,6 +67,7 @@ R14b   r14_recovery.rst                detail rt  \-          \-         \-     
 R14b   r14_recovery.rst                ECO 1      +7.1        0.0        -4.6       \-           \-        14,047      3478166 (threshold voltage only)
 R14b   r14_recovery.rst                ECO 2      +7.1        0.0        +2.1       \-           \-        14,047      6b35c23 (clock step, 7 clock buffers)
 R14b   r14_recovery.rst                sign-off   +7.1        0.0        +2.1       \-           pass      14,047      6b35c23 (SIGNOFF PASS, --record)
+R14b   r14_recovery.rst                release    +7.1        0.0        +2.1       \-           pass      14,047      f62d4ed (SIGNOFF PASS, cached build)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

@@ -126,7 +126,11 @@ keeps its setup and hold margins. Seven clock buffers took hold to
 RSJ_SIGNOFF_FLAGS=--record`) ended SIGNOFF PASS with 30 checks passed,
 `[frozen]` (logic, placement, pins and outline of the routed database)
 and the eight goals among them, and every own check passed; the views
-and `runs/signoff.csv` were renewed from it.
+and `runs/signoff.csv` were renewed from it. A release run on the same
+cached build (`signoff run signoff/rsj.toml --release`, 18:54 to 19:55,
+commit f62d4ed) ended SIGNOFF PASS with 32 checks passed, the eight
+planted faults (10.0 min, R13 23.0) and the comparison with the new
+`runs/signoff.csv` (27 of 27) among them; it is not the clean build R14.
 
 Commit 6b35c23 also changes the global-route stage for the clean build:
 it removes only the tree stage's hold buffers that global-route
@@ -142,7 +146,7 @@ stage has not been routed, so R14 builds a layout other than R14b's.
 | Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +2.123 ps (sign-off) | R14b, 6b35c23 |
 | Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +7.058 ps (sign-off) | R14b, 6b35c23 |
 | ECO passes with a detailed route | 2 | 1 | 0: the flow's one detailed route, then an ECO pass by threshold voltage that reroutes nothing (sign-off's `[frozen]` passed) | R14b, 6b35c23 |
-| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14). Estimated about 5 h 12 min to 5 h 24 min with commit 6b35c23's global-route stage, and 5 h 48 min to 6 h 00 min with R14b's (record R14, section 7) | R14b stage times |
+| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14). Estimated about 5 h 15 min with commit 6b35c23's global-route stage, and 5 h 50 min with R14b's (record R14, section 7) | R14b stage times |
 | Sustained power and IR maps (own) | 103.38 mW, VDD 1.79%, VSS 1.32% | reported before and after | 99.57 mW, VDD 1.61%, VSS 1.29%; virus (sign-off) VDD 1.70%, VSS 1.39% at 116.69 mW | R14b, 6b35c23 |
 | Hold cells | 5,437 BUFx2 | (none) | 3,024 HB cells (`make hold-causes`: 1,463 on port paths, 381 at the register files, 590 on scan links, 369 on skid registers, 221 for skew) | R14b, 6b35c23 |
 
@@ -310,7 +314,7 @@ committed; a clean checkout rebuilds everything from committed files.
 - The global-route parasitics read the clock tree 30 ps later at SS than the extraction (R14b), and the spread of that between registers costs a few ps of skew after the route; the ECO pass's clock step mended the 11 endpoints it left short, and the cause was not examined (record R14, section 4.6.5).
 - Release 1.1's first ECO pass read hold +1.0 ps where the extraction read -24.8 ps because its session had no estimate source: the nets merged by hold-buffer removal kept a stale half of their SPEF network (record R14, section 2.3). The new pass estimates every changed net from placement; on R12's merged nets such estimates arrived at most 2.2 ps late.
 - OpenRCX's `extract_parasitics` rewrites the routed wires of the database in the session (record R14, section 4.3): nothing may route after it in the same session. `repair_timing -recover_power` stopped with a segmentation fault on this design (record R14, section 3, trial B).
-- The clean build of release 1.2 (R14) has not run, so the six-hour goal is not measured; R14b's stage times put it at about 5 h 12 min to 5 h 24 min with the flow of this commit (record R14, section 7).
+- The clean build of release 1.2 (R14) has not run, so the six-hour goal is not measured; R14b's stage times put it at about 5 h 15 min with the flow of this commit (record R14, section 7).
 - The virus run does not draw more than the sustained run in every unit: a few uW less in the clock tree (same clock-gate duty), the ports, the top-level glue and both reset synchronizers (`scripts/power_units.py --more-than virus sustained` fails on 5 of 27 units, R14b as R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
 - CI: 886 s alone on the machine and 1,153 s under load, against the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
 - Detailed routing takes 2 h 01 min for the full route and 1 h 13 min and 1 h 05 min for the routes of release 1.1's two ECO passes, alone on the machine (R13), however small the change, since the router's first two passes sweep the whole die; each ECO pass peaks at 40 GB. R13's ECO passes ran up to 9% slower than R12's (88.3 and 80.6 against 81.0 and 76.5 minutes); the cause was not examined (record R13, section 2).
