@@ -42,6 +42,7 @@ include flow/eco.mk
 include flow/picture.mk
 include flow/ir.mk
 include scripts/gate.mk
+include scripts/bridge.mk
 include flow/views.mk
 
 # --------------------------------------------------------------------------
@@ -68,8 +69,9 @@ RSJ_SIGNOFF_OWN = \
 	"$(MAKE) --no-print-directory check-clock-tree" \
 	"$(MAKE) --no-print-directory check-scan-flush" \
 	"$(MAKE) --no-print-directory check-xprop" \
+	"$(MAKE) --no-print-directory check-bridge-reset" \
 	"$(MAKE) --no-print-directory ir-sustained"
-RSJ_SIGNOFF_STEPS = 9
+RSJ_SIGNOFF_STEPS = 10
 
 # Each step's wall time and peak memory go to its lane's log.
 define rsj_lane

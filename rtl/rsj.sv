@@ -210,6 +210,7 @@ module rsj
   logic [3:0]        tag_free;
   logic [3:0][6:0]   free_tag;
   logic [3:0]        pending_any;
+  logic [3:0]        outstanding_any;
   logic [3:0]        pending_found;
   logic [3:0][6:0]   pending_tag;
   logic [3:0]        drain;
@@ -383,33 +384,34 @@ module rsj
   );
 
   rsj_walker u_walker (
-    .clk           (core_clk),
-    .rst           (core_rst),
-    .plane_down    (plane_down_synced),
-    .plane_enable  (plane_enable),
-    .request_empty (request_empty),
-    .lane_busy     (lane_busy_past_check),
-    .fenced        (fenced),
-    .generation    (generation),
-    .enable_clear  (plane_enable_clear),
-    .drain         (drain),
-    .pending_found (pending_found),
-    .pending_tag   (pending_tag),
-    .release_valid (release_tag_valid),
-    .release_tag   (release_tag),
-    .sb_read       (walker_sb_read),
-    .sb_tag        (walker_sb_tag),
-    .sb_held       (sb_held),
-    .sb_data       (sb_read_data),
-    .ps_read       (walker_ps_read),
-    .ps_address    (walker_ps_address),
-    .ps_data       (walker_ps_data),
-    .request_valid (walker_request_valid),
-    .request       (walker_request),
-    .request_home  (walker_home),
-    .request_taken (walker_taken),
-    .busy          (walker_busy),
-    .event_reissue (event_reissue)
+    .clk             (core_clk),
+    .rst             (core_rst),
+    .plane_down      (plane_down_synced),
+    .plane_enable    (plane_enable),
+    .request_empty   (request_empty),
+    .lane_busy       (lane_busy_past_check),
+    .fenced          (fenced),
+    .generation      (generation),
+    .enable_clear    (plane_enable_clear),
+    .drain           (drain),
+    .outstanding_any (outstanding_any),
+    .pending_found   (pending_found),
+    .pending_tag     (pending_tag),
+    .release_valid   (release_tag_valid),
+    .release_tag     (release_tag),
+    .sb_read         (walker_sb_read),
+    .sb_tag          (walker_sb_tag),
+    .sb_held         (sb_held),
+    .sb_data         (sb_read_data),
+    .ps_read         (walker_ps_read),
+    .ps_address      (walker_ps_address),
+    .ps_data         (walker_ps_data),
+    .request_valid   (walker_request_valid),
+    .request         (walker_request),
+    .request_home    (walker_home),
+    .request_taken   (walker_taken),
+    .busy            (walker_busy),
+    .event_reissue   (event_reissue)
   );
 
   // ------------------------------------------------------------------------
@@ -534,6 +536,7 @@ module rsj
       .retire_valid      (retire_valid[n]),
       .retire_tag        (retire_tag[n]),
       .drain             (drain[n]),
+      .outstanding_any   (outstanding_any[n]),
       .release_valid     (release_tag_valid[n]),
       .release_tag       (release_tag),
       .pending_any       (pending_any[n]),

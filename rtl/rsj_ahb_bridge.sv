@@ -181,12 +181,17 @@ module rsj_ahb_bridge (
 
   // Write data is valid in the data phase, so the request is sent from the
   // first data phase cycle.
+  // A fabric reset alone leaves the toggle and the held word as they are,
+  // because the core half may still be taking a request in flight. They are
+  // cleared only while the core is in reset too.
   always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin
-      request_toggle_q  <= 1'b0;
-      held_write_q      <= 1'b0;
-      held_address_q    <= '0;
-      held_write_data_q <= '0;
+      if (core_reset_synced) begin
+        request_toggle_q  <= 1'b0;
+        held_write_q      <= 1'b0;
+        held_address_q    <= '0;
+        held_write_data_q <= '0;
+      end
     end
     else if (state_q == STATE_REQUEST && state_next == STATE_WAIT) begin
       request_toggle_q  <= !request_toggle_q;

@@ -32,6 +32,7 @@ module rsj_tag_table
 
   // Walker
   input  logic        drain,
+  output logic        outstanding_any,
   input  logic        release_valid,
   input  logic [6:0]  release_tag,
   output logic        pending_any,
@@ -231,6 +232,7 @@ module rsj_tag_table
   assign free_tag          = issue_tag;
   assign free_any          = free_any_q || walker_home;
   assign check_outstanding = outstanding_q[check_tag];
+  assign outstanding_any   = outstanding_q != '0;
   assign pending_any       = pending_any_q;
   assign pending_found     = pending_found_q;
   assign pending_tag       = pending_tag_q;

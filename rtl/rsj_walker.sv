@@ -17,6 +17,7 @@ module rsj_walker
   output logic [3:0][7:0]  generation,
   output logic [3:0]       enable_clear,
   output logic [3:0]       drain,
+  input  logic [3:0]       outstanding_any,
 
   // Pending tags
   input  logic [3:0]       pending_found,
@@ -65,6 +66,7 @@ module rsj_walker
   logic [3:0]      down_previous_q;
   logic [3:0][7:0] generation_q;
   logic [3:0]      enable_clear_q;
+  logic [3:0]      spent_q;
 
   logic [3:0]      fence_now;
   logic [3:0]      drain_now;
@@ -74,11 +76,14 @@ module rsj_walker
     for (int p = 0; p < PLANES; p++) begin
       fence_now[p]  = !fenced_q[p] && ((plane_down[p] && !down_previous_q[p]) || !plane_enable[p]);
       drain_now[p]  = fenced_q[p] && !drained_q[p] && request_empty[p] && !lane_busy[p];
-      return_now[p] = fenced_q[p] && drained_q[p] && !plane_down[p] && plane_enable[p];
+      return_now[p] = fenced_q[p] && drained_q[p] && !spent_q[p] && !plane_down[p] && plane_enable[p];
     end
   end
 
   // Planes leave reset fenced and drained, so each one waits for its enable.
+  // A drain that leaves tags pending takes the next generation, so that late
+  // beats of the lost copies never match again. The generation does not
+  // wrap: once 255 is spent the plane stays fenced until a core reset.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       fenced_q        <= '1;
@@ -86,18 +91,23 @@ module rsj_walker
       down_previous_q <= '0;
       generation_q    <= '0;
       enable_clear_q  <= '0;
+      spent_q         <= '0;
     end else begin
       down_previous_q <= plane_down;
       enable_clear_q  <= fence_now;
       for (int p = 0; p < PLANES; p++) begin
         if (fence_now[p]) begin
-          fenced_q[p]     <= 1'b1;
-          drained_q[p]    <= 1'b0;
-          generation_q[p] <= generation_q[p] + 8'd1;
+          fenced_q[p]  <= 1'b1;
+          drained_q[p] <= 1'b0;
         end else if (return_now[p]) begin
           fenced_q[p] <= 1'b0;
         end else if (drain_now[p]) begin
           drained_q[p] <= 1'b1;
+          if (outstanding_any[p] && generation_q[p] == 8'd255) begin
+            spent_q[p] <= 1'b1;
+          end else if (outstanding_any[p]) begin
+            generation_q[p] <= generation_q[p] + 8'd1;
+          end
         end
       end
     end

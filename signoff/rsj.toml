@@ -124,7 +124,7 @@ reason = "each domain's registered reset clears the other half of the AHB handsh
 scheme = "qualified"
 from   = ["u_ahb_bridge.held_write_q", "u_ahb_bridge.held_address_q", "u_ahb_bridge.held_write_data_q",
           "u_ahb_bridge.held_error_q", "u_ahb_bridge.held_read_data_q"]
-reason = "held request and response words, read only after the synchronized toggle shows them stable"
+reason = "held request and response words, read only after the synchronized toggle shows them stable; a fabric reset alone leaves the request words and their toggle unchanged"
 
 # --------------------------------------------------------------------------
 # Structure

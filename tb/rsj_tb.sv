@@ -421,8 +421,11 @@ module rsj_tb;
     int          bytes;
     logic [127:0] written;
     int          written_count;
+    int          foreign_writes;
     bit          retired;
     bit          counted;
+    bit          cut;
+    int          cut_fence;
   } copy_t;
 
   typedef struct {
@@ -464,7 +467,6 @@ module rsj_tb;
 
   // plane state as the bench sees it
   int          fence_count [4];
-  logic [7:0]  current_generation [4];
   bit          plane_fenced [4];
   bit          plane_enable_written [4];
   bit          post_reset_fenced [4];
@@ -487,6 +489,23 @@ module rsj_tb;
   longint      last_first_sequence [4];
   int          requests_per_plane [4];
   int          big_requests_per_plane [4];
+
+  // Generation of each plane. The bench holds the range before the latest
+  // fence and whether that fence's drain kept it, raised it, or may have
+  // done either. OUTCOME_LOST marks a drain whose value was taken from the
+  // block after a mismatch.
+  localparam int OUTCOME_OPEN = 0;
+  localparam int OUTCOME_KEEP = 1;
+  localparam int OUTCOME_RISE = 2;
+  localparam int OUTCOME_LOST = 3;
+
+  int          fence_outcome [4][$];
+  int          generation_before_low [4];
+  int          generation_before_high [4];
+  bit          generation_spent [4];
+  bit          plane_returned [4];
+  bit          fence_quiet [4];
+  bit          fence_quiet_open [4];
 
   // counts since the last core reset or counter clear
   int          desc_accepted;
@@ -649,7 +668,12 @@ module rsj_tb;
     end
     for (int n = 0; n < 4; n++) begin
       fence_count[n]          = 0;
-      current_generation[n]   = 8'h00;
+      generation_before_low[n]  = 0;
+      generation_before_high[n] = 0;
+      generation_spent[n]     = 0;
+      plane_returned[n]       = 0;
+      fence_quiet[n]          = 0;
+      fence_quiet_open[n]     = 0;
       plane_fenced[n]         = 1;
       plane_enable_written[n] = 0;
       post_reset_fenced[n]    = 1;
@@ -748,17 +772,159 @@ module rsj_tb;
         && request[95:79] == reads[read].queue_pair;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Generations
+  // --------------------------------------------------------------------------
+
+  function automatic int latest_outcome(input int plane);
+    return (fence_count[plane] > 0) ? fence_outcome[plane][fence_count[plane] - 1] : OUTCOME_KEEP;
+  endfunction
+
+  // Range of the generation once the latest drain has ended
+  function automatic void generation_range(input int plane, output int low, output int high);
+    int outcome;
+
+    outcome = latest_outcome(plane);
+    low     = generation_before_low[plane] + ((outcome == OUTCOME_RISE) ? 1 : 0);
+    high    = generation_before_high[plane] + ((outcome == OUTCOME_RISE || outcome == OUTCOME_OPEN) ? 1 : 0);
+    low     = (low > 255) ? 255 : low;
+    high    = (high > 255) ? 255 : high;
+  endfunction
+
+  function automatic string range_text(input int low, input int high);
+    return (low == high) ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high);
+  endfunction
+
+  // A value seen after the latest drain settles that drain's outcome when
+  // the value before the fence is known.
+  function automatic void observe_generation(input int plane, input int value, input string what);
+    int low;
+    int high;
+    int last;
+
+    generation_range(plane, low, high);
+    last = fence_count[plane] - 1;
+    if (value < low || value > high) begin
+      fail($sformatf("%s %0d, expected %s", what, value, range_text(low, high)));
+      if (last >= 0) begin
+        fence_outcome[plane][last] = OUTCOME_LOST;
+      end
+      generation_before_low[plane]  = value;
+      generation_before_high[plane] = value;
+      return;
+    end
+    if (last < 0 || fence_outcome[plane][last] == OUTCOME_KEEP || fence_outcome[plane][last] == OUTCOME_LOST) begin
+      generation_before_low[plane]  = value;
+      generation_before_high[plane] = value;
+      return;
+    end
+    if (generation_before_low[plane] < value - 1) begin
+      generation_before_low[plane] = value - 1;
+    end
+    if (generation_before_high[plane] > value) begin
+      generation_before_high[plane] = value;
+    end
+    if (fence_outcome[plane][last] == OUTCOME_RISE && value < 255) begin
+      generation_before_low[plane]  = value - 1;
+      generation_before_high[plane] = value - 1;
+    end
+    if (fence_outcome[plane][last] == OUTCOME_OPEN && generation_before_low[plane] == generation_before_high[plane]
+        && generation_before_low[plane] < 255) begin
+      fence_outcome[plane][last] = (value > generation_before_low[plane]) ? OUTCOME_RISE : OUTCOME_KEEP;
+    end
+  endfunction
+
+  // A tag that became pending at a drain shows that the drain raised the
+  // generation, or spent it when it was 255.
+  function automatic void prove_rise(input int plane, input int serial, input string what);
+    bit at_top;
+
+    if (serial < 0 || serial >= fence_outcome[plane].size()) begin
+      return;
+    end
+    at_top = serial == fence_count[plane] - 1 && generation_before_low[plane] == 255;
+    if (fence_outcome[plane][serial] == OUTCOME_KEEP) begin
+      if (at_top && plane_returned[plane]) begin
+        fail($sformatf("plane %0d returned to service although %s at its fence with generation 255", plane, what));
+      end
+      else begin
+        fail($sformatf("plane %0d: %s at fence %0d, whose drain kept the generation", plane, what, serial + 1));
+      end
+      fence_outcome[plane][serial] = OUTCOME_LOST;
+      return;
+    end
+    if (fence_outcome[plane][serial] == OUTCOME_OPEN) begin
+      fence_outcome[plane][serial] = OUTCOME_RISE;
+    end
+    if (at_top && fence_outcome[plane][serial] == OUTCOME_RISE) begin
+      generation_spent[plane] = 1;
+    end
+  endfunction
+
+  // At generation 255 a plane in service shows that its drain left nothing
+  // pending, since a pending tag would have spent the generation.
+  function automatic void note_return(input int plane);
+    int last;
+
+    if (plane_returned[plane]) begin
+      return;
+    end
+    plane_returned[plane] = 1;
+    last = fence_count[plane] - 1;
+
+    // The drain empties the lane, so a beat from the fence window that is
+    // still unwritten was dropped. A reissued copy on this plane has the
+    // same addresses and data and would otherwise be matched against it.
+    for (int i = lane[plane].size() - 1; i >= 0; i--) begin
+      if (lane[plane][i].kind == BEAT_MAYBE) begin
+        lane[plane].delete(i);
+        fence_beats_dropped++;
+      end
+    end
+
+    if (generation_spent[plane]) begin
+      fail($sformatf("plane %0d returned to service after its generation was spent", plane));
+    end
+    else if (last >= 0 && fence_outcome[plane][last] == OUTCOME_OPEN && generation_before_low[plane] == 255) begin
+      fence_outcome[plane][last] = OUTCOME_KEEP;
+    end
+  endfunction
+
+  // The drain of a fence that found no tag outstanding, and no read that
+  // could bring one before the fence took effect, must keep the generation.
+  function automatic void close_quiet_window(input int plane);
+    fence_quiet_open[plane] = 0;
+    if (!fence_quiet[plane]) begin
+      return;
+    end
+    if (latest_outcome(plane) == OUTCOME_RISE) begin
+      fail($sformatf("plane %0d: a tag became pending at fence %0d, which found no tag outstanding", plane, fence_count[plane]));
+    end
+    else if (latest_outcome(plane) == OUTCOME_OPEN) begin
+      fence_outcome[plane][fence_count[plane] - 1] = OUTCOME_KEEP;
+    end
+  endfunction
+
   // A fence takes the plane's live copies out of service. They become
   // candidates for the walker, and the plane's counts restart from zero.
   function automatic void begin_fence(input int plane, input longint window_end);
     lost_t entry;
     int    id;
+    int    low;
+    int    high;
+
+    generation_range(plane, low, high);
+    generation_before_low[plane]  = low;
+    generation_before_high[plane] = high;
+    fence_outcome[plane].push_back(OUTCOME_OPEN);
+    plane_returned[plane]   = 0;
+    fence_quiet[plane]      = live_reads == 0 || check_read_limit[plane] == 0;
+    fence_quiet_open[plane] = 1;
 
     plane_fenced[plane]         = 1;
     plane_enable_written[plane] = 0;
     fence_count[plane]++;
     fences_total++;
-    current_generation[plane]   = 8'(fence_count[plane]);
     fence_edge[plane]           = edge_count;
     fence_window_end[plane]     = window_end;
     fence_activity_until        = edge_count + 100000;
@@ -767,7 +933,10 @@ module rsj_tb;
     control_mirror[plane]       = 1'b0;
     for (int t = 0; t < 128; t++) begin
       id = tag_owner[plane * 128 + t];
-      if (id >= 0 && !copies[id].retired && copies[id].generation != current_generation[plane]) begin
+      if (id >= 0 && !copies[id].retired && !copies[id].cut) begin
+        copies[id].cut       = 1;
+        copies[id].cut_fence = fence_count[plane] - 1;
+        fence_quiet[plane]   = 0;
         entry.read = copies[id].read;
         entry.k    = copies[id].k;
         entry.copy = id;
@@ -799,7 +968,12 @@ module rsj_tb;
     for (int n = 0; n < 4; n++) begin
       lane[n].delete();
       fence_count[n]          = 0;
-      current_generation[n]   = 8'h00;
+      fence_outcome[n].delete();
+      generation_before_low[n]  = 0;
+      generation_before_high[n] = 0;
+      generation_spent[n]     = 0;
+      plane_returned[n]       = 0;
+      fence_quiet_open[n]     = 0;
       plane_fenced[n]         = 1;
       plane_enable_written[n] = 0;
       post_reset_fenced[n]    = 1;
@@ -846,6 +1020,7 @@ module rsj_tb;
     int     found;
     int     id;
     int     owner;
+    int     previous;
     int     window;
     bit     stale;
     bit     reissue;
@@ -864,9 +1039,25 @@ module rsj_tb;
     if (plane_fenced[plane] && !plane_enable_written[plane] && edge_count > fence_window_end[plane]) begin
       fail($sformatf("sub-request on fenced plane %0d", plane));
     end
-    stale = generation != current_generation[plane];
-    if (stale && !(edge_count <= fence_window_end[plane] && generation == current_generation[plane] - 8'd1)) begin
-      fail($sformatf("plane %0d sub-request generation %0d, expected %0d", plane, generation, current_generation[plane]));
+    if (generation_spent[plane]) begin
+      fail($sformatf("sub-request on plane %0d after its generation was spent", plane));
+    end
+
+    // A sub-request in the fence window left before the fence and carries
+    // the generation from before it. Any later one settles the last drain.
+    stale = plane_fenced[plane] && edge_count <= fence_window_end[plane];
+    if (stale) begin
+      fence_quiet[plane] = 0;
+      if (int'(generation) < generation_before_low[plane] || int'(generation) > generation_before_high[plane]) begin
+        fail($sformatf("plane %0d sub-request generation %0d in the fence window, expected %s", plane, generation,
+                       range_text(generation_before_low[plane], generation_before_high[plane])));
+      end
+      generation_before_low[plane]  = int'(generation);
+      generation_before_high[plane] = int'(generation);
+    end
+    else begin
+      note_return(plane);
+      observe_generation(plane, int'(generation), $sformatf("plane %0d sub-request generation", plane));
     end
 
     // first issue in descriptor order
@@ -917,6 +1108,10 @@ module rsj_tb;
       if (lost[found].copy >= 0 && copies[lost[found].copy].retired) begin
         fail($sformatf("read %0d sub-request %0d reissued although its tag had retired", read, k));
       end
+      if (lost[found].copy >= 0) begin
+        prove_rise(copies[lost[found].copy].plane, copies[lost[found].copy].cut_fence,
+                   $sformatf("tag %0d was reissued", copies[lost[found].copy].tag));
+      end
       lost.delete(found);
       reissues_seen++;
     end
@@ -934,12 +1129,22 @@ module rsj_tb;
     entry.generation    = generation;
     entry.bytes         = int'(request[63:52]) + 1;
     entry.beats         = (entry.bytes + 31) / 32;
-    entry.written       = '0;
-    entry.written_count = 0;
-    entry.retired       = 0;
-    entry.counted       = !stale;
+    entry.written        = '0;
+    entry.written_count  = 0;
+    entry.foreign_writes = 0;
+    entry.retired        = 0;
+    entry.counted        = !stale;
+    entry.cut            = stale;
+    entry.cut_fence      = stale ? fence_count[plane] - 1 : -1;
     id = copies.size();
     copies.push_back(entry);
+
+    // late beats of a lost copy must never match a new one
+    previous = copy_index[copy_key(plane, generation, tag)];
+    if (!stale && previous >= 0 && copies[previous].cut && !copies[previous].retired) begin
+      fail($sformatf("plane %0d tag %0d issued with generation %0d, which a lost copy of read %0d still carries",
+                     plane, tag, generation, copies[previous].read));
+    end
     copy_index[copy_key(plane, generation, tag)] = id;
     tag_owner[plane * 128 + int'(tag)] = id;
     sub_copy[reads[read].sub_base + k]   = id;
@@ -1007,10 +1212,10 @@ module rsj_tb;
         if (beat >= copies[id].beats) begin
           fail($sformatf("plane model sent beat %0d of a %0d-beat sub-request", beat, copies[id].beats));
         end
-        if (copies[id].generation == current_generation[plane] && !post_reset_fenced[plane]) begin
+        if (!copies[id].cut && !post_reset_fenced[plane]) begin
           entry.kind = BEAT_WRITE;
         end
-        else if (edge_count <= fence_window_end[plane]) begin
+        else if (copies[id].cut_fence == fence_count[plane] - 1 && edge_count <= fence_window_end[plane]) begin
           entry.kind = BEAT_MAYBE;
         end
         if (entry.kind != BEAT_DROP && copies[id].counted && plane_beats[plane] > 0) begin
@@ -1026,7 +1231,7 @@ module rsj_tb;
     int index;
 
     copies[id].retired = 1;
-    if (copies[id].generation != current_generation[copies[id].plane]) begin
+    if (copies[id].cut) begin
       fence_retired++;
     end
     if (copies[id].counted) begin
@@ -1116,6 +1321,7 @@ module rsj_tb;
       if (hw_data[port][8*i +: 8] != remote_byte(remote, flat_data)) begin
         fail($sformatf("hw%0d byte %0d at host %h holds %h, remote byte %h is %h", port, i, byte_address,
                        hw_data[port][8*i +: 8], remote, remote_byte(remote, flat_data)));
+        copies[entry.copy].foreign_writes++;
         break;
       end
     end
@@ -1270,6 +1476,7 @@ module rsj_tb;
           if (!req_valid[n]) begin
             if (edge_count >= fence_edge[n] && edge_count <= fence_window_end[n] + 4) begin
               withdrawals_seen++;
+              prove_rise(n, fence_count[n] - 1, "a sub-request was withdrawn");
             end
             else begin
               fail($sformatf("pl%0d_req_valid fell without a transfer outside a fence", n));
@@ -1381,6 +1588,21 @@ module rsj_tb;
           end
         end
         cpl_read = -1;
+      end
+
+      // ------------------------------------------------------------------
+      // Fences that find nothing to lose
+      // ------------------------------------------------------------------
+
+      for (int n = 0; n < 4; n++) begin
+        if (fence_quiet_open[n]) begin
+          if (req_valid[n] || (live_reads > 0 && check_read_limit[n] > 0)) begin
+            fence_quiet[n] = 0;
+          end
+          if (edge_count >= fence_window_end[n]) begin
+            close_quiet_window(n);
+          end
+        end
       end
 
       // ------------------------------------------------------------------
@@ -1722,6 +1944,16 @@ module rsj_tb;
     logic [31:0] unused;
     int          response;
 
+    // A plane is enabled again only after its fence window has closed, so
+    // that every sub-request in the window is one from before the fence.
+    for (int n = 0; n < 4; n++) begin
+      if (enables[n] && plane_fenced[n]) begin
+        while (edge_count <= fence_window_end[n]) begin
+          @(posedge core_clk);
+        end
+      end
+    end
+
     fenced_now = control_mirror & ~enables;
     for (int n = 0; n < 4; n++) begin
       if (fenced_now[n] && !plane_fenced[n]) begin
@@ -1781,7 +2013,9 @@ module rsj_tb;
 
   task automatic wait_in_service_work(input int plane);
     logic [31:0] status;
+    logic [31:0] value;
     int          tries;
+    int          fences;
 
     tries = 0;
     forever begin
@@ -1797,6 +2031,16 @@ module rsj_tb;
     end
     plane_fenced[plane] = 0;
     fence_activity_until = edge_count + 200;
+    note_return(plane);
+
+    // a drain that may have left tags pending is settled from the register
+    if (latest_outcome(plane) == OUTCOME_OPEN) begin
+      fences = fence_count[plane];
+      reg_read(REG_GENERATION + 12'(4 * plane), value);
+      if (fence_count[plane] == fences) begin
+        observe_generation(plane, int'(value[7:0]), $sformatf("GENERATION_%0d after the return reads", plane));
+      end
+    end
     poll_walker_quiet_work(6);
   endtask
 
@@ -1939,7 +2183,8 @@ module rsj_tb;
     end
     for (int n = 0; n < 4; n++) begin
       reg_expect(REG_OUTSTANDING + 12'(4 * n), 32'h0, 32'h7FFF_00FF, $sformatf("OUTSTANDING_%0d", n));
-      reg_expect(REG_GENERATION + 12'(4 * n), 32'(fence_count[n] % 256), 32'hFF, $sformatf("GENERATION_%0d", n));
+      reg_read(REG_GENERATION + 12'(4 * n), value);
+      observe_generation(n, int'(value[7:0]), $sformatf("GENERATION_%0d reads", n));
       reg_expect(REG_WRITE_COUNT + 12'(4 * n), 32'(writes_accepted[n]), 32'hFFFF_FFFF, $sformatf("WRITE_COUNT_%0d", n));
       reg_expect(REG_DROP_COUNT + 12'(4 * n), 32'(beats_accepted[n] - writes_accepted[n]), 32'hFFFF_FFFF,
                  $sformatf("DROP_COUNT_%0d", n));
@@ -2410,7 +2655,8 @@ module rsj_tb;
     wait_core(5);
     set_control(control_mirror | 4'b0100);
     wait_in_service(2);
-    reg_expect(REG_GENERATION + 12'h8, 32'(fence_count[2]), 32'hFF, "GENERATION_2 after a repeated plane_down edge");
+    reg_read(REG_GENERATION + 12'h8, value);
+    observe_generation(2, int'(value[7:0]), "GENERATION_2 after a repeated plane_down edge reads");
     wait_core(200);
 
     // beats held across outages are returned late and must be dropped
@@ -2500,6 +2746,190 @@ module rsj_tb;
     // walker holds an entry that no plane can take, both ways round
     walker_holds_entry(0, 1);
     walker_holds_entry(1, 0);
+
+    // late beat after 256 fences, and a plane that spends its generation
+    stale_beat_after_fences();
+    generation_spent_plane();
+  endtask
+
+  // Each of the last phases starts from a core reset, with every generation
+  // at 0 and every plane disabled.
+  task automatic core_reset_phase();
+    wait_drained(4000);
+    pulse_reset(1'b1, 1'b0, 0.0, 20.05);
+    access_after_reset(1'b1, 1'b0);
+    wait_core(40);
+  endtask
+
+  task automatic wait_requests(input int plane, input int count, input string what);
+    int cycles;
+
+    cycles = 0;
+    while (requests_per_plane[plane] < count && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (requests_per_plane[plane] < count) begin
+      fail($sformatf("%s was never issued on plane %0d", what, plane));
+    end
+  endtask
+
+  // Plane 0 takes every sub-request and answers in 3 cycles. It holds back
+  // the beat of read A, which is then reissued after the first of 256
+  // software fences. The held beat is returned after read B has taken
+  // tag 0 again, and must be dropped although the 8-bit generation has seen
+  // 256 fences since A was first issued.
+  task automatic stale_beat_after_fences();
+    logic [31:0] value;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int          a_read;
+    int          b_read;
+    int          a_copy;
+    int          a_reissue;
+    int          b_copy;
+
+    core_reset_phase();
+    set_planes(3, 0, 0, 0);
+    for (int n = 0; n < 4; n++) begin
+      plane_hold[n] = 0;
+    end
+    for (int n = 1; n < 4; n++) begin
+      reg_write(REG_READ_LIMIT + 12'(4 * n), 32'd0);
+    end
+    set_control(4'hF);
+    for (int n = 0; n < 4; n++) begin
+      wait_in_service(n);
+    end
+
+    // read A, its only beat held by the plane
+    a_read = reads.size();
+    queue_read(32, 0);
+    wait_requests(0, requests_per_plane[0] + 1, "read A");
+    plane_hold[0] <= 1'b1;
+    plane_lose[0] <= !plane_lose[0];
+    wait_core(2);
+    a_copy = sub_copy[reads[a_read].sub_base];
+
+    // CONTROL 0xE then 0xF, 256 times; A is reissued after the first pair
+    for (int i = 0; i < 256; i++) begin
+      set_control(4'hE);
+      set_control(4'hF);
+      wait_in_service(0);
+      if (i == 0) begin
+        wait_drained(2000);
+        a_reissue = sub_copy[reads[a_read].sub_base];
+        if (a_reissue == a_copy || copies[a_reissue].plane != 0 || !copies[a_reissue].retired) begin
+          fail("read A was not reissued on plane 0 and completed after the first fence");
+        end
+      end
+    end
+    reg_read(REG_GENERATION, value);
+    observe_generation(0, int'(value[7:0]), "GENERATION_0 after 256 fences reads");
+
+    // read B takes tag 0, then the plane returns A's held beat ahead of B's
+    reg_read(REG_DROP_COUNT, drops_before);
+    b_read = reads.size();
+    queue_read(64, 0);
+    wait_requests(0, requests_per_plane[0] + 1, "read B");
+    plane_release[0] <= !plane_release[0];
+    plane_hold[0]    <= 1'b0;
+    wait_drained(2000);
+    reg_read(REG_DROP_COUNT, drops_after);
+
+    b_copy = sub_copy[reads[b_read].sub_base];
+    if (a_copy < 0 || b_copy < 0 || copies[a_copy].tag != 7'd0 || copies[b_copy].tag != 7'd0) begin
+      fail("reads A and B did not both take tag 0 on plane 0, so the late beat case was not run");
+    end
+    else begin
+      $display("late beat: read A tag 0 generation %0d, read B tag 0 generation %0d, DROP_COUNT_0 %0d to %0d",
+               copies[a_copy].generation, copies[b_copy].generation, drops_before, drops_after);
+      if (copies[b_copy].written[1:0] != 2'b11 || copies[b_copy].written_count != 2
+          || copies[b_copy].foreign_writes != 0) begin
+        fail($sformatf("read B: %0d host writes for its 2 beats, %0d with data of another read; the held beat of read A (tag 0, generation %0d) must be dropped",
+                       copies[b_copy].written_count, copies[b_copy].foreign_writes, copies[a_copy].generation));
+      end
+      if (drops_after - drops_before != 32'd1) begin
+        fail($sformatf("DROP_COUNT_0 rose by %0d while read B ran, expected 1 for the held beat of read A",
+                       drops_after - drops_before));
+      end
+    end
+    if (reads[b_read].state != READ_DONE) begin
+      fail("read B never completed");
+    end
+    check_idle_registers();
+  endtask
+
+  // Plane 1 holds every sub-request, and plane 0 takes none while its
+  // READ_LIMIT is 0, so the one tag of the read goes back to plane 1 after
+  // each loss. The 256th loss finds the generation at 255 and spends it.
+  task automatic generation_spent_plane();
+    logic [31:0] value;
+    int          requests;
+    int          cycles;
+
+    core_reset_phase();
+    set_planes(3, 0, 0, 0);
+    plane_round_trip[1] = 1000000;
+    reg_write(REG_READ_LIMIT, 32'd0);
+    reg_write(REG_READ_LIMIT + 12'h4, 32'd1);
+    set_control(4'b0011);
+    wait_in_service(0);
+    wait_in_service(1);
+    queue_read(32, 0);
+
+    for (int i = 0; i < 256; i++) begin
+      cycles = 0;
+      while (plane_reads[1] < 1 && cycles < 2000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      if (plane_reads[1] < 1) begin
+        fail($sformatf("no sub-request outstanding on plane 1 before loss %0d", i + 1));
+      end
+      if (i < 255) begin
+        outage(4'b0010, 0, 0, 8);
+      end
+    end
+
+    // last loss, with the plane enabled again and plane_down low
+    requests = requests_per_plane[1];
+    set_plane_down(1, 1'b1);
+    plane_lose[1] <= !plane_lose[1];
+    wait_core(10);
+    set_plane_down(1, 1'b0);
+    wait_core(4);
+    set_control(4'b0011);
+    wait_core(200);
+    reg_expect(REG_STATUS, 32'h0000_020E, 32'h0000_0FFF, "STATUS with the generation of plane 1 spent");
+    reg_expect(REG_CONTROL, 32'h3, 32'hF, "CONTROL with the generation of plane 1 spent");
+    reg_read(REG_GENERATION + 12'h4, value);
+    observe_generation(1, int'(value[7:0]), "GENERATION_1 after 256 losses reads");
+
+    // the pending tag moves to plane 0
+    reg_write(REG_READ_LIMIT, 32'd1);
+    wait_drained(2000);
+    if (!generation_spent[1]) begin
+      fail("the tag pending on plane 1 was not reissued on another plane");
+    end
+    reg_expect(REG_STATUS, 32'h0000_000E, 32'h0000_0FFF, "STATUS after the tag of plane 1 moved");
+    if (requests_per_plane[1] != requests) begin
+      fail($sformatf("plane 1 received %0d sub-requests after its generation was spent", requests_per_plane[1] - requests));
+    end
+    check_idle_registers();
+
+    // a core reset brings the plane back
+    core_reset_phase();
+    plane_round_trip[1] = 3;
+    common_setup(4'b0010, 32, 32'h1000);
+    for (int i = 0; i < 8; i++) begin
+      queue_read(256, 0);
+    end
+    wait_drained(2000);
+    if (requests_per_plane[1] < requests + 8) begin
+      fail("plane 1 took no sub-request after the core reset");
+    end
+    check_idle_registers();
   endtask
 
   // The lost plane holds one sub-request and stays down. The kept plane is
