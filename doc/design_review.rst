@@ -12,7 +12,9 @@ reviewed before design work, each shown by a concrete failing case, with
 its severity, its fix and the test or run that covers it. Rows R1 to R13
 come from the first review and rows S1 to S6 from a second review of the
 revised plan. Rows S7 and S8 were found later by the protocol models and the
-testbench, and rows D1 and D2 by the first implementation runs. The specification adopts every fix. Later work that changes
+testbench, and rows D1 and D2 by the first implementation runs. Rows L1
+and L2 were found in the laid-out design, and row L3 in the review of
+their fixes. The specification adopts every fix. Later work that changes
 the architecture gets the same review, and its faults are added here.
 
 .. table::
@@ -21,10 +23,12 @@ the architecture gets the same review, and its faults are added here.
    | ID  | Case                                   | Severity | Fix                                      | Covered by                   | Status         |
    +=====+========================================+==========+==========================================+==============================+================+
    | R1  | With a plane round trip of 100 cycles  | medium   | The specification states the lifetime    | sustained run figures at the | slots run      |
-   |     | a 128-byte read holds its slot for     |          | condition, slots at least the round trip | chosen PARENT_SLOTS,         | passes         |
-   |     | about 116 cycles, so 96 slots carry    |          | plus about 16 cycles. The testbench      | slot_limit run at a longer   |                |
-   |     | only 0.83 reads and 3.3 beats a cycle. |          | plane model answers in 64 cycles and     | round trip                   |                |
-   |     |                                        |          | PARENT_SLOTS is at least 80 (RSJ Design  |                              |                |
+   |     | a 128-byte read lives for 119 cycles   |          | condition: at most PARENT_SLOTS - 2      | chosen PARENT_SLOTS,         | passes         |
+   |     | and its slot takes the next descriptor |          | cycles from descriptor to completion,    | slot_limit run at a longer   |                |
+   |     | 2 cycles later, so 96 slots carry only |          | and a 128-byte read lives for the plane  | round trip                   |                |
+   |     | 0.79 reads and 3.2 beats a cycle.      |          | round trip plus 19 cycles. The testbench |                              |                |
+   |     |                                        |          | plane model answers in 64 cycles and     |                              |                |
+   |     |                                        |          | PARENT_SLOTS is at least 85 (RSJ Design  |                              |                |
    |     |                                        |          | Plan, section 1).                        |                              |                |
    +-----+----------------------------------------+----------+------------------------------------------+------------------------------+----------------+
    | R2  | Toggling every host address bit set    | medium   | Bits 51:5 alternate between complements  | virus run, which prints the  | virus run      |
@@ -35,10 +39,12 @@ the architecture gets the same review, and its faults are added here.
    |     | of one 128-byte read also left bits    |          |                                          |                              |                |
    |     | 51:7 static.                           |          |                                          |                              |                |
    +-----+----------------------------------------+----------+------------------------------------------+------------------------------+----------------+
-   | R3  | Four registers follow the port         | medium   | The latency is stated as 4 cycles        | assertion on every beat's    | every run      |
-   |     | handshake, so a beat reaches its host  |          | against the limit of 6 (RSJ Interface    | latency in every run, with   | passes         |
-   |     | port in cycle 4, while the plan stated |          | Description, section 4.2).               | the spread printed           |                |
-   |     | cycle 3.                               |          |                                          |                              |                |
+   | R3  | An input skid and four registers       | medium   | A beat is presented 4 cycles after its   | assertion on every beat's    | every run      |
+   |     | follow the port handshake, so a beat   |          | handshake, and no later than 6 while the | presentation in every run,   | passes         |
+   |     | is presented on its host port in cycle |          | host is ready, cycles in which the       | paused while the walker may  |                |
+   |     | 4, while the plan stated cycle 3.      |          | walker reads the lane's scoreboard       | read the scoreboard, with    |                |
+   |     |                                        |          | included (RSJ Interface Description,     | the spread printed           |                |
+   |     |                                        |          | section 4.2).                            |                              |                |
    +-----+----------------------------------------+----------+------------------------------------------+------------------------------+----------------+
    | R4  | With all four planes down together the | high     | A plane returns once its lane has        | Murphi message model,        | run and model  |
    |     | walker waited for an eligible plane,   |          | drained, plane_down is low and its       | plane_loss run with all four | pass           |
@@ -101,10 +107,10 @@ the architecture gets the same review, and its faults are added here.
    |     | column 63 um wide, against 44 um.      |          | of about 48 um at under 65% local        |                              |                |
    |     |                                        |          | density (RSJ Design Plan, section 4.2).  |                              |                |
    +-----+----------------------------------------+----------+------------------------------------------+------------------------------+----------------+
-   | R13 | 96 slots instead of 128 save about     | medium   | The floor of 80 slots comes first, and   | trial synthesis record with  | R01 recorded   |
+   | R13 | 96 slots instead of 128 save about     | medium   | The floor of 85 slots comes first, and   | trial synthesis record with  | R01 recorded   |
    |     | 1,500 cells but lower the round trip   |          | the size rule applies above it (RSJ      | the cell counts at both ends |                |
    |     | that still carries one read a cycle    |          | Design Plan, section 1).                 | of the range                 |                |
-   |     | from 112 to 80 cycles.                 |          |                                          |                              |                |
+   |     | from 107 to 75 cycles.                 |          |                                          |                              |                |
    +-----+----------------------------------------+----------+------------------------------------------+------------------------------+----------------+
    | S1  | A tag whose final beat is still in the | high     | The lane drains first and only then are  | plane_loss run with a final  | run and model  |
    |     | lane when its plane is fenced is       |          | the outstanding bits copied. The plane   | beat in the lane at the      | pass           |
@@ -169,4 +175,27 @@ the architecture gets the same review, and its faults are added here.
    |     | against 13,400, so the plan's 228 x    |          | the cell estimate. No function was cut.  |                              |                |
    |     | 114 um core would be far above 54%     |          |                                          |                              |                |
    |     | utilization.                           |          |                                          |                              |                |
+   +-----+----------------------------------------+----------+------------------------------------------+------------------------------+----------------+
+   | L1  | After 256 fences of one plane (a pair  | high     | The generation rises only at a drain in  | planeloss run: a beat held   | planeloss run  |
+   |     | of CONTROL writes each, or a flapping  |          | which tags become pending, and never     | across 256 fences, a plane   | passes; fails  |
+   |     | plane_down) the 8-bit generation came  |          | wraps. A plane whose generation 255 is   | lost 256 times with a tag    | on the         |
+   |     | round again, so a beat held back since |          | spent stays fenced until a core reset    | outstanding, and the         | previous RTL   |
+   |     | the first fence passed every check of  |          | (RSJ Interface Description, section      | generation rule judged at    |                |
+   |     | section 4.1, was written at another    |          | 6.5).                                    | every fence                  |                |
+   |     | read's host address and retired that   |          |                                          |                              |                |
+   |     | read's tag a beat early.               |          |                                          |                              |                |
+   +-----+----------------------------------------+----------+------------------------------------------+------------------------------+----------------+
+   | L2  | A fabric reset cleared the held        | high     | A fabric reset alone leaves the toggle   | bridge fabric-reset check    | check passes;  |
+   |     | request word one fabric edge after the |          | and the held word unchanged. They are    | (make check-bridge-reset):   | fails on the   |
+   |     | request toggle, while the core half    |          | cleared only while the fabric half sees  | nine delay sets at 12 core   | previous RTL   |
+   |     | could still sample it. With path       |          | both domains in reset (RSJ Interface     | clock phases, resets around  |                |
+   |     | delays inside the 1,111 ps bound, a    |          | Description, section 9.2, and RSJ Design | the request edge and while   |                |
+   |     | write of 0x7ABC to BEAT_LIMIT_1 became |          | Plan, section 5.3).                      | idle                         |                |
+   |     | a write to CONTROL.                    |          |                                          |                              |                |
+   +-----+----------------------------------------+----------+------------------------------------------+------------------------------+----------------+
+   | L3  | With the fix of L2, the request        | low      | At power-up both resets must be low      | the own four-state           | rule only      |
+   |     | registers of the crossing stay unknown |          | together for at least 20 ns (RSJ         | simulation, which releases   |                |
+   |     | in a four-state simulation when the    |          | Interface Description, section 9.3). In  | both resets together         |                |
+   |     | two resets do not overlap at power-up, |          | silicon any power-up value is consistent |                              |                |
+   |     | and register accesses then hang.       |          | after a core reset.                      |                              |                |
    +-----+----------------------------------------+----------+------------------------------------------+------------------------------+----------------+

@@ -313,8 +313,9 @@ in this order:
 
 Plane N enters service in the first cycle in which its drain is complete,
 ``plane_down[N]`` is low and its enable bit is set, and its fenced bit in
-STATUS then clears. Descriptors sent earlier are accepted while slots are
-free and wait for an eligible plane.
+STATUS then clears. Up to 7 descriptors sent earlier are accepted (5 or 6
+for reads of more than 4,096 bytes, RSJ Interface Description, section
+5.1) and wait for an eligible plane.
 
 6 Power
 =======
@@ -496,9 +497,12 @@ bits hold until the next accepted start.
 8.1 Limits of use
 -----------------
 
-- One read a cycle is sustained only while each read lives for at most 96
-  cycles, which holds a plane round trip of up to 80 cycles (RSJ Interface
+- One read a cycle is sustained only while each read lives for at most 94
+  cycles, which holds a plane round trip of up to 75 cycles (RSJ Interface
   Description, section 4.3, and RSJ Design Plan, section 1).
+- A plane whose generation has reached 255 and that is lost again with
+  sub-requests outstanding stays fenced until a core reset (RSJ Interface
+  Description, section 6.5).
 - A sub-request reissued after a plane loss returns every beat again, so
   host bytes already written can be written a second time with the same
   data (RSJ Interface Description, section 6.2).

@@ -206,10 +206,12 @@ dropped without effect and counted in DROP_COUNT_N.
 4.2 Latency and backpressure
 ----------------------------
 
-A beat accepted on ``plN_rsp`` at rising edge t is transferred on
-``hwN`` at edge t+4 at the earliest, and no later than edge t+6 while
-``hwN_ready`` stays high. When ``hwN_ready`` is low the lane stalls and
-``plN_rsp_ready`` falls within two cycles. No accepted beat is lost or
+A beat accepted on ``plN_rsp`` at rising edge t is presented on ``hwN``
+from edge t+4, and no later than edge t+6 while ``hwN_ready`` stays high,
+cycles in which the walker reads scoreboard N included. When a beat waits
+on ``hwN`` and ``hwN_ready`` is low, the lane stalls and ``plN_rsp_ready``
+falls within two cycles. Until then the lane keeps taking beats. No
+accepted beat is lost or
 written twice. Beats of one plane are written in the order in which they
 were accepted.
 
@@ -234,9 +236,9 @@ accepted.
 
 The block sustains four accepted response beats, one issued sub-request
 and one completion per cycle, provided that every read lives for at most
-``PARENT_SLOTS`` cycles from its descriptor to its completion. A read's
-lifetime is the plane round trip plus about 16 cycles of the block's own
-latency.
+``PARENT_SLOTS`` - 2 cycles from the acceptance of its descriptor to the
+acceptance of its completion. A 128-byte read lives for the plane round
+trip plus 19 cycles.
 
 5 Issue path
 ============
@@ -244,9 +246,14 @@ latency.
 5.1 Slot allocation
 -------------------
 
-``desc_ready`` is high when a parent slot is free and the intake can take
-another descriptor, and low during a reset and while BIST runs. An accepted
-descriptor is stored in the parent store and its slot's count is loaded.
+``desc_ready`` is high when a parent slot is free and the intake's
+two-entry skid has room, and low during a reset and while BIST runs. An
+accepted descriptor is stored in the parent store and its slot's count is
+loaded. Accepted reads wait ahead of issue in the skid, in intake stages D1
+and D2 and in the splitter, which holds the read being split and two
+formed sub-requests. With no sub-request issued, ``desc_ready`` therefore
+falls after exactly 7 accepted descriptors of one sub-request each (4,096
+bytes or less), 6 of two sub-requests and 5 of three or more.
 
 5.2 Plane choice and limits
 ---------------------------
@@ -261,11 +268,12 @@ hold:
 - its request register has a free entry.
 
 Among the eligible planes the next one after the last chosen plane, in
-round-robin order, is taken. The tag taken is the lowest free tag of the
-plane. The outstanding beat count of a plane rises by B at issue and falls
-by one for each of its beats that passes the checks of section 4.1. At most
-one sub-request is issued per cycle over all planes. If no plane is
-eligible, issue waits.
+round-robin order, is taken. After a core reset the last chosen plane
+counts as plane 3, so plane 0 is chosen first. The tag taken is the lowest
+free tag of the plane. The outstanding beat count of a plane rises by B at
+issue and falls by one for each of its beats that passes the checks of
+section 4.1. At most one sub-request is issued per cycle over all planes.
+If no plane is eligible, issue waits.
 
 A sub-request waits in the plane's request register until the plane
 accepts it. The register holds two entries.
@@ -292,7 +300,14 @@ Read and write of one macro         Never issued in one cycle on one address; th
 address in one cycle                read or does not use its data
 Descriptor and completion on one    A slot is free only after its completion was accepted
 slot
-BIST start and traffic              Refused unless the block is idle (section 8)
+BIST start and traffic              Refused unless the block is idle. A descriptor accepted at either
+                                    of the last two edges before ``desc_ready`` falls waits until BIST
+                                    ends (section 8)
+A fence of plane N and a CONTROL    The fence wins if the write reaches the core in the cycle of the
+write that sets bit N               fence or the next. A later write is an early enable (section 6.4)
+A ``plane_down`` fence and a        One fence and one drain, so the generation rises by one at most
+register fence of one plane in one
+cycle
 ==================================  ===============================================================
 
 6 Plane loss and reissue
@@ -305,7 +320,7 @@ Plane N is fenced by a rising edge of ``plane_down[N]`` (after
 synchronization), or by a register write that clears enable bit N while
 the plane is in service. At the fence:
 
-- the plane's enable bit is cleared and its generation rises by one,
+- the plane's enable bit is cleared,
 - the plane receives no new sub-request,
 - the plane's request register is emptied (section 6.3),
 - every beat that arrives on ``plN_rsp`` from then on is accepted and
@@ -325,8 +340,9 @@ already past the first stage are written normally, and tags whose final
 beat is written in this time retire normally. Only then, in one cycle, the
 tags still outstanding on plane N become pending reissue, stop being
 outstanding, and the plane's outstanding read and beat counts are set to
-zero. A pending tag is not free for a new sub-request until the walker has
-taken it.
+zero. If any tag becomes pending, the plane's generation rises by one in
+the same cycle, or is spent if it is 255 (section 6.5). A pending tag is not free for a new
+sub-request until the walker has taken it.
 
 The walker takes pending tags one at a time, visiting the planes in
 round-robin order. For each it reads the tag's host address and slot, reads
@@ -353,7 +369,8 @@ without a transfer. The withdrawn sub-request is reissued by the walker.
 ---------------------
 
 A fenced plane returns to service in the first cycle in which its drain is
-complete, ``plane_down[N]`` is low and its enable bit is set. Software may
+complete, ``plane_down[N]`` is low, its enable bit is set and its
+generation is not spent (section 6.5). Software may
 set the enable bit before the other conditions hold. The walker's progress
 does not delay the return. A plane that returned can receive reissued
 sub-requests.
@@ -361,9 +378,21 @@ sub-requests.
 6.5 Generations
 ---------------
 
-Each plane has an 8-bit generation, reset to 0, that rises by one at each
-fence and wraps from 255 to 0. Beats that carry an older generation are
-dropped (section 4.1).
+Each plane has an 8-bit generation, reset to 0. It rises by one at the end
+of a drain in which tags become pending, and at no other time. A drain with
+no tag outstanding keeps the generation, since no copy was lost. The
+generation never wraps, so every sub-request that was lost on a plane in
+service carries a generation below the current one, and its beats are
+dropped (section 4.1) however many fences have passed since.
+
+A drain in which tags become pending while the generation is 255 spends the
+generation. The plane then stays fenced until a core reset, so the beats of
+its lost sub-requests, which carry 255, are dropped as those of a fenced
+plane. Its pending tags are reissued on the other planes. A spent plane
+reads as fenced in STATUS, 255 in GENERATION_N and its enable bit as last
+written, and no register shows the spent state itself. Pending tags stay
+pending while no plane is in service, so a block whose planes are all spent
+is not idle and refuses BIST until a core reset.
 
 7 Registers
 ===========
@@ -377,7 +406,9 @@ slave inserts wait states while the access crosses into the core domain.
 A transfer ends with an ERROR response (two cycles, ``ahb_hresp`` high)
 when ``ahb_hsize`` is not 2 (word), when ``ahb_haddr[1:0]`` is not 0, or
 when the core domain is in reset. Unmapped addresses read as 0, ignore
-writes and respond OKAY. Registers not named writable ignore writes.
+writes and respond OKAY. Registers not named writable ignore writes. Bits
+not named in section 7.2 read as 0. A transfer that ends with ERROR has no
+effect.
 
 7.2 Register map
 ----------------
@@ -408,9 +439,11 @@ Offset    Name                Access  Reset       Fields
 
 RW0C counters are 32 bits, wrap at 2^32, and are cleared by a write of any
 value. Failing-macro bits 0 to 3 are the scoreboards of planes 0 to 3, bits
-4 to 7 the parent-store macros 0 to 3. The idle bit is set when no slot is
-allocated, no tag is outstanding or pending, the walker is idle and every
-pipeline is empty.
+4 to 7 the parent-store macros 0 to 3. The walker busy bit is set while
+the walker is handling a pending tag. It reads 0 between tags and while
+every plane is fenced, with reissue pending set. The idle bit is set when
+no slot is allocated, no tag is outstanding or pending, the walker is idle
+and every pipeline is empty.
 
 7.3 Register updates against traffic
 ------------------------------------
@@ -419,7 +452,10 @@ A limit written while sub-requests are outstanding applies to issue
 decisions from the second cycle after the write reaches the core, and does
 not recall anything already issued. A counter
 event in the same cycle as a clearing write is lost. A write that sets an
-enable bit of a plane in service has no effect.
+enable bit of a plane in service has no effect. A write that sets the
+enable bit of a fenced plane is an early enable (section 6.4), so a
+read-modify-write of CONTROL can set the bit of a plane fenced between the
+read and the write.
 
 8 BIST
 ======
@@ -431,7 +467,9 @@ refused bit is set and nothing else changes. While BIST runs, busy is set,
 completion is sent. At the end, busy clears, done is set, and fail and the
 failing-macro bits give the result. Done, fail, refused and the failing
 macros hold until the next accepted start. The macro contents after BIST
-are undefined, which is harmless because the block is idle.
+are undefined, which is harmless because the block is idle. A descriptor
+accepted at either of the last two edges before ``desc_ready`` falls for
+BIST waits in the intake until BIST ends.
 
 9 Resets
 ========
@@ -459,16 +497,21 @@ issued to it before the reset have been answered or discarded by the plane.
 An AHB-Lite access that starts while the core is in reset, or that the
 core domain has not answered when it enters reset, ends with an ERROR
 response. An access that the core answered before it entered reset ends
-normally.
+normally. An access whose address phase is taken at the first or second
+rising edge of ``fabric_clk`` after the core logic leaves reset (the third
+if setup is missed) also ends with ERROR.
 
 9.2 Fabric reset
 ----------------
 
 ``fabric_rst_n`` is synchronized into ``fabric_clk`` in the same way.
 During a fabric reset ``ahb_hreadyout`` is high, ``ahb_hresp`` low and
-``ahb_hrdata`` 0. The core half of the register crossing is cleared too.
-A register write that had already reached the core domain completes, and
-one that had not is lost. The data path is not affected.
+``ahb_hrdata`` 0. A fabric reset leaves the address, write bit and write
+data of an access in flight unchanged, so the core domain takes the access
+whole or drops it. An access whose request reaches the core domain before
+the reset does is carried out, and one whose request arrives with or after
+the reset is lost. No other register is written in either case, and the
+lost access has no effect. The data path is not affected.
 
 9.3 Minimum length
 ------------------
@@ -477,9 +520,14 @@ Each reset must be held low for at least 20 ns with both clocks running,
 which is 18 cycles of ``core_clk`` and 10 of ``fabric_clk``. This covers
 the two-stage synchronizer of the reset in its own domain and in the other
 domain, the handshake of the register crossing, and the pipeline clear.
+At power-up both resets must be low together for at least 20 ns, because
+the request registers of the register crossing take their reset values only
+while both domains are in reset. ``fabric_clk`` may stop while no register
+access is in flight, since the data path does not use it.
 
 10 Plane status
 ===============
 
 ``plane_down`` is asynchronous and is synchronized by two stages of
 ``core_clk``. A pulse shorter than two ``core_clk`` periods may be missed.
+``plane_down[N]`` must stay high while plane N cannot answer.

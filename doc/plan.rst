@@ -39,30 +39,38 @@ to drain and reissues the plane's outstanding sub-requests on the planes in
 service (RSJ Interface Description, section 6).
 
 The number of parent slots is the parameter ``PARENT_SLOTS``, from 96 to
-128, planned at 128. One read a cycle is sustained only while each read
-lives for at most ``PARENT_SLOTS`` cycles. A read lives for the plane round
-trip plus the block's own latency. The following table derives that latency
-from the pipelines of section 3.
+128, planned at 128. A slot takes its next descriptor two cycles after the
+completion of its read is accepted, so one read a cycle is sustained only
+while each read lives for at most ``PARENT_SLOTS`` - 2 cycles, from the
+acceptance of its descriptor to the acceptance of its completion. A read
+lives for the plane round trip plus the block's own latency. The following
+table divides that latency over the pipelines of section 3.
 
 .. table::
 
    ====================================================  ==========
    Part of a read's life                                 Cycles
    ====================================================  ==========
-   Descriptor intake, skid and slot allocation (est.)    2
+   Descriptor intake, skid and slot allocation (est.)    3
    Issue, S0 to S2                                       3
    Remaining beats of a 128-byte read on one lane        3
-   Response, J0 to J3, final beat to host write          4
-   Completion, C0 to C3                                  4
-   Block latency                                         16
+   Response, input skid and J0 to J3, final beat to      5
+   host write
+   Completion, C0 to C3, to its acceptance (est.)        5
+   Block latency                                         19
    ====================================================  ==========
 
-The testbench plane model answers after 64 cycles, so a read lives for 80
-cycles and ``PARENT_SLOTS`` must be at least 80. At 128 slots one read a
-cycle holds up to a plane round trip of 112 cycles, and at 96 slots up to
-80. Trial synthesis gives the cell counts at both ends of the range, and the
-final value is the one at or above the floor that comes nearest 48,000
-placed cells.
+The testbench plane model answers after 64 cycles, so a read lives for 83
+cycles and ``PARENT_SLOTS`` must be at least 85. At 128 slots one read a
+cycle holds up to a plane round trip of 107 cycles, and at 96 slots up to
+75. The total of 19 cycles was measured on the RTL by the lifetime probe
+(``scripts/study/lifetime_probe.sv``, four planes that present each beat a
+fixed number of cycles after they take the request) at round trips of 64,
+75, 76 and 80 cycles, which gave 1.000, 1.000, 0.990 and 0.950 reads a
+cycle at 96 slots. The split between intake and completion is estimated
+from the RTL. Trial synthesis gives the cell counts
+at both ends of the range, and the final value is the one at or above the
+floor that comes nearest 48,000 placed cells.
 
 2 Units
 =======
@@ -108,9 +116,10 @@ region of the floorplan (section 4) that holds each.
 3.1 Stages and latency
 ----------------------
 
-Each stage is one ``core_clk`` cycle. A beat accepted on ``plN_rsp`` is
-written to ``hwN`` four cycles later when the host is ready, against the
-limit of six (RSJ Interface Description, section 4.2). J0 to J2 stall
+Each stage is one ``core_clk`` cycle. A beat accepted on ``plN_rsp`` passes
+an input skid and is presented on ``hwN`` four cycles later when the host
+is ready, against the limit of six (RSJ Interface Description, section
+4.2). J0 to J2 stall
 together on a registered skid-occupied flag, which holds J1's count update
 and the scoreboard output, so an accepted beat is never lost or written
 twice. Every ready is registered, with a two-entry skid where a stage can
@@ -127,7 +136,8 @@ corner before derating.
    Stage  Work                                                Budget       Budget    Logic
                                                               class        (ps)      (ps, est.)
    =====  ==================================================  ===========  ========  ==========
-   J0     plane port pins to the J0 register                  input        554       50
+   Skid   plane port pins to the two-entry input skid         input        554       50
+   J0     skid head to the J0 register                        register     902       50
    J0     tag to scoreboard read address                      macro in     774       60
    J0     checks to J1 (128-to-1 outstanding bit, 8-bit       register     902       250
           compare)
@@ -474,8 +484,15 @@ more, which keeps the reset fan-out inside the unit. The logic therefore
 enters reset at the third clock edge after the reset port falls and leaves
 it at the third edge after it rises, with one more edge if the first stage
 misses setup (RSJ Interface Description, section 9). Each reset is also
-synchronized into the other domain, where it clears that domain's half of
-the register crossing.
+synchronized into the other domain, where that domain's half of the
+register crossing drops a pending request. A fabric reset alone leaves the
+request toggle and its held word unchanged, so the core half takes a
+request in flight whole or drops it. They are cleared only while the
+fabric half sees both domains in reset, which can last up to three
+``fabric_clk`` edges after the core has left reset. The registered fabric
+reset then reaches the core half one ``fabric_clk`` cycle (2 ns) before the
+cleared toggle, more than the 1.111 ns bound of either path, so the core
+half sees the reset first and ignores the toggle.
 
 Valid and ready outputs of the data ports are gated by the registered
 reset, so they fall at the edge at which the logic enters reset and change
@@ -486,8 +503,7 @@ of the neighbouring blocks.
 The minimum length of each reset is the time until every register that it
 clears has seen one edge in reset and the two halves of the register
 crossing agree. The following table follows the longest chain for each
-reset, with times from the fall of the reset port, so steps in different
-domains overlap.
+reset, with times from the fall of the reset port.
 
 .. table::
 
@@ -500,29 +516,29 @@ domains overlap.
    +------------------+----------------------------------------------+------------------+----------+
    |                  | Core pipelines and state cleared             | 1 ``core_clk``   | 5.6      |
    +------------------+----------------------------------------------+------------------+----------+
-   |                  | Fabric half sees the core reset (two stages, | 3 ``fabric_clk`` | 6.0      |
+   |                  | Fabric half sees the core reset (two stages, | 3 ``fabric_clk`` | 10.4     |
    |                  | one edge for setup)                          |                  |          |
    +------------------+----------------------------------------------+------------------+----------+
-   |                  | A request toggled up to then reaches the     | 3 ``core_clk``   | 9.3      |
+   |                  | A request toggled up to then reaches the     | 3 ``core_clk``   | 13.7     |
    |                  | core half                                    |                  |          |
    +------------------+----------------------------------------------+------------------+----------+
-   |                  | Acknowledge pulled level with the request    | 1 ``core_clk``   | 10.4     |
+   |                  | Acknowledge pulled level with the request    | 1 ``core_clk``   | 14.8     |
    +------------------+----------------------------------------------+------------------+----------+
    | ``fabric_rst_n`` | Fabric logic enters reset (two stages, unit  | 4 ``fabric_clk`` | 8.0      |
    |                  | register, one edge for setup)                |                  |          |
    +------------------+----------------------------------------------+------------------+----------+
-   |                  | Request toggle cleared                       | 1 ``fabric_clk`` | 10.0     |
+   |                  | The reset and a request sent up to then      | 3 ``core_clk``   | 11.3     |
+   |                  | reach the core half (two stages, one edge    |                  |          |
+   |                  | for setup)                                   |                  |          |
    +------------------+----------------------------------------------+------------------+----------+
-   |                  | Cleared toggle reaches the core half         | 3 ``core_clk``   | 13.3     |
+   |                  | A register access already started completes  | 2 ``core_clk``   | 13.6     |
    +------------------+----------------------------------------------+------------------+----------+
-   |                  | A register access already started completes  | 2 ``core_clk``   | 15.6     |
-   +------------------+----------------------------------------------+------------------+----------+
-   |                  | Acknowledge pulled level with the request    | 1 ``core_clk``   | 16.7     |
+   |                  | Acknowledge pulled level with the request    | 1 ``core_clk``   | 14.7     |
    +------------------+----------------------------------------------+------------------+----------+
 
-The longest chain ends after 16.7 ns. Each reset must therefore be held
+The longest chain ends after 14.8 ns. Each reset must therefore be held
 low for at least 20 ns with both clocks running, which is 18 cycles of
-``core_clk`` and 10 of ``fabric_clk`` and leaves 3.3 ns of margin. An
+``core_clk`` and 10 of ``fabric_clk`` and leaves 5.2 ns of margin. An
 acknowledge that is still in the fabric half's synchronizer when the reset
 ends is handled by the bridge, which starts no new request until the two
 toggles agree.

@@ -12,7 +12,7 @@ four-macro parent store).
 
 ![Routed rsj, run R14b, the release 1.2 candidate: macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r14b_layout.png)
 
-**Status: signed off, release 1.1; release 1.2's candidate R14b signed off, its clean build not yet run.** Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes. The release run of release 1.1 (run R13, commit 66ce523) rebuilt the block from a fresh clone and ended SIGNOFF PASS with the same figures. Release 1.2 (area and power recovery at the global-route stage, ahead of the one detailed route) has a signed-off candidate layout, run R14b: SIGNOFF PASS with `--record` at 116.69 mW, 13,907.8 um2, setup +7.1 ps and hold +2.1 ps, every own check passing (section "Release 1.2 (in progress)"). Release 1.2 is not given until the clean build R14 has run; the flow on this commit is release 1.2's, and release 1.1 builds from its own commit.
+**Status: RTL changed after sign-off; its layout, run R15, is being built.** Commit 97bf201 mends two data faults (RSJ Design Review, rows L1 to L3): a beat held back across 256 fences of its plane was written into another read's host buffer, and a fabric reset could turn a register write in flight into a write of a mixed word to another register. The signed-off layouts below, release 1.1's R12 and release 1.2's candidate R14b, are of the RTL before that commit. Run R15 builds the mended RTL from synthesis with the flow of commit 6b35c23 (run record R15). Earlier status: Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes. The release run of release 1.1 (run R13, commit 66ce523) rebuilt the block from a fresh clone and ended SIGNOFF PASS with the same figures. Release 1.2 (area and power recovery at the global-route stage, ahead of the one detailed route) has a signed-off candidate layout, run R14b: SIGNOFF PASS with `--record` at 116.69 mW, 13,907.8 um2, setup +7.1 ps and hold +2.1 ps, every own check passing (section "Release 1.2 (in progress)"). Release 1.2 is not given until the clean build R14 has run; the flow on this commit is release 1.2's, and release 1.1 builds from its own commit.
 
 Run R12 (run record R12) is the ECO stage in two
 passes on R09's routed database (run record R09: RTL
@@ -167,7 +167,7 @@ cd2f6ce on R09's routed database, and the sign-off run of commit
 | Response beats per cycle | 4 | 4.000 | bench `+test=virus` and `+test=sustained` | cd64a25 |
 | Issues per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | cd64a25 |
 | Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained` | cd64a25 |
-| Beat to host write port | within 6 cycles | 4 cycles, every beat | bench, all 16 runs | cd64a25 |
+| Beat to host write port | within 6 cycles | presented 4 cycles after the plane handshake at most (FIGURE rsp_to_host_latency_max); the bench does not time beats from a fence until the walker is quiet, where a walker read of the scoreboard stalls the lane and up to 6 are allowed | bench `+test=sustained`, `virus` and `backpressure` | 97bf201 |
 | Setup at SS, `func`, placed | 0 at sign-off | +3.2 ps, TNS 0 (ideal clocks) | R09 | 117dcbe |
 | Global route | no overflow | 0 overflow, 32.0% usage, 916,579 um | R09 | 117dcbe |
 | Detailed routing | no violations | 0 after 8 passes (2 h 27 min at 8 threads, beside the own IR study on R09's placement and sign-off's early check for its first 70 minutes), 0 antenna violations | R09 | 117dcbe |
