@@ -318,7 +318,8 @@ cycle
 
 Plane N is fenced by a rising edge of ``plane_down[N]`` (after
 synchronization), or by a register write that clears enable bit N while
-the plane is in service. At the fence:
+the plane is in service. A write that clears several enable bits fences those planes
+at the same edge. At the fence:
 
 - the plane's enable bit is cleared,
 - the plane receives no new sub-request,

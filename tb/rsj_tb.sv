@@ -472,6 +472,8 @@ module rsj_tb;
   bit          post_reset_fenced [4];
   longint      fence_edge [4];
   longint      fence_window_end [4];
+  longint      withdrawal_edge [4];
+  logic [95:0] withdrawn [$];
   longint      fence_activity_until;
   bit          walker_quiet;
   int          fence_epoch;
@@ -679,6 +681,7 @@ module rsj_tb;
       post_reset_fenced[n]    = 1;
       fence_edge[n]           = -1000;
       fence_window_end[n]     = -1000;
+      withdrawal_edge[n]      = -1000;
       plane_reads[n]          = 0;
       plane_beats[n]          = 0;
       max_plane_reads[n]      = 0;
@@ -965,6 +968,7 @@ module rsj_tb;
     end
     first_issue.delete();
     lost.delete();
+    withdrawn.delete();
     for (int n = 0; n < 4; n++) begin
       lane[n].delete();
       fence_count[n]          = 0;
@@ -1058,6 +1062,14 @@ module rsj_tb;
     else begin
       note_return(plane);
       observe_generation(plane, int'(generation), $sformatf("plane %0d sub-request generation", plane));
+    end
+
+    // a withdrawn sub-request comes back with its own fields
+    for (int i = withdrawn.size() - 1; i >= 0; i--) begin
+      if (withdrawn[i][51:0] == request[51:0] && withdrawn[i][63:52] == request[63:52]
+          && withdrawn[i][95:79] == request[95:79]) begin
+        withdrawn.delete(i);
+      end
     end
 
     // first issue in descriptor order
@@ -1476,6 +1488,8 @@ module rsj_tb;
           if (!req_valid[n]) begin
             if (edge_count >= fence_edge[n] && edge_count <= fence_window_end[n] + 4) begin
               withdrawals_seen++;
+              withdrawal_edge[n] = edge_count;
+              withdrawn.push_back(prev_req_data[n]);
               prove_rise(n, fence_count[n] - 1, "a sub-request was withdrawn");
             end
             else begin
@@ -2011,7 +2025,7 @@ module rsj_tb;
     end
   endtask
 
-  task automatic wait_in_service_work(input int plane);
+  task automatic mark_in_service_work(input int plane);
     logic [31:0] status;
     logic [31:0] value;
     int          tries;
@@ -2041,6 +2055,10 @@ module rsj_tb;
         observe_generation(plane, int'(value[7:0]), $sformatf("GENERATION_%0d after the return reads", plane));
       end
     end
+  endtask
+
+  task automatic wait_in_service_work(input int plane);
+    mark_in_service_work(plane);
     poll_walker_quiet_work(6);
   endtask
 
@@ -2173,6 +2191,10 @@ module rsj_tb;
     if (first_issue.size() > 0) begin
       fail($sformatf("%0d sub-requests were never issued", first_issue.size()));
     end
+    if (withdrawn.size() > 0) begin
+      fail($sformatf("%0d withdrawn sub-requests were never reissued", withdrawn.size()));
+      withdrawn.delete();
+    end
 
     reg_read(REG_STATUS, value);
     if (!value[13] || value[12] || value[11:8] != 4'h0) begin
@@ -2268,11 +2290,15 @@ module rsj_tb;
     plane_down = plane_down & ~planes;
     wait_core(urange(2, 12));
     set_control_work(control_mirror | planes);
+
+    // A plane still taken as fenced while it holds reissued tags would keep
+    // the walker poll open, so every plane is marked in service first.
     for (int n = 0; n < 4; n++) begin
       if (planes[n]) begin
-        wait_in_service_work(n);
+        mark_in_service_work(n);
       end
     end
+    poll_walker_quiet_work(6);
   endtask
 
   // ==========================================================================
@@ -2743,13 +2769,20 @@ module rsj_tb;
     $display("REISSUE_COUNT %0d, %0d sub-requests finished in the lane after their plane was fenced", value, fence_retired);
     check_idle_registers();
 
+    // sub-requests held in the request registers at a fence
+    withdraw_at_register_fence();
+    for (int n = 0; n < 4; n++) begin
+      withdraw_at_plane_down(n);
+    end
+    check_idle_registers();
+
     // walker holds an entry that no plane can take, both ways round
     walker_holds_entry(0, 1);
     walker_holds_entry(1, 0);
 
-    // late beat after 256 fences, and a plane that spends its generation
+    // late beat after 256 fences, and generations spent on every plane
     stale_beat_after_fences();
-    generation_spent_plane();
+    spend_generations();
   endtask
 
   // Each of the last phases starts from a core reset, with every generation
@@ -2860,76 +2893,252 @@ module rsj_tb;
     check_idle_registers();
   endtask
 
-  // Plane 1 holds every sub-request, and plane 0 takes none while its
-  // READ_LIMIT is 0, so the one tag of the read goes back to plane 1 after
-  // each loss. The 256th loss finds the generation at 255 and spends it.
-  task automatic generation_spent_plane();
+  // Loses the planes once more at generation 255, drops plane_down and sets
+  // every enable bit again
+  task automatic last_loss(input logic [3:0] planes);
+    @(posedge core_clk);
+    #(core_period * real'(urange(10, 80)) / 100.0);
+    plane_down = plane_down | planes;
+    for (int n = 0; n < 4; n++) begin
+      if (planes[n]) begin
+        plane_lose[n] <= !plane_lose[n];
+      end
+    end
+    wait_core(10);
+    #(core_period * real'(urange(10, 80)) / 100.0);
+    plane_down = plane_down & ~planes;
+    wait_core(4);
+    set_control(4'hF);
+    wait_core(200);
+  endtask
+
+  // Every plane holds the one tag of a 32-byte read at a READ_LIMIT of 1, so
+  // after each joint loss every plane takes one tag back. After 255 losses
+  // planes 1 and 3 are lost once more, which spends them, and their tags move
+  // to planes 0 and 2. The last loss spends planes 0 and 2, whose tags then
+  // stay pending with no plane left in service.
+  task automatic spend_generations();
     logic [31:0] value;
-    int          requests;
+    int          requests [4];
     int          cycles;
+    int          holding;
 
     core_reset_phase();
-    set_planes(3, 0, 0, 0);
-    plane_round_trip[1] = 1000000;
-    reg_write(REG_READ_LIMIT, 32'd0);
-    reg_write(REG_READ_LIMIT + 12'h4, 32'd1);
-    set_control(4'b0011);
-    wait_in_service(0);
-    wait_in_service(1);
-    queue_read(32, 0);
+    set_planes(1000000, 0, 0, 0);
+    set_limits(1, 32'h1000);
+    set_control(4'hF);
+    for (int n = 0; n < 4; n++) begin
+      wait_in_service(n);
+    end
+    for (int i = 0; i < 4; i++) begin
+      queue_read(32, 0);
+    end
 
     for (int i = 0; i < 256; i++) begin
       cycles = 0;
-      while (plane_reads[1] < 1 && cycles < 2000) begin
+      forever begin
+        holding = 0;
+        for (int n = 0; n < 4; n++) begin
+          holding += (plane_reads[n] >= 1) ? 1 : 0;
+        end
+        if (holding == 4 || cycles >= 2000) begin
+          break;
+        end
         @(posedge core_clk);
         cycles++;
       end
-      if (plane_reads[1] < 1) begin
-        fail($sformatf("no sub-request outstanding on plane 1 before loss %0d", i + 1));
+      if (holding < 4) begin
+        fail($sformatf("%0d planes hold a sub-request before loss %0d, expected all four", holding, i + 1));
       end
       if (i < 255) begin
-        outage(4'b0010, 0, 0, 8);
+        outage(4'hF, 0, 0, 8);
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      requests[n] = requests_per_plane[n];
+    end
+
+    // planes 1 and 3 spent, their tags wait for room on planes 0 and 2
+    last_loss(4'b1010);
+    reg_expect(REG_STATUS, 32'h0000_0A0A, 32'h0000_0FFF, "STATUS with planes 1 and 3 spent");
+    reg_expect(REG_CONTROL, 32'hF, 32'hF, "CONTROL with planes 1 and 3 spent");
+    for (int n = 1; n < 4; n += 2) begin
+      reg_read(REG_GENERATION + 12'(4 * n), value);
+      observe_generation(n, int'(value[7:0]), $sformatf("GENERATION_%0d after 256 losses reads", n));
+    end
+    reg_write(REG_READ_LIMIT, 32'd2);
+    reg_write(REG_READ_LIMIT + 12'h8, 32'd2);
+    cycles = 0;
+    while (!(generation_spent[1] && generation_spent[3]) && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (!(generation_spent[1] && generation_spent[3])) begin
+      fail("the tags pending on planes 1 and 3 were not reissued on planes 0 and 2");
+    end
+    wait_core(20);
+    reg_expect(REG_STATUS, 32'h0000_000A, 32'h0000_0FFF, "STATUS after the tags of planes 1 and 3 moved");
+
+    // planes 0 and 2 spent, nothing left to take their tags
+    last_loss(4'b0101);
+    reg_expect(REG_STATUS, 32'h0000_050F, 32'h0000_3FFF, "STATUS with every plane spent");
+    for (int n = 0; n < 4; n += 2) begin
+      reg_read(REG_GENERATION + 12'(4 * n), value);
+      observe_generation(n, int'(value[7:0]), $sformatf("GENERATION_%0d after 256 losses reads", n));
+    end
+    reg_write(REG_BIST, 32'h1);
+    reg_read(REG_BIST, value);
+    if (value[3:0] != 4'b1000) begin
+      fail($sformatf("BIST start with every plane spent: BIST reads %h, expected only refused", value));
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (requests_per_plane[n] != requests[n] + ((n % 2 == 0) ? 1 : 0)) begin
+        fail($sformatf("plane %0d received %0d sub-requests after the last losses, expected %0d", n,
+                       requests_per_plane[n] - requests[n], (n % 2 == 0) ? 1 : 0));
       end
     end
 
-    // last loss, with the plane enabled again and plane_down low
-    requests = requests_per_plane[1];
-    set_plane_down(1, 1'b1);
-    plane_lose[1] <= !plane_lose[1];
-    wait_core(10);
-    set_plane_down(1, 1'b0);
-    wait_core(4);
-    set_control(4'b0011);
-    wait_core(200);
-    reg_expect(REG_STATUS, 32'h0000_020E, 32'h0000_0FFF, "STATUS with the generation of plane 1 spent");
-    reg_expect(REG_CONTROL, 32'h3, 32'hF, "CONTROL with the generation of plane 1 spent");
-    reg_read(REG_GENERATION + 12'h4, value);
-    observe_generation(1, int'(value[7:0]), "GENERATION_1 after 256 losses reads");
-
-    // the pending tag moves to plane 0
-    reg_write(REG_READ_LIMIT, 32'd1);
-    wait_drained(2000);
-    if (!generation_spent[1]) begin
-      fail("the tag pending on plane 1 was not reissued on another plane");
+    // a core reset brings every plane back, with the reads left pending lost
+    pulse_reset(1'b1, 1'b0, 0.0, 20.05);
+    access_after_reset(1'b1, 1'b0);
+    wait_core(40);
+    set_planes(3, 0, 0, 0);
+    common_setup(4'hF, 32, 32'h1000);
+    for (int n = 0; n < 4; n++) begin
+      requests[n] = requests_per_plane[n];
     end
-    reg_expect(REG_STATUS, 32'h0000_000E, 32'h0000_0FFF, "STATUS after the tag of plane 1 moved");
-    if (requests_per_plane[1] != requests) begin
-      fail($sformatf("plane 1 received %0d sub-requests after its generation was spent", requests_per_plane[1] - requests));
-    end
-    check_idle_registers();
-
-    // a core reset brings the plane back
-    core_reset_phase();
-    plane_round_trip[1] = 3;
-    common_setup(4'b0010, 32, 32'h1000);
     for (int i = 0; i < 8; i++) begin
       queue_read(256, 0);
     end
     wait_drained(2000);
-    if (requests_per_plane[1] < requests + 8) begin
-      fail("plane 1 took no sub-request after the core reset");
+    for (int n = 0; n < 4; n++) begin
+      if (requests_per_plane[n] != requests[n] + 2) begin
+        fail($sformatf("plane %0d took %0d of 8 reads after the core reset, expected 2", n, requests_per_plane[n] - requests[n]));
+      end
     end
     check_idle_registers();
+  endtask
+
+  // Every plane holds two sub-requests in its request register with
+  // pl_req_ready low, and one CONTROL write fences all four. The write
+  // reaches the core in one cycle, so every plane must withdraw at the same
+  // edge.
+  task automatic withdraw_at_register_fence();
+    logic [31:0] reissues_before;
+    logic [31:0] reissues_after;
+    int          requests [4];
+    longint      write_edge;
+    bit          same;
+
+    for (int n = 0; n < 4; n++) begin
+      plane_req_mode[n]   = 3;
+      plane_round_trip[n] = 3;
+      requests[n]         = requests_per_plane[n];
+    end
+    wait_core(4);
+    reg_read(REG_REISSUE, reissues_before);
+    for (int i = 0; i < 8; i++) begin
+      queue_read(32, 0);
+    end
+    wait_core(60);
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(REG_OUTSTANDING + 12'(4 * n), {1'b0, 15'd2, 8'h00, 8'd2}, 32'h7FFF_00FF,
+                 $sformatf("OUTSTANDING_%0d with two sub-requests held", n));
+      if (!req_valid[n]) begin
+        fail($sformatf("pl%0d_req_valid low with two sub-requests held", n));
+      end
+    end
+
+    // one write fences every plane
+    write_edge = edge_count;
+    set_control(4'h0);
+    wait_core(10);
+    same = 1;
+    for (int n = 0; n < 4; n++) begin
+      if (withdrawal_edge[n] <= write_edge) begin
+        fail($sformatf("pl%0d_req_valid did not fall without a transfer at the CONTROL write that fenced plane %0d", n, n));
+      end
+      if (withdrawal_edge[n] != withdrawal_edge[0]) begin
+        same = 0;
+      end
+      if (requests_per_plane[n] != requests[n]) begin
+        fail($sformatf("plane %0d took a sub-request with pl%0d_req_ready held low", n, n));
+      end
+    end
+    if (!same) begin
+      fail($sformatf("one CONTROL write fenced all four planes, but they withdrew at cycles %0d, %0d, %0d and %0d",
+                     withdrawal_edge[0], withdrawal_edge[1], withdrawal_edge[2], withdrawal_edge[3]));
+    end
+
+    // the eight sub-requests come back through the walker
+    for (int n = 0; n < 4; n++) begin
+      plane_req_mode[n] = 0;
+    end
+    set_control(4'hF);
+    for (int n = 0; n < 4; n++) begin
+      wait_in_service(n);
+    end
+    wait_drained(2000);
+    reg_read(REG_REISSUE, reissues_after);
+    if (reissues_after - reissues_before != 32'd8) begin
+      fail($sformatf("REISSUE_COUNT rose by %0d, expected 8 for the withdrawn sub-requests", reissues_after - reissues_before));
+    end
+    check_idle_registers();
+  endtask
+
+  // The plane holds two sub-requests with pl_req_ready low while the other
+  // planes answer, and plane_down takes it out of service. Both must be
+  // withdrawn within the fence window and reissued on the other planes.
+  task automatic withdraw_at_plane_down(input int plane);
+    logic [31:0] reissues_before;
+    logic [31:0] reissues_after;
+    int          requests;
+    int          cycles;
+    longint      down_edge;
+
+    for (int n = 0; n < 4; n++) begin
+      plane_req_mode[n]   = (n == plane) ? 3 : 0;
+      plane_round_trip[n] = 3;
+    end
+    requests = requests_per_plane[plane];
+    wait_core(4);
+    reg_read(REG_REISSUE, reissues_before);
+    for (int i = 0; i < 8; i++) begin
+      queue_read(32, 0);
+    end
+    cycles = 0;
+    while ((live_reads > 2 || desc_pending.size() > 0) && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    wait_core(20);
+    reg_expect(REG_OUTSTANDING + 12'(4 * plane), {1'b0, 15'd2, 8'h00, 8'd2}, 32'h7FFF_00FF,
+               $sformatf("OUTSTANDING_%0d with two sub-requests held", plane));
+
+    // plane down while its register is full
+    down_edge = edge_count;
+    set_plane_down(plane, 1'b1);
+    wait_core(10);
+    if (withdrawal_edge[plane] <= down_edge || withdrawal_edge[plane] > fence_window_end[plane]) begin
+      fail($sformatf("pl%0d_req_valid did not fall without a transfer within six edges of plane_down", plane));
+    end
+    wait_drained(2000);
+    if (withdrawn.size() > 0 || requests_per_plane[plane] != requests) begin
+      fail($sformatf("plane %0d: %0d withdrawn sub-requests left, %0d taken by the plane itself", plane,
+                     withdrawn.size(), requests_per_plane[plane] - requests));
+    end
+    reg_read(REG_REISSUE, reissues_after);
+    if (reissues_after - reissues_before != 32'd2) begin
+      fail($sformatf("REISSUE_COUNT rose by %0d, expected 2 for the sub-requests withdrawn on plane %0d",
+                     reissues_after - reissues_before, plane));
+    end
+
+    // back into service
+    plane_req_mode[plane] = 0;
+    set_plane_down(plane, 1'b0);
+    wait_core(4);
+    set_control(control_mirror | 4'(1 << plane));
+    wait_in_service(plane);
   endtask
 
   // The lost plane holds one sub-request and stays down. The kept plane is

@@ -287,10 +287,12 @@ module rsj_tb_plane
       end
     end
 
-    // Request ready: 0 always high, 1 random, 2 random with long stalls
+    // Request ready: 0 always high, 1 random, 2 random with long stalls,
+    // 3 held low
     case (req_ready_mode)
       0: req_ready <= 1'b1;
       1: req_ready <= chance(60);
+      3: req_ready <= 1'b0;
       default: begin
         if (stall_left > 0) begin
           stall_left--;

@@ -192,7 +192,7 @@ cd2f6ce on R09's routed database, and the sign-off run of commit
 | Placed cells | about 48,000 (limit 96,000) | 93,249 placed at 96 slots (taps aside, R09); 103,688 routed (R14b; R12 105,999) | R09, R14b | 117dcbe, 6b35c23 |
 | Synthesized cells | | 91,792 at 96 slots | R09 | 486bec8 |
 | RTL line / branch coverage | 90% / 90% | 99.0% / 98.4% (780 of 788 lines, 311 of 316 branches) | `signoff --only lock,design,bench,coverage,mutants` | d496369 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors (7, 28, 107) change only what the specification leaves free (RSJ Top-Level Testbench, section 6) | `signoff --only lock,design,bench,coverage,mutants` | d496369 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors (7, 17, 28) change only what no port or register can show (RSJ Top-Level Testbench, section 6) | `signoff --only lock,design,bench,mutants` | this commit's bench on 97bf201's RTL |
 | Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) | `make model` | e8371ad |
 | Scan | 16 + 2 balanced chains | 16 of 1,156 flops, 2 of 41 (`check_floorplan.py`) | R14b | 6b35c23 |
 | Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the final netlist | R14b, `make check-scan-flush` | 6b35c23 |
@@ -320,7 +320,7 @@ committed; a clean checkout rebuilds everything from committed files.
 - Detailed routing takes 2 h 01 min for the full route and 1 h 13 min and 1 h 05 min for the routes of release 1.1's two ECO passes, alone on the machine (R13), however small the change, since the router's first two passes sweep the whole die; each ECO pass peaks at 40 GB. R13's ECO passes ran up to 9% slower than R12's (88.3 and 80.6 against 81.0 and 76.5 minutes); the cause was not examined (record R13, section 2).
 - DRC is judged by sign-off on 68 of 338 windows; 241,328 markers in 16 rule families that stock blocks also break are not judged (R14b; R12 241,995 in 15).
 - Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 36.3 ps and hold up to 27.8 ps above the model at SS, R14b). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
-- Mutants: 28 of 30 and 19 of 20 caught. Survivors 7, 28 and 107 are answered by argument, not by a check (RSJ Top-Level Testbench, section 6). The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
+- Mutants: 27 of 30 and 20 of 20 caught. Survivors 7, 17 and 28 are answered by argument, not by a check (RSJ Top-Level Testbench, section 6). The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
 - The block is about twice the planned cell count (run record R01).
 - M8 and M9 carry 33% metal per rail, not the plan's 40% (RSJ Design Review, row D1).
 - Gate-level own checks are zero-delay: the scan flush covers shifting only, not capture, and the four-state run covers an idle start only (RSJ Gate-Level Checks).
