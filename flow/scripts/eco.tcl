@@ -11,7 +11,8 @@
 # keep every footprint and pin, so nothing is rerouted and the extraction
 # stays valid. It mends what the extraction reads short of the margins
 # below: setup by faster threshold voltages along each short endpoint's
-# worst path, then hold by slower ones along its earliest path, and where
+# worst path, slew by a faster driver, then hold by slower ones along its
+# earliest path, and where
 # that is not enough by the clock buffers at the path's two ends
 # (eco_vt.tcl). It writes the variant's final database, DEF, netlist and
 # extraction, and the ORFS GDS step follows. With RSJ_ECO_DRY set, it
@@ -91,6 +92,13 @@ set_case_analysis 0 $scan_controls
 lassign [eco_vt_repair max $setup_target $hold_keep] setup_swaps setup_short
 unset_case_analysis $scan_controls
 eco_figures setup
+
+# Slew over the limit, which sign-off's electrical check reads on the
+# extraction: on R15's routed layout ten pins, all on nets of xp5 cells
+# that recovery had made smaller at global route, by a faster driver
+# where hold keeps hold_keep ps through it
+lassign [eco_vt_slew $hold_keep] slew_swaps slew_left
+eco_figures slew
 
 lassign [eco_vt_repair min $hold_target $setup_keep] hold_swaps hold_short
 

@@ -258,3 +258,65 @@ proc eco_clock_vt_hold {end_names target_ps keep_ps} {
     foreach entry $short { puts "eco:   short [lindex $entry 0] [lindex $entry 1] ps" }
     return [list $swapped $short]
 }
+
+# Pins over their slew limit, read from the checker's own report as name,
+# limit and slew in ps. A line marked VIOLATED that does not parse stops the
+# pass, so that no violation goes unread.
+proc eco_slew_violators {} {
+    set file $::env(OBJECTS_DIR)/eco_slew_violators.txt
+    report_check_types -max_slew -violators > $file
+    set rows {}
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    foreach line $lines {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin limit slew]} {
+            error "eco: slew report line not read: $line"
+        }
+        lappend rows [list $pin $limit $slew]
+    }
+    return $rows
+}
+
+# A pin over its slew limit is mended by the cell that drives its net, one
+# threshold voltage step faster at a time, since a faster cell drives the
+# same wire and loads with a sharper edge. A swap stays only where the
+# pin's slew fell and the hold of the paths through the driver keeps
+# keep_ps. Clock nets are left to the clock step. Returns the swapped
+# instances with their old cells, and the count of pins still over.
+proc eco_vt_slew {keep_ps} {
+    set swapped {}
+    set over [eco_slew_violators]
+    puts "eco: [llength $over] pins over their slew limit"
+    foreach row $over {
+        lassign $row name limit first
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set inst [$driver instance]
+        set slew [get_property $pin slew_max]
+        while {$slew > $limit} {
+            set old [get_property $inst ref_name]
+            set new [eco_vt_twin $old faster]
+            if {$new eq ""} break
+            replace_cell $inst $new
+            set lower [get_property $pin slew_max]
+            set hold  [get_property $driver slack_min]
+            if {$lower >= $slew || ($hold ne "INF" && $hold < $keep_ps)} {
+                replace_cell $inst $old
+                break
+            }
+            set inst_name [get_full_name $inst]
+            if {![dict exists $swapped $inst_name]} { dict set swapped $inst_name $old }
+            set slew $lower
+        }
+        puts [format "eco:   slew %s %.1f to %.1f ps (limit %.1f)" $name $first $slew $limit]
+    }
+    set left [sta::max_slew_violation_count]
+    puts "eco: slew by threshold voltage: [dict size $swapped] cells swapped, $left pins still over"
+    return [list $swapped $left]
+}
