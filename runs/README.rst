@@ -68,6 +68,14 @@ R14b   r14_recovery.rst                ECO 1      +7.1        0.0        -4.6   
 R14b   r14_recovery.rst                ECO 2      +7.1        0.0        +2.1       \-           \-        14,047      6b35c23 (clock step, 7 clock buffers)
 R14b   r14_recovery.rst                sign-off   +7.1        0.0        +2.1       \-           pass      14,047      6b35c23 (SIGNOFF PASS, --record)
 R14b   r14_recovery.rst                release    +7.1        0.0        +2.1       \-           pass      14,047      f62d4ed (SIGNOFF PASS, cached build)
+R15    r15_data_faults.rst             synthesis  \-          \-         \-         \-           \-        14,258      97bf201 (93,354 cells)
+R15    r15_data_faults.rst             placement  +16.2       0.0        \-         \-           \-        13,733      97bf201 (51.4%)
+R15    r15_data_faults.rst             global rt  +15.0       0.0        +4.0       0            \-        14,153      97bf201 (41.0 min, stage's figures)
+R15    r15_data_faults.rst             detail rt  \-          \-         \-         0            0 (p7)    \-          97bf201 (1 h 05 min)
+R15    r15_data_faults.rst             ECO 1      +8.4        0.0        +1.9       \-           \-        14,153      97bf201 (threshold voltage only)
+R15    r15_data_faults.rst             sign-off   \-          \-         \-         \-           pass      14,153      1535b26 (SIGNOFF FAIL; slack passed)
+R15    r15_data_faults.rst             ECO 2      +8.4        0.0        +1.9       \-           \-        14,153      1e63205 (slew step, 5 drivers)
+R15    r15_data_faults.rst             sign-off   +8.3        0.0        +1.9       \-           pass      14,153      1e63205 (SIGNOFF FAIL: clocks, goals, record)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.
