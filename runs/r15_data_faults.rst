@@ -275,6 +275,17 @@ cannot mend it; the tree stage must hang these leaves from a nearer
 branch buffer. That needs the flow from the clock tree again (about
 3 hours) and was not started.
 
+The miss shows already on the tree stage's database: on placement
+estimates at SS, R15's ``4_cts.odb`` reads an insertion of 333.2 ps and a
+skew of 89.1 ps (``check_clock_tree.tcl`` with ``RSJ_SPEF=placement``), so
+a change of the tree stage can be judged there in about 10 minutes. One
+trial of the stage in a worktree of its own, on R15's placed database,
+gave the tree builder ``-dont_use_dummy_load``: it read 333.2 ps and
+93.7 ps, with 6,831 hold buffers against 7,099, so the dummy loads are not
+the cause, and the trial was not kept. The cause is where the tree builder
+placed the branch buffer above the west leaves, which was not examined
+further.
+
 4.5 Crossing structure
 ----------------------
 
