@@ -39,7 +39,9 @@ a register (sign-off's rtl check read the reset-less register as a
 constant); the AHB bridge's state register is kept out of Yosys's FSM
 re-encoding (the rtl check could not pair the 61 bridge registers that
 depend on it). The bench, coverage and mutants were rerun on the changed
-RTL. The outline for 54% is frozen from R09 on: core 249.48 x 124.74 um in
+RTL. Commit 97bf201 then mended the two data faults of section "RTL change
+after sign-off (run R15)", and the bench, coverage and mutants were rerun
+on it. The outline for 54% is frozen from R09 on: core 249.48 x 124.74 um in
 a die of 253.80 x 126.90 um.
 
 ## RTL change after sign-off (run R15)
