@@ -354,7 +354,7 @@ committed; a clean checkout rebuilds everything from committed files.
 - Release 1.1's first ECO pass read hold +1.0 ps where the extraction read -24.8 ps because its session had no estimate source: the nets merged by hold-buffer removal kept a stale half of their SPEF network (record R14, section 2.3). The new pass estimates every changed net from placement; on R12's merged nets such estimates arrived at most 2.2 ps late.
 - OpenRCX's `extract_parasitics` rewrites the routed wires of the database in the session (record R14, section 4.3): nothing may route after it in the same session. `repair_timing -recover_power` stopped with a segmentation fault on this design (record R14, section 3, trial B).
 - The virus run does not draw more than the sustained run in every unit: a few uW less in the clock tree (same clock-gate duty), the ports, the top-level glue and both reset synchronizers (`scripts/power_units.py --more-than virus sustained` fails on 5 of 27 units, R14b as R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
-- CI: 886 s alone on the machine and 1,153 s under load, against the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
+- CI: 491 s for `.ci/run` in a fresh clone of commit 9c114d8 with an empty HOME and build folder, alone on the machine (earlier 886 s alone and 1,153 s under load), against the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
 - Detailed routing takes 2 h 01 min for the full route and 1 h 13 min and 1 h 05 min for the routes of release 1.1's two ECO passes, alone on the machine (R13), however small the change, since the router's first two passes sweep the whole die; each ECO pass peaks at 40 GB. R13's ECO passes ran up to 9% slower than R12's (88.3 and 80.6 against 81.0 and 76.5 minutes); the cause was not examined (record R13, section 2).
 - DRC is judged by sign-off on 68 of 338 windows; 240,827 markers in 16 rule families that stock blocks also break are not judged (R15; R14b 241,328, R12 241,995 in 15).
 - Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 36.1 ps and hold up to 31.1 ps above the model at SS, R15). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
