@@ -67,6 +67,7 @@ module rsj_ahb_bridge (
   logic        transfer;
   logic        transfer_error;
   logic        crossing_idle;
+  logic        request_load;
   logic        unused_htrans;
 
   rsj_sync2 #(
@@ -183,7 +184,12 @@ module rsj_ahb_bridge (
   // first data phase cycle.
   // A fabric reset alone leaves the toggle and the held word as they are,
   // because the core half may still be taking a request in flight. They are
-  // cleared only while the core is in reset too.
+  // cleared only while the core is in reset too. The load is the move from
+  // STATE_REQUEST to STATE_WAIT, written from the state and the two
+  // synchronized signals alone, so that no core_clk register such as
+  // held_error_q reaches the held word's enable through the state logic.
+  assign request_load = state_q == STATE_REQUEST && !core_reset_synced && crossing_idle;
+
   always_ff @(posedge fabric_clk) begin
     if (fabric_rst) begin
       if (core_reset_synced) begin
@@ -193,7 +199,7 @@ module rsj_ahb_bridge (
         held_write_data_q <= '0;
       end
     end
-    else if (state_q == STATE_REQUEST && state_next == STATE_WAIT) begin
+    else if (request_load) begin
       request_toggle_q  <= !request_toggle_q;
       held_write_q      <= phase_write_q;
       held_address_q    <= phase_address_q;
