@@ -276,6 +276,8 @@ set clock_nets $::rsj_tap_nets
 foreach inst $gates {
     lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
 }
+# The roots of the core_clk trees, for post_cts.tcl
+set ::rsj_tree_roots $clock_nets
 lappend clock_nets fabric_clk
 
 set ::env(CTS_ARGS) [list \
