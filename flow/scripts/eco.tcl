@@ -9,8 +9,9 @@
 # Every change that moves a footprint or adds a cell was made at global
 # route (grt_recover.tcl); this pass changes threshold voltages only, which
 # keep every footprint and pin, so nothing is rerouted and the extraction
-# stays valid. It mends what the extraction reads short of the margins
-# below: setup by faster threshold voltages along each short endpoint's
+# stays valid. It narrows the spread of core_clk's arrivals by the leaf
+# buffers at both ends (eco_clock_vt_skew), then mends what the extraction
+# reads short of the margins below: setup by faster threshold voltages along each short endpoint's
 # worst path, slew by a faster driver, then hold by slower ones along its
 # earliest path, and where
 # that is not enough by the clock buffers at the path's two ends
@@ -43,6 +44,10 @@ set hold_keep         3
 # Skid registers may lead the mean clock arrival by this much at SS (ps),
 # as at global route (grt_recover.tcl)
 set skid_lead        40
+
+# Spread of core_clk's arrivals at SS that the skew step aims under (ps),
+# against the own clock-tree check's 80 ps
+set skew_spread      74
 
 # --------------------------------------------------------------------------
 # Design, parasitics and constraints
@@ -82,6 +87,14 @@ set before [eco_signatures $block]
 # below mends.
 set swapped [eco_skid_delay core_clk $skid_lead 0]
 puts "eco: [llength $swapped] skid clock cells swapped to a slower threshold voltage"
+
+# The own clock-tree check bounds the spread of core_clk's arrivals to
+# 80 ps at every corner; on R15's layout it read 117.6 ps at SS, 110.2 at
+# TT and 106.8 at FF, so the spread at SS is brought under skew_spread by
+# the leaf buffers at both ends, with setup and hold kept through each
+# (eco_clock_vt_skew).
+eco_clock_vt_skew core_clk $skew_spread $setup_keep $hold_keep
+eco_clock_figures skew core_clk
 source $::env(RSJ_SDC)
 
 # Setup in the functional mode, which sign-off judges, with hold kept

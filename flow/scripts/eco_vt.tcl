@@ -168,6 +168,18 @@ proc eco_lowest {pins property} {
     return $lowest
 }
 
+# The pins whose setup and whose hold a clock buffer's step in direction
+# shortens: a faster buffer clocks its registers earlier, which shortens
+# the setup of their data inputs and the hold of the paths that they
+# launch; a slower one the other two
+proc eco_clock_guard_pins {buffer direction} {
+    lassign [eco_clock_sink_pins $buffer] inputs outputs
+    if {$direction eq "faster"} {
+        return [list $inputs $outputs]
+    }
+    return [list $outputs $inputs]
+}
+
 # One side of eco_clock_vt_hold: the buffer, then the buffer above it,
 # each one step in direction (faster on the capture side, slower on the
 # launch side) at a time while the endpoint is short. The other side of the
@@ -178,14 +190,7 @@ proc eco_lowest {pins property} {
 proc eco_clock_vt_side {end_pin buffer direction slack target_ps keep_ps swapped_var} {
     upvar 1 $swapped_var swapped
     for {set level 0} {$level < 2 && $buffer ne "" && $slack < $target_ps} {incr level} {
-        lassign [eco_clock_sink_pins $buffer] inputs outputs
-        if {$direction eq "faster"} {
-            set setup_pins $inputs
-            set hold_pins  $outputs
-        } else {
-            set setup_pins $outputs
-            set hold_pins  $inputs
-        }
+        lassign [eco_clock_guard_pins $buffer $direction] setup_pins hold_pins
         while {$slack < $target_ps} {
             set old [get_property $buffer ref_name]
             set new [eco_vt_twin $old $direction]
@@ -319,4 +324,114 @@ proc eco_vt_slew {keep_ps} {
     set left [sta::max_slew_violation_count]
     puts "eco: slew by threshold voltage: [dict size $swapped] cells swapped, $left pins still over"
     return [list $swapped $left]
+}
+
+# --------------------------------------------------------------------------
+# Clock skew by threshold voltage
+# --------------------------------------------------------------------------
+
+# Late arrival of the rising edge at every register and register file
+# clock pin of a clock, in ps, by pin name
+proc eco_clock_arrivals {clock} {
+    set pins [sta::all_registers -clock_pins]
+    foreach inst [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+        foreach pin [get_pins -of_objects $inst] {
+            set port [$pin liberty_port]
+            if {$port ne "NULL" && [get_property $port is_clock]} { lappend pins $pin }
+        }
+    }
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin $pins {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL" || $path eq ""} continue
+        if {![regexp {\S+ \S+ \S+ (\S+) [v^] \(clock prop} [$path tag] -> name] || $name ne $clock} continue
+        dict set arrivals [get_full_name $pin] [sta::time_sta_ui [$path arrival]]
+    }
+    return $arrivals
+}
+
+# One threshold voltage step of a clock buffer (faster for a late one,
+# slower for an early one), kept only where the registers and register
+# files that it drives keep their margins: a faster buffer shortens the
+# setup of their data inputs and the hold of the paths that they launch,
+# a slower one the other two. Neither those pins nor the worst setup and
+# hold of the block may fall below the lower of their slack before the
+# step and keep_ps. Returns the old cell, or "" where the step was not kept.
+proc eco_clock_vt_step {buffer direction setup_keep hold_keep} {
+    set old [get_property $buffer ref_name]
+    set new [eco_vt_twin $old $direction]
+    if {$new eq ""} { return "" }
+    lassign [eco_clock_guard_pins $buffer $direction] setup_pins hold_pins
+    set setup_before [eco_lowest $setup_pins slack_max]
+    set hold_before  [eco_lowest $hold_pins slack_min]
+    set worst_setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set worst_hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    replace_cell $buffer $new
+    set setup [eco_lowest $setup_pins slack_max]
+    set hold  [eco_lowest $hold_pins slack_min]
+    set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set worst_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set setup_floor [expr {$setup_before eq "INF" ? $setup_keep : min($setup_before, $setup_keep)}]
+    set hold_floor  [expr {$hold_before eq "INF" ? $hold_keep : min($hold_before, $hold_keep)}]
+    if {($setup ne "INF" && $setup < $setup_floor) || ($hold ne "INF" && $hold < $hold_floor) || \
+            $worst_setup < min($worst_setup_before, $setup_keep) - 0.01 || \
+            $worst_hold < min($worst_hold_before, $hold_keep) - 0.01} {
+        replace_cell $buffer $old
+        return ""
+    }
+    return $old
+}
+
+# The own clock-tree check (check_clock_tree.tcl) bounds the spread of a
+# clock's arrivals over every register and register file clock pin. Where
+# the spread at SS exceeds spread_ps, the buffer that drives each pin later
+# than the earliest by more than spread_ps is made one step faster, and
+# the buffer that drives each pin earlier than the latest by more than
+# spread_ps one step slower, latest and earliest first, each step kept
+# only as eco_clock_vt_step allows, for up to three rounds while the
+# spread falls. Returns the swapped buffers with their old cells.
+proc eco_clock_vt_skew {clock spread_ps setup_keep hold_keep} {
+    set swapped {}
+    set last_spread ""
+    for {set round 1} {$round <= 3} {incr round} {
+        set arrivals [eco_clock_arrivals $clock]
+        set times [dict values $arrivals]
+        set earliest [tcl::mathfunc::min {*}$times]
+        set latest   [tcl::mathfunc::max {*}$times]
+        set spread   [expr {$latest - $earliest}]
+        puts [format "eco:   skew round %d: %s at SS from %.1f to %.1f ps, spread %.1f ps" $round $clock $earliest $latest $spread]
+        if {$spread < $spread_ps || ($last_spread ne "" && $spread >= $last_spread - 0.1)} break
+        set last_spread $spread
+        set late  {}
+        set early {}
+        dict for {name time} $arrivals {
+            set side ""
+            if {$time > $earliest + $spread_ps} { set side late }
+            if {$time < $latest - $spread_ps} { set side early }
+            if {$side eq ""} continue
+            set buffer [eco_clock_driver [get_pins $name]]
+            if {$buffer eq ""} continue
+            set buffer_name [get_full_name $buffer]
+            if {$side eq "late"} {
+                if {![dict exists $late $buffer_name] || $time > [dict get $late $buffer_name]} { dict set late $buffer_name $time }
+            } else {
+                if {![dict exists $early $buffer_name] || $time < [dict get $early $buffer_name]} { dict set early $buffer_name $time }
+            }
+        }
+        set steps 0
+        foreach {direction buffers order} [list faster $late -decreasing slower $early -increasing] {
+            foreach entry [lsort -real -index 1 $order [lmap {name time} $buffers {list $name $time}]] {
+                set name [lindex $entry 0]
+                set old [eco_clock_vt_step [get_cells $name] $direction $setup_keep $hold_keep]
+                if {$old eq ""} continue
+                if {![dict exists $swapped $name]} { dict set swapped $name $old }
+                incr steps
+            }
+        }
+        puts "eco:   skew round $round: [dict size $late] late and [dict size $early] early buffers, $steps steps kept"
+        if {!$steps} break
+    }
+    puts [format "eco: skew by clock threshold voltage: %d clock buffers swapped" [dict size $swapped]]
+    return $swapped
 }

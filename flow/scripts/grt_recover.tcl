@@ -45,7 +45,7 @@ set skid_lead        40
 # A logic cell is swapped to its smaller twin where the setup slack
 # through its output stays above this many ps at SS in the functional
 # mode (eco_downsize).
-set downsize_slack   60
+set downsize_slack   40
 
 # Hold is repaired with the delay cells that the platform bars with every
 # *xp* cell: their RVT ones give 15 to 52 ps at FF in 0.058 to 0.102 um2,
