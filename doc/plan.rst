@@ -594,7 +594,24 @@ registers each (est.), and the tree is balanced through them. The port
 registers reach their clock within 30 ps of the mean arrival, as signoff
 checks. The macro clock pins are taken off the macro tree that the tree
 builder makes and hung on the register tree, so that each macro is clocked
-with the flops that drive it.
+with the flops that drive it. Each macro's clock buffer drives 50 fF, so it
+is fed one level above the leaf buffers, from the input net of the buffer
+that drives the nearest leaf buffer: the nearest that reaches it without
+crossing a register file, within 50 um, and otherwise the nearest. Fed
+beside the leaf buffers, as far as run R15, the macros clocked 20 to 40 ps
+after the registers around them.
+
+The register files block M1 to M4, so a horizontal clock wire on M4 cannot
+cross one, and a branch that reaches its buffers only across the parent
+store is routed around it. In R15 three leaf buffers west of the parent
+store hung from a branch buffer 38 um east of them; the wire took 176 um
+through the 2 um channel between the macro rows, and their registers
+clocked 118 ps after the earliest register at SS. After the tree is built,
+the buffers that their driver reaches only across a register file, by
+either L-shaped route, get a driver of their own at their centre, a buffer
+of the same cell and level fed from the first driver's input net, where
+that centre lies outside the register files and is reached without a
+crossing; otherwise they are left as built.
 
 The gates are fed one H-tree level above the taps, by feed buffers of at
 most six gates each, because a gate and its own sub-tree add about one

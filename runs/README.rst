@@ -76,6 +76,9 @@ R15    r15_data_faults.rst             ECO 1      +8.4        0.0        +1.9   
 R15    r15_data_faults.rst             sign-off   \-          \-         \-         \-           pass      14,153      1535b26 (SIGNOFF FAIL; slack passed)
 R15    r15_data_faults.rst             ECO 2      +8.4        0.0        +1.9       \-           \-        14,153      1e63205 (slew step, 5 drivers)
 R15    r15_data_faults.rst             sign-off   +8.3        0.0        +1.9       \-           pass      14,153      1e63205 (SIGNOFF FAIL: clocks, goals, record)
+R16    r16_tree_and_bridge.rst         synthesis  \-          \-         \-         \-           \-        14,249      cd0f414 (93,056 cells)
+R16    r16_tree_and_bridge.rst         placement  +32.4       0.0        \-         \-           \-        13,668      cd0f414 (51.1%)
+R16    r16_tree_and_bridge.rst         global rt  +15.0       0.0        +6.1       \-           \-        13,963      a3f5cb8 (downsize 40 ps)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

@@ -12,7 +12,7 @@ four-macro parent store).
 
 ![Routed rsj, run R15, the layout of the present RTL: macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r15_layout.png)
 
-**Status: the present RTL is not signed off.** Commit 97bf201 mends two data faults of the signed-off RTL (RSJ Design Review, rows L1 to L3), and run R15 laid it out from synthesis to sign-off in one session (run record R15). Sign-off on R15 ends SIGNOFF FAIL on three checks: `clocks` (one intake register clocked 71.3 ps after the mean at SS, against 55.6 ps), `goals` (cell area 14,013 um2 against release 1.2's goal of 13,943 um2) and `record` (wire length and excepted endpoints moved from R14b's recorded figures). The own clock-tree check fails on skew and insertion (117.6 ps and 369.1 ps at SS against 80 and 350 ps). Every other check passes, setup and hold among them, and every other own check. The misses come from one branch of the clock tree, which needs the flow again from the clock tree (record R15, section 4.4). The layouts signed off before, release 1.1's R12 (builds from commit 66ce523) and release 1.2's candidate R14b, are of the RTL before commit 97bf201, which has both faults. Earlier status: Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes. The release run of release 1.1 (run R13, commit 66ce523) rebuilt the block from a fresh clone and ended SIGNOFF PASS with the same figures. Release 1.2 (area and power recovery at the global-route stage, ahead of the one detailed route) has a signed-off candidate layout, run R14b: SIGNOFF PASS with `--record` at 116.69 mW, 13,907.8 um2, setup +7.1 ps and hold +2.1 ps, every own check passing (section "Release 1.2 (in progress)"). Release 1.2 is not given until the clean build R14 has run; the flow on this commit is release 1.2's, and release 1.1 builds from its own commit.
+**Status: the present RTL is not signed off.** Run R16 (run record R16) lays out the present RTL (commit cd0f414, the bridge's request load written from the state and the synchronized signals alone) with a tree stage that keeps branches off the register files (commit a3f5cb8) and an ECO pass with a clock skew step; it reached its detailed route, and has no routed result or sign-off yet, so the figures below stay R15's. Commit 97bf201 mends two data faults of the signed-off RTL (RSJ Design Review, rows L1 to L3), and run R15 laid it out from synthesis to sign-off in one session (run record R15). Sign-off on R15 ends SIGNOFF FAIL on three checks: `clocks` (one intake register clocked 71.3 ps after the mean at SS, against 55.6 ps), `goals` (cell area 14,013 um2 against release 1.2's goal of 13,943 um2) and `record` (wire length and excepted endpoints moved from R14b's recorded figures). The own clock-tree check fails on skew and insertion (117.6 ps and 369.1 ps at SS against 80 and 350 ps). Every other check passes, setup and hold among them, and every other own check. The misses come from one branch of the clock tree, which needs the flow again from the clock tree (record R15, section 4.4). The layouts signed off before, release 1.1's R12 (builds from commit 66ce523) and release 1.2's candidate R14b, are of the RTL before commit 97bf201, which has both faults. Earlier status: Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes. The release run of release 1.1 (run R13, commit 66ce523) rebuilt the block from a fresh clone and ended SIGNOFF PASS with the same figures. Release 1.2 (area and power recovery at the global-route stage, ahead of the one detailed route) has a signed-off candidate layout, run R14b: SIGNOFF PASS with `--record` at 116.69 mW, 13,907.8 um2, setup +7.1 ps and hold +2.1 ps, every own check passing (section "Release 1.2 (in progress)"). Release 1.2 is not given until the clean build R14 has run; the flow on this commit is release 1.2's, and release 1.1 builds from its own commit.
 
 Run R12 (run record R12) is the ECO stage in two
 passes on R09's routed database (run record R09: RTL
@@ -336,7 +336,7 @@ committed; a clean checkout rebuilds everything from committed files.
 | `model/` | Python reference model, directed-vector generator, Murphi models |
 | `constraints/` | SDC of the `func` and `shift` modes and of the flow |
 | `flow/` | ORFS configuration and hook scripts |
-| `scripts/` | own checks; `scripts/faults/` plants the faults that show each one failing (`signoff/rsj_faults.toml`); `scripts/study/` holds the one-off study scripts of run records R14 and R15 and the intake depth and lifetime probes of the RSJ Design Plan, section 1 (`run_probes.sh`), not part of the flow |
+| `scripts/` | own checks; `scripts/faults/` plants the faults that show each one failing (`signoff/rsj_faults.toml`); `scripts/study/` holds the one-off study scripts of run records R14, R15 and R16 and the intake depth and lifetime probes of the RSJ Design Plan, section 1 (`run_probes.sh`), not part of the flow |
 | `signoff/` | sign-off configuration, the specification's limits, pending items |
 | `doc/` | interface specification, design plan, review table, integration guide |
 | `runs/` | run table and records |
@@ -345,8 +345,9 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- The present RTL (commit 97bf201) is not signed off. R15's sign-off fails on `clocks` (port skew of `u_intake.skid_write_q`, 71.3 ps against 55.6 ps at SS), `goals` (cell area 14,013.5 against 13,943 um2) and `record` (R14b's figures in `runs/signoff.csv`), and the own clock-tree check fails on skew and insertion. The cause is one branch of the tree in the west, whose three leaf buffers hang 38 um from their driver on a net with a dummy load; the tree stage must change and the flow run again from the clock tree, about 3 hours (record R15, sections 4.4 and 6). The rows stand in `signoff/pending`.
-- The bridge's request registers have a logically redundant timed path from `held_error_q` in the `core_clk` domain through their load enable (27 registers, the rise of the excepted endpoints from 300 to 408); the RTL is to build that enable from the state register and the synchronized signals alone, at the next layout (record R15, section 4.5).
+- Run R16 is unfinished: its detailed route started on the global-route stage of record R16, section 4, and its ECO pass (with the new skew step), views, `make signoff` with `RSJ_SIGNOFF_FLAGS=--record` and own checks are still to run. On the judge of record R16, section 3, its tree spreads 249.3 to 338.7 ps at SS (R15 249.0 to 368.6), over the own check's 80 ps before the skew step.
+- The present RTL is not signed off. R15's sign-off fails on `clocks` (port skew of `u_intake.skid_write_q`, 71.3 ps against 55.6 ps at SS), `goals` (cell area 14,013.5 against 13,943 um2) and `record` (R14b's figures in `runs/signoff.csv`), and the own clock-tree check fails on skew and insertion. The cause is one branch of the tree in the west, whose three leaf buffers hang 38 um from their driver on a net with a dummy load; the tree stage must change and the flow run again from the clock tree, about 3 hours (record R15, sections 4.4 and 6). The rows stand in `signoff/pending`.
+- The bridge's request registers had a logically redundant timed path from `held_error_q` in the `core_clk` domain through their load enable (27 registers, the rise of the excepted endpoints from 300 to 408, record R15, section 4.5). Commit cd0f414 writes that enable from the state register and the synchronized signals alone; the probe of record R16, section 2 reads no such path on R16's placement. Sign-off's count of excepted endpoints has not yet read a layout of it.
 - R15's `make signoff` ran in the working tree from an empty build folder in 3 h 01 min to its first sign-off result (04:00 to 07:01, beside bench, mutant and trial runs), not as `make release` from a fresh clone, so the six-hour goal of a clean release is still not measured.
 - Hold at FF passes by +1.9 ps in both modes on R15 (R14b +2.1, R12 +0.1 ps). A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin may not cover it.
 - The whole clean `make release` takes 8 h 31 min at 8 threads alone on the machine (R13), longer than one eight-hour machine session, so a clean build needs two sessions with the build folder kept between them; every stage is stamped by the hash of its inputs, so the second `make release` goes on where the first stopped.
