@@ -22,15 +22,15 @@ given in RSJ Interface Description. The block is one flat ASAP7 partition
 with ``PARENT_SLOTS`` set to 96 and eight ``fakeregfile_128x64`` macros
 (four scoreboards and a four-macro parent store).
 
-Every measured figure in this guide names the run that produced it. R15
-is the layout of the present RTL (run record R15), built with release
+Every measured figure in this guide names the run that produced it. R16
+is the layout of the present RTL (run record R16), built with release
 1.2's flow, and the committed views come from its final database. It is
-not signed off: one branch of its clock tree misses the skew and port
-skew bars, and its cell area misses release 1.2's goal (section 8.2).
-R14b is release 1.2's signed-off candidate, of the RTL before the mends
-of run record R15 (run record R14, section 5), and figures that name it
-were read on its final database. Figures that name R12 are release 1.1's
-and were not read again on R14b or R15. R12
+not signed off: the loads of one net miss the slew limit (section 8.2).
+R15 is an earlier layout of the same RTL but for the AHB bridge's request
+load (run record R15). R14b is release 1.2's signed-off candidate, of the
+RTL before the mends of run record R15 (run record R14, section 5), and
+figures that name it were read on its final database. Figures that name
+R12 are release 1.1's and were not read again on R14b, R15 or R16. R12
 is the ECO stage run in two passes on R09's routed database. Its figures
 were read on the result of the second pass (variant ``eco_hold``), which
 the views come from. Where R12 has no figure, the one of R10, R09 or R08
@@ -49,10 +49,10 @@ Core                       249.48 x 124.74 um (54.05% planned)               sam
 Signal layers              M1 to M7                                          same, section 4.3
 Supply layers              M1, M2, M5 to M9 (M8 and M9 power only)           same, section 7.2
 Macros                     8 x ``fakeregfile_128x64``, 8.36 x 33.6 um each   same, section 4.1
-Cells, cell area           107,202 cells, 14,153 um² with taps (14,013 by    R15
+Cells, cell area           105,967 cells, 13,962 um² with taps (13,823 by    R16
                            sign-off, taps aside)
-Hold buffers               4,983 HB delay cells in the final netlist         R15
-Utilization                52.7% of the core above, against a bar of 54.0%   R15
+Hold buffers               4,454 HB delay cells in the final netlist         R16
+Utilization                52.1% of the core above, against a bar of 54.0%   R16
 =========================  ================================================  ===================
 
 1.2 Views
@@ -183,32 +183,33 @@ The following table gives the tree for the NIC top's clock balancing, in
 pin at any register or macro clock pin, and skew the spread of those
 arrivals, read with the SDC's driver and derates on the routed and
 extracted database. Insertion must stay below 350 ps and skew below 80 ps.
-R15, the layout of the present RTL, misses both on ``core_clk`` (run
-record R15, section 4.4), and R14b, of the RTL before, met them.
+R16, the layout of the present RTL, meets both (the own
+``check_clock_tree.tcl``, run record R16, section 8); R15 missed both on
+``core_clk``.
 
 ==============  ======  ===========  ========  ===========  ========  =====
 Clock           Corner  Insertion    Skew      Insertion    Skew      Run
-                        (ps), R15    (ps),     (ps), R14b   (ps),
-                                     R15                    R14b
+                        (ps), R16    (ps),     (ps), R14b   (ps),
+                                     R16                    R14b
 ==============  ======  ===========  ========  ===========  ========  =====
-``core_clk``    SS      369.1        117.6     326.4        77.3      R15
-``core_clk``    TT      309.1        110.2     262.6        61.9      R15
-``core_clk``    FF      279.7        106.8     231.5        60.7      R15
-``fabric_clk``  SS      71.5         4.7       68.9         3.8       R15
-``fabric_clk``  TT      53.3         4.5       51.6         3.4       R15
-``fabric_clk``  FF      43.9         4.6       42.4         3.3       R15
+``core_clk``    SS      322.4        70.0      326.4        77.3      R16
+``core_clk``    TT      263.3        63.5      262.6        61.9      R16
+``core_clk``    FF      236.2        64.4      231.5        60.7      R16
+``fabric_clk``  SS      65.7         2.3       68.9         3.8       R16
+``fabric_clk``  TT      48.8         2.2       51.6         3.4       R16
+``fabric_clk``  FF      39.8         2.3       42.4         3.3       R16
 ==============  ======  ===========  ========  ===========  ========  =====
 
 The skid registers that capture the plane and descriptor ports are
 clocked early on purpose, which sets the minimum of the spread. The ECO
 stage makes the earliest of them later by threshold voltage, so that every
 skid register leads the mean arrival by at most 40 ps at SS. On the
-extraction of R15's final database the earliest register stood at
-251.5 ps against a mean of 290.2 ps, and the latest, of the walker and
-the intake in the west, at 369.1 ps. In ``shift`` mode the ``core_clk``
-skew is 92.7 and 84.6 ps at SS and FF (R14b 54.3 and 41.6). The worst
-clock pin slew at TT is 57.2 ps on ``core_clk`` and 13.9 ps on
-``fabric_clk`` (R15).
+extraction of R16's routed database, after the ECO pass, the earliest
+register stood at 252.4 ps against a mean of 289.9 ps, and the latest at
+322.4 ps. In ``shift`` mode the ``core_clk`` skew is 40.4 and 36.9 ps at
+SS and FF (R14b 54.3 and 41.6). The worst clock pin slew at TT is 45.0 ps
+on ``core_clk`` and 12.9 ps on ``fabric_clk`` (R16). Sign-off's port skew
+of ``core_clk`` is 34.4 ps at SS against 55.6 ps (R16).
 
 The reference of every budget is sign-off's mean arrival at the port
 registers, which was 258.4, 209.8 and 186.4 ps at SS, TT and FF in R08.
@@ -250,19 +251,19 @@ clock-to-output table is moved by the gap between the early and the late
 arrival at the bare port, so its load dependence is the late table's. Both
 paths end in the same output driver, which sees only a different input
 transition. The setup and hold arcs of the two models are the same. In
-R15 the early clock to output lies up to 294.9 ps below the late one at
-SS, 234.5 ps at TT and 202.6 ps at FF. A top that read the late model
+R16 the early clock to output lies up to 378.8 ps below the late one at
+SS, 283.0 ps at TT and 229.0 ps at FF. A top that read the late model
 alone for hold would be optimistic by that much.
 
 Setup is signed off at SS and hold at FF. The models carry the timing
 limits of section 8.1. ``check_timing_model.tcl`` compares every arc of
-both models, 9,568 each a corner in R15, with flat timing of the routed block
+both models, 9,568 each a corner in R16, with flat timing of the routed block
 under the same port conditions, the early model's clock-to-output arcs
 with the early arrival. None differs by more than 2 ps. The check reads
 each output at the bare port only, where the early tables are built, so
 the load dependence of the early tables is not compared. The models leave
-out the SDC's derates, so flat setup lies up to 36.1 ps and hold up to
-31.1 ps above them at SS (R15). A top must therefore apply its own derates to
+out the SDC's derates, so flat setup lies up to 37.1 ps and hold up to
+28.6 ps above them at SS (R16). A top must therefore apply its own derates to
 the block's arcs.
 
 5 Resets and bring-up
@@ -347,11 +348,11 @@ analysed again.
 The following table gives the power of the two bench workloads. Sign-off
 and the own analysis both take the macro power from the macro's Liberty
 view together with the specification's 2.0 mW each. The split between
-those two sources was not examined. Sign-off's power check passed on R15
-and gave 117.52 mW for the virus window (R14b 116.69 mW, R12 121.79 mW),
-of which clock 14.55, sequential 26.42, combinational 20.36 and macros
-56.19 mW. The own sustained analysis of R15 gave 99.92 mW (cells 44.12,
-macros 55.79 mW). The sign-off
+those two sources was not examined. Sign-off's power check passed on R16
+and gave 117.41 mW for the virus window (R15 117.52 mW, R14b 116.69 mW,
+R12 121.79 mW); by class (``scripts/power_units.py`` on its per-instance
+power) clock 14.90, flops 26.31, macros 56.29 and logic 19.92 mW. The own
+sustained analysis of R16 gave 99.93 mW (cells 44.13, macros 55.79 mW). The sign-off
 rows below add the specification's 2.0 mW for each of the eight macros to
 the sum of the per-instance power file that the check wrote.
 
@@ -396,11 +397,11 @@ the macros' Liberty power), the reset synchronizers and the
 -----------
 
 The limit is 3% of 0.7 V at 1.25 times the virus power, which is 2.4%
-(16.8 mV) at the virus power itself. On R15, sign-off's ir check read
-VDD 1.82% (12.77 mV) and VSS 1.56% (10.95 mV) at 117.52 mW, and the own
-sustained analysis VDD 1.77% and VSS 1.49% at 99.92 mW, each worst at
-(25.27, 86.67) um by the intake's clock buffer
-``clkbuf_1_1__f_u_intake.d2_clk`` (maps ``runs/images/r15_ir_*.png``).
+(16.8 mV) at the virus power itself. On R16, sign-off's ir check read
+VDD 1.60% (11.17 mV) and VSS 1.84% (12.86 mV) at 117.41 mW, and the own
+sustained analysis VDD 1.53% and VSS 1.74% at 99.93 mW; VDD is worst at
+(31.16, 60.75) um and VSS at (32.02, 96.66) um by the intake's clock
+buffer ``clkbuf_1_1__f_u_intake.d2_clk`` (maps ``runs/images/r16_ir_*.png``).
 The following table gives the static drop of each rail in R14b and in
 R12. The virus workload was analysed by
 sign-off's ir check and the sustained workload by the own analysis, whose
@@ -453,8 +454,8 @@ BIST. The following table gives the chains.
 ==============  ======  ============================================  ================  ==============  =====
 Clock           Chains  Ports                                         Length (flops)    Load at 10 ns   Run
 ==============  ======  ============================================  ================  ==============  =====
-``core_clk``    16      ``scan_core_in[i]`` to ``scan_core_out[i]``   1,156 to 1,157    11.57 us        R15
-``fabric_clk``  2       ``scan_fabric_in[i]`` to                      41                0.41 us         R15
+``core_clk``    16      ``scan_core_in[i]`` to ``scan_core_out[i]``   1,156 to 1,157    11.57 us        R16
+``fabric_clk``  2       ``scan_fabric_in[i]`` to                      41                0.41 us         R16
                         ``scan_fabric_out[i]``
 ==============  ======  ============================================  ================  ==============  =====
 
@@ -470,7 +471,7 @@ The tester applies this protocol:
    to unload.
 4. In functional operation hold ``scan_en`` and ``scan_mode`` low.
 
-The R15 final netlist shifted every bit through all 18 chains in the own
+The R16 final netlist shifted every bit through all 18 chains in the own
 zero-delay flush (18,582 registers).
 
 7.2 BIST
@@ -529,7 +530,7 @@ bits hold until the next accepted start.
   constant in each, so capture cycles and the ``scan_en`` transition are
   not timed. The own scan flush covers shift only, not capture or the reset
   bypass.
-- Hold at FF passes by +1.9 ps in both modes (R15; R14b +2.1 ps, R12 +0.1 ps). Port conditions
+- Hold at FF passes by +1.9 ps in both modes (R16; R14b +2.1 ps, R12 +0.1 ps). Port conditions
   or clock arrivals other than those of sections 2.2 and 3 must be timed
   again for hold.
 - The timing models leave out the SDC's derates (section 4). Each
@@ -539,21 +540,23 @@ bits hold until the next accepted start.
   one's and was compared with flat timing at the bare port only
   (section 4).
 - The virus run draws no more power than the sustained run in the clock
-  tree, the parent store, the synchronizers and the top-level glue
-  (section 6.2), so in those units it is not a worst case.
+  tree and the reset synchronizers (R16), and in R12 also the parent
+  store and the top-level glue (section 6.2), so in those units it is not
+  a worst case.
 
 8.2 Open items
 --------------
 
-R15, whose views are committed, is not signed off. Its sign-off run ended
-SIGNOFF FAIL on the port skew of one intake register (71.3 ps against
-55.6 ps at SS), on the cell area goal (14,013.5 against 13,943 um2) and
-on the comparison with R14b's recorded figures, and the own clock-tree
-check fails on skew (117.6 ps at SS against 80 ps) and insertion (369.1
-against 350 ps), from one branch of the tree in the west (run record R15,
-sections 4.4 and 5). A top should not close timing on R15's views as
-final. R12, of the RTL before the mends of run record R15, is signed off:
-its sign-off run ended SIGNOFF PASS in both modes, and the release run of
+R16, whose views are committed, is not signed off. Its sign-off run
+ended SIGNOFF FAIL on one miss of the layout: 41 loads of one net
+(``net12385``, a buffer from placement's repair that carries a lane's
+stall to 111 mux selects) over the 320 ps slew limit, up to 330.5 ps at SS
+and 352.3 ps at FF (run record R16, sections 6 and 8). Its other failures
+were the views, since committed, and pending rows that no longer fail.
+Setup and hold pass in both modes, and so does every own check. A top may
+plan with R16's views but should not close timing on them as final. R12,
+of the RTL before the mends of run record R15, is signed off: its
+sign-off run ended SIGNOFF PASS in both modes, and the release run of
 release 1.0 ended SIGNOFF PASS with the planted faults and the record
 comparison (run records R12 and release 1.0). The following table gives
 the items that remain open.
@@ -561,11 +564,11 @@ the items that remain open.
 ==========================  ==================================================  =====
 Item                        State                                               Run
 ==========================  ==================================================  =====
-Clock tree, ``core_clk``    skew 117.6 ps and insertion 369.1 ps at SS, port    R15
-                            skew 71.3 ps, one branch in the west
-Cell area goal              14,013.5 against 13,943 um2                         R15
-DRC coverage                judged on 68 of 338 windows, and 240,827 markers    R15
-                            in 16 rules that stock blocks also break were
+Slew of ``net12385``        41 loads over 320 ps, up to 352.3 ps at FF; a       R16
+                            split of the net on the routed database did not
+                            complete its route
+DRC coverage                judged on 68 of 338 windows, and 243,493 markers    R16
+                            in 17 rules that stock blocks also break were
                             not judged
 ==========================  ==================================================  =====
 

@@ -24,7 +24,7 @@ rsj_eco_steps = FLOW_VARIANT=$(1) run \
 	RSJ_ECO_SOURCE=$(abspath $(2)) $(3) && \
 	$(RSJ_ORFS) FLOW_VARIANT=$(1) do-gds
 
-.PHONY: eco do-eco eco-dry
+.PHONY: eco do-eco eco-dry route-split
 
 eco: route
 	@$(MAKE) --no-print-directory do-eco
@@ -56,3 +56,28 @@ hold-causes:
 		openroad -no_splash -exit -threads 4 -log $(RSJ_HOLD_OUT).log scripts/hold_causes.tcl
 	$(or $(PYTHON_EXE),python3) scripts/hold_causes.py $(RSJ_HOLD_OUT) --tsv $(RSJ_HOLD_OUT)/hold_causes.tsv \
 		| tee $(RSJ_HOLD_OUT)/hold_causes.txt
+
+# --------------------------------------------------------------------------
+# Split of wide nets on the routed layout (tried on R16; not part of the flow)
+# --------------------------------------------------------------------------
+
+# flow/scripts/route_split.tcl reads the routed variant's 5_route.odb and
+# its extraction, splits each signal net with more than 16 loads and a load
+# over its slew limit by a copy of its driving buffer, routes the changed
+# nets incrementally and writes 5_route.odb in the variant split. Neither
+# make eco nor make signoff reads it: on R16 its detailed route ended with
+# 213 M2 spacing markers between clock nets and the supply rails, after two
+# stops on pins without access point (run record R16, section 6).
+RSJ_SPLIT_VARIANT = $(if $(filter base,$(RSJ_VARIANT)),split,$(RSJ_VARIANT)_split)
+RSJ_SPLIT_RESULTS = $(RSJ_BUILD)/results/asap7/rsj/$(RSJ_SPLIT_VARIANT)
+RSJ_SPLIT_INPUTS = cat $(RSJ_STAMPS)/route flow/scripts/eco_extract.tcl flow/scripts/route_split.tcl flow/scripts/eco_procs.tcl \
+	flow/scripts/route_layers.tcl
+rsj_split_steps = FLOW_VARIANT=$(RSJ_SPLIT_VARIANT) run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_split_extract \
+	RSJ_ECO_SOURCE=$(abspath $(RSJ_RESULTS)) && \
+	$(RSJ_ORFS) FLOW_VARIANT=$(RSJ_SPLIT_VARIANT) run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/route_split.tcl RUN_LOG_NAME_STEM=5_4_split \
+	RSJ_ECO_SOURCE=$(abspath $(RSJ_RESULTS))
+
+route-split: route
+	$(call rsj_stage,route-split,$(RSJ_SPLIT_INPUTS),$(rsj_split_steps),$(RSJ_SPLIT_RESULTS)/5_route.odb)

@@ -79,6 +79,10 @@ R15    r15_data_faults.rst             sign-off   +8.3        0.0        +1.9   
 R16    r16_tree_and_bridge.rst         synthesis  \-          \-         \-         \-           \-        14,249      cd0f414 (93,056 cells)
 R16    r16_tree_and_bridge.rst         placement  +32.4       0.0        \-         \-           \-        13,668      cd0f414 (51.1%)
 R16    r16_tree_and_bridge.rst         global rt  +15.0       0.0        +6.1       \-           \-        13,963      a3f5cb8 (downsize 40 ps)
+R16    r16_tree_and_bridge.rst         detail rt  \-          \-         \-         0            0 (p7)    \-          7b74c0e (1 h 07 min, alone)
+R16    r16_tree_and_bridge.rst         split      \-          \-         \-         \-           213       \-          trial: route_split.tcl, not used
+R16    r16_tree_and_bridge.rst         ECO 1      +10.6       0.0        +1.9       \-           \-        13,962      7b74c0e (threshold voltage only)
+R16    r16_tree_and_bridge.rst         sign-off   +9.9        0.0        +1.9       \-           pass      13,962      edc7f30 (SIGNOFF FAIL: electrical)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

@@ -10,9 +10,9 @@ under a new generation. The block is one flat ASAP7 partition clocked by
 500 MHz and eight `fakeregfile_128x64` macros (four scoreboards and a
 four-macro parent store).
 
-![Routed rsj, run R15, the layout of the present RTL: macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r15_layout.png)
+![Routed rsj, run R16, the layout of the present RTL: macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r16_layout.png)
 
-**Status: the present RTL is not signed off.** Run R16 (run record R16) lays out the present RTL (commit cd0f414, the bridge's request load written from the state and the synchronized signals alone) with a tree stage that keeps branches off the register files (commit a3f5cb8) and an ECO pass with a clock skew step; it reached its detailed route, and has no routed result or sign-off yet, so the figures below stay R15's. Commit 97bf201 mends two data faults of the signed-off RTL (RSJ Design Review, rows L1 to L3), and run R15 laid it out from synthesis to sign-off in one session (run record R15). Sign-off on R15 ends SIGNOFF FAIL on three checks: `clocks` (one intake register clocked 71.3 ps after the mean at SS, against 55.6 ps), `goals` (cell area 14,013 um2 against release 1.2's goal of 13,943 um2) and `record` (wire length and excepted endpoints moved from R14b's recorded figures). The own clock-tree check fails on skew and insertion (117.6 ps and 369.1 ps at SS against 80 and 350 ps). Every other check passes, setup and hold among them, and every other own check. The misses come from one branch of the clock tree, which needs the flow again from the clock tree (record R15, section 4.4). The layouts signed off before, release 1.1's R12 (builds from commit 66ce523) and release 1.2's candidate R14b, are of the RTL before commit 97bf201, which has both faults. Earlier status: Sign-off's run on run R12 ended SIGNOFF PASS in both modes (`func` and `shift`), and every own check passes. The release run of release 1.1 (run R13, commit 66ce523) rebuilt the block from a fresh clone and ended SIGNOFF PASS with the same figures. Release 1.2 (area and power recovery at the global-route stage, ahead of the one detailed route) has a signed-off candidate layout, run R14b: SIGNOFF PASS with `--record` at 116.69 mW, 13,907.8 um2, setup +7.1 ps and hold +2.1 ps, every own check passing (section "Release 1.2 (in progress)"). Release 1.2 is not given until the clean build R14 has run; the flow on this commit is release 1.2's, and release 1.1 builds from its own commit.
+**Status: the present RTL is not signed off.** Run R16 (run record R16) laid out the present RTL (commit cd0f414) from synthesis with the tree stage of commit a3f5cb8 and the ECO pass of commit 7b74c0e. Sign-off on it (`make signoff`, 2026-12-28, on the tree of commit edc7f30, whose flow inputs are those of commit 7b74c0e) ends SIGNOFF FAIL on one miss of the layout: `electrical`, 41 loads of one net over the 320 ps slew limit (up to 330.5 ps at SS and 352.3 ps at FF). That net is a BUFx10 buffer from placement's repair that carries a lane's stall to 111 mux selects. The detailed router wired it pin to pin on M2 and M3, and its driver is already at the fastest threshold voltage. A stage that splits such nets on the routed database (`make route-split`) was tried and did not complete its incremental route (record R16, section 6). The other failures in that run were bookkeeping: the views, which were R15's until `make views-update` (a run of `rebuilt` then passed), and two pending rows that no longer fail (port skew now 34.4 ps against 55.6; cell area 13,823 um2 against the goal of 13,943), removed since. `record` stays open, since `runs/signoff.csv` keeps R14b's figures. Every other check passes, setup (+9.9 ps) and hold (+1.9 ps in both modes) among them, and so does every own check, the clock-tree check (322.4 ps insertion and 70.0 ps skew at SS, against 350 and 80) included. The layouts signed off before are of the RTL before commit 97bf201, which has the two data faults that commit mends (section "RTL change after sign-off (run R15)"). They are release 1.1's R12 (builds from commit 66ce523) and release 1.2's candidate R14b, both SIGNOFF PASS in both modes (`func` and `shift`). Release 1.2 has not been given.
 
 Run R12 (run record R12) is the ECO stage in two
 passes on R09's routed database (run record R09: RTL
@@ -68,7 +68,11 @@ ECO pass's extraction. One branch of the tree in the west hangs three
 leaf buffers 38 um from their driver, which puts the walker's and the
 intake's registers up to 118 ps after the earliest register at SS, and
 the cell area is over release 1.2's goal (record R15, sections 4.4 and
-6). Both are open in `signoff/pending`.
+6). Run R16 mends both (record R16): its tree keeps branches off the
+register files, and its cell area is 13,823 um2. The bridge's request
+registers now load on an enable written from the state and the
+synchronized signals alone (commit cd0f414), which took sign-off's
+excepted endpoints from R15's 408 back to 300.
 
 ## Release 1.0
 
@@ -168,72 +172,70 @@ routing (cell area 13,928.7 um2 there, against R14b's 13,907.8). That
 stage has not been routed, so R14 builds a layout other than R14b's.
 
 Release 1.2 was not given, and its candidate R14b is of the RTL before
-commit 97bf201. On R15, the layout of the mended RTL with this flow
-(the spare-buffer global-route stage included), sign-off reads 117.52 mW
-(goal met), 14,013.5 um2 (goal missed by 70.5 um2), hold +1.9 ps and
-setup +8.3 ps (goals met), with no routed ECO pass (record R15, section 5).
+commit 97bf201. R16, the layout of the present RTL with this flow, meets
+every goal below that it measures, but is not signed off (slew, section
+"Status"; record R16, section 8).
 
-| Figure | Release 1.1 (R12) | Goal | Release 1.2 candidate (R14b) | Run |
+| Figure | Release 1.1 (R12) | Goal | Release 1.2 candidate (R14b) | Present RTL (R16, not signed off) |
 |---|---|---|---|---|
-| Power at the virus window (`power_mw`) | 121.793 mW | at most 118.1 | 116.691 mW (sign-off) | R14b, 6b35c23 |
-| Cell area (`cell_area_um2`) | 14,374.4 um2 | at most 13,943 | 13,907.8 um2 (sign-off) | R14b, 6b35c23 |
-| Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +2.123 ps (sign-off) | R14b, 6b35c23 |
-| Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +7.058 ps (sign-off) | R14b, 6b35c23 |
-| ECO passes with a detailed route | 2 | 1 | 0: the flow's one detailed route, then an ECO pass by threshold voltage that reroutes nothing (sign-off's `[frozen]` passed) | R14b, 6b35c23 |
-| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14). Estimated about 5 h 15 min with commit 6b35c23's global-route stage, and 5 h 50 min with R14b's (record R14, section 7) | R14b stage times |
-| Sustained power and IR maps (own) | 103.38 mW, VDD 1.79%, VSS 1.32% | reported before and after | 99.57 mW, VDD 1.61%, VSS 1.29%; virus (sign-off) VDD 1.70%, VSS 1.39% at 116.69 mW | R14b, 6b35c23 |
-| Hold cells | 5,437 BUFx2 | (none) | 3,024 HB cells (`make hold-causes`: 1,463 on port paths, 381 at the register files, 590 on scan links, 369 on skid registers, 221 for skew) | R14b, 6b35c23 |
+| Power at the virus window (`power_mw`) | 121.793 mW | at most 118.1 | 116.691 mW (sign-off, 6b35c23) | 117.41 mW (sign-off, 7b74c0e) |
+| Cell area (`cell_area_um2`) | 14,374.4 um2 | at most 13,943 | 13,907.8 um2 (sign-off, 6b35c23) | 13,823 um2 (sign-off, 7b74c0e) |
+| Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +2.123 ps (sign-off, 6b35c23) | +1.92 ps (sign-off, 7b74c0e) |
+| Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +7.058 ps (sign-off, 6b35c23) | +9.865 ps (sign-off, 7b74c0e) |
+| ECO passes with a detailed route | 2 | 1 | 0: the flow's one detailed route, then an ECO pass by threshold voltage that reroutes nothing (sign-off's `[frozen]` passed) | 0, as R14b (`[frozen]` passed); the split stage's routed ECO was tried and not used (record R16, section 6.3) |
+| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14). Estimated about 5 h 15 min with commit 6b35c23's global-route stage, and 5 h 50 min with R14b's (record R14, section 7) | not run; on R16 at 8 threads, detailed route 67 min, ECO pass 8, `make signoff` 38; its global route was a 4-thread trial (record R16, section 4) |
+| Sustained power and IR maps (own) | 103.38 mW, VDD 1.79%, VSS 1.32% | reported before and after | 99.57 mW, VDD 1.61%, VSS 1.29%; virus (sign-off) VDD 1.70%, VSS 1.39% at 116.69 mW | 99.93 mW, VDD 1.53%, VSS 1.74%; virus (sign-off) VDD 1.60%, VSS 1.84% at 117.41 mW |
+| Hold cells | 5,437 BUFx2 | (none) | 3,024 HB cells (`make hold-causes`: 1,463 on port paths, 381 at the register files, 590 on scan links, 369 on skid registers, 221 for skew) | 4,454 HB cells (2,779 HB1xp67, 1,675 HB4xp67); `make hold-causes` not run |
 
 ## Targets and measured results
 
-Rows of the routed layout give R15, the layout of the present RTL
-(record R15, section 5; not signed off), where it was measured, with the
-figures of R14b (the RTL before commit 97bf201, signed off) beside it;
-rows that R15 did not measure keep the run that did. A bridge row was
-added for the new own check. Each figure names the run and the
-commit that produced it. Run records are
-in `runs/`. R09 ran the whole flow from synthesis at commit 117dcbe (flow
-inputs) on the RTL of commit 486bec8. R12 ran the two ECO passes of commit
-cd2f6ce on R09's routed database, and the sign-off run of commit
-6c81157 read the second pass (run record R12, section 4).
+Rows of the routed layout give R16, the layout of the present RTL (run
+record R16, section 8; not signed off: the slew row below), with earlier
+runs in brackets; rows that R16 did not measure keep the run that did.
+Each figure names the run and the commit of the tree that produced it:
+R16's placement and tree ran on the flow inputs of commits cd0f414 and
+a3f5cb8, and its global route, detailed route, ECO pass and sign-off on
+those of commit 7b74c0e, whose tree edc7f30 only adds the run record.
+Run records are in `runs/`. R12 ran the two ECO passes of commit cd2f6ce
+on R09's routed database (run record R12, section 4).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Response beats per cycle | 4 | 4.000 | bench `+test=virus` and `+test=sustained`, R15's sign-off run | 1535b26 |
-| Issues per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained`, R15's sign-off run | 1535b26 |
-| Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained`, R15's sign-off run | 1535b26 |
-| Beat to host write port | within 6 cycles | presented 4 cycles after the plane handshake at most (FIGURE rsp_to_host_latency_max); the bench does not time beats from a fence until the walker is quiet, where a walker read of the scoreboard stalls the lane and up to 6 are allowed | bench `+test=sustained`, `virus` and `backpressure` | 97bf201 |
-| Setup at SS, `func`, placed | 0 at sign-off | +16.2 ps, TNS 0 (ideal clocks; R09 +3.2) | R15 | 97bf201 |
-| Global route | no overflow | 0 overflow, 34.5% usage, 983,875 um (R09 32.0%, 916,579 um) | R15 | 97bf201 |
-| Detailed routing | no violations | 0 after 7 passes (1 h 05 min at 8 threads, beside a study flow at 4 threads; R14b 2 h 11 min), 0 antenna violations | R15 | 97bf201 |
-| ECO routing, both passes | no violations | 0 markers, 0 antenna violations; 1 h 07 min with no other run beside it in the build logs and 1 h 04 min with short runs beside its first 12 minutes, at 8 threads, 40.3 GB (R12); the same markers in 1 h 13 min and 1 h 05 min alone on the machine (R13) | R12, R13 | cd2f6ce, 66ce523 |
-| Setup at SS, `func`, routed (sign-off slack) | 0 ps | +8.3 ps (R14b +7.1, R12 +15.5, R10 -0.8, R09 -3.5, R08 -38.3) | R15 | 1e63205 |
-| Hold at FF, routed (sign-off slack) | 0 ps | +1.9 ps in both modes (R14b +2.1, R12 +0.1, R10 +0.7, R09 -3.8) | R15 | 1e63205 |
-| Slew and capacitance (sign-off electrical) | Liberty and SDC limits | pass, 13 of 13, after the ECO pass's slew step (10 pins over 320 ps before it) | R15 | 1e63205 |
-| Clock pin slew (own `check_clock_tree.tcl`) | at most 60 ps | 57.2 ps at TT (R14b 45.7) | R15 | 1e63205 |
-| Clock insertion / skew (own `check_clock_tree.tcl`) | < 350 ps / < 80 ps | **fail**: SS `func` 369.1 / 117.6 ps, SS `shift` 369.1 / 92.7, FF `func` 279.7 / 106.8, FF `shift` 279.7 / 84.6, TT `func` 309.1 / 110.2 (R14b 326.4 / 77.3 at SS `func`); one branch in the west (record R15, section 4.4); sign-off's port skew fails on the same branch (71.3 ps against 55.6 ps) | R15 | 1e63205 |
-| Hold buffers | (none) | 4,983 HB delay cells in the final netlist (R14b 3,024, R12 5,437 BUFx2) | R15 | 1e63205 |
-| Final netlist against synthesis (sign-off equiv) | proved equal | pass, 6 of 6 | R15 | 1e63205 |
-| Final netlist against the RTL (sign-off rtl) | proved equal | pass, 6 of 6 | R15 | 1e63205 |
-| Gate-level bench, BIST run among them (sign-off gatesim) | every run passes | pass, 24 of 24 on the synthesized and final netlists (R15); BIST register 0x2 (done, no fail), planted stuck bit 0x4006 read on R12 | R15, R12 | 1e63205, cd2f6ce |
-| DRC and LVS (sign-off) | clean | DRC pass (3 of 3, on 68 of 338 windows), routing 6 of 6; LVS pass (7 of 7) | R15 | 1e63205 |
-| Static IR drop at virus power (sign-off ir) | 2.4% | VDD 1.82% (12.77 mV), VSS 1.56% (10.95 mV) at 117.52 mW (R14b 1.70% and 1.39% at 116.69 mW); maps `runs/images/r15_ir_virus_vdd.png` and `r15_ir_virus_vss.png` | R15 | 1e63205 |
-| Static IR drop, sustained workload (own, method matched to sign-off's) | map only | VDD 1.77%, VSS 1.49% at 99.92 mW (TT, extracted; R14b 1.61% and 1.29% at 99.57 mW); maps `runs/images/r15_ir_sustained_vdd.png` and `r15_ir_sustained_vss.png` | R15 | 1e63205 |
+| Response beats per cycle | 4 | 4.000 | bench `+test=virus` and `+test=sustained`, R16's sign-off run | edc7f30 |
+| Issues per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained`, R16's sign-off run | edc7f30 |
+| Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained`, R16's sign-off run | edc7f30 |
+| Beat to host write port | within 6 cycles | presented 4 cycles after the plane handshake at most (FIGURE rsp_to_host_latency_max); the bench does not time beats from a fence until the walker is quiet, where a walker read of the scoreboard stalls the lane and up to 6 are allowed | bench `+test=sustained`, `virus` and `backpressure`, R16's sign-off run | edc7f30 |
+| Setup at SS, `func`, placed | 0 at sign-off | +32.4 ps, ideal clocks (R15 +16.2) | R16 | cd0f414 |
+| Global route | no overflow | 0 overflow, 32.6% usage, 931,911 um before the stage's repairs (R15 34.5%, 983,875 um) | R16 | 7b74c0e |
+| Detailed routing | no violations | 0 after 7 passes (1 h 07 min at 8 threads, alone on the machine, 37.7 GB; R15 1 h 05 min), 732,593 um | R16 | 7b74c0e |
+| ECO routing | no violations | no routed ECO in R16's layout; the split stage's incremental route (tried) ended with 213 markers (record R16, section 6.3). R12's two routed passes: 0 markers, 0 antenna violations, 1 h 07 and 1 h 04 min at 8 threads (R13 1 h 13 and 1 h 05 min alone) | R16, R12, R13 | edc7f30, cd2f6ce, 66ce523 |
+| Setup at SS, `func`, routed (sign-off slack) | 0 ps | +9.9 ps (R15 +8.3, R14b +7.1, R12 +15.5) | R16 | edc7f30 |
+| Hold at FF, routed (sign-off slack) | 0 ps | +1.9 ps in both modes (R15 +1.9, R14b +2.1, R12 +0.1) | R16 | edc7f30 |
+| Slew and capacitance (sign-off electrical) | Liberty and SDC limits | **fail**, 7 of 13: 41 loads of one net over the 320 ps slew limit (20 pins at SS up to 330.5 ps, 21 at TT, 41 at FF up to 352.3 ps) in both modes; capacitance passes (R15 pass, 13 of 13) | R16 | edc7f30 |
+| Clock pin slew (own `check_clock_tree.tcl`) | at most 60 ps | 45.0 ps at TT (R15 57.2) | R16 | edc7f30 |
+| Clock insertion / skew (own `check_clock_tree.tcl`) | < 350 ps / < 80 ps | pass: SS `func` 322.4 / 70.0 ps, SS `shift` 322.4 / 40.4, FF `func` 236.2 / 64.4, FF `shift` 236.2 / 36.9, TT `func` 263.3 / 63.5 (R15 fail, 369.1 / 117.6 at SS `func`); sign-off's port skew of core_clk 34.4 ps against 55.6 ps (R15 71.3) | R16 | edc7f30 |
+| Hold buffers | (none) | 4,454 HB delay cells in the final netlist (R15 4,983, R14b 3,024, R12 5,437 BUFx2) | R16 | edc7f30 |
+| Final netlist against synthesis (sign-off equiv) | proved equal | pass, 6 of 6 | R16 | edc7f30 |
+| Final netlist against the RTL (sign-off rtl) | proved equal | pass, 6 of 6 | R16 | edc7f30 |
+| Gate-level bench, BIST run among them (sign-off gatesim) | every run passes | pass, 24 of 24 on the synthesized and final netlists (R16); BIST register 0x2 (done, no fail), planted stuck bit 0x4006 read on R12 | R16, R12 | edc7f30, cd2f6ce |
+| DRC and LVS (sign-off) | clean | DRC pass (3 of 3, on 68 of 338 windows), routing 6 of 6; LVS pass (7 of 7) | R16 | edc7f30 |
+| Static IR drop at virus power (sign-off ir) | 2.4% | VDD 1.60% (11.17 mV), VSS 1.84% (12.86 mV) at 117.41 mW (R15 1.82% and 1.56% at 117.52 mW); maps `runs/images/r16_ir_virus_vdd.png` and `r16_ir_virus_vss.png` | R16 | edc7f30 |
+| Static IR drop, sustained workload (own, method matched to sign-off's) | map only | VDD 1.53%, VSS 1.74% at 99.93 mW (TT, extracted; R15 1.77% and 1.49% at 99.92 mW); maps `runs/images/r16_ir_sustained_vdd.png` and `r16_ir_sustained_vss.png` | R16 | edc7f30 |
 | Own IR method against sign-off | agree | 122.33 against 122.57 mW, VDD 2.33 / 2.34%, VSS 2.67 / 2.68% on R08's routed database | R08b | 85bd686 |
-| Virus above sustained, by unit (own, `scripts/power_units.py`) | every unit | not run on R15; on R14b 116.69 against 99.57 mW (sign-off's per-instance power and the sustained run), higher in every data-path unit, lower by a few uW in the clock tree, the ports, the top level and both reset synchronizers (R12 alike); open | R14b | 6b35c23 |
-| Utilization (`check_floorplan.py`) | 54% | 52.7% routed (cells and taps 14,153 um2, macros 2,247 um2; R14b 52.4%), bar 54.0% | R15 | 1e63205 |
+| Virus above sustained, by unit (own, `scripts/power_units.py`) | every unit | fails on 3 of 27 units: the clock tree (14.900 against 14.903 mW) and both reset synchronizers, by under 3 uW; higher in every data-path unit (sign-off's per-instance power against the sustained run, 117.41 against 99.93 mW; R14b 5 of 27); open | R16 | edc7f30 |
+| Utilization (`check_floorplan.py`) | 54% | 52.1% routed (cells and taps 13,962 um2, macros 2,247 um2; R15 52.7%), bar 54.0% | R16 | edc7f30 |
 | Die area (goal) | at most 32,210 um2 | 32,207 um2 (253.80 x 126.90 um) | R09 | 117dcbe |
-| SLVT share of instances | at most 28% | 14.0% of 101,909 cells (`check_floorplan.py`) | R15 | 1e63205 |
-| Placed cells | about 48,000 (limit 96,000) | 94,692 placed at 96 slots (taps aside); 107,202 routed (R14b 103,688) | R15 | 97bf201 |
-| Synthesized cells | | 93,354 at 96 slots (R09 91,792) | R15 | 97bf201 |
-| RTL line / branch coverage | 90% / 90% | 99.0% / 98.4% | R15's sign-off run | 1535b26 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors (7, 17, 28) change only what no port or register can show (RSJ Top-Level Testbench, section 6) | `signoff --only lock,design,bench,mutants` | 1535b26 |
+| SLVT share of instances | at most 28% | 17.1% of 100,674 cells (`check_floorplan.py`; R15 14.0%) | R16 | edc7f30 |
+| Placed cells | about 48,000 (limit 96,000) | 93,982 placed at 96 slots; 105,967 instances routed, fill aside (R15 94,692 and 107,202) | R16 | cd0f414, edc7f30 |
+| Synthesized cells | | 93,048 at 96 slots in sign-off's count (R15 93,354) | R16 | cd0f414 |
+| RTL line / branch coverage | 90% / 90% | 99.0% / 98.4% | R16's sign-off run | edc7f30 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors (7, 17, 28) change only what no port or register can show (RSJ Top-Level Testbench, section 6) | R16's sign-off run | edc7f30 |
 | Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) on the rule before the generation mend; not run since (record R15, section 7) | `make model` | e8371ad |
-| Scan | 16 + 2 balanced chains | 16 of 1,156 to 1,157 flops, 2 of 41 (`check_floorplan.py`) | R15 | 1e63205 |
-| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the final netlist (18,582 registers) | R15, `make check-scan-flush` | 1e63205 |
-| Control outputs known after reset (own, Icarus) | every one | pass on the final netlist | R15, `make check-xprop` | 1e63205 |
-| Timing models against flat timing (own) | within 2 ps | late and early model, 9,568 arcs each at SS, TT and FF, pass; early clock to output up to 294.9 ps below the late one at SS; sign-off's rebuilt check passes on the committed views (7 of 7) | R15, `make check-timing-model` | 1e63205 |
-| Register write cut by a fabric reset (own `make check-bridge-reset`) | whole or not at all | pass, 756 trials (22 fail on the bridge before commit 97bf201) | R15's make signoff | 1535b26 |
+| Scan | 16 + 2 balanced chains | 16 of 1,156 to 1,157 flops, 2 of 41 (`check_floorplan.py`) | R16 | edc7f30 |
+| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the final netlist (18,582 registers) | R16, `make check-scan-flush` | edc7f30 |
+| Control outputs known after reset (own, Icarus) | every one | pass on the final netlist | R16, `make check-xprop` | edc7f30 |
+| Timing models against flat timing (own) | within 2 ps | late and early model, 9,568 arcs each at SS, TT and FF, pass on R16's views; early clock to output up to 378.8 ps below the late one at SS; sign-off's rebuilt check passes on the committed views (7 of 7, run after `make views-update`) | R16, `make check-timing-model` | edc7f30 |
+| Register write cut by a fabric reset (own `make check-bridge-reset`) | whole or not at all | pass, 756 trials (22 fail on the bridge before commit 97bf201) | R16's make signoff | edc7f30 |
 
 ## Tools
 
@@ -312,6 +314,7 @@ machine CI took 14 min 46 s against the aim of 20 minutes.
 | `make cts`, `make global-route`, `make route` | clock tree, global and detailed routing and fill, with each stage's slack and area in `build/flow/reports/`. The global-route stage makes the power and area recovery on global-route parasitics (`flow/scripts/grt_recover.tcl`, the flow's own repairs there off): leaf clock buffers from SLVT to LVT, skid clock cells later by threshold voltage where the skid registers lead the mean clock arrival by over 40 ps at SS, registers from LVT to RVT where setup allows (and back where their output net would come within 10% of the slew limit), logic cells to their smaller `*xp*` twin where setup keeps 60 ps, the tree stage's hold buffers that global route reads as spare by 8 ps removed and the rest swapped to HB1xp67; then two rounds of design-rule repair, setup repair in `func` (15 ps margin) and hold repair with the HB delay cells (8 ps margin; the last round may spend the setup margin), each closed by legalization and an incremental global route; `route_gate.tcl` then stops the run if functional setup is under -25 ps. `make finish` adds the routed variant's own ORFS final report and GDS, which nothing after it reads (the ECO pass reads `5_route.odb`) |
 | `make eco` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`, variant `eco`, which sign-off reads), threshold voltages only, with no cell moved or added and nothing rerouted: it extracts the routed `5_route.odb` in a session of its own, makes skid clock cells later where the extraction still reads a lead over 40 ps, mends setup under 3 ps (`func`) with faster cells where hold keeps 3 ps, slew over the limit by a faster driver where hold keeps 3 ps, and hold under 2 ps (scan free) with slower cells where setup keeps 5 ps, then what is still short of hold by the clock buffers at the path's ends, faster at the capture end and slower at the launch end, where every register that the buffer clocks keeps its margins (`flow/scripts/eco_vt.tcl`), fails if any net changed, and writes the final database, DEF, netlist and extraction; the ORFS GDS step follows |
 | `make eco-dry` | the same pass without its results, in `RSJ_DRY_VARIANT` (default `eco_dry`), on the routed database that `RSJ_ECO_SOURCE` names |
+| `make route-split` | the split stage on the routed layout (`flow/scripts/route_split.tcl`, variant `split`): each signal net with more than 16 loads and a load over its slew limit on the extraction gets a copy of its driving buffer for its far half, and the changed nets are routed incrementally; tried on R16, where its route did not complete (record R16, section 6.3); neither `make eco` nor `make signoff` reads it |
 | `make hold-causes` | hold buffers of the final layout by cause (`scripts/hold_causes.tcl` and `.py`), in `build/hold_causes` |
 | `make views` | hand-off views from the database that sign-off reads, under `build/views/`: GDS, LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF, mode SDCs; `make views-update` copies the LEF and Liberty into `views/` |
 | `make check-timing-model` | the committed Liberty models against flat timing of the routed block, every port arc within 2 ps |
@@ -345,23 +348,21 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- Run R16 is unfinished: its detailed route started on the global-route stage of record R16, section 4, and its ECO pass (with the new skew step), views, `make signoff` with `RSJ_SIGNOFF_FLAGS=--record` and own checks are still to run. On the judge of record R16, section 3, its tree spreads 249.3 to 338.7 ps at SS (R15 249.0 to 368.6), over the own check's 80 ps before the skew step.
-- The present RTL is not signed off. R15's sign-off fails on `clocks` (port skew of `u_intake.skid_write_q`, 71.3 ps against 55.6 ps at SS), `goals` (cell area 14,013.5 against 13,943 um2) and `record` (R14b's figures in `runs/signoff.csv`), and the own clock-tree check fails on skew and insertion. The cause is one branch of the tree in the west, whose three leaf buffers hang 38 um from their driver on a net with a dummy load; the tree stage must change and the flow run again from the clock tree, about 3 hours (record R15, sections 4.4 and 6). The rows stand in `signoff/pending`.
-- The bridge's request registers had a logically redundant timed path from `held_error_q` in the `core_clk` domain through their load enable (27 registers, the rise of the excepted endpoints from 300 to 408, record R15, section 4.5). Commit cd0f414 writes that enable from the state register and the synchronized signals alone; the probe of record R16, section 2 reads no such path on R16's placement. Sign-off's count of excepted endpoints has not yet read a layout of it.
-- R15's `make signoff` ran in the working tree from an empty build folder in 3 h 01 min to its first sign-off result (04:00 to 07:01, beside bench, mutant and trial runs), not as `make release` from a fresh clone, so the six-hour goal of a clean release is still not measured.
-- Hold at FF passes by +1.9 ps in both modes on R15 (R14b +2.1, R12 +0.1 ps). A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin may not cover it.
+- The present RTL is not signed off. On R16, sign-off's `electrical` fails on the slew of one net's 41 loads (`net12385`, a BUFx10 from placement's repair that carries `gen_plane[2].u_lane.stall` to 111 mux selects, wired pin to pin on 95 um of M2 and M3; up to 330.5 ps at SS and 352.3 ps at FF against 320 ps). Global-route parasitics read the net within the limit, and the ECO pass cannot mend it by threshold voltage. The split stage (`make route-split`, `flow/scripts/route_split.tcl`) copies such a net's buffer on the routed database. On R16 its incremental detailed route stopped twice with DRT-1231 on untouched scan enable pins and then ended with 213 spacing markers on clock nets, so its database is not used (record R16, section 6). The remaining choices are a routed ECO that completes, or a global-route stage that bounds the fanout or slew of such nets and a new detailed route; neither was run. The row stands in `signoff/pending`, as does `record` (`runs/signoff.csv` keeps R14b's figures until a layout of the present RTL is signed off with `--record`).
+- R16's build ran in the working tree from the build cache across two sessions, with placement's last copy and two stamps completed by hand (record R16, sections 2 and 4), not as `make release` from a fresh clone, so the six-hour goal of a clean release is still not measured.
+- Hold at FF passes by +1.9 ps in both modes on R16 (R15 +1.9, R14b +2.1, R12 +0.1 ps). A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin may not cover it.
 - The whole clean `make release` takes 8 h 31 min at 8 threads alone on the machine (R13), longer than one eight-hour machine session, so a clean build needs two sessions with the build folder kept between them; every stage is stamped by the hash of its inputs, so the second `make release` goes on where the first stopped.
 - The global-route parasitics read the clock tree 30 ps later at SS than the extraction (R14b), and the spread of that between registers costs a few ps of skew after the route; the ECO pass's clock step mended the 11 endpoints it left short, and the cause was not examined (record R14, section 4.6.5).
 - Release 1.1's first ECO pass read hold +1.0 ps where the extraction read -24.8 ps because its session had no estimate source: the nets merged by hold-buffer removal kept a stale half of their SPEF network (record R14, section 2.3). The new pass estimates every changed net from placement; on R12's merged nets such estimates arrived at most 2.2 ps late.
 - OpenRCX's `extract_parasitics` rewrites the routed wires of the database in the session (record R14, section 4.3): nothing may route after it in the same session. `repair_timing -recover_power` stopped with a segmentation fault on this design (record R14, section 3, trial B).
-- The virus run does not draw more than the sustained run in every unit: a few uW less in the clock tree (same clock-gate duty), the ports, the top-level glue and both reset synchronizers (`scripts/power_units.py --more-than virus sustained` fails on 5 of 27 units, R14b as R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
+- The virus run does not draw more than the sustained run in every unit: a few uW less in the clock tree (same clock-gate duty) and both reset synchronizers (`scripts/power_units.py --more-than virus sustained` fails on 3 of 27 units on R16, 5 on R14b and R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
 - CI: 491 s for `.ci/run` in a fresh clone of commit 9c114d8 with an empty HOME and build folder, alone on the machine (earlier 886 s alone and 1,153 s under load), against the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
 - Detailed routing takes 2 h 01 min for the full route and 1 h 13 min and 1 h 05 min for the routes of release 1.1's two ECO passes, alone on the machine (R13), however small the change, since the router's first two passes sweep the whole die; each ECO pass peaks at 40 GB. R13's ECO passes ran up to 9% slower than R12's (88.3 and 80.6 against 81.0 and 76.5 minutes); the cause was not examined (record R13, section 2).
-- DRC is judged by sign-off on 68 of 338 windows; 240,827 markers in 16 rule families that stock blocks also break are not judged (R15; R14b 241,328, R12 241,995 in 15).
-- Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 36.1 ps and hold up to 31.1 ps above the model at SS, R15). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
+- DRC is judged by sign-off on 68 of 338 windows; 243,493 markers in 17 rule families that stock blocks also break are not judged (R16; R15 240,827 in 16, R12 241,995 in 15).
+- Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 37.1 ps and hold up to 28.6 ps above the model at SS, R16). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
 - Mutants: 27 of 30 and 20 of 20 caught. Survivors 7, 17 and 28 are answered by argument, not by a check (RSJ Top-Level Testbench, section 6). The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
 - The Murphi models were not run on the new generation rule; they model a fence as dropping every beat on its plane for good, which the RTL now makes true, and leave out the spent generation. No register shows a spent plane as such (RSJ Interface Description, section 6.5), and the check of the stored generation bits 4:0 can no longer fail for a legal plane (record R15, section 2.3).
 - The block is about twice the planned cell count (run record R01).
 - M8 and M9 carry 33% metal per rail, not the plan's 40% (RSJ Design Review, row D1).
 - Gate-level own checks are zero-delay: the scan flush covers shifting only, not capture, and the four-state run covers an idle start only (RSJ Gate-Level Checks).
-- The bump reading (each rail at 50 um or a 50 um checkerboard) follows the stricter reading; R12 and R14b meet 2.4% under it, and so does R15.
+- The bump reading (each rail at 50 um or a 50 um checkerboard) follows the stricter reading; R12 and R14b meet 2.4% under it, and so do R15 and R16.
