@@ -205,7 +205,9 @@ the rails was not examined. The stage stays in the tree, outside
 The cause sits before the detailed route: a net of 111 loads that
 global-route parasitics read as within the limit. Bounding the fanout of
 the global-route stage's design-rule repair (or its slew margin on such
-nets) would change that stage and everything after it; that was not run.
+nets) changes that stage and everything after it; run R17 does so with a
+bound of 64 loads (run record R17), and had not finished when this record
+was written.
 
 7 ECO pass
 ==========
@@ -321,7 +323,8 @@ The layout picture is ``runs/images/r16_layout.png``; the IR maps are
 - The present RTL is not signed off: ``electrical`` fails on one net's
   slew (section 6.2). The mends that remain are a routed ECO that
   completes (the split stage's incremental route did not) or a global-route
-  stage that bounds such nets, and a new detailed route; neither was run.
+  stage that bounds such nets, and a new detailed route; run R17 is the
+  second, started and not finished here.
 - The split stage's route moved clock wires of untouched nets onto the
   rails and stopped twice on pins without access point; the cause inside
   the router was not examined.

@@ -37,6 +37,14 @@ set hold_margin       8
 set slew_margin      10
 set cap_margin       10
 
+# Loads above which the design-rule repair buffers a signal net. Sign-off
+# sets no fanout limit, but global-route parasitics route a wide net as a
+# tree over its pins, where the detailed router may wire it pin to pin on
+# M2 and M3: on R16 a BUFx10 with 111 loads in a box of 24 by 7 um read
+# within the slew limit here and 352 ps at FF on the extraction, against
+# 320 ps (record R16, section 6.2). 117 signal nets had more than 64 loads.
+set max_fanout       64
+
 # Skid registers may lead the mean clock arrival by this much at SS (ps);
 # see eco_skid_delay. Sign-off's clocks check allows registers on port
 # paths 5% of the period (55.6 ps) from the mean.
@@ -141,6 +149,7 @@ eco_figures removed
 recover_mark "hold buffer removal"
 
 set scan_controls [get_ports {scan_en scan_mode}]
+set_max_fanout $max_fanout [current_design]
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     log_cmd global_route -start_incremental
 

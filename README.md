@@ -311,7 +311,7 @@ machine CI took 14 min 46 s against the aim of 20 minutes.
 | `make ir-estimate` | estimated-load IR drop on the floorplan grid |
 | `make ir-grid-study` | own static IR at the virus bench run's power on the clock-tree database, with the flow's bumps and with bumps of each rail at 50 um (`RSJ_STUDY_PDN` may name a candidate grid script); outside `make signoff` |
 | `make check-floorplan` | floorplan, SLVT and scan check on the placed database |
-| `make cts`, `make global-route`, `make route` | clock tree, global and detailed routing and fill, with each stage's slack and area in `build/flow/reports/`. The global-route stage makes the power and area recovery on global-route parasitics (`flow/scripts/grt_recover.tcl`, the flow's own repairs there off): leaf clock buffers from SLVT to LVT, skid clock cells later by threshold voltage where the skid registers lead the mean clock arrival by over 40 ps at SS, registers from LVT to RVT where setup allows (and back where their output net would come within 10% of the slew limit), logic cells to their smaller `*xp*` twin where setup keeps 60 ps, the tree stage's hold buffers that global route reads as spare by 8 ps removed and the rest swapped to HB1xp67; then two rounds of design-rule repair, setup repair in `func` (15 ps margin) and hold repair with the HB delay cells (8 ps margin; the last round may spend the setup margin), each closed by legalization and an incremental global route; `route_gate.tcl` then stops the run if functional setup is under -25 ps. `make finish` adds the routed variant's own ORFS final report and GDS, which nothing after it reads (the ECO pass reads `5_route.odb`) |
+| `make cts`, `make global-route`, `make route` | clock tree, global and detailed routing and fill, with each stage's slack and area in `build/flow/reports/`. The global-route stage makes the power and area recovery on global-route parasitics (`flow/scripts/grt_recover.tcl`, the flow's own repairs there off): leaf clock buffers from SLVT to LVT, skid clock cells later by threshold voltage where the skid registers lead the mean clock arrival by over 40 ps at SS, registers from LVT to RVT where setup allows (and back where their output net would come within 10% of the slew limit), logic cells to their smaller `*xp*` twin where setup keeps 60 ps, the tree stage's hold buffers that global route reads as spare by 8 ps removed and the rest swapped to HB1xp67; then two rounds of design-rule repair (signal nets of more than 64 loads buffered, a bound that R16's flow did not have), setup repair in `func` (15 ps margin) and hold repair with the HB delay cells (8 ps margin; the last round may spend the setup margin), each closed by legalization and an incremental global route; `route_gate.tcl` then stops the run if functional setup is under -25 ps. `make finish` adds the routed variant's own ORFS final report and GDS, which nothing after it reads (the ECO pass reads `5_route.odb`) |
 | `make eco` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`, variant `eco`, which sign-off reads), threshold voltages only, with no cell moved or added and nothing rerouted: it extracts the routed `5_route.odb` in a session of its own, makes skid clock cells later where the extraction still reads a lead over 40 ps, mends setup under 3 ps (`func`) with faster cells where hold keeps 3 ps, slew over the limit by a faster driver where hold keeps 3 ps, and hold under 2 ps (scan free) with slower cells where setup keeps 5 ps, then what is still short of hold by the clock buffers at the path's ends, faster at the capture end and slower at the launch end, where every register that the buffer clocks keeps its margins (`flow/scripts/eco_vt.tcl`), fails if any net changed, and writes the final database, DEF, netlist and extraction; the ORFS GDS step follows |
 | `make eco-dry` | the same pass without its results, in `RSJ_DRY_VARIANT` (default `eco_dry`), on the routed database that `RSJ_ECO_SOURCE` names |
 | `make route-split` | the split stage on the routed layout (`flow/scripts/route_split.tcl`, variant `split`): each signal net with more than 16 loads and a load over its slew limit on the extraction gets a copy of its driving buffer for its far half, and the changed nets are routed incrementally; tried on R16, where its route did not complete (record R16, section 6.3); neither `make eco` nor `make signoff` reads it |
@@ -348,7 +348,8 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- The present RTL is not signed off. On R16, sign-off's `electrical` fails on the slew of one net's 41 loads (`net12385`, a BUFx10 from placement's repair that carries `gen_plane[2].u_lane.stall` to 111 mux selects, wired pin to pin on 95 um of M2 and M3; up to 330.5 ps at SS and 352.3 ps at FF against 320 ps). Global-route parasitics read the net within the limit, and the ECO pass cannot mend it by threshold voltage. The split stage (`make route-split`, `flow/scripts/route_split.tcl`) copies such a net's buffer on the routed database. On R16 its incremental detailed route stopped twice with DRT-1231 on untouched scan enable pins and then ended with 213 spacing markers on clock nets, so its database is not used (record R16, section 6). The remaining choices are a routed ECO that completes, or a global-route stage that bounds the fanout or slew of such nets and a new detailed route; neither was run. The row stands in `signoff/pending`, as does `record` (`runs/signoff.csv` keeps R14b's figures until a layout of the present RTL is signed off with `--record`).
+- The present RTL is not signed off. On R16, sign-off's `electrical` fails on the slew of one net's 41 loads (`net12385`, a BUFx10 from placement's repair that carries `gen_plane[2].u_lane.stall` to 111 mux selects, wired pin to pin on 95 um of M2 and M3; up to 330.5 ps at SS and 352.3 ps at FF against 320 ps). Global-route parasitics read the net within the limit, and the ECO pass cannot mend it by threshold voltage. The split stage (`make route-split`, `flow/scripts/route_split.tcl`) copies such a net's buffer on the routed database. On R16 its incremental detailed route stopped twice with DRT-1231 on untouched scan enable pins and then ended with 213 spacing markers on clock nets, so its database is not used (record R16, section 6). The remaining choices are a routed ECO that completes, or a global-route stage that bounds the fanout of such nets and a new detailed route; run R17 is the second (next item). The row stands in `signoff/pending`, as does `record` (`runs/signoff.csv` keeps R14b's figures until a layout of the present RTL is signed off with `--record`).
+- The global-route stage at this commit bounds the fanout of its design-rule repair at 64 loads (`max_fanout` in `flow/scripts/grt_recover.tcl`), so that nets like R16's `net12385` are buffered before the detailed route. R16 ran without that bound (flow inputs of commit 7b74c0e). Run R17 (run record R17) reruns the flow from R16's clock tree with it. It started at 19:28 on 2026-12-28 and had not finished at the time of writing, so no figure in this README is R17's, and the flow at this commit has not been run to sign-off.
 - R16's build ran in the working tree from the build cache across two sessions, with placement's last copy and two stamps completed by hand (record R16, sections 2 and 4), not as `make release` from a fresh clone, so the six-hour goal of a clean release is still not measured.
 - Hold at FF passes by +1.9 ps in both modes on R16 (R15 +1.9, R14b +2.1, R12 +0.1 ps). A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin may not cover it.
 - The whole clean `make release` takes 8 h 31 min at 8 threads alone on the machine (R13), longer than one eight-hour machine session, so a clean build needs two sessions with the build folder kept between them; every stage is stamped by the hash of its inputs, so the second `make release` goes on where the first stopped.
