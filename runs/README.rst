@@ -83,7 +83,7 @@ R16    r16_tree_and_bridge.rst         detail rt  \-          \-         \-     
 R16    r16_tree_and_bridge.rst         split      \-          \-         \-         \-           213       \-          trial: route_split.tcl, not used
 R16    r16_tree_and_bridge.rst         ECO 1      +10.6       0.0        +1.9       \-           \-        13,962      7b74c0e (threshold voltage only)
 R16    r16_tree_and_bridge.rst         sign-off   +9.9        0.0        +1.9       \-           pass      13,962      edc7f30 (SIGNOFF FAIL: electrical)
-R17    r17_fanout_bound.rst            global rt  \-          \-         \-         \-           \-        \-          started, not finished
+R17    r17_fanout_bound.rst            global rt  +15.6       0.0        +8.0       \-           \-        14,045      9fac466 (fanout bound 64)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.

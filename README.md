@@ -349,7 +349,7 @@ committed; a clean checkout rebuilds everything from committed files.
 ## Open items
 
 - The present RTL is not signed off. On R16, sign-off's `electrical` fails on the slew of one net's 41 loads (`net12385`, a BUFx10 from placement's repair that carries `gen_plane[2].u_lane.stall` to 111 mux selects, wired pin to pin on 95 um of M2 and M3; up to 330.5 ps at SS and 352.3 ps at FF against 320 ps). Global-route parasitics read the net within the limit, and the ECO pass cannot mend it by threshold voltage. The split stage (`make route-split`, `flow/scripts/route_split.tcl`) copies such a net's buffer on the routed database. On R16 its incremental detailed route stopped twice with DRT-1231 on untouched scan enable pins and then ended with 213 spacing markers on clock nets, so its database is not used (record R16, section 6). The remaining choices are a routed ECO that completes, or a global-route stage that bounds the fanout of such nets and a new detailed route; run R17 is the second (next item). The row stands in `signoff/pending`, as does `record` (`runs/signoff.csv` keeps R14b's figures until a layout of the present RTL is signed off with `--record`).
-- The global-route stage at this commit bounds the fanout of its design-rule repair at 64 loads (`max_fanout` in `flow/scripts/grt_recover.tcl`), so that nets like R16's `net12385` are buffered before the detailed route. R16 ran without that bound (flow inputs of commit 7b74c0e). Run R17 (run record R17) reruns the flow from R16's clock tree with it. It started at 19:28 on 2026-12-28 and had not finished at the time of writing, so no figure in this README is R17's, and the flow at this commit has not been run to sign-off.
+- The global-route stage at this commit bounds the fanout of its design-rule repair at 64 loads (`max_fanout` in `flow/scripts/grt_recover.tcl`), so that nets like R16's `net12385` are buffered before the detailed route. R16 ran without that bound (flow inputs of commit 7b74c0e). Run R17 (run record R17) reruns the flow from R16's clock tree with it. Its global-route stage (19:28 to 20:03 on 2026-12-28) buffered the 117 nets over the bound and ended at setup +15.6 ps and hold +8.0 ps on its parasitics, with about 82 um2 more cells than R16's; its detailed route started at 20:03 and had not finished at the time of writing, so no routed figure in this README is R17's, and the flow at this commit has not been run to sign-off.
 - R16's build ran in the working tree from the build cache across two sessions, with placement's last copy and two stamps completed by hand (record R16, sections 2 and 4), not as `make release` from a fresh clone, so the six-hour goal of a clean release is still not measured.
 - Hold at FF passes by +1.9 ps in both modes on R16 (R15 +1.9, R14b +2.1, R12 +0.1 ps). A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin may not cover it.
 - The whole clean `make release` takes 8 h 31 min at 8 threads alone on the machine (R13), longer than one eight-hour machine session, so a clean build needs two sessions with the build folder kept between them; every stage is stamped by the hash of its inputs, so the second `make release` goes on where the first stopped.
