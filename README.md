@@ -230,7 +230,7 @@ on R09's routed database (run record R12, section 4).
 | Synthesized cells | | 93,048 at 96 slots in sign-off's count (R15 93,354) | R16 | cd0f414 |
 | RTL line / branch coverage | 90% / 90% | 99.0% / 98.4% | R16's sign-off run | edc7f30 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors (7, 17, 28) change only what no port or register can show (RSJ Top-Level Testbench, section 6) | R16's sign-off run | edc7f30 |
-| Protocol models | no error, no deadlock | pass (538,356 and 85,782 states) on the rule before the generation mend; not run since (record R15, section 7) | `make model` | e8371ad |
+| Protocol models | no error, no deadlock | pass, 9 of 9 configurations as expected (538,356 and 85,782 states), with the generation rule in the design; the models are unchanged since their commit | `make model`, 2026-12-28 | e8371ad |
 | Scan | 16 + 2 balanced chains | 16 of 1,156 to 1,157 flops, 2 of 41 (`check_floorplan.py`) | R16 | edc7f30 |
 | Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the final netlist (18,582 registers) | R16, `make check-scan-flush` | edc7f30 |
 | Control outputs known after reset (own, Icarus) | every one | pass on the final netlist | R16, `make check-xprop` | edc7f30 |
@@ -362,7 +362,7 @@ committed; a clean checkout rebuilds everything from committed files.
 - DRC is judged by sign-off on 68 of 338 windows; 243,493 markers in 17 rule families that stock blocks also break are not judged (R16; R15 240,827 in 16, R12 241,995 in 15).
 - Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 37.1 ps and hold up to 28.6 ps above the model at SS, R16). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
 - Mutants: 27 of 30 and 20 of 20 caught. Survivors 7, 17 and 28 are answered by argument, not by a check (RSJ Top-Level Testbench, section 6). The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
-- The Murphi models were not run on the new generation rule; they model a fence as dropping every beat on its plane for good, which the RTL now makes true, and leave out the spent generation. No register shows a spent plane as such (RSJ Interface Description, section 6.5), and the check of the stored generation bits 4:0 can no longer fail for a legal plane (record R15, section 2.3).
+- The Murphi models model a fence as dropping every beat on its plane for good, which the RTL now makes true, and leave out the generation's value; a spent plane is modelled only as a plane that stays down. They passed 9 of 9 on 2026-12-28. No register shows a spent plane as such (RSJ Interface Description, section 6.5), and the check of the stored generation bits 4:0 can no longer fail for a legal plane (record R15, section 2.3).
 - The block is about twice the planned cell count (run record R01).
 - M8 and M9 carry 33% metal per rail, not the plan's 40% (RSJ Design Review, row D1).
 - Gate-level own checks are zero-delay: the scan flush covers shifting only, not capture, and the four-state run covers an idle start only (RSJ Gate-Level Checks).
