@@ -8,7 +8,7 @@ RSJ_ODB         ?= build/flow/results/asap7/rsj/eco/6_final.odb
 RSJ_SPEF        ?= $(RSJ_ODB:.odb=.spef)
 RSJ_VCD         ?= $(RSJ_IRMAP)/sustained/sim/sustained.vcd
 RSJ_BUMPS       ?= signoff/rsj_bumps.toml
-RSJ_RUN         ?= R16
+RSJ_RUN         ?= R17
 
 RSJ_SIM       = $(RSJ_IRMAP)/sustained/sim
 RSJ_VIRUS_SIM = $(RSJ_IRMAP)/virus-sim

@@ -124,6 +124,20 @@ if {[llength $hold_short]} {
     lassign [eco_clock_vt_hold [lmap entry $hold_short {lindex $entry 0}] $hold_target $setup_keep] \
         clock_swaps hold_short
 }
+
+# A swap made for a later endpoint can take back part of what the step
+# gained for an earlier one whose launching registers share a branch (R17:
+# a register file input read 0.86 ps when the step left it and 0.5 ps
+# once the step had ended). The endpoints under the target are therefore
+# found again and given a second round.
+if {[llength $hold_short]} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_target \
+        -group_path_count 100000 -endpoint_path_count 1]
+    set again [lmap path_end $ends {get_full_name [$path_end pin]}]
+    puts "eco: second clock round on [llength $again] endpoints under $hold_target ps of hold"
+    lassign [eco_clock_vt_hold $again $hold_target $setup_keep] clock_swaps_again hold_short
+    set clock_swaps [dict merge $clock_swaps_again $clock_swaps]
+}
 eco_figures hold
 
 # Only threshold voltages may have changed: the same instances, places,

@@ -218,6 +218,31 @@ proc eco_clock_vt_side {end_pin buffer direction slack target_ps keep_ps swapped
     return $slack
 }
 
+# The distinct launching registers of the earliest paths to an endpoint,
+# at most count, earliest first. A path's pins run from the endpoint back;
+# its launching register is the first register output on the way.
+proc eco_launch_registers {end_pin count} {
+    set registers {}
+    set names {}
+    foreach path_end [find_timing_paths -to $end_pin -path_delay min \
+                          -group_path_count [expr {4 * $count}] -endpoint_path_count [expr {4 * $count}]] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [$pin instance]
+            if {$inst eq "NULL" || $inst eq ""} continue
+            if {![string match SDF* [get_property $inst ref_name]]} continue
+            set name [get_full_name $inst]
+            if {$name ni $names} {
+                lappend names $name
+                lappend registers $inst
+            }
+            break
+        }
+        if {[llength $registers] >= $count} break
+    }
+    return $registers
+}
+
 proc eco_clock_vt_hold {end_names target_ps keep_ps} {
     set swapped {}
     set short {}
@@ -231,29 +256,26 @@ proc eco_clock_vt_hold {end_names target_ps keep_ps} {
         set buffer [eco_clock_driver [lindex $clock_pin 0]]
         set slack [eco_clock_vt_side $end_pin $buffer faster $slack $target_ps $keep_ps swapped]
 
-        # Then the launching register's clock buffer, one step slower at a
+        # Then the launching registers' clock buffers, one step slower at a
         # time: a later launch lengthens the hold of the paths that its
         # registers start, and shortens their setup and the hold of the
-        # paths that they capture. The path's pins run from the endpoint
-        # back; the launching register is the first register output on the
-        # way.
-        if {$slack < $target_ps} {
-            set path_end [lindex [find_timing_paths -to $end_pin -path_delay min] 0]
-            set start_inst ""
-            if {$path_end ne ""} {
-                foreach pin [[$path_end path] pins] {
-                    if {[get_property $pin direction] ne "output"} continue
-                    set inst [$pin instance]
-                    if {$inst eq "NULL" || $inst eq ""} continue
-                    if {[string match SDF* [get_property $inst ref_name]]} { set start_inst $inst; break }
-                }
-            }
-            set buffer ""
-            if {$start_inst ne ""} {
+        # paths that they capture. An endpoint reached from several
+        # registers is limited by the next one as soon as the first is
+        # moved (R17: the two entries of a skid through one hold buffer
+        # into a register file), so each round takes the distinct
+        # launching registers of the endpoint's earliest paths in order,
+        # and the rounds go on while they gain, up to launch_rounds.
+        set launch_rounds 4
+        for {set round 0} {$round < $launch_rounds && $slack < $target_ps} {incr round} {
+            set before $slack
+            foreach start_inst [eco_launch_registers $end_pin 4] {
+                if {$slack >= $target_ps} break
+                set buffer ""
                 set start_clock [get_pins -quiet -of_objects $start_inst -filter "is_clock == 1"]
                 if {$start_clock ne ""} { set buffer [eco_clock_driver [lindex $start_clock 0]] }
+                set slack [eco_clock_vt_side $end_pin $buffer slower $slack $target_ps $keep_ps swapped]
             }
-            set slack [eco_clock_vt_side $end_pin $buffer slower $slack $target_ps $keep_ps swapped]
+            if {$slack <= $before} break
         }
         if {$slack < $target_ps} { lappend short [list $end_name [format %.2f $slack]] }
         puts [format "eco:   clock for hold %s %.2f to %.2f ps" $end_name $first $slack]

@@ -312,7 +312,7 @@ machine CI took 14 min 46 s against the aim of 20 minutes.
 | `make ir-grid-study` | own static IR at the virus bench run's power on the clock-tree database, with the flow's bumps and with bumps of each rail at 50 um (`RSJ_STUDY_PDN` may name a candidate grid script); outside `make signoff` |
 | `make check-floorplan` | floorplan, SLVT and scan check on the placed database |
 | `make cts`, `make global-route`, `make route` | clock tree, global and detailed routing and fill, with each stage's slack and area in `build/flow/reports/`. The global-route stage makes the power and area recovery on global-route parasitics (`flow/scripts/grt_recover.tcl`, the flow's own repairs there off): leaf clock buffers from SLVT to LVT, skid clock cells later by threshold voltage where the skid registers lead the mean clock arrival by over 40 ps at SS, registers from LVT to RVT where setup allows (and back where their output net would come within 10% of the slew limit), logic cells to their smaller `*xp*` twin where setup keeps 60 ps, the tree stage's hold buffers that global route reads as spare by 8 ps removed and the rest swapped to HB1xp67; then two rounds of design-rule repair (signal nets of more than 64 loads buffered, a bound that R16's flow did not have), setup repair in `func` (15 ps margin) and hold repair with the HB delay cells (8 ps margin; the last round may spend the setup margin), each closed by legalization and an incremental global route; `route_gate.tcl` then stops the run if functional setup is under -25 ps. `make finish` adds the routed variant's own ORFS final report and GDS, which nothing after it reads (the ECO pass reads `5_route.odb`) |
-| `make eco` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`, variant `eco`, which sign-off reads), threshold voltages only, with no cell moved or added and nothing rerouted: it extracts the routed `5_route.odb` in a session of its own, makes skid clock cells later where the extraction still reads a lead over 40 ps, mends setup under 3 ps (`func`) with faster cells where hold keeps 3 ps, slew over the limit by a faster driver where hold keeps 3 ps, and hold under 2 ps (scan free) with slower cells where setup keeps 5 ps, then what is still short of hold by the clock buffers at the path's ends, faster at the capture end and slower at the launch end, where every register that the buffer clocks keeps its margins (`flow/scripts/eco_vt.tcl`), fails if any net changed, and writes the final database, DEF, netlist and extraction; the ORFS GDS step follows |
+| `make eco` | the ECO stage on the routed layout (`flow/scripts/eco.tcl`, variant `eco`, which sign-off reads), threshold voltages only, with no cell moved or added and nothing rerouted: it extracts the routed `5_route.odb` in a session of its own, makes skid clock cells later where the extraction still reads a lead over 40 ps, mends setup under 3 ps (`func`) with faster cells where hold keeps 3 ps, slew over the limit by a faster driver where hold keeps 3 ps, and hold under 2 ps (scan free) with slower cells where setup keeps 5 ps, then what is still short of hold by the clock buffers at the path's ends, faster at the capture end and slower at the launch end of each of the endpoint's earliest paths in turn, where every register that the buffer clocks keeps its margins (`flow/scripts/eco_vt.tcl`), with a second such round for the endpoints that are under 2 ps once the step has ended, fails if any net changed, and writes the final database, DEF, netlist and extraction; the ORFS GDS step follows |
 | `make eco-dry` | the same pass without its results, in `RSJ_DRY_VARIANT` (default `eco_dry`), on the routed database that `RSJ_ECO_SOURCE` names |
 | `make route-split` | the split stage on the routed layout (`flow/scripts/route_split.tcl`, variant `split`): each signal net with more than 16 loads and a load over its slew limit on the extraction gets a copy of its driving buffer for its far half, and the changed nets are routed incrementally; tried on R16, where its route did not complete (record R16, section 6.3); neither `make eco` nor `make signoff` reads it |
 | `make hold-causes` | hold buffers of the final layout by cause (`scripts/hold_causes.tcl` and `.py`), in `build/hold_causes` |
