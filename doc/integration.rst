@@ -22,15 +22,17 @@ given in RSJ Interface Description. The block is one flat ASAP7 partition
 with ``PARENT_SLOTS`` set to 96 and eight ``fakeregfile_128x64`` macros
 (four scoreboards and a four-macro parent store).
 
-Every measured figure in this guide names the run that produced it. R16
-is the layout of the present RTL (run record R16), built with release
-1.2's flow, and the committed views come from its final database. It is
-not signed off: the loads of one net miss the slew limit (section 8.2).
-R15 is an earlier layout of the same RTL but for the AHB bridge's request
+Every measured figure in this guide names the run that produced it. R17
+is the signed-off layout of the present RTL (run record R17): R16's
+placement and clock tree, routed again with a fanout bound at global
+route, and the committed views come from its final database. R16 is the
+same RTL with the same placement and tree, routed without the bound
+(run record R16); its figures that R17 did not read again are kept and
+named R16. R15 is an earlier layout of the same RTL but for the AHB bridge's request
 load (run record R15). R14b is release 1.2's signed-off candidate, of the
 RTL before the mends of run record R15 (run record R14, section 5), and
 figures that name it were read on its final database. Figures that name
-R12 are release 1.1's and were not read again on R14b, R15 or R16. R12
+R12 are release 1.1's and were not read again on R14b, R15, R16 or R17. R12
 is the ECO stage run in two passes on R09's routed database. Its figures
 were read on the result of the second pass (variant ``eco_hold``), which
 the views come from. Where R12 has no figure, the one of R10, R09 or R08
@@ -49,10 +51,10 @@ Core                       249.48 x 124.74 um (54.05% planned)               sam
 Signal layers              M1 to M7                                          same, section 4.3
 Supply layers              M1, M2, M5 to M9 (M8 and M9 power only)           same, section 7.2
 Macros                     8 x ``fakeregfile_128x64``, 8.36 x 33.6 um each   same, section 4.1
-Cells, cell area           105,967 cells, 13,962 um² with taps (13,823 by    R16
+Cells, cell area           106,344 cells, 14,045 um² with taps (13,905 by    R17
                            sign-off, taps aside)
-Hold buffers               4,454 HB delay cells in the final netlist         R16
-Utilization                52.1% of the core above, against a bar of 54.0%   R16
+Hold buffers               4,464 HB delay cells in the final netlist         R17
+Utilization                52.4% of the core above, against a bar of 54.0%   R17
 =========================  ================================================  ===================
 
 1.2 Views
@@ -183,9 +185,10 @@ The following table gives the tree for the NIC top's clock balancing, in
 pin at any register or macro clock pin, and skew the spread of those
 arrivals, read with the SDC's driver and derates on the routed and
 extracted database. Insertion must stay below 350 ps and skew below 80 ps.
-R16, the layout of the present RTL, meets both (the own
-``check_clock_tree.tcl``, run record R16, section 8); R15 missed both on
-``core_clk``.
+R17, the signed-off layout, meets both (322.5 ps and 70.8 ps on
+``core_clk`` at SS, the own ``check_clock_tree.tcl``, run record R17,
+section 5), and so did R16, whose figures the table keeps (run record R16,
+section 8); R15 missed both on ``core_clk``.
 
 ==============  ======  ===========  ========  ===========  ========  =====
 Clock           Corner  Insertion    Skew      Insertion    Skew      Run
@@ -530,7 +533,7 @@ bits hold until the next accepted start.
   constant in each, so capture cycles and the ``scan_en`` transition are
   not timed. The own scan flush covers shift only, not capture or the reset
   bypass.
-- Hold at FF passes by +1.9 ps in both modes (R16; R14b +2.1 ps, R12 +0.1 ps). Port conditions
+- Hold at FF passes by +2.0 ps in both modes (R17; R16 +1.9 ps, R14b +2.1 ps, R12 +0.1 ps). Port conditions
   or clock arrivals other than those of sections 2.2 and 3 must be timed
   again for hold.
 - The timing models leave out the SDC's derates (section 4). Each
@@ -547,27 +550,20 @@ bits hold until the next accepted start.
 8.2 Open items
 --------------
 
-R16, whose views are committed, is not signed off. Its sign-off run
-ended SIGNOFF FAIL on one miss of the layout: 41 loads of one net
-(``net12385``, a buffer from placement's repair that carries a lane's
-stall to 111 mux selects) over the 320 ps slew limit, up to 330.5 ps at SS
-and 352.3 ps at FF (run record R16, sections 6 and 8). Its other failures
-were the views, since committed, and pending rows that no longer fail.
-Setup and hold pass in both modes, and so does every own check. A top may
-plan with R16's views but should not close timing on them as final. R12,
-of the RTL before the mends of run record R15, is signed off: its
-sign-off run ended SIGNOFF PASS in both modes, and the release run of
-release 1.0 ended SIGNOFF PASS with the planted faults and the record
-comparison (run records R12 and release 1.0). The following table gives
-the items that remain open.
+R17, whose views are committed, is signed off: its sign-off run ended
+SIGNOFF PASS in both modes, with setup +6.1 ps at SS and hold +2.0 ps at
+FF, no pin over a slew limit, power 117.60 mW and IR drop VDD 1.60% and
+VSS 1.83% at the virus power (run record R17, section 5). R16's one miss,
+the slew of a net of 111 loads, is gone with the fanout bound. Release
+1.2 has not been given, so R17 is not a release. The following table
+gives the items that remain open.
 
 ==========================  ==================================================  =====
 Item                        State                                               Run
 ==========================  ==================================================  =====
-Slew of ``net12385``        41 loads over 320 ps, up to 352.3 ps at FF; a       R16
-                            split of the net on the routed database did not
-                            complete its route
-DRC coverage                judged on 68 of 338 windows, and 243,493 markers    R16
+Release run                 a clean ``make release`` from a fresh clone has     R17
+                            not run on R17's flow
+DRC coverage                judged on 68 of 338 windows, and 244,225 markers    R17
                             in 17 rules that stock blocks also break were
                             not judged
 ==========================  ==================================================  =====

@@ -84,13 +84,17 @@ R16    r16_tree_and_bridge.rst         split      \-          \-         \-     
 R16    r16_tree_and_bridge.rst         ECO 1      +10.6       0.0        +1.9       \-           \-        13,962      7b74c0e (threshold voltage only)
 R16    r16_tree_and_bridge.rst         sign-off   +9.9        0.0        +1.9       \-           pass      13,962      edc7f30 (SIGNOFF FAIL: electrical)
 R17    r17_fanout_bound.rst            global rt  +15.6       0.0        +8.0       \-           \-        14,045      9fac466 (fanout bound 64)
+R17    r17_fanout_bound.rst            detail rt  \-          \-         \-         0            0 (p8)    \-          9fac466 (1 h 04 min, alone)
+R17    r17_fanout_bound.rst            ECO 1      +6.1        0.0        +0.5       \-           \-        14,045      9fac466 (threshold voltage only)
+R17    r17_fanout_bound.rst            sign-off   +6.1        0.0        +0.5       \-           pass      14,045      c7dab31 (SIGNOFF FAIL: goals hold)
+R17    r17_fanout_bound.rst            ECO 2      +6.1        0.0        +2.0       \-           \-        14,045      02f7e80 (clock step, 2nd round)
+R17    r17_fanout_bound.rst            sign-off   +6.1        0.0        +2.0       \-           pass      14,045      02f7e80 (SIGNOFF PASS, --record)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.
-``signoff.csv`` holds the figures of R12's sign-off run, written by
-``signoff run --record``; later runs are compared with it, R13's
-release run among them (27 of 27 figures within their bounds). Its cell area
-(14,374 um2) is sign-off's, without taps.
+``signoff.csv`` holds the figures of R17's sign-off run (commit 02f7e80),
+written by ``signoff run --record``; later runs are compared with it. Its
+cell area (13,905 um2) is sign-off's, without taps.
 
 The routing time in R09's detailed-route row was taken while other runs
 shared the machine (section 2).

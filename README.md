@@ -10,9 +10,9 @@ under a new generation. The block is one flat ASAP7 partition clocked by
 500 MHz and eight `fakeregfile_128x64` macros (four scoreboards and a
 four-macro parent store).
 
-![Routed rsj, run R16, the layout of the present RTL: macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r16_layout.png)
+![Routed rsj, run R17, the signed-off layout of the present RTL: macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r17_layout.png)
 
-**Status: the present RTL is not signed off.** Run R16 (run record R16) laid out the present RTL (commit cd0f414) from synthesis with the tree stage of commit a3f5cb8 and the ECO pass of commit 7b74c0e. Sign-off on it (`make signoff`, 2026-12-28, on the tree of commit edc7f30, whose flow inputs are those of commit 7b74c0e) ends SIGNOFF FAIL on one miss of the layout: `electrical`, 41 loads of one net over the 320 ps slew limit (up to 330.5 ps at SS and 352.3 ps at FF). That net is a BUFx10 buffer from placement's repair that carries a lane's stall to 111 mux selects. The detailed router wired it pin to pin on M2 and M3, and its driver is already at the fastest threshold voltage. A stage that splits such nets on the routed database (`make route-split`) was tried and did not complete its incremental route (record R16, section 6). The other failures in that run were bookkeeping: the views, which were R15's until `make views-update` (a run of `rebuilt` then passed), and two pending rows that no longer fail (port skew now 34.4 ps against 55.6; cell area 13,823 um2 against the goal of 13,943), removed since. `record` stays open, since `runs/signoff.csv` keeps R14b's figures. Every other check passes, setup (+9.9 ps) and hold (+1.9 ps in both modes) among them, and so does every own check, the clock-tree check (322.4 ps insertion and 70.0 ps skew at SS, against 350 and 80) included. The layouts signed off before are of the RTL before commit 97bf201, which has the two data faults that commit mends (section "RTL change after sign-off (run R15)"). They are release 1.1's R12 (builds from commit 66ce523) and release 1.2's candidate R14b, both SIGNOFF PASS in both modes (`func` and `shift`). Release 1.2 has not been given.
+**Status: the present RTL is signed off (SIGNOFF PASS in both modes, `func` and `shift`).** Run R17 (run record R17) is the layout of the present RTL: R16's placement and clock tree (RTL of commit cd0f414, tree stage of commit a3f5cb8), the global-route stage with a fanout bound of 64 loads (commit 9fac466), one detailed route with no violation, and the ECO pass of commit 02f7e80, which changes threshold voltages only. Sign-off on it (`make signoff RSJ_SIGNOFF_FLAGS=--record`, 2026-12-29, tree of commit 02f7e80) ends SIGNOFF PASS: 30 checks passed, `[frozen]` and the eight goals among them, with antenna, levels, faults and record not applicable; it renewed `runs/signoff.csv`. Setup is +6.1 ps at SS and hold +2.0 ps at FF in both modes, no pin is over a slew limit (R16's one miss, a net of 111 loads, is gone with the fanout bound), cell area 13,905 um2 against the goal of 13,943, power 117.60 mW against 118.1, IR drop VDD 1.60% and VSS 1.83% against 2.4%; every own check passes, the clock-tree check (322.5 ps insertion, 70.8 ps skew at SS) among them. The committed views come from R17. The earlier signed-off layouts are of the RTL before commit 97bf201, which has the two data faults that commit mends (section "RTL change after sign-off (run R15)"): release 1.1's R12 (builds from commit 66ce523) and release 1.2's former candidate R14b. Release 1.2 has not been given; a clean `make release` has not run on this flow (section "Open items").
 
 Run R12 (run record R12) is the ECO stage in two
 passes on R09's routed database (run record R09: RTL
@@ -171,71 +171,70 @@ which took the stage from 88.6 to about 52 minutes in a trial without
 routing (cell area 13,928.7 um2 there, against R14b's 13,907.8). That
 stage has not been routed, so R14 builds a layout other than R14b's.
 
-Release 1.2 was not given, and its candidate R14b is of the RTL before
-commit 97bf201. R16, the layout of the present RTL with this flow, meets
-every goal below that it measures, but is not signed off (slew, section
-"Status"; record R16, section 8).
+Release 1.2 was not given, and its former candidate R14b is of the RTL
+before commit 97bf201. R17, the layout of the present RTL, meets every
+goal below that it measures and is signed off (section "Status"; record
+R17, section 5); the release run itself has not been made.
 
-| Figure | Release 1.1 (R12) | Goal | Release 1.2 candidate (R14b) | Present RTL (R16, not signed off) |
+| Figure | Release 1.1 (R12) | Goal | Release 1.2 candidate (R14b) | Present RTL (R17, signed off) |
 |---|---|---|---|---|
-| Power at the virus window (`power_mw`) | 121.793 mW | at most 118.1 | 116.691 mW (sign-off, 6b35c23) | 117.41 mW (sign-off, 7b74c0e) |
-| Cell area (`cell_area_um2`) | 14,374.4 um2 | at most 13,943 | 13,907.8 um2 (sign-off, 6b35c23) | 13,823 um2 (sign-off, 7b74c0e) |
-| Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +2.123 ps (sign-off, 6b35c23) | +1.92 ps (sign-off, 7b74c0e) |
-| Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +7.058 ps (sign-off, 6b35c23) | +9.865 ps (sign-off, 7b74c0e) |
-| ECO passes with a detailed route | 2 | 1 | 0: the flow's one detailed route, then an ECO pass by threshold voltage that reroutes nothing (sign-off's `[frozen]` passed) | 0, as R14b (`[frozen]` passed); the split stage's routed ECO was tried and not used (record R16, section 6.3) |
-| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14). Estimated about 5 h 15 min with commit 6b35c23's global-route stage, and 5 h 50 min with R14b's (record R14, section 7) | not run; on R16 at 8 threads, detailed route 67 min, ECO pass 8, `make signoff` 38; its global route was a 4-thread trial (record R16, section 4) |
-| Sustained power and IR maps (own) | 103.38 mW, VDD 1.79%, VSS 1.32% | reported before and after | 99.57 mW, VDD 1.61%, VSS 1.29%; virus (sign-off) VDD 1.70%, VSS 1.39% at 116.69 mW | 99.93 mW, VDD 1.53%, VSS 1.74%; virus (sign-off) VDD 1.60%, VSS 1.84% at 117.41 mW |
-| Hold cells | 5,437 BUFx2 | (none) | 3,024 HB cells (`make hold-causes`: 1,463 on port paths, 381 at the register files, 590 on scan links, 369 on skid registers, 221 for skew) | 4,454 HB cells (2,779 HB1xp67, 1,675 HB4xp67); `make hold-causes` not run |
+| Power at the virus window (`power_mw`) | 121.793 mW | at most 118.1 | 116.691 mW (sign-off, 6b35c23) | 117.60 mW (sign-off, 02f7e80) |
+| Cell area (`cell_area_um2`) | 14,374.4 um2 | at most 13,943 | 13,907.8 um2 (sign-off, 6b35c23) | 13,905 um2 (sign-off, 02f7e80; R16 13,823 before the fanout bound) |
+| Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +2.123 ps (sign-off, 6b35c23) | +2.02 ps (sign-off, 02f7e80) |
+| Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +7.058 ps (sign-off, 6b35c23) | +6.132 ps (sign-off, 02f7e80) |
+| ECO passes with a detailed route | 2 | 1 | 0: the flow's one detailed route, then an ECO pass by threshold voltage that reroutes nothing (sign-off's `[frozen]` passed) | 0, as R14b (`[frozen]` passed); R16's split stage, a routed ECO, was tried and not used (record R16, section 6.3) |
+| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14). Estimated about 5 h 15 min with commit 6b35c23's global-route stage, and 5 h 50 min with R14b's (record R14, section 7) | not run; on R17 at 8 threads, global route 35 min, detailed route 64 min, ECO pass 8, `make signoff` 71 (46 for the sign-off run beside the other lanes) |
+| Sustained power and IR maps (own) | 103.38 mW, VDD 1.79%, VSS 1.32% | reported before and after | 99.57 mW, VDD 1.61%, VSS 1.29%; virus (sign-off) VDD 1.70%, VSS 1.39% at 116.69 mW | 100.01 mW, VDD 1.53%, VSS 1.73%; virus (sign-off) VDD 1.60%, VSS 1.83% at 117.60 mW (R17) |
+| Hold cells | 5,437 BUFx2 | (none) | 3,024 HB cells (`make hold-causes`: 1,463 on port paths, 381 at the register files, 590 on scan links, 369 on skid registers, 221 for skew) | 4,464 HB cells (2,783 HB1xp67, 1,681 HB4xp67, R17); `make hold-causes` not run |
 
 ## Targets and measured results
 
-Rows of the routed layout give R16, the layout of the present RTL (run
-record R16, section 8; not signed off: the slew row below), with earlier
-runs in brackets; rows that R16 did not measure keep the run that did.
-Each figure names the run and the commit of the tree that produced it:
-R16's placement and tree ran on the flow inputs of commits cd0f414 and
-a3f5cb8, and its global route, detailed route, ECO pass and sign-off on
-those of commit 7b74c0e, whose tree edc7f30 only adds the run record.
-Run records are in `runs/`. R12 ran the two ECO passes of commit cd2f6ce
+Rows of the routed layout give R17, the signed-off layout of the present
+RTL (run record R17, section 5), with earlier runs in brackets; rows that
+R17 did not measure keep the run that did. Each figure names the run and
+the commit of the tree that produced it: R17's placement and tree are
+R16's (flow inputs of commits cd0f414 and a3f5cb8), its global and
+detailed route ran on those of commit 9fac466, and its ECO pass and
+sign-off on those of commit 02f7e80. Run records are in `runs/`. R12 ran the two ECO passes of commit cd2f6ce
 on R09's routed database (run record R12, section 4).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Response beats per cycle | 4 | 4.000 | bench `+test=virus` and `+test=sustained`, R16's sign-off run | edc7f30 |
-| Issues per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained`, R16's sign-off run | edc7f30 |
-| Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained`, R16's sign-off run | edc7f30 |
-| Beat to host write port | within 6 cycles | presented 4 cycles after the plane handshake at most (FIGURE rsp_to_host_latency_max); the bench does not time beats from a fence until the walker is quiet, where a walker read of the scoreboard stalls the lane and up to 6 are allowed | bench `+test=sustained`, `virus` and `backpressure`, R16's sign-off run | edc7f30 |
+| Response beats per cycle | 4 | 4.000 | bench `+test=virus` and `+test=sustained`, R17's sign-off run | 02f7e80 |
+| Issues per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained`, R17's sign-off run | 02f7e80 |
+| Completions per cycle | 1 | 1.000 | bench `+test=virus` and `+test=sustained`, R17's sign-off run | 02f7e80 |
+| Beat to host write port | within 6 cycles | presented 4 cycles after the plane handshake at most (FIGURE rsp_to_host_latency_max); the bench does not time beats from a fence until the walker is quiet, where a walker read of the scoreboard stalls the lane and up to 6 are allowed | bench `+test=sustained`, `virus` and `backpressure`, R17's sign-off run | 02f7e80 |
 | Setup at SS, `func`, placed | 0 at sign-off | +32.4 ps, ideal clocks (R15 +16.2) | R16 | cd0f414 |
 | Global route | no overflow | 0 overflow, 32.6% usage, 931,911 um before the stage's repairs (R15 34.5%, 983,875 um) | R16 | 7b74c0e |
-| Detailed routing | no violations | 0 after 7 passes (1 h 07 min at 8 threads, alone on the machine, 37.7 GB; R15 1 h 05 min), 732,593 um | R16 | 7b74c0e |
-| ECO routing | no violations | no routed ECO in R16's layout; the split stage's incremental route (tried) ended with 213 markers (record R16, section 6.3). R12's two routed passes: 0 markers, 0 antenna violations, 1 h 07 and 1 h 04 min at 8 threads (R13 1 h 13 and 1 h 05 min alone) | R16, R12, R13 | edc7f30, cd2f6ce, 66ce523 |
-| Setup at SS, `func`, routed (sign-off slack) | 0 ps | +9.9 ps (R15 +8.3, R14b +7.1, R12 +15.5) | R16 | edc7f30 |
-| Hold at FF, routed (sign-off slack) | 0 ps | +1.9 ps in both modes (R15 +1.9, R14b +2.1, R12 +0.1) | R16 | edc7f30 |
-| Slew and capacitance (sign-off electrical) | Liberty and SDC limits | **fail**, 7 of 13: 41 loads of one net over the 320 ps slew limit (20 pins at SS up to 330.5 ps, 21 at TT, 41 at FF up to 352.3 ps) in both modes; capacitance passes (R15 pass, 13 of 13) | R16 | edc7f30 |
-| Clock pin slew (own `check_clock_tree.tcl`) | at most 60 ps | 45.0 ps at TT (R15 57.2) | R16 | edc7f30 |
-| Clock insertion / skew (own `check_clock_tree.tcl`) | < 350 ps / < 80 ps | pass: SS `func` 322.4 / 70.0 ps, SS `shift` 322.4 / 40.4, FF `func` 236.2 / 64.4, FF `shift` 236.2 / 36.9, TT `func` 263.3 / 63.5 (R15 fail, 369.1 / 117.6 at SS `func`); sign-off's port skew of core_clk 34.4 ps against 55.6 ps (R15 71.3) | R16 | edc7f30 |
-| Hold buffers | (none) | 4,454 HB delay cells in the final netlist (R15 4,983, R14b 3,024, R12 5,437 BUFx2) | R16 | edc7f30 |
-| Final netlist against synthesis (sign-off equiv) | proved equal | pass, 6 of 6 | R16 | edc7f30 |
-| Final netlist against the RTL (sign-off rtl) | proved equal | pass, 6 of 6 | R16 | edc7f30 |
-| Gate-level bench, BIST run among them (sign-off gatesim) | every run passes | pass, 24 of 24 on the synthesized and final netlists (R16); BIST register 0x2 (done, no fail), planted stuck bit 0x4006 read on R12 | R16, R12 | edc7f30, cd2f6ce |
-| DRC and LVS (sign-off) | clean | DRC pass (3 of 3, on 68 of 338 windows), routing 6 of 6; LVS pass (7 of 7) | R16 | edc7f30 |
-| Static IR drop at virus power (sign-off ir) | 2.4% | VDD 1.60% (11.17 mV), VSS 1.84% (12.86 mV) at 117.41 mW (R15 1.82% and 1.56% at 117.52 mW); maps `runs/images/r16_ir_virus_vdd.png` and `r16_ir_virus_vss.png` | R16 | edc7f30 |
-| Static IR drop, sustained workload (own, method matched to sign-off's) | map only | VDD 1.53%, VSS 1.74% at 99.93 mW (TT, extracted; R15 1.77% and 1.49% at 99.92 mW); maps `runs/images/r16_ir_sustained_vdd.png` and `r16_ir_sustained_vss.png` | R16 | edc7f30 |
+| Detailed routing | no violations | 0 after 8 passes (1 h 04 min at 8 threads, alone on the machine, 37.6 GB; R16 1 h 07 min), 735,909 um (R16 732,593) | R17 | 9fac466 |
+| ECO routing | no violations | no routed ECO in R17's layout; R16's split stage's incremental route (tried) ended with 213 markers (record R16, section 6.3). R12's two routed passes: 0 markers, 0 antenna violations, 1 h 07 and 1 h 04 min at 8 threads (R13 1 h 13 and 1 h 05 min alone) | R17, R16, R12, R13 | 02f7e80, edc7f30, cd2f6ce, 66ce523 |
+| Setup at SS, `func`, routed (sign-off slack) | 0 ps | +6.1 ps (R16 +9.9, R15 +8.3, R14b +7.1, R12 +15.5) | R17 | 02f7e80 |
+| Hold at FF, routed (sign-off slack) | 0 ps | +2.0 ps in both modes (R16 +1.9, R15 +1.9, R14b +2.1, R12 +0.1); the first ECO pass of R17 left +0.5 ps, under the goal of 1 ps (record R17, section 4.2) | R17 | 02f7e80 |
+| Slew and capacitance (sign-off electrical) | Liberty and SDC limits | pass, 13 of 13, in both modes (R16 fail: 41 loads of one net of 111 loads up to 352.3 ps at FF against 320 ps) | R17 | 02f7e80 |
+| Clock pin slew (own `check_clock_tree.tcl`) | at most 60 ps | 40.6 ps at TT (R16 45.0, R15 57.2) | R17 | 02f7e80 |
+| Clock insertion / skew (own `check_clock_tree.tcl`) | < 350 ps / < 80 ps | pass: SS `func` 322.5 / 70.8 ps, SS `shift` 322.5 / 41.2, FF `func` 235.1 / 63.1, FF `shift` 235.1 / 36.6, TT `func` 263.5 / 63.6 (R16 322.4 / 70.0 at SS `func`; R15 fail, 369.1 / 117.6); sign-off's port skew of core_clk 33.5 ps against 55.6 ps (R16 34.4, R15 71.3) | R17 | 02f7e80 |
+| Hold buffers | (none) | 4,464 HB delay cells in the final netlist (R16 4,454, R15 4,983, R14b 3,024, R12 5,437 BUFx2) | R17 | 02f7e80 |
+| Final netlist against synthesis (sign-off equiv) | proved equal | pass, 6 of 6 | R17 | 02f7e80 |
+| Final netlist against the RTL (sign-off rtl) | proved equal | pass, 6 of 6 | R17 | 02f7e80 |
+| Gate-level bench, BIST run among them (sign-off gatesim) | every run passes | pass, 24 of 24 on the synthesized and final netlists (R17); BIST register 0x2 (done, no fail), planted stuck bit 0x4006 read on R12 | R17, R12 | 02f7e80, cd2f6ce |
+| DRC and LVS (sign-off) | clean | DRC pass (3 of 3, on 68 of 338 windows), routing 6 of 6; LVS pass (7 of 7) | R17 | 02f7e80 |
+| Static IR drop at virus power (sign-off ir) | 2.4% | VDD 1.60% (11.18 mV), VSS 1.83% (12.80 mV) at 117.60 mW (R16 1.60% and 1.84% at 117.41 mW); maps `runs/images/r17_ir_virus_vdd.png` and `r17_ir_virus_vss.png` | R17 | 02f7e80 |
+| Static IR drop, sustained workload (own, method matched to sign-off's) | map only | VDD 1.53%, VSS 1.73% at 100.01 mW (TT, extracted; R16 1.53% and 1.74% at 99.93 mW); maps `runs/images/r17_ir_sustained_vdd.png` and `r17_ir_sustained_vss.png` | R17 | 02f7e80 |
 | Own IR method against sign-off | agree | 122.33 against 122.57 mW, VDD 2.33 / 2.34%, VSS 2.67 / 2.68% on R08's routed database | R08b | 85bd686 |
-| Virus above sustained, by unit (own, `scripts/power_units.py`) | every unit | fails on 3 of 27 units: the clock tree (14.900 against 14.903 mW) and both reset synchronizers, by under 3 uW; higher in every data-path unit (sign-off's per-instance power against the sustained run, 117.41 against 99.93 mW; R14b 5 of 27); open | R16 | edc7f30 |
-| Utilization (`check_floorplan.py`) | 54% | 52.1% routed (cells and taps 13,962 um2, macros 2,247 um2; R15 52.7%), bar 54.0% | R16 | edc7f30 |
+| Virus above sustained, by unit (own, `scripts/power_units.py`) | every unit | fails on 3 of 27 units: the clock tree (14.890 against 14.893 mW) and both reset synchronizers, by under 3 uW; higher in every data-path unit (sign-off's per-instance power against the sustained run, 117.60 against 100.01 mW; R16 the same 3 units, R14b 5 of 27); open | R17 | 02f7e80 |
+| Utilization (`check_floorplan.py`) | 54% | 52.4% routed (cells and taps 14,045 um2, macros 2,247 um2; R16 52.1%), bar 54.0% | R17 | 02f7e80 |
 | Die area (goal) | at most 32,210 um2 | 32,207 um2 (253.80 x 126.90 um) | R09 | 117dcbe |
-| SLVT share of instances | at most 28% | 17.1% of 100,674 cells (`check_floorplan.py`; R15 14.0%) | R16 | edc7f30 |
-| Placed cells | about 48,000 (limit 96,000) | 93,982 placed at 96 slots; 105,967 instances routed, fill aside (R15 94,692 and 107,202) | R16 | cd0f414, edc7f30 |
+| SLVT share of instances | at most 28% | 17.5% of 101,051 cells (`check_floorplan.py`; R16 17.1%) | R17 | 02f7e80 |
+| Placed cells | about 48,000 (limit 96,000) | 93,982 placed at 96 slots (R16's placement); 106,344 instances routed, fill aside, and 101,567 in sign-off's count (R16 105,967) | R17 | cd0f414, 02f7e80 |
 | Synthesized cells | | 93,048 at 96 slots in sign-off's count (R15 93,354) | R16 | cd0f414 |
-| RTL line / branch coverage | 90% / 90% | 99.0% / 98.4% | R16's sign-off run | edc7f30 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors (7, 17, 28) change only what no port or register can show (RSJ Top-Level Testbench, section 6) | R16's sign-off run | edc7f30 |
+| RTL line / branch coverage | 90% / 90% | 99.0% / 98.4% | R17's sign-off run | 02f7e80 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors (7, 17, 28) change only what no port or register can show (RSJ Top-Level Testbench, section 6) | R17's sign-off run | 02f7e80 |
 | Protocol models | no error, no deadlock | pass, 9 of 9 configurations as expected (538,356 and 85,782 states), with the generation rule in the design; the models are unchanged since their commit | `make model`, 2026-12-28 | e8371ad |
-| Scan | 16 + 2 balanced chains | 16 of 1,156 to 1,157 flops, 2 of 41 (`check_floorplan.py`) | R16 | edc7f30 |
-| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the final netlist (18,582 registers) | R16, `make check-scan-flush` | edc7f30 |
-| Control outputs known after reset (own, Icarus) | every one | pass on the final netlist | R16, `make check-xprop` | edc7f30 |
-| Timing models against flat timing (own) | within 2 ps | late and early model, 9,568 arcs each at SS, TT and FF, pass on R16's views; early clock to output up to 378.8 ps below the late one at SS; sign-off's rebuilt check passes on the committed views (7 of 7, run after `make views-update`) | R16, `make check-timing-model` | edc7f30 |
-| Register write cut by a fabric reset (own `make check-bridge-reset`) | whole or not at all | pass, 756 trials (22 fail on the bridge before commit 97bf201) | R16's make signoff | edc7f30 |
+| Scan | 16 + 2 balanced chains | 16 of 1,156 to 1,157 flops, 2 of 41 (`check_floorplan.py`) | R17 | 02f7e80 |
+| Scan shift flush (own) | every chain bit-exact | 18 of 18 chains on the final netlist (18,582 registers) | R17, `make check-scan-flush` | 02f7e80 |
+| Control outputs known after reset (own, Icarus) | every one | pass on the final netlist | R17, `make check-xprop` | 02f7e80 |
+| Timing models against flat timing (own) | within 2 ps | late and early model at SS, TT and FF, pass on R17's views; sign-off's rebuilt check passes on the committed views (7 of 7, after `make views-update`) | R17, `make check-timing-model` | 02f7e80 |
+| Register write cut by a fabric reset (own `make check-bridge-reset`) | whole or not at all | pass, 756 trials (22 fail on the bridge before commit 97bf201) | R17's make signoff | 02f7e80 |
 
 ## Tools
 
@@ -348,22 +347,21 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- The present RTL is not signed off. On R16, sign-off's `electrical` fails on the slew of one net's 41 loads (`net12385`, a BUFx10 from placement's repair that carries `gen_plane[2].u_lane.stall` to 111 mux selects, wired pin to pin on 95 um of M2 and M3; up to 330.5 ps at SS and 352.3 ps at FF against 320 ps). Global-route parasitics read the net within the limit, and the ECO pass cannot mend it by threshold voltage. The split stage (`make route-split`, `flow/scripts/route_split.tcl`) copies such a net's buffer on the routed database. On R16 its incremental detailed route stopped twice with DRT-1231 on untouched scan enable pins and then ended with 213 spacing markers on clock nets, so its database is not used (record R16, section 6). The remaining choices are a routed ECO that completes, or a global-route stage that bounds the fanout of such nets and a new detailed route; run R17 is the second (next item). The row stands in `signoff/pending`, as does `record` (`runs/signoff.csv` keeps R14b's figures until a layout of the present RTL is signed off with `--record`).
-- The global-route stage at this commit bounds the fanout of its design-rule repair at 64 loads (`max_fanout` in `flow/scripts/grt_recover.tcl`), so that nets like R16's `net12385` are buffered before the detailed route. R16 ran without that bound (flow inputs of commit 7b74c0e). Run R17 (run record R17) reruns the flow from R16's clock tree with it. Its global-route stage (19:28 to 20:03 on 2026-12-28) buffered the 117 nets over the bound and ended at setup +15.6 ps and hold +8.0 ps on its parasitics, with about 82 um2 more cells than R16's; its detailed route started at 20:03 and had not finished at the time of writing, so no routed figure in this README is R17's, and the flow at this commit has not been run to sign-off.
-- R16's build ran in the working tree from the build cache across two sessions, with placement's last copy and two stamps completed by hand (record R16, sections 2 and 4), not as `make release` from a fresh clone, so the six-hour goal of a clean release is still not measured.
-- Hold at FF passes by +1.9 ps in both modes on R16 (R15 +1.9, R14b +2.1, R12 +0.1 ps). A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin may not cover it.
+- R17's build ran in the working tree from the build cache across sessions (R16's placement and tree, a detailed route restarted after a session ended, and three ECO passes, the last with the clock step of commit 02f7e80), not as `make release` from a fresh clone, so the six-hour goal of a clean release is still not measured and release 1.2 has not been given (record R17, section 6).
+- R16's one sign-off miss, the slew of a net of 111 loads wired pin to pin by the detailed router, was mended at its source: the global-route stage bounds the fanout of its design-rule repair at 64 loads (commit 9fac466). The split stage (`make route-split`, `flow/scripts/route_split.tcl`), a routed ECO tried on R16 whose incremental detailed route ended with 213 spacing markers on clock nets, stays in the tree and runs at commit 086a9f2's flow on R16's routed database; neither `make eco`, `make signoff` nor CI reads it (record R16, section 6.3).
+- Hold at FF passes by +2.0 ps in both modes on R17 (R16 +1.9, R15 +1.9, R14b +2.1, R12 +0.1 ps). A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin may not cover it.
 - The whole clean `make release` takes 8 h 31 min at 8 threads alone on the machine (R13), longer than one eight-hour machine session, so a clean build needs two sessions with the build folder kept between them; every stage is stamped by the hash of its inputs, so the second `make release` goes on where the first stopped.
 - The global-route parasitics read the clock tree 30 ps later at SS than the extraction (R14b), and the spread of that between registers costs a few ps of skew after the route; the ECO pass's clock step mended the 11 endpoints it left short, and the cause was not examined (record R14, section 4.6.5).
 - Release 1.1's first ECO pass read hold +1.0 ps where the extraction read -24.8 ps because its session had no estimate source: the nets merged by hold-buffer removal kept a stale half of their SPEF network (record R14, section 2.3). The new pass estimates every changed net from placement; on R12's merged nets such estimates arrived at most 2.2 ps late.
 - OpenRCX's `extract_parasitics` rewrites the routed wires of the database in the session (record R14, section 4.3): nothing may route after it in the same session. `repair_timing -recover_power` stopped with a segmentation fault on this design (record R14, section 3, trial B).
-- The virus run does not draw more than the sustained run in every unit: a few uW less in the clock tree (same clock-gate duty) and both reset synchronizers (`scripts/power_units.py --more-than virus sustained` fails on 3 of 27 units on R16, 5 on R14b and R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
+- The virus run does not draw more than the sustained run in every unit: a few uW less in the clock tree (same clock-gate duty) and both reset synchronizers (`scripts/power_units.py --more-than virus sustained` fails on 3 of 27 units on R17 and R16, 5 on R14b and R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
 - CI: 491 s for `.ci/run` in a fresh clone of commit 9c114d8 with an empty HOME and build folder, alone on the machine (earlier 886 s alone and 1,153 s under load), against the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
 - Detailed routing takes 2 h 01 min for the full route and 1 h 13 min and 1 h 05 min for the routes of release 1.1's two ECO passes, alone on the machine (R13), however small the change, since the router's first two passes sweep the whole die; each ECO pass peaks at 40 GB. R13's ECO passes ran up to 9% slower than R12's (88.3 and 80.6 against 81.0 and 76.5 minutes); the cause was not examined (record R13, section 2).
-- DRC is judged by sign-off on 68 of 338 windows; 243,493 markers in 17 rule families that stock blocks also break are not judged (R16; R15 240,827 in 16, R12 241,995 in 15).
+- DRC is judged by sign-off on 68 of 338 windows; 244,225 markers in 17 rule families that stock blocks also break are not judged (R17; R16 243,493, R12 241,995 in 15).
 - Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 37.1 ps and hold up to 28.6 ps above the model at SS, R16). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
 - Mutants: 27 of 30 and 20 of 20 caught. Survivors 7, 17 and 28 are answered by argument, not by a check (RSJ Top-Level Testbench, section 6). The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
 - The Murphi models model a fence as dropping every beat on its plane for good, which the RTL now makes true, and leave out the generation's value; a spent plane is modelled only as a plane that stays down. They passed 9 of 9 on 2026-12-28. No register shows a spent plane as such (RSJ Interface Description, section 6.5), and the check of the stored generation bits 4:0 can no longer fail for a legal plane (record R15, section 2.3).
 - The block is about twice the planned cell count (run record R01).
 - M8 and M9 carry 33% metal per rail, not the plan's 40% (RSJ Design Review, row D1).
 - Gate-level own checks are zero-delay: the scan flush covers shifting only, not capture, and the four-state run covers an idle start only (RSJ Gate-Level Checks).
-- The bump reading (each rail at 50 um or a 50 um checkerboard) follows the stricter reading; R12 and R14b meet 2.4% under it, and so do R15 and R16.
+- The bump reading (each rail at 50 um or a 50 um checkerboard) follows the stricter reading; R12 and R14b meet 2.4% under it, and so do R15, R16 and R17.
