@@ -58,6 +58,8 @@ include flow/views.mk
 # build/signoff/make_signoff_LANE.log, and make_signoff.log joins them.
 # RSJ_SIGNOFF_FLAGS=--release (make release) holds the run to the release
 # bars, so that one clean build gives both.
+# The plotting library of the IR maps is installed or checked first (make
+# tools), before the flow.
 RSJ_SIGNOFF_FLAGS ?=
 RSJ_SIGNOFF_VIEWS = "$(MAKE) --no-print-directory views"
 RSJ_SIGNOFF_RUN = \
@@ -86,7 +88,7 @@ endef
 release:
 	@$(MAKE) --no-print-directory signoff RSJ_SIGNOFF_FLAGS=--release
 
-signoff: eco
+signoff: tools eco
 	@mkdir -p build/signoff
 	@$(call rsj_lane,views,$(RSJ_SIGNOFF_VIEWS)); \
 	$(call rsj_lane,run,$(RSJ_SIGNOFF_RUN)) & \
@@ -124,6 +126,7 @@ ci_time = echo "ci-time $(1) $$(( $$(date +%s) - start ))" | tee -a $(RSJ_CI_TIM
 ci:
 	@mkdir -p build/signoff $(RSJ_CI) && : > $(RSJ_CI_TIMES)
 	start=$$(date +%s); $(MAKE) --no-print-directory model-test; status=$$?; $(call ci_time,model-test); [ $$status -eq 0 ]
+	start=$$(date +%s); $(MAKE) --no-print-directory map-test; status=$$?; $(call ci_time,map-test); [ $$status -eq 0 ]
 	( start=$$(date +%s); \
 		signoff run signoff/rsj.toml --only $(RSJ_CI_CHECKS) -j 6 --out build/signoff/ci > build/signoff/ci.log 2>&1; \
 		status=$$?; $(call ci_time,function); exit $$status ) & function=$$!; \

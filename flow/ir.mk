@@ -19,14 +19,37 @@ RSJ_CORE_PERIOD = $(shell $(call RSJ_DESIGN,d["clocks"][0]["period_ns"]))
 
 RSJ_MAP = openroad -no_splash -exit -threads 2 -python flow/scripts/ir_map.py
 
-.PHONY: ir-map-virus ir-map-sustained ir-sustained ir-virus ir-grid-study
+.PHONY: tools map-test ir-map-virus ir-map-sustained ir-sustained ir-virus ir-grid-study
+
+# --------------------------------------------------------------------------
+# Plotting library
+# --------------------------------------------------------------------------
+
+# The maps need matplotlib in the Python that openroad embeds, which a
+# fresh machine lacks. It is installed there when missing, and make signoff
+# asks for it before the flow, so that a host without the package index
+# fails in its first minute rather than after the route.
+RSJ_MATPLOTLIB = matplotlib==3.11.2
+
+tools:
+	@if ! $(RSJ_MAP) --check > /dev/null 2>&1; then \
+		python=$$($(RSJ_MAP) --python | tail -n 1) && \
+		echo "tools: installing $(RSJ_MATPLOTLIB) with $$python" && \
+		$$python -m pip install --quiet --disable-pip-version-check --root-user-action=ignore \
+			--break-system-packages $(RSJ_MATPLOTLIB); \
+	fi
+	@set -o pipefail; $(RSJ_MAP) --check | tail -n 1
+
+# The map script under openroad on small inputs, good and bad
+map-test: tools
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider flow/tests
 
 # --------------------------------------------------------------------------
 # Maps
 # --------------------------------------------------------------------------
 
 # RSJ_RUN names the run in the map titles and moves on with each new run.
-ir-map-virus:
+ir-map-virus: tools
 	$(RSJ_MAP) --voltages $(RSJ_SIGNOFF_OUT)/ir --odb $(RSJ_ODB) --bumps $(RSJ_BUMPS) \
 		--power-from $(RSJ_SIGNOFF_OUT)/report.json \
 		--out '$(RSJ_IRMAP)/virus/ir_{rail}.png' --summary $(RSJ_IRMAP)/virus/summary.txt \
@@ -35,7 +58,7 @@ ir-map-virus:
 
 # Redraws the sustained maps from what the last ir-sustained run left, without
 # running the analysis again.
-ir-map-sustained:
+ir-map-sustained: tools
 	$(RSJ_MAP) --voltages $(RSJ_IRMAP)/sustained/ir --odb $(RSJ_ODB) --bumps $(RSJ_BUMPS) \
 		--power-from $(RSJ_IRMAP)/sustained/instances.tsv --note-file $(RSJ_IRMAP)/sustained/note.txt \
 		--out '$(RSJ_IRMAP)/sustained/ir_{rail}.png' --summary $(RSJ_IRMAP)/sustained/summary.txt \
@@ -96,10 +119,7 @@ $(RSJ_VIRUS_SIM)/run.log $(RSJ_VIRUS_SIM)/virus.vcd &: $(RSJ_SIM)/obj/Vrsj_tb
 # Sustained map
 # --------------------------------------------------------------------------
 
-# The plotting library is checked first, so that a missing one fails before
-# the long analysis and not after it.
-ir-sustained: $(RSJ_SIM)/run.log $(RSJ_SIM)/sustained.vcd
-	$(RSJ_MAP) --check
+ir-sustained: tools $(RSJ_SIM)/run.log $(RSJ_SIM)/sustained.vcd
 	RSJ_ROOT=$(CURDIR) RSJ_RUN=$(RSJ_RUN) RSJ_ODB=$(RSJ_ODB) RSJ_SPEF=$(RSJ_SPEF) RSJ_VCD=$(RSJ_VCD) \
 		RSJ_SIM_LOG=$(RSJ_SIM)/run.log RSJ_SOURCES=$(RSJ_BUMPS) \
 		RSJ_OUT=$(RSJ_IRMAP)/sustained openroad -no_splash -exit -threads 4 \
@@ -111,9 +131,8 @@ ir-sustained: $(RSJ_SIM)/run.log $(RSJ_SIM)/sustained.vcd
 
 # Not part of make signoff. The own method on the bench's virus run, for a
 # comparison with sign-off's power and ir on the same database and bumps.
-ir-virus: $(RSJ_VIRUS_SIM)/run.log $(RSJ_VIRUS_SIM)/virus.vcd
+ir-virus: tools $(RSJ_VIRUS_SIM)/run.log $(RSJ_VIRUS_SIM)/virus.vcd
 	@mkdir -p $(RSJ_IRMAP)/virus-own
-	$(RSJ_MAP) --check
 	RSJ_ROOT=$(CURDIR) RSJ_RUN=$(RSJ_RUN) RSJ_ODB=$(RSJ_ODB) RSJ_SPEF=$(RSJ_SPEF) RSJ_VCD=$(RSJ_VIRUS_SIM)/virus.vcd \
 		RSJ_SIM_LOG=$(RSJ_VIRUS_SIM)/run.log RSJ_SOURCES=$(RSJ_BUMPS) RSJ_WORKLOAD=virus \
 		RSJ_OUT=$(RSJ_IRMAP)/virus-own openroad -no_splash -exit -threads 4 \
@@ -140,8 +159,7 @@ RSJ_STUDY_RUN = RSJ_ROOT=$(CURDIR) RSJ_SCRIPTS=$(CURDIR)/flow/scripts RSJ_ODB=$(
 	RSJ_VCD=$(RSJ_VIRUS_SIM)/virus.vcd RSJ_SIM_LOG=$(RSJ_VIRUS_SIM)/run.log RSJ_WORKLOAD=virus \
 	openroad -no_splash -exit -threads 2
 
-ir-grid-study: $(RSJ_VIRUS_SIM)/run.log $(RSJ_STUDY)/bumps_25um.toml
-	$(RSJ_MAP) --check
+ir-grid-study: tools $(RSJ_VIRUS_SIM)/run.log $(RSJ_STUDY)/bumps_25um.toml
 	set -e; pids=""; \
 	for case in flow_bumps bumps_25um; do \
 		case $$case in \

@@ -19,7 +19,6 @@ SUPPLY    = 0.7
 LIMIT_PCT = 2.4
 COLUMNS   = ("X location", "Y location", "Voltage")
 TILE      = 1.0        # um
-INSTALL   = "/usr/bin/python3 -m pip install --break-system-packages matplotlib"
 
 
 class MapError(Exception):
@@ -238,13 +237,18 @@ def draw(path, die, macros, voltages, spread, text):
 # Rail maps
 # --------------------------------------------------------------------------
 
+def interpreter():
+    """The stand-alone interpreter of the Python that runs this script, for pip."""
+    return Path(sys.prefix) / "bin" / f"python{sys.version_info.major}.{sys.version_info.minor}"
+
+
 def plotting():
     try:
         import matplotlib
     except ImportError:
         raise MapError(f"matplotlib is missing from the Python that runs this script (Python "
                        f"{sys.version.split()[0]}, {sys.prefix}); the maps need it, install it with: "
-                       f"{INSTALL}") from None
+                       f"make tools") from None
     matplotlib.use("Agg")
     import matplotlib.pyplot as pyplot
 
@@ -399,6 +403,9 @@ def main():
     if len(sys.argv) == 2 and sys.argv[1] == "--check":
         matplotlib, _ = plotting()
         print(f"ir_map: matplotlib {matplotlib.__version__} in Python {sys.version.split()[0]}")
+        return
+    if len(sys.argv) == 2 and sys.argv[1] == "--python":
+        print(interpreter())
         return
     if len(sys.argv) == 2 and not sys.argv[1].startswith("-"):
         estimate_map(sys.argv[1])

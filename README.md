@@ -241,10 +241,12 @@ on R09's routed database (run record R12, section 4).
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS counts as signed off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator
-5, Icarus Verilog, KLayout, Python 3 with pytest, matplotlib in the Python
-that `openroad -python` runs (`/usr/bin/python3 -m pip install
---break-system-packages matplotlib`) for the IR maps, and rumur (Debian
-package) for the protocol models.
+5, Icarus Verilog, KLayout, Python 3 with pytest, and rumur (Debian package)
+for the protocol models. The IR maps need matplotlib 3.11.2 in the Python
+that `openroad -python` embeds (the system's Python 3.13). `make tools`
+installs it there with that Python's pip when it is missing, and checks it
+otherwise. `make signoff` runs it before the flow, and `.ci/run` runs it
+among its installs, so a machine that cannot reach PyPI fails at the start.
 
 ## Test command
 
@@ -252,7 +254,9 @@ package) for the protocol models.
 make ci
 ```
 
-It runs the reference model's tests, then
+It runs the reference model's tests and the IR map script's tests
+(`flow/tests`, which draw both rail maps from small inputs under `openroad
+-python`, as `make signoff` does, and fail on a short voltage row), then
 `signoff run signoff/rsj.toml --only lock,design,bench,coverage,mutants`
 beside the flow through pin placement (`3_2_place_iop`). On a copy of that
 database, `scripts/ci_stitch.tcl` makes the netlist edits of global
@@ -320,11 +324,13 @@ machine CI took 14 min 46 s against the aim of 20 minutes.
 | `make layout-picture RSJ_RUN=Rnn` | a small picture of the routed block, cells coloured by unit (`build/picture/`) |
 | `make ir-virus` | the own IR map of the bench's virus run on the final database, for comparison with sign-off's ir |
 | `scripts/power_units.py NETLIST LABEL=FILE ...` | power by unit and class from per-instance power files (`instances.tsv` of sign-off's power or of the own IR runs); `--more-than A B` fails where run A does not draw more than run B in a unit |
-| `make signoff` | the ECO pass, then the views, then three lanes side by side: the full sign-off run (`build/signoff/full`, its log `build/signoff/full.log`) and the virus IR map from its ir output; the timing-model check; the other own checks on the final layout: `check_floorplan.py` (utilization, SLVT share, chains), `check_clock_tree.tcl` (insertion, skew, clock slew at every corner and mode), the scan flush and four-state reset simulations (RSJ Gate-Level Checks), the bridge's fabric-reset check, the sustained IR map. It fails unless every step passes and sign-off says SIGNOFF PASS; `build/signoff/make_signoff.log` lists the steps |
+| `make signoff` | `make tools`, the ECO pass, then the views, then three lanes side by side: the full sign-off run (`build/signoff/full`, its log `build/signoff/full.log`) and the virus IR map from its ir output; the timing-model check; the other own checks on the final layout: `check_floorplan.py` (utilization, SLVT share, chains), `check_clock_tree.tcl` (insertion, skew, clock slew at every corner and mode), the scan flush and four-state reset simulations (RSJ Gate-Level Checks), the bridge's fabric-reset check, the sustained IR map. It fails unless every step passes and sign-off says SIGNOFF PASS; `build/signoff/make_signoff.log` lists the steps |
 | `make check-scan-flush`, `make check-xprop` | the gate-level checks alone, on `RSJ_NETLIST` (default the final netlist) |
 | `make check-bridge-reset` | the AHB bridge alone in Icarus, with the core half's reads of the fabric domain skewed within the 1,111 ps bound and a register write cut by a fabric reset around its request edge (`tb/bridge/`); `RSJ_BRIDGE_SOURCE` names another bridge source |
 | `make model` | the Murphi models (outside CI, about 10 minutes; the run in the build cache took 8 minutes beside a placement run, grid trials and a bench run) |
 | `make model-test`, `make vectors` | reference-model tests, directed vectors for the bench |
+| `make tools` | matplotlib for the IR maps in the Python that `openroad -python` embeds, installed when missing |
+| `make map-test` | the IR map script's tests under `openroad -python` (after `make tools`) |
 
 `build/` is a link to a cache folder on the development machine and is not
 committed; a clean checkout rebuilds everything from committed files.
