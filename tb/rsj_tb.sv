@@ -492,6 +492,14 @@ module rsj_tb;
   int          requests_per_plane [4];
   int          big_requests_per_plane [4];
 
+  // walker visit order
+  bit          check_walker_order;
+  int          walker_pending [4];
+  int          walker_last_plane;
+  longint      walker_last_edge;
+  int          walker_visits;
+  string       walker_sequence;
+
   // Generation of each plane. The bench holds the range before the latest
   // fence and whether that fence's drain kept it, raised it, or may have
   // done either. OUTCOME_LOST marks a drain whose value was taken from the
@@ -620,6 +628,11 @@ module rsj_tb;
     strict_issue_order   = 0;
     check_round_robin    = 0;
     last_issue_plane     = -1;
+    check_walker_order   = 0;
+    walker_last_plane    = -1;
+    walker_last_edge     = -1;
+    walker_visits        = 0;
+    walker_sequence      = "";
     latency_max          = 0;
     latency_exempt       = 0;
     measure_on           = 0;
@@ -670,6 +683,7 @@ module rsj_tb;
     end
     for (int n = 0; n < 4; n++) begin
       fence_count[n]          = 0;
+      walker_pending[n]       = 0;
       generation_before_low[n]  = 0;
       generation_before_high[n] = 0;
       generation_spent[n]     = 0;
@@ -1016,6 +1030,40 @@ module rsj_tb;
     fence_epoch++;
   endfunction
 
+  // The walker's first visit follows a plane that the ports do not show, so
+  // the order is checked from the second reissue on. Every plane keeps
+  // pl_req_ready high meanwhile, so copies reach the ports in issue order.
+  // Two at one edge leave the order open, which fails.
+  function automatic void walker_visit(input int source);
+    int expected;
+
+    if (walker_pending[source] <= 0) begin
+      fail($sformatf("walker reissued a tag of plane %0d, which had no pending tag left", source));
+      return;
+    end
+    if (walker_last_plane >= 0) begin
+      expected = -1;
+      for (int step = 1; step <= 4 && expected < 0; step++) begin
+        if (walker_pending[(walker_last_plane + step) % 4] > 0) begin
+          expected = (walker_last_plane + step) % 4;
+        end
+      end
+      if (walker_last_edge == edge_count) begin
+        fail("two reissues reached the plane ports at one edge, so the walker order cannot be told");
+      end
+      else if (source != expected) begin
+        fail($sformatf("walker took a tag of plane %0d after plane %0d, round-robin order takes plane %0d (pending tags %0d %0d %0d %0d on planes 0 to 3)",
+                       source, walker_last_plane, expected, walker_pending[0], walker_pending[1],
+                       walker_pending[2], walker_pending[3]));
+      end
+    end
+    walker_pending[source]--;
+    walker_last_plane = source;
+    walker_last_edge  = edge_count;
+    walker_visits++;
+    walker_sequence = {walker_sequence, $sformatf(" %0d", source)};
+  endfunction
+
   function automatic void take_request(input int plane, input logic [95:0] request);
     copy_t  entry;
     lost_t  candidate;
@@ -1123,6 +1171,9 @@ module rsj_tb;
       if (lost[found].copy >= 0) begin
         prove_rise(copies[lost[found].copy].plane, copies[lost[found].copy].cut_fence,
                    $sformatf("tag %0d was reissued", copies[lost[found].copy].tag));
+        if (check_walker_order) begin
+          walker_visit(copies[lost[found].copy].plane);
+        end
       end
       lost.delete(found);
       reissues_seen++;
@@ -2780,6 +2831,11 @@ module rsj_tb;
     walker_holds_entry(0, 1);
     walker_holds_entry(1, 0);
 
+    // walker visit order with two and three planes fenced
+    walker_visit_order(4'b0011, '{5, 2, 0, 0});
+    walker_visit_order(4'b0111, '{2, 3, 1, 0});
+    walker_visit_order(4'b1110, '{0, 3, 1, 2});
+
     // late beat after 256 fences, and generations spent on every plane
     stale_beat_after_fences();
     spend_generations();
@@ -3216,6 +3272,115 @@ module rsj_tb;
     reg_write(REG_BEAT_LIMIT + 12'(4 * kept_plane), 32'd4096);
     set_control(control_mirror | both);
     wait_in_service(lost_plane);
+  endtask
+
+  // The set holds every answer and is fenced by one CONTROL write while the
+  // other planes are disabled, so all its tags are pending before the walker
+  // starts. The other planes return with limits far above the copies,
+  // because a copy that no plane can take is dropped and that visit leaves no
+  // trace at the ports.
+  task automatic walker_visit_order(input logic [3:0] set, input int holds [4]);
+    logic [3:0]  others;
+    logic [31:0] reissues_before;
+    logic [31:0] reissues_after;
+    int          total;
+    int          withdrawals_before;
+    int          cycles;
+    bit          filled;
+
+    others = ~set;
+    total  = 0;
+    for (int n = 0; n < 4; n++) begin
+      total += set[n] ? holds[n] : 0;
+    end
+
+    // the set in service, each plane at its own READ_LIMIT
+    set_control(set);
+    for (int n = 0; n < 4; n++) begin
+      if (set[n]) begin
+        wait_in_service(n);
+        reg_write(REG_READ_LIMIT + 12'(4 * n), 32'(holds[n]));
+      end
+      else begin
+        reg_write(REG_READ_LIMIT + 12'(4 * n), 32'd128);
+        reg_write(REG_BEAT_LIMIT + 12'(4 * n), 32'h7FFF);
+      end
+      plane_round_trip[n] = set[n] ? 1000000 : 20;
+      plane_order[n]      = 0;
+      plane_req_mode[n]   = 0;
+      plane_hold[n]       = 0;
+    end
+    reg_read(REG_REISSUE, reissues_before);
+
+    // 256-byte reads held by the set
+    for (int i = 0; i < total; i++) begin
+      queue_read(256, 0);
+    end
+    cycles = 0;
+    filled = 0;
+    while (!filled && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+      filled = desc_pending.size() == 0;
+      for (int n = 0; n < 4; n++) begin
+        filled &= !set[n] || plane_reads[n] == holds[n];
+      end
+    end
+    wait_core(20);
+    for (int n = 0; n < 4; n++) begin
+      if (set[n] && plane_reads[n] != holds[n]) begin
+        fail($sformatf("plane %0d holds %0d sub-requests, expected %0d", n, plane_reads[n], holds[n]));
+      end
+    end
+
+    // one write fences the set
+    withdrawals_before = withdrawals_seen;
+    set_control(4'h0);
+    for (int n = 0; n < 4; n++) begin
+      walker_pending[n] = 0;
+      if (set[n]) begin
+        plane_lose[n] <= !plane_lose[n];
+      end
+    end
+    foreach (lost[i]) begin
+      if (lost[i].copy >= 0 && set[copies[lost[i].copy].plane] && !copies[lost[i].copy].retired
+          && copies[lost[i].copy].cut_fence == fence_count[copies[lost[i].copy].plane] - 1) begin
+        walker_pending[copies[lost[i].copy].plane]++;
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (walker_pending[n] != (set[n] ? holds[n] : 0)) begin
+        fail($sformatf("plane %0d lost %0d tags at the fence, expected %0d", n, walker_pending[n], set[n] ? holds[n] : 0));
+      end
+    end
+    walker_last_plane  = -1;
+    walker_last_edge   = -1;
+    walker_visits      = 0;
+    walker_sequence    = "";
+    check_walker_order = 1;
+    wait_core(60);
+    reg_expect(REG_STATUS, {20'h0, set, 8'h0F}, 32'h0000_3FFF, "STATUS with every plane fenced and the set's tags pending");
+
+    // the other planes take every copy
+    set_control(others);
+    wait_drained(4000);
+    check_walker_order = 0;
+    for (int n = 0; n < 4; n++) begin
+      if (others[n]) begin
+        wait_in_service(n);
+      end
+    end
+    $display("walker over planes %b: reissues from planes%s", set, walker_sequence);
+    if (walker_visits != total || withdrawals_seen != withdrawals_before) begin
+      fail($sformatf("walker order checked on %0d of %0d pending tags, %0d sub-requests withdrawn", walker_visits,
+                     total, withdrawals_seen - withdrawals_before));
+    end
+    reg_read(REG_REISSUE, reissues_after);
+    if (reissues_after - reissues_before != 32'(total)) begin
+      fail($sformatf("REISSUE_COUNT rose by %0d, expected %0d for the tags pending on planes %b",
+                     reissues_after - reissues_before, total, set));
+    end
+    check_idle_registers();
   endtask
 
   task automatic test_backpressure();
