@@ -561,8 +561,10 @@ gives the items that remain open.
 ==========================  ==================================================  =====
 Item                        State                                               Run
 ==========================  ==================================================  =====
-Release run                 a clean ``make release`` from a fresh clone has     R17
-                            not run on R17's flow
+Release run                 ``make release`` has not run on R17's flow. A       R17
+                            fresh clone rebuilt R17 with ``make eco`` and
+                            ``make signoff``, SIGNOFF PASS with the same
+                            figures (run record R17, section 7)
 DRC coverage                judged on 68 of 338 windows, and 244,225 markers    R17
                             in 17 rules that stock blocks also break were
                             not judged

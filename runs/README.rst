@@ -89,12 +89,15 @@ R17    r17_fanout_bound.rst            ECO 1      +6.1        0.0        +0.5   
 R17    r17_fanout_bound.rst            sign-off   +6.1        0.0        +0.5       \-           pass      14,045      c7dab31 (SIGNOFF FAIL: goals hold)
 R17    r17_fanout_bound.rst            ECO 2      +6.1        0.0        +2.0       \-           \-        14,045      02f7e80 (clock step, 2nd round)
 R17    r17_fanout_bound.rst            sign-off   +6.1        0.0        +2.0       \-           pass      14,045      02f7e80 (SIGNOFF PASS, --record)
+R17    r17_fanout_bound.rst            sign-off   +6.1        0.0        +2.0       0            0 (p8)    14,045      e7d4a53 (fresh clone, PASS)
 =====  ==============================  =========  ==========  =========  =========  ===========  ========  ==========  ===========================
 
 The placement areas include taps and the buffers added by repair.
 ``signoff.csv`` holds the figures of R17's sign-off run (commit 02f7e80),
 written by ``signoff run --record``; later runs are compared with it. Its
 cell area (13,905 um2) is sign-off's, without taps.
+R17's last row is the run rebuilt from a fresh clone by ``make eco`` and
+``make signoff`` in 3 h 22 min at 8 threads (record R17, section 7).
 
 The routing time in R09's detailed-route row was taken while other runs
 shared the machine (section 2).

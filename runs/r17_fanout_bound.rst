@@ -214,13 +214,64 @@ The layout picture is ``runs/images/r17_layout.png``; the IR maps are
 6 Not done and weaknesses
 =========================
 
-- R17's build ran in the working tree from the build cache across two
+- R17's own build ran in the working tree from the build cache across two
   sessions (placement and tree of R16, a detailed route restarted after a
-  session ended), not as ``make release`` from a fresh clone. A clean
-  ``make release`` has not run on this flow.
+  session ended). Section 7 rebuilds it from a fresh clone with ``make
+  eco`` and ``make signoff``. ``make release``, which adds the release
+  bars and the eight planted faults, has not run on this flow.
 - Hold at FF is +2.0 ps, set by the ECO pass's 2 ps target; the
   register-file input of section 4.2 reads 3.7 ps on the pass's
   extraction. Why the pass's step read 0.86 ps for it while the pass ended
   at 0.5 ps was not examined beyond the second round that mends it.
 - The fanout bound of 64 was not compared with other bounds; the cell area
   rose by about 82 um2 against R16 and stays under the goal by 38 um2.
+
+7 Rebuild from a fresh clone
+============================
+
+R17 was built again on 2026-12-29 from a fresh clone with an empty build
+folder, on a machine whose embedded Python had no matplotlib. ``make eco
+NUM_CORES=8`` ran on the tree of commit 66b6ef1 from 14:31 to 17:06
+(2 h 35 min). The clone was then brought to commit e7d4a53, whose changes
+touch no stage input, and ``make signoff NUM_CORES=8`` ran from 17:07 to
+17:54 (47 min). Its first step, ``make tools``, installed matplotlib
+3.11.2, and every stage up to the ECO pass read its inputs as unchanged.
+CI ran beside the clock tree stage (14:52 to 15:02), and nothing else ran
+during the route or ``make signoff``. The following table gives the stage
+times from the ORFS step logs.
+
+==========================  ==============  ===========  ================
+Stage                       Span            Wall time    Peak memory
+==========================  ==============  ===========  ================
+Synthesis to placement      14:31 to 14:52  21 min       2.1 GB
+Clock tree                  14:52 to 15:02  9 min 40 s   2.7 GB
+Global route                15:02 to 15:40  37 min 54 s  4.4 GB
+Detailed route and fill     15:40 to 16:56  1 h 15 min   38.1 GB
+ECO pass, GDS and records   16:56 to 17:06  10 min       5.3 GB (pass)
+``make signoff``            17:07 to 17:54  47 min 21 s  12.6 GB (lanes)
+==========================  ==============  ===========  ================
+
+The detailed route took 11 minutes longer than R17's own (1 h 04 min)
+with the same markers after each pass (30,117, 3,213, 1,731 and so on to
+0). The cause was not examined.
+
+Every stage figure matched R17's: global route at setup +15.6 ps and hold
++8.0 ps with 106,344 instances, the ECO pass at +6.1 ps and +2.0 ps with
+no slew pin. All ten steps of ``make signoff`` passed, the virus IR map
+and the sustained IR map among them:
+
+.. code-block:: text
+
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS rsj: 30 passed; not applicable: lock, antenna, levels, faults
+   signoff-step PASS: make --no-print-directory ir-map-virus
+   signoff-step PASS: make --no-print-directory ir-sustained
+
+The sign-off figures equal those of section 5: setup +6.132 ps at SS,
+hold +2.019 ps at FF, power 117.60 mW, cell area 13,905.5 um2, 101,567
+placed cells, wire 735,909 um with 1,064,223 vias, IR drop VDD 1.60% and
+VSS 1.83%, and the sustained map at 100.01 mW with VDD 1.53% and VSS
+1.73%. The record check compared the run with ``runs/signoff.csv`` and
+passed 27 of 27. The lock check found nothing to compare in the clone
+and read not applicable. ``signoff lock`` passes in the working tree.
+

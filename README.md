@@ -12,7 +12,7 @@ four-macro parent store).
 
 ![Routed rsj, run R17, the signed-off layout of the present RTL: macros grey, pins black, M6 to M9 straps red (VDD) and blue (VSS), cells coloured by unit](runs/images/r17_layout.png)
 
-**Status: the present RTL is signed off (SIGNOFF PASS in both modes, `func` and `shift`).** Run R17 (run record R17) is the layout of the present RTL: R16's placement and clock tree (RTL of commit cd0f414, tree stage of commit a3f5cb8), the global-route stage with a fanout bound of 64 loads (commit 9fac466), one detailed route with no violation, and the ECO pass of commit 02f7e80, which changes threshold voltages only. Sign-off on it (`make signoff RSJ_SIGNOFF_FLAGS=--record`, 2026-12-29, tree of commit 02f7e80) ends SIGNOFF PASS: 30 checks passed, `[frozen]` and the eight goals among them, with antenna, levels, faults and record not applicable; it renewed `runs/signoff.csv`. Setup is +6.1 ps at SS and hold +2.0 ps at FF in both modes, no pin is over a slew limit (R16's one miss, a net of 111 loads, is gone with the fanout bound), cell area 13,905 um2 against the goal of 13,943, power 117.60 mW against 118.1, IR drop VDD 1.60% and VSS 1.83% against 2.4%; every own check passes, the clock-tree check (322.5 ps insertion, 70.8 ps skew at SS) among them. The committed views come from R17. The earlier signed-off layouts are of the RTL before commit 97bf201, which has the two data faults that commit mends (section "RTL change after sign-off (run R15)"): release 1.1's R12 (builds from commit 66ce523) and release 1.2's former candidate R14b. Release 1.2 has not been given; a clean `make release` has not run on this flow (section "Open items").
+**Status: the present RTL is signed off (SIGNOFF PASS in both modes, `func` and `shift`).** Run R17 (run record R17) is the layout of the present RTL: R16's placement and clock tree (RTL of commit cd0f414, tree stage of commit a3f5cb8), the global-route stage with a fanout bound of 64 loads (commit 9fac466), one detailed route with no violation, and the ECO pass of commit 02f7e80, which changes threshold voltages only. Sign-off on it (`make signoff RSJ_SIGNOFF_FLAGS=--record`, 2026-12-29, tree of commit 02f7e80) ends SIGNOFF PASS: 30 checks passed, `[frozen]` and the eight goals among them, with antenna, levels, faults and record not applicable; it renewed `runs/signoff.csv`. Setup is +6.1 ps at SS and hold +2.0 ps at FF in both modes, no pin is over a slew limit (R16's one miss, a net of 111 loads, is gone with the fanout bound), cell area 13,905 um2 against the goal of 13,943, power 117.60 mW against 118.1, IR drop VDD 1.60% and VSS 1.83% against 2.4%; every own check passes, the clock-tree check (322.5 ps insertion, 70.8 ps skew at SS) among them. The committed views come from R17. A fresh clone with an empty build folder, on a machine without matplotlib, rebuilt R17 on 2026-12-29: `make eco` (tree of commit 66b6ef1, 2 h 35 min at 8 threads), then `make signoff` (tree of commit e7d4a53, whose changes touch no stage input, 47 min), which installed matplotlib itself, passed all ten steps and ended SIGNOFF PASS with every figure equal to R17's (run record R17, section 7). The earlier signed-off layouts are of the RTL before commit 97bf201, which has the two data faults that commit mends (section "RTL change after sign-off (run R15)"): release 1.1's R12 (builds from commit 66ce523) and release 1.2's former candidate R14b. Release 1.2 has not been given; `make release` has not run on this flow (section "Open items").
 
 Run R12 (run record R12) is the ECO stage in two
 passes on R09's routed database (run record R09: RTL
@@ -183,7 +183,7 @@ R17, section 5); the release run itself has not been made.
 | Hold at FF, both modes (`hold_slack_ns`) | +0.128 ps | at least +1 ps | +2.123 ps (sign-off, 6b35c23) | +2.02 ps (sign-off, 02f7e80) |
 | Setup at SS (`setup_slack_ns`) | +15.464 ps | at least 0 | +7.058 ps (sign-off, 6b35c23) | +6.132 ps (sign-off, 02f7e80) |
 | ECO passes with a detailed route | 2 | 1 | 0: the flow's one detailed route, then an ECO pass by threshold voltage that reroutes nothing (sign-off's `[frozen]` passed) | 0, as R14b (`[frozen]` passed); R16's split stage, a routed ECO, was tried and not used (record R16, section 6.3) |
-| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14). Estimated about 5 h 15 min with commit 6b35c23's global-route stage, and 5 h 50 min with R14b's (record R14, section 7) | not run; on R17 at 8 threads, global route 35 min, detailed route 64 min, ECO pass 8, `make signoff` 71 (46 for the sign-off run beside the other lanes) |
+| Clean `make release`, fresh clone, alone, 8 threads | 8 h 31 min (R13) | at most 6 h | not run (R14). Estimated about 5 h 15 min with commit 6b35c23's global-route stage, and 5 h 50 min with R14b's (record R14, section 7) | not run as `make release`; `make eco` and `make signoff` from a fresh clone, without the release bars and planted faults, took 3 h 22 min at 8 threads (2 h 35 min and 47 min, commit e7d4a53, record R17, section 7) |
 | Sustained power and IR maps (own) | 103.38 mW, VDD 1.79%, VSS 1.32% | reported before and after | 99.57 mW, VDD 1.61%, VSS 1.29%; virus (sign-off) VDD 1.70%, VSS 1.39% at 116.69 mW | 100.01 mW, VDD 1.53%, VSS 1.73%; virus (sign-off) VDD 1.60%, VSS 1.83% at 117.60 mW (R17) |
 | Hold cells | 5,437 BUFx2 | (none) | 3,024 HB cells (`make hold-causes`: 1,463 on port paths, 381 at the register files, 590 on scan links, 369 on skid registers, 221 for skew) | 4,464 HB cells (2,783 HB1xp67, 1,681 HB4xp67, R17); `make hold-causes` not run |
 
@@ -353,19 +353,19 @@ committed; a clean checkout rebuilds everything from committed files.
 
 ## Open items
 
-- R17's build ran in the working tree from the build cache across sessions (R16's placement and tree, a detailed route restarted after a session ended, and three ECO passes, the last with the clock step of commit 02f7e80), not as `make release` from a fresh clone, so the six-hour goal of a clean release is still not measured and release 1.2 has not been given (record R17, section 6).
+- R17's own build ran in the working tree from the build cache across sessions. A fresh clone rebuilt it with `make eco` and `make signoff` in 3 h 22 min at 8 threads, SIGNOFF PASS with R17's figures (record R17, section 7). `make release`, which adds the release bars and the eight planted faults, has not run on this flow, so the six-hour goal of a clean release is not measured as such and release 1.2 has not been given.
 - R16's one sign-off miss, the slew of a net of 111 loads wired pin to pin by the detailed router, was mended at its source: the global-route stage bounds the fanout of its design-rule repair at 64 loads (commit 9fac466). The split stage (`make route-split`, `flow/scripts/route_split.tcl`), a routed ECO tried on R16 whose incremental detailed route ended with 213 spacing markers on clock nets, stays in the tree and runs at commit 086a9f2's flow on R16's routed database; neither `make eco`, `make signoff` nor CI reads it (record R16, section 6.3).
 - Hold at FF passes by +2.0 ps in both modes on R17 (R16 +1.9, R15 +1.9, R14b +2.1, R12 +0.1 ps). A top that times the block flat, with its own clock tree and extraction around it, can read the block's inner hold paths a few ps worse than the block alone; that was not measured here, and the margin may not cover it.
-- The whole clean `make release` takes 8 h 31 min at 8 threads alone on the machine (R13), longer than one eight-hour machine session, so a clean build needs two sessions with the build folder kept between them; every stage is stamped by the hash of its inputs, so the second `make release` goes on where the first stopped.
+- Release 1.1's clean `make release` took 8 h 31 min at 8 threads alone on the machine (R13), on its own flow. Every stage is stamped by the hash of its inputs, so a build stopped by the end of a machine session goes on where it stopped.
 - The global-route parasitics read the clock tree 30 ps later at SS than the extraction (R14b), and the spread of that between registers costs a few ps of skew after the route; the ECO pass's clock step mended the 11 endpoints it left short, and the cause was not examined (record R14, section 4.6.5).
 - Release 1.1's first ECO pass read hold +1.0 ps where the extraction read -24.8 ps because its session had no estimate source: the nets merged by hold-buffer removal kept a stale half of their SPEF network (record R14, section 2.3). The new pass estimates every changed net from placement; on R12's merged nets such estimates arrived at most 2.2 ps late.
 - OpenRCX's `extract_parasitics` rewrites the routed wires of the database in the session (record R14, section 4.3): nothing may route after it in the same session. `repair_timing -recover_power` stopped with a segmentation fault on this design (record R14, section 3, trial B).
 - The virus run does not draw more than the sustained run in every unit: a few uW less in the clock tree (same clock-gate duty) and both reset synchronizers (`scripts/power_units.py --more-than virus sustained` fails on 3 of 27 units on R17 and R16, 5 on R14b and R12). The virus run was strengthened in the registers, the AHB bridge and the retire pulses (commit cd64a25); making the lanes' tail registers load would need a second window with host ready dropped, not done.
-- CI: 491 s for `.ci/run` in a fresh clone of commit 9c114d8 with an empty HOME and build folder, alone on the machine (earlier 886 s alone and 1,153 s under load), against the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
+- CI: 608 s for `.ci/run` in a fresh clone of commit e7d4a53 with an empty HOME and build folder, beside the clean rebuild's placement and clock tree (earlier 491 s alone at commit 9c114d8, 886 s alone and 1,153 s under load), against the aim of 20 minutes. CI no longer runs the flow's timing-driven global placement; the early check and `check_floorplan.py` read a stitched copy of the pin-placed database, on which utilization reads 49.5% against the flow's 50.9% (R09).
 - Detailed routing takes 2 h 01 min for the full route and 1 h 13 min and 1 h 05 min for the routes of release 1.1's two ECO passes, alone on the machine (R13), however small the change, since the router's first two passes sweep the whole die; each ECO pass peaks at 40 GB. R13's ECO passes ran up to 9% slower than R12's (88.3 and 80.6 against 81.0 and 76.5 minutes); the cause was not examined (record R13, section 2).
 - DRC is judged by sign-off on 68 of 338 windows; 244,225 markers in 17 rule families that stock blocks also break are not judged (R17; R16 243,493, R12 241,995 in 15).
 - Timing models: `write_timing_model` leaves out the SDC's derates (flat setup up to 37.1 ps and hold up to 28.6 ps above the model at SS, R16). The early models take the late tables' load dependence, moved by the early-late gap at the bare port, and `check_timing_model.tcl` compares each output at the bare port only, so the early tables at other loads are not compared.
-- Mutants: 27 of 30 and 20 of 20 caught. Survivors 7, 17 and 28 are answered by argument, not by a check (RSJ Top-Level Testbench, section 6). The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
+- Mutants: 27 of 30 and 20 of 20 caught. Survivors 7, 17 and 28 are answered by argument, not by a check (RSJ Top-Level Testbench, section 6). The walker fault of `rsj_walker.sv` line 156 (`plane_q - 2'd1` for `plane_q + 2'd1`), outside the draw, is caught by the planeloss run's walker visit order scenario (RSJ Top-Level Testbench, section 6.3); the walker's first visit after a return to service and its order after a dropped copy are not checked. The kill of mutant 91 runs `fabric_clk` at 4 ns, slower than the 2 ns of the specification.
 - The Murphi models model a fence as dropping every beat on its plane for good, which the RTL now makes true, and leave out the generation's value; a spent plane is modelled only as a plane that stays down. They passed 9 of 9 on 2026-12-28. No register shows a spent plane as such (RSJ Interface Description, section 6.5), and the check of the stored generation bits 4:0 can no longer fail for a legal plane (record R15, section 2.3).
 - The block is about twice the planned cell count (run record R01).
 - M8 and M9 carry 33% metal per rail, not the plan's 40% (RSJ Design Review, row D1).
